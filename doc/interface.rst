@@ -1,0 +1,577 @@
+Lonavala-NIU interface
+======================
+
+Lonavala-NIU takes AXI4 reads and writes from the lockstep MCU cluster on ``host_clk``, carries them to ``fab_clk``,
+sends each one as a packet of 80-bit flits on the fabric link, and returns the answers from up to 16 fabric nodes on
+the AXI4 R and B channels. Every flit is protected by a (72,64) SEC-DED code and a framing code, every sequenced flit
+is kept until the far end acknowledges it, and a lost or damaged flit is recovered by go-back-N replay. This document
+gives what is seen at the ports and in the configuration registers, fully enough to build a testbench from it.
+
+Ports
+-----
+
+Every functional input is registered in the block before use and every functional output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 83.3 MHz (12.0 ns)
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric-side reset, active low
+   * - ``link_in_flit``
+     - in
+     - 80
+     - fab_clk
+     - One flit each cycle from the fabric; all zeros is an idle flit
+   * - ``link_out_flit``
+     - out
+     - 80
+     - fab_clk
+     - One flit each cycle toward the fabric
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - Host clock, 75 MHz (13.33 ns), asynchronous to ``fab_clk``
+   * - ``host_rst_n``
+     - in
+     - 1
+     - async
+     - Host-side reset, active low
+   * - ``axi_aw*``
+     - in/out
+     - id 4, addr 32, len 8, size 3, burst 2, prot 3, valid, ready
+     - host_clk
+     - AXI4 write address
+   * - ``axi_w*``
+     - in/out
+     - data 64, strb 8, last, valid, ready
+     - host_clk
+     - AXI4 write data
+   * - ``axi_b*``
+     - out/in
+     - id 4, resp 2, valid, ready
+     - host_clk
+     - AXI4 write response
+   * - ``axi_ar*``
+     - in/out
+     - id 4, addr 32, len 8, size 3, burst 2, prot 3, valid, ready
+     - host_clk
+     - AXI4 read address
+   * - ``axi_r*``
+     - out/in
+     - id 4, data 64, resp 2, last, valid, ready
+     - host_clk
+     - AXI4 read data
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Test clock, 25 MHz (40 ns)
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode; selects the controllers' test behaviour and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 for shift, 0 for capture
+   * - ``scan_domain``
+     - in
+     - 1
+     - static
+     - Domain pulsed in capture: 0 fabric, 1 host
+   * - ``scan_in_fab``, ``scan_out_fab``
+     - in, out
+     - 8, 8
+     - scan_clk
+     - Scan chains of the fabric domain
+   * - ``scan_in_host``, ``scan_out_host``
+     - in, out
+     - 5, 5
+     - scan_clk
+     - Scan chains of the host domain
+   * - ``fault_shadow``
+     - out
+     - 1
+     - async
+     - Sticky: the shadow packetizer disagreed with the primary
+   * - ``fault_link``
+     - out
+     - 1
+     - async
+     - Sticky: a replay-buffer or receive-buffer word failed its check
+
+The safety manager reads ``fault_shadow`` and ``fault_link`` asynchronously. Both are register outputs that stay 1
+until cleared in the FAULT register or by a fabric reset.
+
+Clocks and resets
+-----------------
+
+``fab_clk`` and ``host_clk`` each pass through the block's clock controller, which gives the domain an always-on
+branch and a gated branch. The gated branch stops when its domain is idle and starts again on any incoming flit, AXI
+VALID, non-empty FIFO or pending reset handshake. Gating changes no behaviour at the ports: the first flit or transfer
+after an idle period is taken in the same cycle as at any other time.
+
+Both resets are asserted asynchronously and released through a synchronizer in their own domain. A domain's reset clears
+only that domain's flops. The other domain sees it through a flush handshake, and no AXI READY is 1 until that
+handshake has finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Effect
+   * - ``host_rst_n`` alone
+     - 4 ``host_clk`` cycles
+     - The host side forgets every outstanding transaction. The fabric side finishes the packet it is sending (all its
+       beats are already in the W FIFO, which the host reset does not touch), then drops every queued request and every
+       response to a transaction issued before the reset. The fabric link and its sequence numbers are not affected.
+   * - ``fab_rst_n`` alone
+     - 4 ``fab_clk`` cycles
+     - The link state is cleared and the reset epoch advances. The host side answers every outstanding transaction with
+       SLVERR (a read with all its remaining beats, data 0, RLAST on the last). A write whose beats were still arriving
+       is answered with SLVERR once its beats have been taken. After the reset the block sends LINK_INIT and sends no
+       request until the fabric answers LINK_READY.
+   * - Both
+     - 4 cycles of each clock, in any overlap
+     - As a fabric reset, with the host side starting empty.
+
+While a reset or the handshake is in progress, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0,
+``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat already offered before a fabric reset stays offered
+until taken, as AXI requires), and ``link_out_flit`` is idle during a fabric reset. A transfer accepted in the few cycles
+before READY falls is completed, with SLVERR if the fabric was reset. The handshake takes at most about 10 cycles of each
+clock, plus up to 19 fabric cycles to finish a packet in progress; READY is 1 again at the latest 64 ``host_clk`` cycles
+after the later reset is released. ``scan_mode`` must be 0 in functional operation and must not change while a domain
+is out of reset.
+
+AXI4 slave
+----------
+
+The port is an AXI4 slave with 64-bit data, 4-bit IDs and bursts of up to 16 beats. Address bits 31:28 select the fabric
+node (0 to 15) and bits 27:0 travel in the request. There is no lock, cache, QoS or user signal.
+
+Bursts that the block answers itself with SLVERR, without sending anything on the link:
+
+- AxLEN above 15, AxSIZE above 3 (wider than the bus), or AxBURST 3;
+- WRAP with AxLEN not 1, 3, 7 or 15, or an address not aligned to AxSIZE;
+- INCR whose bytes cross a 4 KB boundary.
+
+The data beats of such a write are accepted and dropped, and a read answers AxLEN+1 beats with RRESP SLVERR and data 0.
+
+Write beats are accepted only for a write whose AW has been accepted, and the beat count follows AWLEN (WLAST is carried
+but not used to count). A write packet leaves on the link only when all its beats are in the W FIFO, so a master that
+pauses its W beats never holds up reads or other traffic.
+
+The block holds at most 16 outstanding reads and 16 outstanding writes. AWREADY or ARREADY stays 0 while the channel is
+full. Responses with the same ID return in the order their requests were accepted. Requests with the same ID to two
+different nodes are serialized: the second leaves only after the first has been answered. There is no ordering between
+reads and writes, nor between different IDs.
+
+RRESP and BRESP are the fabric node's answer, or SLVERR from a burst check or a fabric reset. A read returns one RRESP for
+the whole burst.
+
+Link format
+-----------
+
+A flit is ``{framing[7:0], check[7:0], payload[63:0]}`` (bits 79:72, 71:64, 63:0).
+
+Framing
+~~~~~~~
+
+``framing[3:0]`` is the flit type and ``framing[7:4]`` its parity, ``p0 = t1^t2^t3``, ``p1 = t0^t2^t3``,
+``p2 = t0^t1^t3``, ``p3 = t0^t1^t2``. This (8,4) code has distance 4, so any two framing errors are detected. A framing
+byte that is not a codeword, or a type above 8, is a framing error. There is no framing correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Meaning
+   * - 0
+     - IDLE
+     - No flit. The whole flit is zero. Ignored anywhere, also inside a packet.
+   * - 1
+     - HEAD_REQ
+     - Header of a request packet with more flits (a write)
+   * - 2
+     - HEAD_RSP
+     - Header of a response packet with more flits (read data)
+   * - 3
+     - HEAD_CFG
+     - Header of a configuration packet with more flits (a configuration write or a configuration response)
+   * - 4
+     - SINGLE
+     - A packet of one header flit (a read, a write response, a configuration read)
+   * - 5
+     - DATA
+     - A data flit that is not the last of its packet
+   * - 6
+     - TAIL
+     - The last data flit of a packet
+   * - 7
+     - STROBE
+     - Byte strobes of eight write beats
+   * - 8
+     - CONTROL
+     - ACK, NACK, REPLAY, LINK_INIT or LINK_READY
+
+Check bits
+~~~~~~~~~~
+
+``check`` is a Hsiao (72,64) code over the payload. Payload bit i has an 8-bit column: columns 0 to 55 are the 56 bytes
+of weight 3 in rising numeric order (0x07, 0x0B, 0x0D, ...), columns 56 to 63 are the first eight bytes of weight 5
+(0x1F, 0x2F, 0x37, 0x3B, 0x3D, 0x3E, 0x4F, 0x57). Check bit j is the XOR of the payload bits whose column has bit j set.
+The syndrome is the received check XOR the check computed from the received payload. A syndrome equal to a column
+corrects that payload bit, one of weight 1 is a check-bit error (payload correct), and any other non-zero syndrome is
+uncorrectable. The idle flit is a codeword.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Requests
+     - Responses
+   * - 9:0
+     - seq
+     - sequence number of this flit
+     - the source's sequence number of this flit
+   * - 13:10
+     - node
+     - destination (address bits 31:28)
+     - source
+   * - 17:14
+     - axi_id
+     - AXI ID
+     - AXI ID of the request
+   * - 20:18
+     - opcode
+     - 0 read, 1 write, 6 configuration response
+     - 4 read data, 5 write response, 2 configuration read, 3 configuration write
+   * - 24:21
+     - len
+     - AxLEN (beats - 1)
+     - beats - 1 of read data, 0 otherwise
+   * - 27:25
+     - size
+     - AxSIZE
+     - 0
+   * - 29:28
+     - burst
+     - AxBURST
+     - 0
+   * - 32:30
+     - prot
+     - AxPROT
+     - 0
+   * - 60:33
+     - addr
+     - address bits 27:0; for a configuration response, bits 34:33 are the response
+     - bits 34:33 are RRESP or BRESP; for a configuration request, address bits 9:2 are the register index
+   * - 61
+     - strobes
+     - strobe flits follow the header
+     - 0
+   * - 63:62
+     - epoch
+     - the block's reset epoch
+     - the epoch of the request, echoed
+
+Packets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Flits
+   * - Read request
+     - SINGLE (opcode 0)
+   * - Write request
+     - HEAD_REQ (opcode 1), STROBE flits if the header's strobes bit is 1, then len DATA flits and one TAIL carrying the
+       beats in order
+   * - Read response
+     - HEAD_RSP (opcode 4), len DATA flits and one TAIL
+   * - Write response
+     - SINGLE (opcode 5)
+   * - Configuration read (from the safety manager)
+     - SINGLE (opcode 2)
+   * - Configuration write (from the safety manager)
+     - HEAD_CFG (opcode 3) and one TAIL whose payload bits 31:0 are the data
+   * - Configuration response (from the block)
+     - HEAD_CFG (opcode 6) and one TAIL whose payload bits 31:0 are the read data (0 for a write)
+
+A write carries STROBE flits only when some beat's WSTRB differs from the byte lanes that AXI gives for that beat's
+address, size and burst. STROBE flit k holds the WSTRB of beats 8k to 8k+7, beat 8k+j in payload bits 8j+7:8j, unused
+beats 0. So a full or merely narrow or unaligned 16-beat write is 17 flits, and one with arbitrary strobes is 19.
+
+Control flits
+~~~~~~~~~~~~~
+
+Payload bits 9:0 are a sequence number, 13:10 a node and 17:14 the kind. All other bits are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Sent by the block
+     - Received by the block
+   * - 1
+     - ACK
+     - node S, seq of the last flit accepted from S
+     - seq of the last flit of ours that the fabric accepted (node ignored)
+   * - 2
+     - NACK
+     - node S, the sequence E expected from S
+     - E, the sequence of ours that the fabric expects (node ignored)
+   * - 3
+     - REPLAY
+     - node 0, sequence E of our first replayed flit
+     - node S, sequence of S's first replayed flit
+   * - 4
+     - LINK_INIT
+     - after a fabric reset, node 0 and seq 0
+     - ignored and counted as dropped
+   * - 5
+     - LINK_READY
+     - never
+     - the fabric has finished link init
+
+Link protocol
+-------------
+
+The link carries our request stream toward the fabric, and 16 response streams (one from each node) back. Each stream
+numbers its sequenced flits (headers, strobe, data and tail flits) modulo 1024, starting at 0 after a fabric reset.
+Control and idle flits are not sequenced. The flits of one packet are contiguous on the link, but control and idle flits
+may come between any two flits. Data flits carry no sequence number. Their position after their header gives it.
+
+Our stream
+~~~~~~~~~~
+
+Every flit of our stream (requests and configuration responses) is written into the 512-entry replay buffer at
+``seq[8:0]`` as it is sent and stays there until acknowledged. ACK(s) acknowledges every flit up to and including s.
+At most 512 flits are unacknowledged, so a packet waits until it fits. The fabric acknowledges per flit, so an ACK may
+fall inside a packet.
+
+On NACK(E), or when the replay timer expires with flits unacknowledged (E is then the oldest), the block sends a
+REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. A NACK that
+names the replay in progress (the same E) is ignored. The replay timer restarts on every ACK that acknowledges something
+and on every replay. The first replayed flit leaves at most 7 fabric cycles after the NACK reaches the link input
+register. Our control flits (ACK, NACK, LINK_INIT) are sent between packets of new flits, and at any point of a replay,
+and wait at most 19 cycles.
+
+Response streams
+~~~~~~~~~~~~~~~~
+
+The block keeps an expected sequence E for each node and accepts whole packets only. A packet's flits are written to the
+receive buffer as they arrive and become visible to the host side at the tail; E advances at the tail. A packet whose
+header sequence equals E is accepted. Then:
+
+- A header whose sequence is below E (within 512) is a duplicate: the packet is dropped, and an ACK of E-1 to that node
+  is scheduled.
+- A header whose sequence is above E (within 511) is a gap.
+- A single-bit error anywhere is corrected and counted. An uncorrectable flit or a framing error inside a packet, a gap,
+  a packet that is too long or too short for its len, or a new header inside an open packet is an error of that
+  packet's node.
+- On an error of node S, the partial packet is discarded (the receive buffer returns to the packet's start), the block
+  sends one NACK(S, E) naming the packet's header, and drops every flit of S until a REPLAY(S, R) with R at or below E
+  (within 512) arrives. It repeats NACK(S, E) each time the NACK timer expires without such a marker.
+- An uncorrectable header, or a framing error outside a packet, names no node: the flits up to the next header are
+  dropped and counted, and no NACK is sent. The node's next header then shows a gap, or its replay timer recovers it.
+- A DATA, TAIL or STROBE flit outside a packet is dropped and counted.
+- ACKs are coalesced per node: ACK(S, last flit of the last accepted packet) is sent once ``ack_count`` flits of S have
+  been accepted since the last ACK to S, or ``ack_timeout`` cycles after the first of them.
+- A response whose epoch is not the current one, a configuration packet from a node other than 15, and a response that
+  matches no outstanding request are accepted on the link (and acknowledged) but dropped, and counted as dropped.
+
+The receive buffer holds 512 beats. Space is reserved when a request leaves (len+1 beats for a read, one for a write),
+so the fabric never has to wait for space. A packet that would overflow the buffer's physical space (only possible if
+the fabric sends unrequested responses) is dropped and counted.
+
+Link init and the epoch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After a fabric reset the block sends LINK_INIT, repeated each time the NACK timer expires, and sends nothing but control
+flits until it receives LINK_READY. On LINK_INIT the fabric must reset its expected sequence of our stream and every
+node's sequence toward us to 0, discard its replay buffers toward us and every response to a request received before,
+and then send LINK_READY. After LINK_READY the fabric must send no flit of an earlier stream.
+
+The epoch is a 2-bit count kept in the host domain, advanced by every fabric reset and cleared by a host reset. Requests
+carry it and responses echo it. A response with another epoch is dropped, which guards against a fabric that answers
+late across a fabric reset. The LINK_READY rule covers the case that the epoch can't, both resets together.
+
+What the fabric must do
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Send the flits of a packet contiguously, and a node's packets in sequence order.
+- Answer each request with exactly one response of the same node, AXI ID and epoch, with len+1 beats for a read. Answer
+  requests with the same AXI ID from one node in order.
+- Start a replay of a node's stream at a packet header. Because the block acknowledges whole packets only, the oldest
+  unacknowledged flit is always a header.
+- Keep its replay timers longer than the block's ``ack_timeout`` plus the round trip.
+- Send at most one configuration request at a time from node 15, waiting for its response.
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits wide and reached only by configuration packets from node 15 (the safety manager). A configuration
+write is acknowledged by a configuration response with data 0. An unused index answers SLVERR with data 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4E490001
+     - identification and version
+   * - 0x01
+     - SELFTEST
+     - RW
+     - 0
+     - bit 0: flip one bit of the shadow compare on every flit while 1; bit 1: flip check bit 0 of the next sequenced flit
+       sent (reads 1 until applied, then clears itself)
+   * - 0x02
+     - REPLAY_TIMEOUT
+     - RW
+     - 512
+     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay
+   * - 0x03
+     - NACK_TIMEOUT
+     - RW
+     - 256
+     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated
+   * - 0x04
+     - ACK_COALESCE
+     - RW
+     - 0x0020_0010
+     - bits 4:0 flit count (0 means 1), bits 31:16 timeout in fabric cycles
+   * - 0x05
+     - FAULT
+     - RW1C
+     - 0
+     - bit 0 shadow mismatch (drives ``fault_shadow``), bit 1 replay-buffer or receive-buffer fault (drives
+       ``fault_link``)
+   * - 0x06
+     - STATUS
+     - RW1C
+     - 0
+     - sticky copies of the events below, bit n for counter n
+   * - 0x08 + n
+     - COUNT_n
+     - RO, write clears
+     - 0
+     - 16-bit saturating event counters: n = 0 corrected, 1 uncorrectable, 2 framing, 3 gap (NACK sent for a gap or
+       error), 4 dropped, 5 replay on NACK, 6 replay on timeout, 7 replay-buffer fault, 8 receive-buffer corrected,
+       9 receive-buffer fault, 10 shadow mismatch
+
+A flit with a corrected error counts once as corrected, and an uncorrectable flit once as uncorrectable, in the cycle
+it is checked.
+
+Safety mechanisms
+-----------------
+
+- Shadow packetizer: a second packetizer runs two fabric cycles behind on the same inputs, and its flits, sequence numbers
+  and W FIFO pops are compared with the primary's. Any difference sets FAULT bit 0 and counts a shadow mismatch.
+- Replay buffer: each word holds the flit, its sequence number and parity. Every replay read checks both; a wrong
+  sequence (an address fault) or parity sets FAULT bit 1 and counts a replay-buffer fault. The flit is sent as read.
+- Receive buffer: each word keeps the 72-bit codeword, checked again at readout. A corrected error is counted, an
+  uncorrectable one sets FAULT bit 1, counts a receive-buffer fault and answers SLVERR for that beat.
+- Self-test: SELFTEST bit 0 must make ``fault_shadow`` rise within a few cycles of the next flit, and bit 1 must make the
+  fabric see exactly one corrected check-bit error. Neither changes what the host sees.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read and write to one address in flight together
+     - Order free: the channels are independent, and the fabric node sees them in packet order.
+   * - Two requests with one ID to one node
+     - Leave in order; the node answers in order; the host sees the answers in order.
+   * - Two requests with one ID to different nodes
+     - The second waits until the first has been answered.
+   * - A locally answered burst-check error and a fabric request with one ID
+     - Answered in the order accepted.
+   * - Read and write requests ready in one cycle
+     - Alternate; a configuration response goes first.
+   * - A control flit and a new packet ready in one cycle
+     - The control flit goes first.
+   * - LINK_INIT, NACK and ACK ready in one cycle
+     - LINK_INIT, then NACK, then ACK; among nodes, the lowest node first.
+   * - NACK and replay timeout in one cycle
+     - One replay, from the NACK's E.
+   * - NACK during a replay
+     - Ignored if it names the replay's E, otherwise the replay restarts from the new E.
+   * - ACK during a replay
+     - Frees the acknowledged flits; the replay goes on.
+   * - New packet flit and replay read on the replay buffer in one cycle
+     - The write goes first; the replay read follows in the next cycle.
+   * - Event and write to its counter or STATUS bit in one cycle
+     - The event wins: a counter reads 1 after the clear, and a STATUS or FAULT bit stays set.
+   * - Configuration request while a configuration response is still waiting
+     - The request is dropped and counted as dropped (the fabric must not send one).
+   * - Host reset while a write packet is on the link
+     - The packet is finished with its own beats, then the flush is applied.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``fab_clk`` and ``host_clk`` through their controllers
+   * - Shift
+     - 1
+     - 1
+     - ``scan_clk`` on every scanned flop of both domains
+   * - Capture
+     - 1
+     - 0
+     - exactly two pulses of the domain named by ``scan_domain``, at its functional period; none in the other domain
+
+In test modes the reset synchronizers are bypassed, so ``fab_rst_n`` and ``host_rst_n`` act directly. The controllers'
+own flops are not scanned. The SoC test controller runs each pattern as follows:
+
+#. Set ``scan_mode`` to 1 with both resets high and both functional clocks running; wait 8 cycles of the slower clock.
+#. Set ``scan_en`` to 1, wait 4 ``scan_clk`` cycles, then shift with ``scan_clk`` (at most 1,000 cycles).
+#. Stop ``scan_clk`` low, set ``scan_domain``, set ``scan_en`` to 0, and wait 16 cycles of the pulsed domain's clock.
+   The controller passes exactly two functional pulses during this wait.
+#. Set ``scan_en`` to 1, wait 4 ``scan_clk`` cycles, and shift the result out while the next pattern shifts in.
+#. To leave test, stop ``scan_clk`` low, set ``scan_en`` and then ``scan_mode`` to 0, and reset both domains.
