@@ -93,8 +93,8 @@ Every functional input is registered in the block before use and every functiona
    * - ``scan_domain``
      - in
      - 1
-     - static
-     - Domain pulsed in capture: 0 fabric, 1 host
+     - test
+     - Domain pulsed in capture: 0 fabric, 1 host; set before ``scan_en`` falls
    * - ``scan_in_fab``, ``scan_out_fab``
      - in, out
      - 8, 8
@@ -156,9 +156,10 @@ While a reset or the handshake is in progress, ``axi_awready``, ``axi_wready`` a
 ``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat already offered before a fabric reset stays offered
 until taken, as AXI requires), and ``link_out_flit`` is idle during a fabric reset. A transfer accepted in the few cycles
 before READY falls is completed, with SLVERR if the fabric was reset. The handshake takes at most about 10 cycles of each
-clock, plus up to 19 fabric cycles to finish a packet in progress; READY is 1 again at the latest 64 ``host_clk`` cycles
-after the later reset is released. ``scan_mode`` must be 0 in functional operation and must not change while a domain
-is out of reset.
+clock, plus the time to finish a write packet in progress: up to 19 fabric cycles, or longer if a replay holds that packet
+(up to 513 cycles for each replay). Without a replay in progress, READY is 1 again at the latest 64 ``host_clk`` cycles
+after the later reset is released. ``scan_mode`` must be 0 in functional operation, and both domains must be reset after
+it returns to 0.
 
 AXI4 slave
 ----------
@@ -417,9 +418,11 @@ flits until it receives LINK_READY. On LINK_INIT the fabric must reset its expec
 node's sequence toward us to 0, discard its replay buffers toward us and every response to a request received before,
 and then send LINK_READY. After LINK_READY the fabric must send no flit of an earlier stream.
 
-The epoch is a 2-bit count kept in the host domain, advanced by every fabric reset and cleared by a host reset. Requests
-carry it and responses echo it. A response with another epoch is dropped, which guards against a fabric that answers
-late across a fabric reset. The LINK_READY rule covers the case that the epoch can't, both resets together.
+The epoch is a 2-bit count advanced by every fabric reset. Requests carry it and responses echo it. A response with
+another epoch is dropped without answering any request, which guards against a fabric that answers late across a fabric
+reset. Each domain keeps a copy, so a fabric reset alone advances it (the fabric side takes the host's copy plus one in
+the handshake) and a host reset alone leaves it unchanged (the host side takes the fabric's copy back). Both resets
+together start it at 0. The LINK_READY rule covers that case, which the epoch can't.
 
 What the fabric must do
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,8 +506,8 @@ Safety mechanisms
   sequence (an address fault) or parity sets FAULT bit 1 and counts a replay-buffer fault. The flit is sent as read.
 - Receive buffer: each word keeps the 72-bit codeword, checked again at readout. A corrected error is counted, an
   uncorrectable one sets FAULT bit 1, counts a receive-buffer fault and answers SLVERR for that beat.
-- Self-test: SELFTEST bit 0 must make ``fault_shadow`` rise within a few cycles of the next flit, and bit 1 must make the
-  fabric see exactly one corrected check-bit error. Neither changes what the host sees.
+- Self-test: SELFTEST bit 0 makes ``fault_shadow`` rise at most 8 fabric cycles after the next flit of our stream
+  leaves, and bit 1 makes the fabric see exactly one corrected check-bit error. Neither changes what the host sees.
 
 Where requests meet
 -------------------
@@ -570,8 +573,13 @@ In test modes the reset synchronizers are bypassed, so ``fab_rst_n`` and ``host_
 own flops are not scanned. The SoC test controller runs each pattern as follows:
 
 #. Set ``scan_mode`` to 1 with both resets high and both functional clocks running; wait 8 cycles of the slower clock.
-#. Set ``scan_en`` to 1, wait 4 ``scan_clk`` cycles, then shift with ``scan_clk`` (at most 1,000 cycles).
-#. Stop ``scan_clk`` low, set ``scan_domain``, set ``scan_en`` to 0, and wait 16 cycles of the pulsed domain's clock.
-   The controller passes exactly two functional pulses during this wait.
-#. Set ``scan_en`` to 1, wait 4 ``scan_clk`` cycles, and shift the result out while the next pattern shifts in.
-#. To leave test, stop ``scan_clk`` low, set ``scan_en`` and then ``scan_mode`` to 0, and reset both domains.
+#. Set ``scan_en`` to 1 and give 8 ``scan_clk`` cycles that shift nothing, then shift with ``scan_clk`` (at most 1,000
+   cycles). The controller opens the scan gate at exactly the eighth ``scan_clk`` rising edge after ``scan_en`` rises, so
+   the first shifting edge is the ninth.
+#. Keep ``scan_clk`` running, set ``scan_domain``, set ``scan_en`` to 0, and wait 10 ``scan_clk`` cycles (400 ns). The controller hands its branches from ``scan_clk`` to the
+   functional clock through a handshake clocked by both, and passes exactly two functional pulses during this wait.
+   ``scan_clk`` reaches no flop in capture.
+#. Set ``scan_en`` to 1, give 8 ``scan_clk`` cycles that shift nothing, and shift the result out while the next pattern
+   shifts in.
+#. To leave test, set ``scan_en`` and then ``scan_mode`` to 0 with ``scan_clk`` still running for 4 more cycles, and
+   reset both domains.

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. A second
+set of cases came from reading the plan and the requirements later. Each row gives the failing case, its severity, the
+fix now in the design or the reason for none, and the test or run that covers it. Runs named ``test=...`` are the
+top-level testbench's runs (see the test plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - After an idle period the root gate is closed. A single-beat read's ARVALID pulse is missed by a wake synchronizer
+       behind the gate, the FIFO still looks empty and the read hangs.
+     - high
+     - Destination-side pointer synchronizers and the wake logic are on the always-on branch. A non-empty FIFO, an AXI
+       VALID or an incoming flit opens the gate.
+     - ``test=wake``
+   * - R2
+     - One bad flit livelocks the link: every gap is NACKed and every NACK restarts go-back-N, cutting the replayed
+       packet before its tail.
+     - high
+     - One NACK per error, silent drop until a REPLAY marker at or below E, NACK repeated only on its timer, a NACK naming
+       the replay in progress ignored.
+     - message model; ``test=link_errors``
+   * - R3
+     - A write whose W beats pause holds the link and can deadlock a master that needs read data to produce W.
+     - high
+     - A write packet starts only when all its beats are in the W FIFO.
+     - ``test=pause``
+   * - R4
+     - Narrow and unaligned 16-beat writes take 19 flits with a strobe trailer.
+     - medium
+     - Strobe flits follow the header only when a beat's strobes differ from the lanes of address, size and burst.
+     - ``test=workload`` (FIGURE write16_cycles over full, narrow and unaligned writes), ``test=bursts``
+   * - R5
+     - The locked size of 74,000 is twice the requirement and the size check then accepts 111,000.
+     - medium
+     - No change to the locked limit (a ceiling). The requirement's 37,000 is held by the project's own count of logic
+       cells at the first synthesis, reported in the README.
+     - first synthesis, README
+   * - R6
+     - A stale response after a fabric reset completes a new read with the same ID to the same node.
+     - high
+     - A 2-bit reset epoch in every request, echoed by the response; an old epoch is acknowledged and dropped.
+     - ``test=fab_reset`` (the fabric model sends the stale answer on purpose)
+   * - R7
+     - The other domain's reset clears a FIFO half asynchronously: mixed beats, phantom beats, a multi-bit Gray jump.
+     - high
+     - A domain's reset clears only its own flops. The other side sees a synchronized flush request, and each side holds
+       its pointers at zero only once the other side is known to ignore them.
+     - ``test=host_reset``, ``test=fab_reset`` (reset swept over every cycle of a transfer); bridge unit test
+   * - R8
+     - Insertion delay over 3.5 ns with a four-cell controller and long scan_clk trunks.
+     - high
+     - Two cells per controller branch, controllers at their domains' load centres, trunks on met5.
+     - trial clock tree (runs/)
+   * - R9
+     - Controller flops unclocked in a mode that lacks one of their clocks.
+     - medium
+     - All three clocks in every mode, in the limits and in every SDC.
+     - sign-off ``--early`` in every mode
+   * - R10
+     - A crossing bounded at 16 ns where Gray pointers need 12.
+     - medium
+     - max_delay_ns = 12.0, and the fault outputs bounded at 12 ns.
+     - sign-off ``--early`` in every mode
+   * - R11
+     - No goal on insertion delay or skew.
+     - medium
+     - The project's own script measures insertion from each clock port through its controller and skew per domain,
+       in every mode at ss.
+     - clock-tree script (first full pass)
+   * - R12
+     - Power and IR judged at the typical corner understate the drop at ss.
+     - high
+     - Power and IR at ss_100C_1v60; the idle ratio on the same corner.
+     - sign-off power and ir (first full pass)
+   * - R13
+     - The sizing parameter cannot reach 37,000 on the plan's estimate, and depth 24 needs a pointer code with a one-bit
+       wrap.
+     - medium
+     - Count at the first synthesis and correct the planned size if short; non-power-of-two depths use the centre of a
+       Gray sequence.
+     - first synthesis; FIFO unit test at depth 24
+   * - R14
+     - The one-cycle ECC and sequence stage takes about 11 ns when the compare waits for correction.
+     - medium
+     - The raw sequence is compared with all 16 entries during the syndrome; the correction mask adjusts the results.
+     - placed timing of the receive checker (runs/)
+   * - R15
+     - Two framing errors turn a data flit into an idle flit and a packet silently loses a beat.
+     - high
+     - A 4-bit flit type under an (8,4) code of distance 4.
+     - ``test=link_errors`` (single and double framing errors)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Node A's read is cut by an uncorrectable beat; node B's whole response arrives before A's replay and B's tail
+       makes A's first beats visible, so the host sees A's data interleaved with B's.
+     - high
+     - The receive side accepts and acknowledges whole packets only. On an error the buffer's write pointer returns to the
+       packet's start and the NACK names the packet's header.
+     - ``test=multi_source``; receive-checker unit test
+   * - S2
+     - Both resets together return the epoch to the same value, so a late answer to a read issued before completes a new
+       read with the same ID.
+     - high
+     - After a fabric reset no request leaves until the fabric answers LINK_INIT with LINK_READY, which it sends only
+       once every response to earlier requests is discarded.
+     - ``test=both_resets``, ``test=fab_reset``
+   * - S3
+     - A host reset during a write packet flushes the W FIFO and leaves a packet without its tail.
+     - high
+     - The fabric side applies a host flush only between packets, and the host reset leaves the W storage and pointers
+       untouched until the handshake.
+     - ``test=host_reset`` (reset swept over the cycles of a write packet)
+   * - S4
+     - With both root gates closed and no traffic, a host reset's flush request is never sampled in the fabric domain.
+     - high
+     - The reset bridge runs on the always-on branches, and a pending handshake opens the root gate.
+     - ``test=wake`` (each reset alone when idle); bridge unit test
+   * - S5
+     - With a 16-entry W FIFO, back-to-back 16-beat writes stall the host about six cycles per burst, so throughput
+       depends on the depth.
+     - medium
+     - The W FIFO holds 24 entries whatever FIFO_DEPTH is.
+     - ``test=workload`` (sustained back-to-back write rate)

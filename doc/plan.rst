@@ -1,0 +1,548 @@
+Lonavala-NIU plan
+=================
+
+Lonavala-NIU connects the lockstep MCU cluster to the SoC's safety fabric, as one of the fabric's twelve network
+interfaces. The cluster issues AXI4 reads and writes on ``host_clk`` (75 MHz). We carry them across to ``fab_clk``
+(83.3 MHz), turn each transaction into a packet of 80-bit flits, and send the flits over a point-to-point link with
+flit-level replay. Answers come back on the same link from up to 16 fabric nodes, are corrected and checked for order,
+wait in a store-and-forward buffer and return on the AXI4 R and B channels. The block is built flat as one level,
+``lonavala_niu``, on sky130hd, with about 37,000 cells and six SRAM macros. What is seen at the ports and in the
+configuration registers is given in the Lonavala-NIU interface document, and this plan does not repeat its rules.
+
+Data flow and units
+-------------------
+
+A write enters the AXI slave front on ``host_clk``. The front registers all five channels, checks the burst, pushes each
+beat into the W FIFO and, once the last beat is in, pushes the AW entry into the AW FIFO. A read goes into the AR FIFO
+when it is accepted. On the fabric side the transaction tracker picks the next request, reserves receive-buffer space
+for its answer and starts the packetizer, which sends the header, any strobe flits and the data flits at one flit per
+cycle. Each flit is written into the replay buffer as it enters the link output register. A second packetizer runs two
+cycles behind on the same inputs, and the shadow check compares the two.
+
+On the way back, a flit is taken into the link input register, and in the next cycle the receive checker corrects it,
+checks its framing and compares its sequence with the sending node's expected sequence. Accepted beats are written into
+the receive buffer and a packet becomes visible at its tail. The readout reads committed words in order, checks their
+code a second time and pushes R beats and B responses into the fabric-to-host FIFOs, from which the AXI front returns
+them. Configuration packets from the safety manager take the same receive path and are answered by configuration
+responses on the transmit path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 40 10
+
+   * - Unit
+     - Module
+     - Domain
+     - Job
+     - Cells (estimate)
+   * - AXI slave front
+     - ``niu_axi_slave``
+     - host
+     - register slices on all five channels, burst checks, AW entry pushed after the last beat with its partial-strobe
+       flag
+     - 1,000
+   * - Host outstanding table
+     - ``niu_host_tracker``
+     - host
+     - 16 reads and 16 writes, answers in order per ID, local SLVERR answers, SLVERR for everything outstanding at a
+       fabric reset
+     - 800
+   * - Asynchronous FIFOs (AW, W, AR, R, B)
+     - ``niu_async_fifo``
+     - both
+     - Gray pointers, destination-side synchronizers on the always-on branch, storage written in the source domain,
+       pointers cleared by the flush handshake
+     - 10,700 at depth 16
+   * - Reset bridge
+     - ``niu_reset_bridge``
+     - both
+     - flush requests and acknowledgements between the domains, READY gating, reset epoch
+     - 150
+   * - Transaction tracker
+     - ``niu_txn_tracker``
+     - fab
+     - read, write and configuration-response arbitration, per-ID ordering, receive-buffer reservation, outstanding
+       table
+     - 1,500
+   * - Packetizer
+     - ``niu_packetizer``
+     - fab
+     - header, (72,64) encode, sequence numbers, strobe flits
+     - 2,500
+   * - Shadow check
+     - ``niu_shadow_check``
+     - fab
+     - second ``niu_packetizer`` two cycles behind, compare of flits, sequence numbers and W FIFO pops
+     - 3,000
+   * - Replay controller
+     - ``niu_replay``
+     - fab
+     - replay buffer pointers, cumulative ACK, NACK and timeout replay, transmit multiplexer, link output register
+     - 1,500
+   * - Receive checker
+     - ``niu_rx_check``
+     - fab
+     - link input and decode registers, SEC-DED correction, framing check, expected-sequence table, packet rules
+     - 2,500
+   * - ACK generator
+     - ``niu_ack_gen``
+     - fab
+     - ACK coalescing per node, NACK and its timer, LINK_INIT
+     - 1,000
+   * - Receive buffer
+     - ``niu_rx_buffer``
+     - fab
+     - in-order writes, commit at the tail, rollback on an error, readout with a second ECC check, R and B split
+     - 1,800
+   * - Configuration
+     - ``niu_config``
+     - fab
+     - registers and counters reached only by configuration packets, fault flags
+     - 1,500
+   * - SRAM wrappers (2)
+     - ``niu_sram_512x96``
+     - fab
+     - three macros each, registered address and data, address tag for the check
+     - 800
+   * - Clock controllers (2)
+     - ``niu_occ``
+     - each
+     - glitch-free mux, pulse gate and root gate, in two cells per branch
+     - 150
+   * - Wake, synchronizer, reset synchronizer and clock-gate cells
+     - ``niu_wake``, ``niu_sync``, ``niu_rst_sync``, ``niu_clock_gate``
+     - each
+     - root gate enables, wrappers of kit cells
+     - 200
+
+``niu_host_core`` holds the front and the outstanding table, and ``niu_fab_core`` holds the fabric units. The sum is
+about 29,000 cells before buffering at ``FIFO_DEPTH`` 16. These figures are estimates until the first synthesis (see
+Sizing).
+
+Link format and protocol
+------------------------
+
+A flit is 80 bits: 64 payload bits, 8 check bits of a Hsiao (72,64) SEC-DED code over the payload, and a framing byte
+that carries a 4-bit flit type under an (8,4) code of distance 4. Data flits carry no sequence number, so the framing
+code must show any two errors, or a damaged data flit could pass for an idle one. An idle flit is all zeros and is
+itself a codeword. A packet is a header, optional strobe flits, data flits and a tail. For example, a full 16-beat
+write is a HEAD_REQ header, 15 DATA flits and a TAIL, 17 flits in 17 cycles, and a write whose strobes differ from the
+lanes that AXI gives for its address, size and burst carries two STROBE flits after the header (19 flits). A header
+holds the sequence number, node, AXI ID, opcode, length, size, burst, protection, 28 address bits, the strobe flag and
+the reset epoch.
+
+Each stream numbers its sequenced flits modulo 1024. Our stream is held in the replay buffer at ``seq[8:0]`` until
+the fabric acknowledges it, so at most 512 flits are outstanding and no sequence can be taken for one a window earlier.
+At full rate the window lasts 512 fabric cycles (6.1 us), and our stream stalls only if the fabric's acknowledgement
+takes longer than that. The fabric acknowledges our flits one by one, so our replay may start inside a packet. We
+accept and acknowledge the 16 response streams a whole packet at a time (see Decisions made during design).
+
+Recovery is go-back-N, and one error gives one replay. The receiver sends one NACK naming the sequence it expects,
+drops that stream until a REPLAY marker at or below that sequence arrives, and repeats the NACK only when its timer
+expires. The sender answers with a REPLAY marker and then the stored flits from that sequence on, and it ignores a NACK
+that names the replay it is already sending. A replay also starts when the replay timer expires with flits
+unacknowledged. Control flits (ACK, NACK, REPLAY, LINK_INIT, LINK_READY) carry no sequence number and are never
+stored. Field layouts, the packet kinds and the rules are in Lonavala-NIU interface, sections Link format and Link
+protocol.
+
+Memories
+--------
+
+Each buffer is 512 words of 96 bits in three ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.5 um), inside
+``niu_sram_512x96``. The wrapper registers address, data and controls at edge n, the macros sample them at edge n+1 and
+give read data after the falling edge of that cycle, and the wrapper registers the data at edge n+2. The macros have
+typical Liberty only, so figures that rest on them are estimates.
+
+- Replay buffer (``u_fab/u_replay_ram``). Port 0 only. The packetizer writes each flit once, and a replay reads while
+  the packetizer is held, so one port is enough. Port 1 is deselected and tied off. A word holds the flit (80 bits), its
+  sequence number (10) and parity in the remaining 6 bits. Each replay read checks the stored sequence against the
+  address, which shows an address fault, and the parity.
+- Receive buffer (``u_fab/u_rx_ram``). Port 0 writes accepted beats at line rate while port 1 reads toward the host. A
+  word keeps the 72-bit codeword as corrected and the fields that route it (AXI ID, response, last, B or R, node and
+  beat index) with check bits over them. Space for each answer is reserved when its request leaves (len+1 words for a
+  read, one for a write). With 16 reads of 16 beats and 16 writes outstanding, at most 16 x 16 + 16 = 272 of the 512
+  words are reserved, so the reservation can't hold up a request, and no response is dropped for lack of space.
+
+Clocks and controllers
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Edge
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``fab_clk``
+     - SoC PLL
+     - east
+     - 12.0
+     - 0.36
+     - 0.05
+   * - ``host_clk``
+     - cluster PLL
+     - west
+     - 13.33
+     - 0.40
+     - 0.05
+   * - ``scan_clk``
+     - SoC test controller
+     - south
+     - 40.0
+     - 1.20
+     - 0.05
+
+``fab_clk`` and ``host_clk`` are asynchronous. Setup uncertainty is 3% of each period. Each fast clock enters its
+controller (``u_fab_occ``, ``u_host_occ``), whose glitch-free mux is one clock gate per source followed by an OR. The
+fast source's gate also does the work of the pulse gate and the root gate. Its enable is the mux select, in capture a
+window that passes two functional pulses when ``scan_domain`` names that domain, and in functional mode the wake
+enable. The controller has two such fast gates, one for the always-on branch (without the wake term) and one for the
+gated branch. So each fast clock still crosses a glitch-free mux, a pulse gate and a root gate, in two cells (about
+0.7 ns at ss) instead of four. The controllers' flops are not scanned. All three clocks are defined in all three modes,
+because each controller has flops on both of its input clocks.
+
+The always-on branch clocks the link input and decode registers, the AXI input slices, the destination-side pointer
+synchronizers of all five FIFOs, the reset bridge and the wake logic. Everything else is on the gated branch, which
+stops when the domain is idle (no transaction, all FIFOs empty on its side, all flits acknowledged, no ACK pending, no
+timer running, no handshake) and starts again on any incoming flit, AXI VALID, non-empty FIFO or pending handshake.
+The always-on branch has about 600 of the block's roughly 9,000 flops (an estimate). The clock trees alone would use
+most of the specification's idle limit of 15% of full-load power, so the gate has to sit next to the root, where it
+stops nearly the whole tree.
+
+Insertion delay is budgeted at ss, in all modes, from the clock port (``scan_clk`` in shift) through the controller
+to any flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+     - Basis
+   * - Trunk, pin to controller
+     - 0.6
+     - pins face their controllers, met5 under a double-width rule, sized drivers
+   * - Controller
+     - 0.8
+     - clock gate and OR, about 0.7 ns at ss
+   * - Tree, controller to flops and macros
+     - 2.0
+     - four levels of clock buffers at about 0.45 ns each, plus wire
+   * - Total
+     - 3.4
+     - 0.1 ns inside the specification's 3.5 ns
+
+The controllers sit at their domains' load centres, and ``scan_clk`` enters the south edge between them, because in
+shift it must reach both. Skew is held to 0.6 ns within each domain, with the gated and the always-on branches
+balanced against each other, since port registers and crossing registers sit on both. A trial tree on the placed trial
+netlist checks this split before the floorplan is fixed, and a script of the project measures insertion and
+skew per domain in each mode.
+
+The root gate's enable comes from registers on the always-on branch, launched at a leaf about 3.4 ns after the clock
+port, and must reach the gate, which the clock reaches about 0.6 ns after the port. That leaves 12.0 + 0.6 - 3.4 =
+9.2 ns, less 0.36 ns of uncertainty, about 0.2 ns of OCV on the two clock paths, 0.6 ns of clock-to-output and about
+0.3 ns of gate setup, so about 7.5 ns of logic after the 5% derate. The wake logic therefore stays within a few gate
+levels of its registers.
+
+Resets and the flush handshake
+------------------------------
+
+``fab_rst_n`` and ``host_rst_n`` are active low, asserted asynchronously and released through ``niu_rst_sync`` in
+each domain, and bypassed to the pin when ``scan_mode`` is 1. A domain's reset clears only that domain's flops. The
+other domain learns of it through ``niu_reset_bridge``. The reset side raises a request, the other side acknowledges
+it once it can apply the flush, and each side holds its FIFO pointers at zero only while the other side is known
+to ignore them. This avoids the failure in which a reset in one domain clears a FIFO half asynchronously and the
+other domain reads mixed beats or a multi-bit Gray jump. READY falls from the host side's synchronized view of both
+resets and of the handshake, and a transfer accepted in the few cycles before it falls is completed, with SLVERR if
+the fabric side was reset.
+
+A host reset alone flushes the host-to-fabric FIFOs, and the fabric side drops the answers to all transactions
+issued before it. The fabric side applies the flush only between packets, so a write packet on the link is finished
+with its own beats. A fabric reset alone clears the link state and advances the 2-bit reset epoch that the host
+domain keeps. The host side then answers all outstanding transactions with SLVERR, and the block sends LINK_INIT and
+no request until the fabric answers LINK_READY. The minimum length of each reset and the time until READY returns are
+given in Lonavala-NIU interface, section Clocks and resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks at the flops
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``fab_clk`` and ``host_clk`` through their controllers
+     - ``constraints/func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on all scanned flops of both domains
+     - ``constraints/shift.sdc``
+   * - ``capture``
+     - 1
+     - 0
+     - two pulses of the domain named by ``scan_domain``, at its functional period, none in the other
+     - ``constraints/capture.sdc``
+
+Crossings between the domains keep ``set_max_delay 12.0 -ignore_clock_latency`` with ``set_false_path -hold`` in
+all modes. Clock groups appear only behind the controllers' muxes, as physically exclusive. Placement and repair use
+one flow constraint file (``constraints/flow.sdc``) with ``scan_mode`` and ``scan_en`` left free, so that shift paths
+between the two trees get hold repair.
+
+There are 8 fabric chains and 5 host chains. Each holds at most 900 flops (the specification's limit is 1,000), none
+mixes domains, and none ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is a rectangle 1.3 times as wide as it is tall, fixed at RTL freeze so that standard cells and macros fill 45%
+of it. The first sizing is as follows, with the cell area an estimate until the first synthesis gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Six macros, 6 x 683.1 x 416.5 um
+     - 1.707 mm²
+   * - The planned 37,000 cells, about 9,000 scan flops at 26.3 um² and 28,000 other cells at about 8 um²
+     - 0.460 mm²
+   * - Cells and macros
+     - 2.168 mm²
+   * - Core at 45%, 2.168 / 0.45
+     - 4.82 mm²
+   * - Width, sqrt(4.82 x 1.3) mm, and height, width / 1.3
+     - 2,500 x 1,925 um
+
+The floorplan script computes the outline from the synthesized cell area in the same way. Because the macros take a
+third of the core, the cells sit at under 20% density in what is left, so the placement is arranged to keep wires
+short along the data flow rather than to relieve congestion.
+
+::
+
+    north +-------------------------------------------------------------+
+          | host | [replay 0]  [replay 1]  [replay 2]   port 0 faces S   |
+     west | AXI  |   packetizer     shadow region        TX mux, out  -> | east
+     AXI  | FIFO |   readout, R and B FIFO fabric side, tracker  fab OCC | link_out
+     pins | host |  [rx buf 0]  [rx buf 1]  [rx buf 2]   read port N     | fab_clk
+          | OCC  |   receive write registers, config    checker, ACK <- | link_in
+    south +-- scan, fault, scan_clk ------------------------------------+
+
+The replay row stands against the north edge, with the port-0 pins of each macro (bottom and left edges) facing the
+logic below. The receive row stands in the lower half, with its write port (port 0, bottom and left) facing the
+receive logic below and its read port (port 1, top and right) facing the readout above. A row of three macros with
+60 um channels between them is 3 x 683.1 + 2 x 60 = 2,169 um long. Both rows keep a 60 um channel to the east edge,
+which leaves about 270 um on the west side for the host column. The two rows take 833 um of the 1,925 um height, and
+the receive row's lower edge sits at about 22% of the height (about 420 um), which leaves room below it for the checker
+and the receive write registers. The replay row is flush with the north core edge, so that no strip of rows too
+narrow for tap cells is left above it. Macros are found by query and placed by the
+floorplan script from this data flow, not by the stock macro placer.
+
+The shadow packetizer (everything under ``u_fab/u_shadow``) has its own placement region, at least 100 um from the
+primary packetizer (``u_fab/u_packetizer``), so that one local defect can't corrupt both copies in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - west, upper part
+     - ``axi_aw*``, ``axi_w*``, ``axi_ar*``
+     - 183
+   * - west, lower part
+     - ``axi_b*``, ``axi_r*``
+     - 81
+   * - west, facing the host controller
+     - ``host_clk``, ``host_rst_n``
+     - 2
+   * - east, upper part
+     - ``link_out_flit[79:0]``
+     - 80
+   * - east, lower part
+     - ``link_in_flit[79:0]``
+     - 80
+   * - east, facing the fabric controller
+     - ``fab_clk``, ``fab_rst_n``
+     - 2
+   * - south
+     - ``scan_mode``, ``scan_en``, ``scan_domain``, ``scan_in_*``, ``scan_out_*``, ``fault_shadow``, ``fault_link``
+     - 31
+   * - south, between the two controllers
+     - ``scan_clk``
+     - 1
+
+The pin order is kept in ``constraints/pin_order.cfg`` and placed by script. Each port is registered next to
+its pin. Signals route on met1 to met5.
+
+Power grid
+----------
+
+The grid uses met4 for vertical straps and met5 for horizontal straps. It is fed where the SoC's straps meet the block
+edge, on met5 at the east and west edges. The met4 straps stop at the macros, and the met5 straps cross the macro
+rows and connect to the met4 supply straps inside the macros (``vccd1``, ``vssd1``).
+
+Power and IR drop are judged at ss (1.60 V, 100 C) with the sustained workload and 6 mW for each SRAM at full rate.
+The limit is 3% per rail, 48 mV at 1.60 V. Each SRAM draws 6 / 1.60 = 3.75 mA, so the six draw 22.5 mA. We use the slow
+corner because at the same power the current is higher and the 3% limit lower there than at 1.80 V (3.33 mA and
+54 mV). With feeds on both edges the farthest point is the vertical centre line, 1,250 um from either edge. A met5 strap
+fed at both ends and loaded evenly drops I x R / 8 at its centre. For example, straps 1.6 um wide (44.5 ohm over
+2,500 um at 0.0285 ohm per square) at a 27.2 um pitch give about 70 straps a rail, and a total of 45 mA (the SRAMs and
+as much again for the cells, a planning figure) then drops about 3.5 mV on met5. Most of the 48 mV is therefore left
+for met4, the followpin rails, the vias and the macros' internal grids, and the sign-off IR analysis on the routed
+layout decides.
+
+Timing budget
+-------------
+
+All figures are at ss with 5% OCV, early and late, on cells and nets. Port budgets count from the mean clock arrival
+at the port registers, so the insertion delay does not eat into them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15
+
+   * - Path
+     - Derivation
+     - Left for logic
+   * - Internal, ``fab_clk``
+     - 12.0 - 0.36 uncertainty - about 0.2 clock OCV below the common point - about 0.15 setup, then / 1.05
+     - about 10.8 ns
+   * - Internal, ``host_clk``
+     - 13.33 - 0.40 - 0.2 - 0.15, then / 1.05
+     - about 12.0 ns
+   * - Link input to first register, last register to link output
+     - 12.0 - 5.4 port budget - 0.36
+     - about 6.2 ns
+   * - AXI input to first register, last register to AXI output
+     - 13.33 - 4.7 - 0.40
+     - about 8.2 ns
+   * - Scan ports in shift
+     - 40.0 - 16.0 - 1.2
+     - about 22.8 ns
+   * - Crossings and fault outputs
+     - ``set_max_delay 12.0`` (the fault outputs' 16 ns is met by the tighter bound)
+     - 12.0 ns
+
+The first register of each input sits beside its pin, so the port paths are short. The first placement target is a
+placed worst slack at ss, with scan flops, clock gates, OCV and uncertainty in, within 0.6 ns (5%) of the period.
+
+ECC correction, the framing check and the sequence compare share one cycle in the receive checker. Done one after the
+other the stage takes about 11 ns at ss (clock-to-output 0.8, syndrome 1.9, decode and fanout 1.3, correction 0.4, 16:1
+read of the table 2.9, compare 1.9, decision 1.8), which does not fit. So the raw sequence is compared with all 16 table
+entries while the syndrome is computed, the correction mask then adjusts the 16 results (a corrected sequence bit flips
+that compare), and the corrected node selects one. That takes 0.8 + 1.9 + 1.3 + 0.4 + 1.3 (select) + 1.8 = about
+7.5 ns, inside the 10.8 ns. These stage delays are estimates until placed timing of the checker.
+
+The SRAM read data arrives after the falling edge, 6.0 ns after the macro samples the address, plus the macro's
+output delay (about 0.5 ns on the typical model, with the 10% derate that the constraints put on it). The read register
+beside the macro captures at 12.0 - 0.36 ns less its setup, which leaves about 5 ns for the wire from the macro pins.
+This is an estimate, because it rests on the typical-only model.
+
+The NACK-to-replay loop is fixed at no more than seven fabric cycles, from the link input register to the first
+replayed flit in the link output register. We use five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - NACK in the link input register
+   * - 1
+     - NACK in the checker's decode register
+   * - 2
+     - replay pointer and SRAM address register
+   * - 3
+     - macro samples the address, REPLAY marker enters the link output register
+   * - 4
+     - read data register, after the macro's falling-edge output
+   * - 5
+     - first replayed flit in the link output register
+
+Of the two spare cycles, one absorbs a packetizer flit that is already on its way when the NACK comes. It still goes
+to the link before the marker, and its write to port 0 goes first, so the first replay read waits a cycle.
+
+Sizing
+------
+
+The sizing parameter is ``FIFO_DEPTH`` (8 to 24, nominal 16), the depth of the AW, AR, R and B FIFOs. The W FIFO
+holds 24 entries whatever the depth (see Decisions made during design). A depth that is not a power of two uses the
+centre of the next power-of-two Gray sequence, whose wrap also changes one bit. Throughput does not depend on the
+depth.
+
+One entry across AW (53 bits with the partial-strobe flag), AR (52), R (71) and B (6) is 182 bits, so each step of 8
+entries adds 1,456 storage flops, or roughly 1,900 to 3,400 cells with their write enables and read multiplexers. The
+count is taken at the first synthesis as the sign-off command's logic cells (buffers and ties aside), and
+``FIFO_DEPTH`` is then set to come nearest 37,000. If the count is still short at 24, the planned size is corrected,
+not padded. On the estimates above the count is about 29,000 at 16 and 32,500 at 24, so the correction is likely.
+
+The host chains bound the depth too. AW and AR storage is in the host domain, so each entry of depth adds 105 host
+flops. The host domain has about 1,752 (W storage) + 105 x ``FIFO_DEPTH`` + about 1,000 (slices, outstanding table,
+pointers) flops, about 4,400 at depth 16, against 4,500 for five chains of 900. A larger depth needs host chains
+longer than 900 flops (up to the limit of 1,000, about depth 21) or a sixth host chain, which changes the port list.
+The first synthesis gives the real flop counts.
+
+Decisions made during design
+----------------------------
+
+These decisions add to the first plan or change it. The first five answer the failing cases S5, S1, S2, S3 and S4
+of the Design review document, section Second review.
+
+W FIFO of 24 entries
+    A write packet starts only when all its beats are in the W FIFO, so with 16 entries the FIFO is full when the last
+    beat of a 16-beat burst goes in, and the host waits until the fabric side has popped a beat and the host has seen
+    it. That loop takes the write pointer into the fabric domain (two synchronizer stages, about 1.5 cycles or 18 ns
+    on average), the tracker's start and the header (2 cycles, 24 ns), the first data pop (1 cycle, 12 ns), and the
+    read pointer back with the registered WREADY (about 2.5 host cycles, 33 ns), about 87 ns in all. Back-to-back
+    bursts would then take about 16 + 6 = 22 host cycles each, 73% of the bus rate, although the link carries 16 beats
+    in 17 fabric cycles (204 ns, less than the host's 213 ns for 16 beats). With 24 entries the host has 8 free
+    entries while the loop runs, more than the six or seven it needs, and the fabric side drains faster (12.0 ns a beat)
+    than the host fills (13.33 ns), so the host does not wait. The testbench's workload run measures the sustained write
+    rate.
+
+Whole-packet acceptance on the receive side
+    The receive side accepts and acknowledges response packets whole. Beats are written as they arrive but become
+    visible only at the tail, and on an error the buffer's write pointer returns to the packet's start and the NACK
+    names the packet's header. Without this, node A's 16-beat read cut at beat 6 by an uncorrectable flit, followed by
+    node B's whole response before A's replay, would let B's tail commit A's first six beats, and the host would see a
+    partial packet. The fabric still gets per-flit acknowledgement of our stream.
+
+LINK_INIT and LINK_READY
+    The reset epoch is kept in the host domain, so a host reset clears it and a fabric reset advances it. When both
+    resets come together the epoch can return to the value that requests issued before carried, and a late answer
+    would then complete a new read with the same ID. After a fabric reset we therefore send LINK_INIT and no request
+    until the fabric answers LINK_READY, which it sends only after discarding all answers to earlier requests.
+
+Host flush between packets
+    The fabric side applies a host flush only between packets, and a host reset leaves the W storage and pointers
+    untouched until the handshake. Otherwise a host reset in the middle of a write packet would flush its remaining
+    beats and leave a packet without its tail on the link.
+
+Handshake on the always-on branch
+    The reset bridge runs on the always-on branches, and a pending flush request or acknowledgement opens the root
+    gate. With both gates closed and no traffic, a request on the gated branch would never be sampled.
+
+AW entry after the last W beat
+    The AXI front pushes the AW entry only after the last beat of its write, with a flag that says whether some beat's
+    strobes differ from the lanes of its address, size and burst. The header's strobe bit is then known when the packet
+    starts, the fabric side does not hold an AW whose beats are still arriving, and a host reset in mid-burst leaves
+    nothing of that write on the fabric side. The tracker still waits until the W FIFO shows len+1 beats, because the
+    two FIFOs' pointers cross with different synchronizer delays.
+
+Burst checks answered locally
+    Bursts that AXI or the link can't carry (length above 16, a size wider than the bus, the reserved burst type, an
+    illegal WRAP, an INCR across 4 KB) are answered with SLVERR by the host side without a packet. They cost no link
+    bandwidth and no receive-buffer space, and the outstanding table keeps them in order with fabric answers of the
+    same ID.
+
+16 outstanding per channel
+    The host side holds at most 16 reads and 16 writes. This sizes the outstanding table, and with the reservation
+    above it keeps at most 272 receive-buffer words reserved.
