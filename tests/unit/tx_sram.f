@@ -1,0 +1,3 @@
+rtl/niu_sram_512x96.sv
+model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v
+tests/unit/tx_sram_tb.sv
