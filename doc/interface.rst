@@ -372,8 +372,11 @@ Our stream
 
 Every flit of our stream (requests and configuration responses) is written into the 512-entry replay buffer at
 ``seq[8:0]`` as it is sent and stays there until acknowledged. ACK(s) acknowledges every flit up to and including s.
-At most 512 flits are unacknowledged, so a packet waits until it fits. The fabric acknowledges per flit, so an ACK may
-fall inside a packet.
+A packet waits until it fits in the window, which the block keeps at 508 unacknowledged flits (four short of the
+512-entry buffer, because the window is counted a cycle ahead of the start). The fabric acknowledges per flit, so an ACK
+may fall inside a packet. A NACK(E) is taken only for E from the oldest unacknowledged flit up to the next one to be sent,
+and it also acknowledges every flit before E. A NACK naming the next flit to be sent gives a REPLAY marker alone, which
+lets the fabric leave its drop mode.
 
 On NACK(E), or when the replay timer expires with flits unacknowledged (E is then the oldest), the block sends a
 REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. A NACK that
@@ -406,8 +409,8 @@ header sequence equals E is accepted. Then:
 - A response whose epoch is not the current one, a configuration packet from a node other than 15, and a response that
   matches no outstanding request are accepted on the link (and acknowledged) but dropped, and counted as dropped.
 
-The receive buffer holds 512 beats. Space is reserved when a request leaves (len+1 beats for a read, one for a write),
-so the fabric never has to wait for space. A packet that would overflow the buffer's physical space (only possible if
+The receive buffer holds 512 beats. Space is reserved when a request leaves (len+1 beats for a read, one for a write,
+out of 480, the rest covering reservations made a cycle late), so the fabric never has to wait for space. A packet that would overflow the buffer's physical space (only possible if
 the fabric sends unrequested responses) is dropped and counted.
 
 Link init and the epoch
@@ -464,7 +467,8 @@ write is acknowledged by a configuration response with data 0. An unused index a
      - REPLAY_TIMEOUT
      - RW
      - 512
-     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay
+     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay; at least 64 (the timer
+       does not run during a replay)
    * - 0x03
      - NACK_TIMEOUT
      - RW

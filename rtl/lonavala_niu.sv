@@ -168,7 +168,6 @@ module lonavala_niu #(
   logic                  w_push;
   w_entry_t              w_push_data;
   logic                  w_full;
-  logic                  w_valid;
   w_entry_t              w_data;
   logic [WCW-1:0]        w_count;
   logic [W_DEPTH*W_W-1:0] w_entries;
@@ -228,7 +227,7 @@ module lonavala_niu #(
     .rd_clk_on (fab_clk_on),
     .rd_clear  (fab_clear),
     .rd_pop    (w_pop),
-    .rd_valid  (w_valid),
+    .rd_valid  (),
     .rd_data   (w_data),
     .rd_count  (w_count),
     .rd_entries(w_entries),
@@ -365,7 +364,6 @@ module lonavala_niu #(
     .aw_valid      (aw_valid),
     .aw_data       (aw_data),
     .aw_pop        (aw_pop),
-    .w_valid       (w_valid),
     .w_data        (w_data),
     .w_count       (w_count),
     .w_entries     (w_entries),

@@ -18,7 +18,6 @@ module niu_fab_core
   input  logic                   aw_valid,
   input  aw_entry_t              aw_data,
   output logic                   aw_pop,
-  input  logic                   w_valid,
   input  w_entry_t               w_data,
   input  logic [WCW-1:0]         w_count,
   input  logic [W_DEPTH*W_W-1:0] w_entries,

@@ -120,7 +120,7 @@ package niu_pkg;
     logic [1:0]  kind;
     logic [3:0]  node;      // destination
     logic [3:0]  axi_id;
-    logic [3:0]  len;       // beats - 1 (writes), 0 otherwise
+    logic [3:0]  len;       // beats - 1 of reads and writes
     logic [2:0]  size;
     logic [1:0]  burst;
     logic [2:0]  prot;
