@@ -109,6 +109,8 @@ module niu_fab_core
   logic        ev_framing;
   logic        ev_gap;
   logic        ev_dropped;
+  logic        ev_check_dropped;
+  logic        ev_buffer_dropped;
   logic        ev_buffer_corrected;
   logic        ev_buffer_fault;
 
@@ -315,7 +317,7 @@ module niu_fab_core
     .wr_beat         (rx_wr_beat),
     .wr_last         (rx_wr_last),
     .commit          (rx_commit),
-    .abort           (rx_abort),
+    .wr_abort        (rx_abort),
     .buffer_free     (rx_buffer_free),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req         (cfg_req),
@@ -323,7 +325,7 @@ module niu_fab_core
     .ev_uncorrectable(ev_uncorrectable),
     .ev_framing      (ev_framing),
     .ev_gap          (ev_gap),
-    .ev_dropped      (ev_dropped),
+    .ev_dropped      (ev_check_dropped),
     .busy            (rx_busy)
   );
 
@@ -362,7 +364,7 @@ module niu_fab_core
     .wr_beat         (rx_wr_beat),
     .wr_last         (rx_wr_last),
     .commit          (rx_commit),
-    .abort           (rx_abort),
+    .wr_abort        (rx_abort),
     .free            (rx_buffer_free),
     .ram_wr_en       (rxbuf_wr_en),
     .ram_wr_addr     (rxbuf_wr_addr),
@@ -387,6 +389,7 @@ module niu_fab_core
     .b_free          (b_free),
     .ev_corrected    (ev_buffer_corrected),
     .ev_fault        (ev_buffer_fault),
+    .ev_dropped      (ev_buffer_dropped),
     .busy            (buffer_busy)
   );
 
@@ -435,6 +438,8 @@ module niu_fab_core
     .fault_link         (fault_link),
     .busy               (config_busy)
   );
+
+  assign ev_dropped = ev_check_dropped | ev_buffer_dropped;
 
   // Registered so the root gate enable starts from a flop
   always_ff @(posedge clk_on or negedge rst_n) begin

@@ -1,0 +1,3 @@
+rtl/niu_pkg.sv
+rtl/niu_config.sv
+tests/unit/rx_config_tb.sv
