@@ -160,7 +160,7 @@ SoC test controller
 -------------------
 
 The block has 8 scan chains in the fabric domain (``scan_in_fab[7:0]`` to ``scan_out_fab[7:0]``) and 5 in the host
-domain (``scan_in_host[4:0]`` to ``scan_out_host[4:0]``). No chain mixes domains, and each holds at most 900 flops. The
+domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains, and each holds at most 900 flops. The
 routed netlist gives the length and order of each chain. The clock controllers' flops are not scanned, which is
 why the functional clocks keep running through test. In capture the controller of the domain named by
 ``scan_domain`` (0 fabric, 1 host) passes two pulses of that domain's clock at its functional period, and the other

@@ -102,7 +102,7 @@ Every functional input is registered in the block before use and every functiona
      - Scan chains of the fabric domain
    * - ``scan_in_host``, ``scan_out_host``
      - in, out
-     - 5, 5
+     - 6, 6
      - scan_clk
      - Scan chains of the host domain
    * - ``fault_shadow``

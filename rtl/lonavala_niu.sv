@@ -1,6 +1,6 @@
 // Lonavala-NIU: AXI4 slave on host_clk, protected flit link with replay on fab_clk
 module lonavala_niu #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 20
 ) (
   // fabric link, east
   input  logic        fab_clk,
@@ -55,8 +55,8 @@ module lonavala_niu #(
   input  logic        scan_domain,
   input  logic [7:0]  scan_in_fab,
   output logic [7:0]  scan_out_fab,
-  input  logic [4:0]  scan_in_host,
-  output logic [4:0]  scan_out_host,
+  input  logic [5:0]  scan_in_host,
+  output logic [5:0]  scan_out_host,
   output logic        fault_shadow,
   output logic        fault_link
 );

@@ -77,8 +77,8 @@ module tb_pulse;
   logic        scan_domain;
   logic [7:0]  scan_in_fab;
   logic [7:0]  scan_out_fab;
-  logic [4:0]  scan_in_host;
-  logic [4:0]  scan_out_host;
+  logic [5:0]  scan_in_host;
+  logic [5:0]  scan_out_host;
   logic        fault_shadow;
   logic        fault_link;
 

@@ -1,0 +1,84 @@
+# Lonavala-NIU
+
+BUILD ?= build
+DESIGN ?= design.json
+TOP := lonavala_niu
+
+# Run-time copies of the SRAM views: the Liberty without the 0.04 ns slew limit on
+# address and mask pins, and the LEF with an antenna gate area on each input pin
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT := $(BUILD)/kit
+SRAM_LIB := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(KIT)/$(SRAM).lef
+
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LEF)
+MODES := func shift capture flow
+
+.PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+pdn: $(BUILD)/pdn/$(TOP).odb
+scan: $(BUILD)/scan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+$(SRAM_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+	test $$(grep -c 'max_transition *: *0.04' $@) -eq 0
+
+$(SRAM_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# A stage runs again when the content of one of its inputs changes, whatever the
+# files' dates: each stage keeps the sums of its inputs in a file that is rewritten
+# only when they differ.
+define inputs_of
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(sort $(2)); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call inputs_of,synth,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)))
+$(eval $(call inputs_of,floorplan,$(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl \
+  constraints/pin_order.cfg $(CONSTRAINTS),CELL_AREA_UM2=$(CELL_AREA_UM2)))
+$(eval $(call inputs_of,pdn,$(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON) flow/pdn.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_of,scan,$(BUILD)/pdn/$(TOP).odb $(FLOW_COMMON) flow/scan.tcl $(CONSTRAINTS)))
+$(eval $(call inputs_of,place,$(BUILD)/scan/$(TOP).odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl \
+  constraints/pin_order.cfg $(CONSTRAINTS)))
+$(eval $(call inputs_of,place/timing,$(BUILD)/place/$(TOP).odb $(FLOW_COMMON) flow/timing.tcl $(CONSTRAINTS)))
+
+include tools/flow.mk
+
+# Placed timing of every mode, at the slow corner before the tree
+timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).txt)
+	@cat $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).txt) | grep '^mode'
+
+$(BUILD)/place/timing_%.txt: $(BUILD)/place/timing/inputs.sha256
+	$(call layout_report,timing,$*)
+
+# Floorplan and scan targets of the placed design
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --settings flow/settings.tcl \
+  --pin-order constraints/pin_order.cfg --lef $(SRAM_LEF)
+
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	$(FLOORPLAN_CHECK) > $(BUILD)/place/check_floorplan.txt || { cat $(BUILD)/place/check_floorplan.txt; exit 1; }
+	@tail -1 $(BUILD)/place/check_floorplan.txt
+
+# The floorplan check must fail on a floorplan that breaks its settings
+test-check-floorplan: $(BUILD)/place/$(TOP).odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  if $(FLOORPLAN_CHECK) --settings $$case > $(BUILD)/place/$$(basename $$case .tcl).txt; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  else \
+	    echo "$$case: fails as it must"; grep '^FAIL' $(BUILD)/place/$$(basename $$case .tcl).txt; \
+	  fi; \
+	done
+
+# Continuous integration: the flow through placement, with its checks in every mode
+ci-flow: checks check-floorplan timing

@@ -1,0 +1,90 @@
+# Layout settings by stage
+
+# Paths and session
+set build_dir $::env(BUILD_DIR)
+set kit_dir $::env(KIT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set threads $::env(THREADS)
+set top lonavala_niu
+
+# Views: the slow corner for every step of placement, and run-time copies of the SRAM
+# views (Liberty without its pin slew limit, LEF with antenna gate areas)
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $kit_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_lib $kit_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set flow_sdc constraints/flow.sdc
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+}
+
+# Floorplan: outline from the area of cells and macros at the planned utilization. A
+# positive cell_area_um2 fixes the outline at that figure instead of the netlist's.
+set core_utilization 0.45
+set core_aspect 1.3
+# Taps, scan flops and repair may add this share before the tree
+set utilization_growth 0.10
+set cell_area_um2 [expr {[info exists ::env(CELL_AREA_UM2)] ? $::env(CELL_AREA_UM2) : 0}]
+set core_margin 10.0
+set site unithd
+set row_height 2.72
+set site_width 0.46
+
+# Macro rows: 60 um channels, the replay row against the north edge and the receive
+# row's lower edge at this share of the core height
+set macro_channel 60.0
+set macro_halo 5.0
+set receive_row_share 0.22
+# A macro's top edge this far above a multiple of 6.9 um routed best beside its pins
+set macro_grid 6.9
+set macro_grid_offset 0.8
+
+# Regions: primary and shadow packetizer at this cell density, this far apart
+set packetizer_regions {primary u_fab/u_packetizer shadow u_fab/u_shadow}
+set region_density 0.45
+set shadow_gap 100.0
+
+# Pins: from the pin-order file, on these layers, at least this many tracks apart
+set pin_order constraints/pin_order.cfg
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_spacing_tracks 2
+
+# Taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Power grid: met1 rails, met4 vertical and met5 horizontal straps, fed by met5 pins on
+# the east and west edges
+set power_net VDD
+set ground_net VSS
+set strap_width_met4 1.6
+set strap_pitch_met4 27.14
+set strap_width_met5 1.6
+set strap_pitch_met5 27.2
+
+# Scan: chains per domain, the length we plan for and the specification's limit
+set scan_chains {fab 8 host 6}
+set scan_ports {
+  fab  {scan_in_fab scan_out_fab}
+  host {scan_in_host scan_out_host}
+}
+set scan_chain_target 900
+set scan_chain_limit 1000
+set scan_unscanned {u_fab_occ/* u_host_occ/*}
+set scan_enable_fanout 24
+set scan_enable_buffer sky130_fd_sc_hd__buf_4
+set scan_row_height 40.0
+
+# Controllers: placed at their domains' load centres, in a square sized for their
+# cells at the regions' density and at least this wide
+set controllers {fab u_fab_occ host u_host_occ}
+set controller_box 30.0
+
+# Placement
+set place_density 0.60
+set routing_layers met1-met5
+set clock_routing_layers met3-met5
