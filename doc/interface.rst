@@ -527,6 +527,9 @@ Where requests meet
      - Leave in order; the node answers in order; the host sees the answers in order.
    * - Two requests with one ID to different nodes
      - The second waits until the first has been answered.
+   * - A request after a fabric reset with the same ID as a request that the reset failed
+     - It may leave on the link before the failed one is answered with SLVERR. The master still gets the answers in
+       the order it issued them, because the host side answers each ID oldest first.
    * - A locally answered burst-check error and a fabric request with one ID
      - Answered in the order accepted.
    * - Read and write requests ready in one cycle
@@ -577,13 +580,13 @@ In test modes the reset synchronizers are bypassed, so ``fab_rst_n`` and ``host_
 own flops are not scanned. The SoC test controller runs each pattern as follows:
 
 #. Set ``scan_mode`` to 1 with both resets high and both functional clocks running; wait 8 cycles of the slower clock.
-#. Set ``scan_en`` to 1 and give 8 ``scan_clk`` cycles that shift nothing, then shift with ``scan_clk`` (at most 1,000
-   cycles). The controller opens the scan gate at exactly the eighth ``scan_clk`` rising edge after ``scan_en`` rises, so
-   the first shifting edge is the ninth.
+#. Set ``scan_en`` to 1 and give 4 ``scan_clk`` cycles that shift nothing, then shift with ``scan_clk`` (at most 1,000
+   cycles). The controller skips exactly the first four ``scan_clk`` rising edges after ``scan_en`` rises, so the first
+   shifting edge is the fifth. The four cycles must be clocked.
 #. Keep ``scan_clk`` running, set ``scan_domain``, set ``scan_en`` to 0, and wait 10 ``scan_clk`` cycles (400 ns). The controller hands its branches from ``scan_clk`` to the
    functional clock through a handshake clocked by both, and passes exactly two functional pulses during this wait.
    ``scan_clk`` reaches no flop in capture.
-#. Set ``scan_en`` to 1, give 8 ``scan_clk`` cycles that shift nothing, and shift the result out while the next pattern
+#. Set ``scan_en`` to 1, give 4 ``scan_clk`` cycles that shift nothing, and shift the result out while the next pattern
    shifts in.
 #. To leave test, set ``scan_en`` and then ``scan_mode`` to 0 with ``scan_clk`` still running for 4 more cycles, and
    reset both domains.

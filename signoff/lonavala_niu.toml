@@ -27,3 +27,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+# The SRAM Liberty limits these pins to 0.04 ns, the edge of its own tables, which no cell drives
+[[timing.macro_pin]]
+name = ["u_fab/u_replay_ram/u_macro*/addr0*", "u_fab/u_replay_ram/u_macro*/addr1*", "u_fab/u_replay_ram/u_macro*/wmask0*",
+        "u_fab/u_rx_ram/u_macro*/addr0*", "u_fab/u_rx_ram/u_macro*/addr1*", "u_fab/u_rx_ram/u_macro*/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, the edge of its tables"
+
+# Clocks generated on the controllers' outputs, one for each source behind the glitch-free mux
+[[timing.clock]]
+name = "fab_clk_*"
+period_ns = 12.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name = "host_clk_*"
+period_ns = 13.33
+uncertainty_ns = [0.05, 0.40]
+
+[[timing.clock]]
+name = "scan_clk_*"
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
