@@ -82,3 +82,35 @@ test-check-floorplan: $(BUILD)/place/$(TOP).odb
 
 # Continuous integration: the flow through placement, with its checks in every mode
 ci-flow: checks check-floorplan timing
+
+# Unit tests and the project's own simulation checks
+include tools/sim_unit.mk
+include tools/sim_tx.mk
+include tools/sim_rx.mk
+include tools/sim_checks.mk
+
+# Sign-off of the sources alone: the lock, the design description and the bench
+SIGNOFF_CONFIG := signoff/lonavala_niu.toml
+SIGNOFF_FUNCTION := lock,design,bench
+
+.PHONY: function early units ci
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+# Constraints and taps of the placed design in every mode
+early: $(BUILD)/place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+
+units: sim-unit sim-tx sim-rx pulse pulse-bad xcheck xcheck-bad scan-tiny scan-bad
+
+# Continuous integration, the test command of the README
+CI_STEPS := function units ci-flow test-checks test-check-floorplan early
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+# Model checks of the link protocol and the replay pipeline, outside CI
+.PHONY: model
+model:
+	model/protocol/run.sh

@@ -352,12 +352,12 @@ Payload bits 9:0 are a sequence number, 13:10 a node and 17:14 the kind. All oth
      - node S, sequence of S's first replayed flit
    * - 4
      - LINK_INIT
-     - after a fabric reset, node 0 and seq 0
+     - after a fabric reset, node 0, seq bits 1:0 the epoch, other seq bits 0
      - ignored and counted as dropped
    * - 5
      - LINK_READY
      - never
-     - the fabric has finished link init
+     - the fabric has finished link init for the epoch in seq bits 1:0
 
 Link protocol
 -------------
@@ -382,8 +382,11 @@ On NACK(E), or when the replay timer expires with flits unacknowledged (E is the
 REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. A NACK that
 names the replay in progress (the same E) is ignored. The replay timer restarts on every ACK that acknowledges something
 and on every replay. The first replayed flit leaves at most 7 fabric cycles after the NACK reaches the link input
-register. Our control flits (ACK, NACK, LINK_INIT) are sent between packets of new flits, and at any point of a replay,
-and wait at most 19 cycles.
+register. The REPLAY marker goes out at once, also inside a packet. Our other control flits (ACK, NACK, LINK_INIT) are
+sent between packets of new flits, and at any point of a replay, and wait at most 19 cycles. A replay sends every stored
+flit from E up to the last one sent, including flits that an ACK frees while the replay runs, because the fabric counts
+replayed flits by their position after the marker. A stored flit stays until it is acknowledged and the replay has
+passed it.
 
 Response streams
 ~~~~~~~~~~~~~~~~
@@ -404,6 +407,9 @@ header sequence equals E is accepted. Then:
 - An uncorrectable header, or a framing error outside a packet, names no node: the flits up to the next header are
   dropped and counted, and no NACK is sent. The node's next header then shows a gap, or its replay timer recovers it.
 - A DATA, TAIL or STROBE flit outside a packet is dropped and counted.
+- A REPLAY(S, R) ends S's open packet, if there is one: the partial packet is discarded without a NACK, since the
+  replay brings it again. A REPLAY(S, R) with R below E (within 512) also schedules an ACK of E-1 to S, so that a fabric
+  whose last ACK was lost stops replaying.
 - ACKs are coalesced per node: ACK(S, last flit of the last accepted packet) is sent once ``ack_count`` flits of S have
   been accepted since the last ACK to S, or ``ack_timeout`` cycles after the first of them.
 - A response whose epoch is not the current one, a configuration packet from a node other than 15, and a response that
@@ -416,10 +422,16 @@ the fabric sends unrequested responses) is dropped and counted.
 Link init and the epoch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-After a fabric reset the block sends LINK_INIT, repeated each time the NACK timer expires, and sends nothing but control
-flits until it receives LINK_READY. On LINK_INIT the fabric must reset its expected sequence of our stream and every
-node's sequence toward us to 0, discard its replay buffers toward us and every response to a request received before,
-and then send LINK_READY. After LINK_READY the fabric must send no flit of an earlier stream.
+After a fabric reset the block sends LINK_INIT carrying the epoch, repeated each time the NACK timer expires, and sends
+nothing but control flits until it receives LINK_READY with the same epoch. Flits that arrive before it are ignored,
+and a LINK_READY with another epoch is ignored. On a LINK_INIT whose epoch differs from the last one it acted on, the
+fabric must reset its expected sequence of our stream to 0 and leave drop mode, drop any open packet of ours and any
+unsent ACK or NACK toward us, reset every node's sequence toward us to 0, discard its replay buffers toward us and every
+response to a request received before, and then send LINK_READY with that epoch. A repeated LINK_INIT with the same
+epoch is answered with LINK_READY alone, so a resend that crosses LINK_READY on the link resets nothing. After
+LINK_READY the fabric must send no flit of an earlier stream. Both resets together start the epoch at 0 again, which a
+fabric that last saw epoch 0 takes for a repeat, so the SoC must reset the fabric's port of this block whenever it
+resets both domains together (its power-on reset does).
 
 The epoch is a 2-bit count advanced by every fabric reset. Requests carry it and responses echo it. A response with
 another epoch is dropped without answering any request, which guards against a fabric that answers late across a fabric
@@ -435,7 +447,12 @@ What the fabric must do
   requests with the same AXI ID from one node in order.
 - Start a replay of a node's stream at a packet header. Because the block acknowledges whole packets only, the oldest
   unacknowledged flit is always a header.
-- Keep its replay timers longer than the block's ``ack_timeout`` plus the round trip.
+- Keep its replay timers longer than the block's ``ack_timeout`` plus the round trip plus the longest packet (19 flits),
+  so that one fault costs one replay. The block's REPLAY_TIMEOUT and NACK_TIMEOUT must likewise exceed the round trip
+  plus 19 cycles. Shorter timers stay correct but cost more replays.
+- On a REPLAY marker of ours naming a flit below its expected sequence, send an ACK of its last accepted flit again.
+- Forward a damaged flit as it is, never drop it: the protocol relies on the framing code to make every loss visible.
+  For the same reason an idle flit is all zeros in all 80 bits.
 - Send at most one configuration request at a time from node 15, waiting for its response.
 
 Configuration registers
