@@ -54,6 +54,15 @@ $(eval $(call inputs_of,place,$(BUILD)/scan/$(TOP).odb $(FLOW_COMMON) flow/place
 $(eval $(call inputs_of,place/timing,$(BUILD)/place/$(TOP).odb $(FLOW_COMMON) flow/timing.tcl $(CONSTRAINTS)))
 
 include tools/flow.mk
+include tools/equiv.mk
+
+# Netlist of the placed design, without supply pins, for the equivalence check
+.PHONY: netlist
+netlist: $(BUILD)/place/$(TOP).v
+
+$(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb flow/netlist.tcl $(FLOW_COMMON)
+	STAGE=place $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/netlist.tcl > $(BUILD)/place/netlist.log 2>&1 \
+	  || $(call show_failure,$(BUILD)/place/netlist.log)
 
 # Placed timing of every mode, at the slow corner before the tree
 timing: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).txt)
@@ -105,7 +114,7 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function units ci-flow test-checks test-check-floorplan early
+CI_STEPS := function units ci-flow test-checks test-check-floorplan equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
