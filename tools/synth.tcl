@@ -60,7 +60,7 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 
 file mkdir $out_dir
 report_results > $out_dir/synth_results.txt
