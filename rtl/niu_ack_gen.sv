@@ -1,7 +1,8 @@
 // ACK generator. We owe each node an ACK of the last flit that we accepted from it, and send it once enough flits
 // have come in or the coalescing timer of that node runs out. A NACK is sent at once and repeated on the same per-node
-// timer until the node's replay marker is seen. LINK_INIT goes out after reset and again on its own timer until the
-// fabric answers LINK_READY. One control flit is offered at a time and held until the transmit side takes it.
+// timer until the node's replay marker is seen. LINK_INIT, carrying our epoch, goes out after reset and again on its
+// own timer until the fabric answers LINK_READY. One control flit is offered at a time and held until the transmit
+// side takes it.
 module niu_ack_gen
   import niu_pkg::*;
 (
@@ -21,6 +22,8 @@ module niu_ack_gen
   input  logic        marker_seen,
   input  logic [3:0]  marker_node,
   input  logic        link_ready_seen,
+  input  logic [1:0]  epoch,
+  input  logic        ready,
   output logic        link_up,
 
   output logic        ctrl_valid,
@@ -134,7 +137,7 @@ module niu_ack_gen
   // stage, so the per-node state never waits for the transmit side's take
   assign offer_load = !ctrl_valid || ctrl_taken;
   assign load       = !chosen_valid;
-  assign pick_init  = load && init_due;
+  assign pick_init  = load && init_due && ready;
   assign pick_nack  = load && !init_due && (nack_due != '0);
   assign pick_ack   = load && !init_due && (nack_due == '0) && (ack_due != '0);
 
@@ -309,6 +312,7 @@ module niu_ack_gen
     next_control = '0;
     if (pick_init) begin
       next_control.kind = CTRL_LINK_INIT;
+      next_control.seq  = {8'd0, epoch};
     end else if (pick_nack) begin
       next_control.kind = CTRL_NACK;
       next_control.node = nack_pick;

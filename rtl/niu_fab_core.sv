@@ -344,6 +344,8 @@ module niu_fab_core
     .marker_seen    (marker_seen),
     .marker_node    (marker_node),
     .link_ready_seen(link_ready_seen),
+    .epoch          (epoch),
+    .ready          (ready),
     .link_up        (link_up),
     .ctrl_valid     (ctrl_valid),
     .ctrl_flit      (ctrl_flit),

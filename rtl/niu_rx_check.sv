@@ -185,7 +185,10 @@ module niu_rx_check
   // Wakes the gated stage for the flit behind these registers
   assign link_active = (in_flit != '0) || dec_active;
 
-  // Flit classes
+  // Flit classes. Until the LINK_READY of our epoch has come, every other flit
+  // is left over from the link before our reset and is ignored.
+  logic linked;
+  logic dec_control;
   logic dec_good;
   logic dec_bad;
   logic is_single;
@@ -196,15 +199,16 @@ module niu_rx_check
   logic is_body;
   logic is_control;
 
-  assign dec_good   = dec_active && !dec_frame_error && !dec_uncorrectable;
-  assign dec_bad    = dec_active && (dec_frame_error || dec_uncorrectable);
-  assign is_single  = dec_good && (dec_type == FT_SINGLE);
-  assign is_header  = dec_good && (dec_type == FT_HEAD_REQ || dec_type == FT_HEAD_RSP || dec_type == FT_HEAD_CFG || dec_type == FT_SINGLE);
-  assign is_data    = dec_good && (dec_type == FT_DATA);
-  assign is_tail    = dec_good && (dec_type == FT_TAIL);
-  assign is_strobe  = dec_good && (dec_type == FT_STROBE);
-  assign is_body    = is_data || is_tail || is_strobe;
-  assign is_control = dec_good && (dec_type == FT_CONTROL);
+  assign dec_control = dec_active && !dec_frame_error && !dec_uncorrectable && (dec_type == FT_CONTROL);
+  assign dec_good    = dec_active && linked && !dec_frame_error && !dec_uncorrectable;
+  assign dec_bad     = dec_active && linked && (dec_frame_error || dec_uncorrectable);
+  assign is_single   = dec_good && (dec_type == FT_SINGLE);
+  assign is_header   = dec_good && (dec_type == FT_HEAD_REQ || dec_type == FT_HEAD_RSP || dec_type == FT_HEAD_CFG || dec_type == FT_SINGLE);
+  assign is_data     = dec_good && (dec_type == FT_DATA);
+  assign is_tail     = dec_good && (dec_type == FT_TAIL);
+  assign is_strobe   = dec_good && (dec_type == FT_STROBE);
+  assign is_body     = is_data || is_tail || is_strobe;
+  assign is_control  = dec_good && (dec_type == FT_CONTROL);
 
   // Header and control fields
   logic [9:0]  head_seq;
@@ -305,12 +309,30 @@ module niu_rx_check
   assign fits       = (head_words + {9'd0, wr_valid}) <= room;
   assign head_store = (head_epoch == epoch) && (read_response || write_response) && fits;
 
-  // Control flits from the fabric
+  // Control flits from the fabric. A marker below E from a node that is not
+  // dropping tells us that our last ACK to it was lost, so we send it again.
+  logic marker;
   logic marker_end;
+  logic marker_behind;
+  logic marker_close;
+  logic link_ready;
   logic control_other;
 
-  assign marker_end    = is_control && (control_kind == CTRL_REPLAY) && node_dropping && at_or_behind;
+  assign marker        = is_control && (control_kind == CTRL_REPLAY);
+  assign marker_end    = marker && node_dropping && at_or_behind;
+  assign marker_behind = marker && !node_dropping && at_or_behind && (head_seq != node_expected);
+  assign marker_close  = marker && pkt_open && (pkt_node == head_node);
+  assign link_ready    = dec_control && (control_kind == CTRL_LINK_READY) && (head_seq[1:0] == epoch);
   assign control_other = is_control && (control_kind == CTRL_LINK_INIT || control_kind == 4'd0 || control_kind > CTRL_LINK_READY);
+
+  // Link up from the LINK_READY of our epoch; one of another epoch is ignored
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linked <= 1'b0;
+    end else if (link_ready) begin
+      linked <= 1'b1;
+    end
+  end
 
   // Expected sequence update at the end of an accepted packet
   logic       seq_write;
@@ -390,6 +412,8 @@ module niu_rx_check
       // A header or a short tail ends the packet; the rest of a broken packet is dropped silently
       pkt_open    <= !(is_header || is_tail);
       pkt_discard <= 1'b1;
+    end else if (marker_close) begin
+      pkt_open <= 1'b0;
     end else if (live_data) begin
       pkt_beats <= pkt_beats + 4'd1;
       pkt_seq   <= pkt_seq + 10'd1;
@@ -398,12 +422,15 @@ module niu_rx_check
     end
   end
 
-  // Writes toward the receive buffer
+  // Writes toward the receive buffer. An error gives back the open packet's
+  // words, and so does its node's marker, since the replay brings them again.
   logic        write_beat;
   logic        write_single;
+  logic        write_abort;
 
   assign write_beat   = (live_data || live_tail) && pkt_store;
   assign write_single = head_accept && is_single && head_store;
+  assign write_abort  = (live_error || (marker_close && !pkt_discard)) && pkt_store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,8 +465,8 @@ module niu_rx_check
         wr_last  <= 1'b1;
       end
       commit   <= write_single || (live_tail && pkt_store);
-      wr_abort    <= live_error && pkt_store;
-      rollback <= (live_error && pkt_store) ? {1'b0, pkt_beats} : 5'd0;
+      wr_abort <= write_abort;
+      rollback <= write_abort ? {1'b0, pkt_beats} : 5'd0;
     end
   end
 
@@ -456,11 +483,11 @@ module niu_rx_check
       marker_node     <= '0;
       link_ready_seen <= 1'b0;
     end else begin
-      acc_valid <= (head_accept && is_single) || live_tail || head_duplicate;
+      acc_valid <= (head_accept && is_single) || live_tail || head_duplicate || marker_behind;
       if (live_tail) begin
         acc_node <= pkt_node;
         acc_seq  <= pkt_seq;
-      end else if (head_duplicate) begin
+      end else if (head_duplicate || marker_behind) begin
         acc_node <= head_node;
         acc_seq  <= node_expected - 10'd1;
       end else begin
@@ -477,7 +504,7 @@ module niu_rx_check
       end
       marker_seen     <= marker_end;
       marker_node     <= head_node;
-      link_ready_seen <= is_control && (control_kind == CTRL_LINK_READY);
+      link_ready_seen <= link_ready;
     end
   end
 

@@ -1,5 +1,5 @@
-// ACK generator: LINK_INIT after reset and its repeat, ACK coalescing by count and by timer, the ACK for a
-// duplicate, NACK and its repeat until the marker, priority among kinds and nodes, and a flit held until taken.
+// ACK generator: LINK_INIT with the epoch after reset and its repeat, ACK coalescing by count and by timer, the ACK for
+// a duplicate, NACK and its repeat until the marker, priority among kinds and nodes, and a flit held until taken.
 module rx_ack_gen_tb;
   import rx_link_pkg::*;
 
@@ -19,6 +19,7 @@ module rx_ack_gen_tb;
   logic        marker_seen;
   logic [3:0]  marker_node;
   logic        link_ready_seen;
+  logic [1:0]  epoch;
   logic        link_up;
   logic        ctrl_valid;
   logic [79:0] ctrl_flit;
@@ -40,6 +41,8 @@ module rx_ack_gen_tb;
     .marker_seen    (marker_seen),
     .marker_node    (marker_node),
     .link_ready_seen(link_ready_seen),
+    .epoch          (epoch),
+    .ready          (1'b1),
     .link_up        (link_up),
     .ctrl_valid     (ctrl_valid),
     .ctrl_flit      (ctrl_flit),
@@ -186,20 +189,21 @@ module rx_ack_gen_tb;
     marker_seen     = 1'b0;
     marker_node     = '0;
     link_ready_seen = 1'b0;
+    epoch           = 2'd1;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
 
-    // LINK_INIT first, again each NACK timeout, until LINK_READY
+    // LINK_INIT with the epoch first, again each NACK timeout, until LINK_READY
     repeat (100) @(posedge clk);
     if (link_up) begin
       fail("link up before LINK_READY");
     end
     start = sent.size() ? sent[0].at : 0;
-    expect_sent("first LINK_INIT", K_LINK_INIT, 0, 0, 0, 10);
+    expect_sent("first LINK_INIT", K_LINK_INIT, 0, 1, 0, 10);
     // Each repeat is chosen 41 cycles after the one before is taken, offered a cycle later, and taken after the delay
-    expect_sent("second LINK_INIT", K_LINK_INIT, 0, 0, start + 43 + take_delay, start + 43 + take_delay);
+    expect_sent("second LINK_INIT", K_LINK_INIT, 0, 1, start + 43 + take_delay, start + 43 + take_delay);
     start = start + 43 + take_delay;
-    expect_sent("third LINK_INIT", K_LINK_INIT, 0, 0, start + 43 + take_delay, start + 43 + take_delay);
+    expect_sent("third LINK_INIT", K_LINK_INIT, 0, 1, start + 43 + take_delay, start + 43 + take_delay);
     @(negedge clk);
     link_ready_seen = 1'b1;
     @(negedge clk);
@@ -300,6 +304,31 @@ module rx_ack_gen_tb;
     see_marker(2);
     see_marker(12);
     repeat (100) @(posedge clk);
+    sent.delete();
+    if (busy) begin
+      fail("busy with nothing to do");
+    end
+
+    // A fabric reset with the next epoch: LINK_INIT carries it, until LINK_READY
+    @(negedge clk);
+    rst_n = 1'b0;
+    epoch = 2'd2;
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (60) @(posedge clk);
+    if (link_up) begin
+      fail("link up after the reset before LINK_READY");
+    end
+    expect_sent("LINK_INIT after the reset", K_LINK_INIT, 0, 2);
+    expect_sent("LINK_INIT repeat after the reset", K_LINK_INIT, 0, 2);
+    @(negedge clk);
+    link_ready_seen = 1'b1;
+    @(negedge clk);
+    link_ready_seen = 1'b0;
+    repeat (100) @(posedge clk);
+    if (!link_up) begin
+      fail("no link up after LINK_READY");
+    end
     sent.delete();
     if (busy) begin
       fail("busy at the end");

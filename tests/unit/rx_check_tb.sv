@@ -1,7 +1,8 @@
-// Receive checker with the receive buffer behind it: clean, corrected, uncorrectable and framing-error flits, gaps,
-// duplicates, drop mode and the replay marker, interleaved nodes, whole-packet rollback, the header right behind a
-// tail, and the flits that are accepted but dropped. GATED runs the checker's gated stage from a root gate that opens
-// only on the checker's own wake terms, as in the block.
+// Receive checker with the receive buffer behind it: flits before LINK_READY, clean, corrected, uncorrectable and
+// framing-error flits, gaps, duplicates, drop mode and the replay marker, a marker inside an open packet or below E,
+// interleaved nodes, whole-packet rollback, the header right behind a tail, and the flits that are accepted but
+// dropped. GATED runs the checker's gated stage from a root gate that opens only on the checker's own wake terms, as
+// in the block.
 module rx_check_tb #(
   parameter bit GATED = 1'b0
 );
@@ -205,6 +206,8 @@ module rx_check_tb #(
     .marker_seen    (marker_seen),
     .marker_node    (marker_node),
     .link_ready_seen(link_ready_seen),
+    .epoch          (epoch),
+    .ready          (1'b1),
     .link_up        (link_up),
     .ctrl_valid     (ctrl_valid),
     .ctrl_flit      (ctrl_flit),
@@ -213,6 +216,15 @@ module rx_check_tb #(
   );
 
   assign ctrl_taken = ctrl_valid;
+
+  // ACKs that the generator sends, node and seq
+  logic [13:0] sent_ack [$];
+
+  always @(posedge clk) begin
+    if (ctrl_valid && ctrl_flit[17:14] == K_ACK) begin
+      sent_ack.push_back(ctrl_flit[13:0]);
+    end
+  end
 
   // Root gate from the receive path's own wake terms, latched while the clock is low
   niu_wake #(.INPUTS(3)) u_wake (
@@ -434,6 +446,25 @@ module rx_check_tb #(
     end
   endtask
 
+  // Waits until every queued flit is on the link and then some cycles more
+  task automatic settle(input int cycles);
+    while (link_queue.size() != 0) begin
+      @(posedge clk_on);
+    end
+    repeat (cycles) @(posedge clk_on);
+  endtask
+
+  task automatic expect_ack_sent(input string name, input int node, input int seq);
+    bit found;
+    found = 1'b0;
+    foreach (sent_ack[i]) begin
+      found |= (sent_ack[i] === {4'(node), 10'(seq)});
+    end
+    if (!found) begin
+      fail($sformatf("%s: no ACK node %0d seq %0d sent", name, node, seq));
+    end
+  endtask
+
   // Everything sent has been handled and read out, and the host side is empty
   task automatic drain();
     int quiet;
@@ -552,6 +583,30 @@ module rx_check_tb #(
     end
     if (check_byte(HAND_BRESP_PAYLOAD) !== HAND_BRESP_CHECK || framing_byte(T_SINGLE) !== HAND_FRAMING_SINGLE) begin
       fail("write response check or framing byte differs from the hand-computed one");
+    end
+
+    // Flits before the LINK_READY of our epoch are ignored, also after a LINK_READY of another epoch
+    begin_case();
+    send_one(flit(T_SINGLE, header(10'd0, 4'd1, 4'd1, O_WRITE_RSP, 4'd0, 2'd0, 2'd0)));
+    send_one(flit(T_HEAD_RSP, header(10'd5, 4'd2, 4'd1, O_READ_DATA, 4'd1, 2'd0, 2'd0)));
+    send_one(flit(T_DATA, 64'h1));
+    send_one(control_flit(K_REPLAY, 4'd3, 10'd1000));
+    send_one(flit(T_TAIL, 64'h2));
+    send_one(control_flit(K_LINK_INIT, 4'd0, 10'd0));
+    for (int other = 1; other < 4; other++) begin
+      send_one(control_flit(K_LINK_READY, 4'd0, 10'(other)));
+      send_one(flit(T_SINGLE, header(10'd0, 4'd4, 4'd1, O_WRITE_RSP, 4'd0, 2'd0, 2'd0)));
+    end
+    send_one(flip_bits(flit(T_SINGLE, header(10'd0, 4'd5, 4'd1, O_WRITE_RSP, 4'd0, 2'd0, 2'd0)), 2, 3));
+    end_case("before LINK_READY", 0, 1, 0, 0, 0);
+    if (link_ready_count != 0 || link_up) begin
+      fail($sformatf("LINK_READY of another epoch seen %0d times, link up %b", link_ready_count, link_up));
+    end
+    begin_case();
+    send_one(control_flit(K_LINK_READY, 4'd0, 10'd0));
+    end_case("LINK_READY", 0, 0, 0, 0, 0);
+    if (link_ready_count != 1 || !link_up) begin
+      fail($sformatf("LINK_READY seen %0d times, link up %b", link_ready_count, link_up));
     end
 
     // Clean packets, one of them typed in by hand
@@ -682,13 +737,88 @@ module rx_check_tb #(
     send(read_packet(4, 1, 1));
     send_one(write_response(4, 2));
     send(read_packet(4, 3, 0));
-    for (int i = 0; i < 3; i++) begin
+    // The marker and each of the three replayed headers
+    for (int i = 0; i < 4; i++) begin
       expect_acc.push_back({4'd4, 10'(expected_e - 1)});
     end
     seq_a = fabric_seq[4];
     send_one(write_response(4, 5));
     expect_write(4, seq_a, 5);
     end_case("duplicates", 0, 0, 0, 0, 0);
+
+    // A marker ends its node's open packet without a NACK, and gives back the words already written
+    begin_case();
+    seq_a = fabric_seq[2];
+    packet = read_packet(2, 5, 0);
+    send_one(packet[0]);
+    send_one(control_flit(K_REPLAY, 4'd2, 10'(seq_a)));
+    send(packet);
+    expect_read(2, seq_a, 5, 0);
+    seq_a = fabric_seq[2];
+    packet = read_packet(2, 6, 5);
+    send(packet[0:3]);
+    send_one(control_flit(K_REPLAY, 4'd2, 10'(seq_a)));
+    send(packet);
+    expect_read(2, seq_a, 6, 5);
+    end_case("marker ends the open packet", 0, 0, 0, 0, 0);
+
+    // Markers of another node inside a packet leave it open; the one below that node's E repeats its ACK
+    begin_case();
+    seq_b = fabric_seq[3];
+    seq_a = fabric_seq[2];
+    packet = read_packet(2, 7, 3);
+    packet.insert(2, control_flit(K_REPLAY, 4'd3, 10'(seq_b)));
+    packet.insert(4, control_flit(K_REPLAY, 4'd3, 10'(seq_b - 1)));
+    send(packet);
+    expect_acc.push_back({4'd3, 10'(seq_b - 1)});
+    expect_read(2, seq_a, 7, 3);
+    end_case("marker of another node", 0, 0, 0, 0, 0);
+
+    // A duplicate header, then its node's marker at E with no tail between: the next packets are taken
+    begin_case();
+    seq_a = fabric_seq[2];
+    packet = read_packet(2, 8, 0);
+    send(packet);
+    expect_read(2, seq_a, 8, 0);
+    send_one(packet[0]);
+    expect_acc.push_back({4'd2, 10'(seq_a + 1)});
+    send_one(control_flit(K_REPLAY, 4'd2, 10'(seq_a + 2)));
+    seq_a = fabric_seq[2];
+    send_one(write_response(2, 9));
+    expect_write(2, seq_a, 9);
+    seq_b = fabric_seq[3];
+    send(read_packet(3, 1, 2));
+    expect_read(3, seq_b, 1, 2);
+    end_case("duplicate header ended by a marker", 0, 0, 0, 0, 0);
+
+    // Our ACK of a packet is lost: the marker below E gets it again and the replayed packet is dropped
+    begin_case();
+    seq_a = fabric_seq[6];
+    send_one(write_response(6, 3));
+    expect_write(6, seq_a, 3);
+    settle(60);
+    sent_ack.delete();
+    send_one(control_flit(K_REPLAY, 4'd6, 10'(seq_a)));
+    expect_acc.push_back({4'd6, 10'(seq_a)});
+    settle(20);
+    expect_ack_sent("ACK again on the marker", 6, seq_a);
+    fabric_seq[6] = seq_a;
+    send_one(write_response(6, 3));
+    expect_acc.push_back({4'd6, 10'(seq_a)});
+    end_case("lost ACK and the marker", 0, 0, 0, 0, 0);
+
+    // Markers at 512 below E, at E and above E, from a node that is not dropping
+    begin_case();
+    expected_e = fabric_seq[6];
+    send_one(control_flit(K_REPLAY, 4'd6, 10'(expected_e + 512)));
+    expect_acc.push_back({4'd6, 10'(expected_e - 1)});
+    send_one(control_flit(K_REPLAY, 4'd6, 10'(expected_e)));
+    send_one(control_flit(K_REPLAY, 4'd6, 10'(expected_e + 1)));
+    send_one(control_flit(K_REPLAY, 4'd6, 10'(expected_e + 511)));
+    seq_a = fabric_seq[6];
+    send_one(write_response(6, 4));
+    expect_write(6, seq_a, 4);
+    end_case("marker window", 0, 0, 0, 0, 0);
 
     // Two nodes interleaved by packet, back to back
     begin_case();
@@ -781,7 +911,7 @@ module rx_check_tb #(
     send_one(flit(T_DATA, 64'h55));
     send_one(flit(T_TAIL, 64'h66));
     end_case("accepted but dropped, control, configuration", 0, 0, 0, 0, 6);
-    if (link_ready_count != 1) begin
+    if (link_ready_count != 2) begin
       fail($sformatf("LINK_READY seen %0d times", link_ready_count));
     end
 
@@ -886,7 +1016,12 @@ module rx_check_tb #(
     seq_a = fabric_seq[13];
     send_one(write_response(13, 5, 2'b00, 2'd2));
     expect_write(13, seq_a, 5);
+    send_one(control_flit(K_LINK_READY, 4'd0, 10'd0));
+    send_one(control_flit(K_LINK_READY, 4'd0, 10'd2));
     end_case("epoch", 0, 0, 0, 0, 1);
+    if (link_ready_count != 3) begin
+      fail($sformatf("LINK_READY of epoch 2 not seen once, %0d in all", link_ready_count));
+    end
     epoch = 2'd0;
 
     // Host side stopped: the buffer fills, the packets behind it are acknowledged and dropped
