@@ -383,7 +383,8 @@ REPLAY control flit carrying E and then every stored flit from E on, in order, t
 names the replay in progress (the same E) is ignored. The replay timer restarts on every ACK that acknowledges something
 and on every replay. The first replayed flit leaves at most 7 fabric cycles after the NACK reaches the link input
 register. The REPLAY marker goes out at once, also inside a packet. Our other control flits (ACK, NACK, LINK_INIT) are
-sent between packets of new flits, and at any point of a replay, and wait at most 19 cycles. A replay sends every stored
+sent between packets of new flits, and at any point of a replay, and wait at most 20 cycles (one packet of 19 flits
+that had already started, and the cycle in which it started). A replay sends every stored
 flit from E up to the last one sent, including flits that an ACK frees while the replay runs, because the fabric counts
 replayed flits by their position after the marker. A stored flit stays until it is acknowledged and the replay has
 passed it.
@@ -449,7 +450,7 @@ What the fabric must do
   unacknowledged flit is always a header.
 - Keep its replay timers longer than the block's ``ack_timeout`` plus the round trip plus the longest packet (19 flits),
   so that one fault costs one replay. The block's REPLAY_TIMEOUT and NACK_TIMEOUT must likewise exceed the round trip
-  plus 19 cycles. Shorter timers stay correct but cost more replays.
+  plus 20 cycles. Shorter timers stay correct but cost more replays.
 - On a REPLAY marker of ours naming a flit below its expected sequence, send an ACK of its last accepted flit again.
 - Forward a damaged flit as it is, never drop it: the protocol relies on the framing code to make every loss visible.
   For the same reason an idle flit is all zeros in all 80 bits.

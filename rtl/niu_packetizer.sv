@@ -1,8 +1,9 @@
 // Packetizer: turns one packet from the tracker into flits, one flit a cycle.
 // A start takes the packet into a register, so the header is built from flops in the
-// next cycle and the start decision never reaches the check-bit trees. Data flits come
-// from the W FIFO head and pop it as they go out, every flit takes the next number of
-// our own sequence, and hold freezes the whole state, in the middle of a packet too.
+// next cycle and the start decision never reaches the check-bit tree. Each data beat is
+// popped from the W FIFO into a beat register one cycle before its flit is formed, so the
+// check bits are computed from flops as well. Every flit takes the next number of our own
+// sequence, and hold freezes the whole state, in the middle of a packet too.
 module niu_packetizer
   import niu_pkg::*;
 (
@@ -62,7 +63,22 @@ module niu_packetizer
   assign ready = !hold && ((phase == IDLE) || last_flit);
   assign take  = start && ready;
   assign busy  = (phase != IDLE);
-  assign w_pop = !hold && (phase == DATA);
+
+  // W FIFO pops. The first beat leaves the FIFO with the header, or with the last strobe
+  // flit, and each later beat while the one before it is sent. The last data cycle pops
+  // nothing, so a packet still pops len+1 beats.
+  logic pop_due;
+
+  always_comb begin
+    case (phase)
+      HEAD:    pop_due = (current.kind == PK_WRITE) && !current.strobes;
+      STROBE:  pop_due = last_group;
+      DATA:    pop_due = !last_beat;
+      default: pop_due = 1'b0;
+    endcase
+  end
+
+  assign w_pop = !hold && pop_due;
 
   assign strobe_group = group;
 
@@ -159,40 +175,14 @@ module niu_packetizer
     end
   end
 
-  // Payload and type of this cycle's flit. Data beats come straight from the FIFO
-  // head, so their check bits are computed apart and chosen last.
-  logic [63:0] other_payload;
-  logic [3:0]  other_type;
-  logic [63:0] payload;
-  logic [3:0]  flit_type;
-  logic [7:0]  check;
+  // Beat register
+  logic [63:0] beat_data;
 
-  always_comb begin
-    case (phase)
-      STROBE: begin
-        other_payload = strobe_word;
-        other_type    = FT_STROBE;
-      end
-      CFG_TAIL: begin
-        other_payload = {32'd0, current.data};
-        other_type    = FT_TAIL;
-      end
-      default: begin
-        other_payload = header;
-        other_type    = head_type;
-      end
-    endcase
-  end
-
-  always_comb begin
-    if (phase == DATA) begin
-      payload   = w_head.data;
-      flit_type = last_beat ? FT_TAIL : FT_DATA;
-      check     = ecc_check(w_head.data);
-    end else begin
-      payload   = other_payload;
-      flit_type = other_type;
-      check     = ecc_check(other_payload);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+    end else if (w_pop) begin
+      beat_data <= w_head.data;
     end
   end
 
@@ -200,6 +190,34 @@ module niu_packetizer
   logic unused;
 
   assign unused = ^{w_head.strb, w_head.last};
+
+  // Payload and type of this cycle's flit
+  logic [63:0] payload;
+  logic [3:0]  flit_type;
+  logic [7:0]  check;
+
+  always_comb begin
+    case (phase)
+      STROBE: begin
+        payload   = strobe_word;
+        flit_type = FT_STROBE;
+      end
+      DATA: begin
+        payload   = beat_data;
+        flit_type = last_beat ? FT_TAIL : FT_DATA;
+      end
+      CFG_TAIL: begin
+        payload   = {32'd0, current.data};
+        flit_type = FT_TAIL;
+      end
+      default: begin
+        payload   = header;
+        flit_type = head_type;
+      end
+    endcase
+  end
+
+  assign check = ecc_check(payload);
 
   // Output registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -65,11 +65,13 @@ module tx_packetizer_tb;
   w_entry_t    queue_beats [$][$];
   logic [79:0] expected [$];
   logic [9:0]  expected_seq [$];
+  logic        expected_beat [$];
   logic [9:0]  next_seq;
 
-  task automatic expect_flit(input logic [79:0] value);
+  task automatic expect_flit(input logic [79:0] value, input logic carries_beat);
     expected.push_back(value);
     expected_seq.push_back(next_seq);
+    expected_beat.push_back(carries_beat);
     next_seq = next_seq + 10'd1;
   endtask
 
@@ -77,10 +79,10 @@ module tx_packetizer_tb;
     logic [63:0] word;
     case (p.kind)
       PK_READ: begin
-        expect_flit(flit_of(FRAME_SINGLE, request_header(next_seq, p.node, p.axi_id, 3'd0, p.len, p.size, p.burst, p.prot, p.addr, 1'b0, p.epoch)));
+        expect_flit(flit_of(FRAME_SINGLE, request_header(next_seq, p.node, p.axi_id, 3'd0, p.len, p.size, p.burst, p.prot, p.addr, 1'b0, p.epoch)), 1'b0);
       end
       PK_WRITE: begin
-        expect_flit(flit_of(FRAME_HEAD_REQ, request_header(next_seq, p.node, p.axi_id, 3'd1, p.len, p.size, p.burst, p.prot, p.addr, p.strobes, p.epoch)));
+        expect_flit(flit_of(FRAME_HEAD_REQ, request_header(next_seq, p.node, p.axi_id, 3'd1, p.len, p.size, p.burst, p.prot, p.addr, p.strobes, p.epoch)), 1'b0);
         if (p.strobes) begin
           for (int g = 0; g <= int'(p.len) / 8; g++) begin
             word = 64'd0;
@@ -89,16 +91,16 @@ module tx_packetizer_tb;
                 word[8*j +: 8] = data[8*g + j].strb;
               end
             end
-            expect_flit(flit_of(FRAME_STROBE, word));
+            expect_flit(flit_of(FRAME_STROBE, word), 1'b0);
           end
         end
         for (int b = 0; b <= int'(p.len); b++) begin
-          expect_flit(flit_of((b == int'(p.len)) ? FRAME_TAIL : FRAME_DATA, data[b].data));
+          expect_flit(flit_of((b == int'(p.len)) ? FRAME_TAIL : FRAME_DATA, data[b].data), 1'b1);
         end
       end
       default: begin
-        expect_flit(flit_of(FRAME_HEAD_CFG, request_header(next_seq, p.node, p.axi_id, 3'd6, 4'd0, 3'd0, 2'd0, 3'd0, {26'd0, p.resp}, 1'b0, p.epoch)));
-        expect_flit(flit_of(FRAME_TAIL, {32'd0, p.data}));
+        expect_flit(flit_of(FRAME_HEAD_CFG, request_header(next_seq, p.node, p.axi_id, 3'd6, 4'd0, 3'd0, 2'd0, 3'd0, {26'd0, p.resp}, 1'b0, p.epoch)), 1'b0);
+        expect_flit(flit_of(FRAME_TAIL, {32'd0, p.data}), 1'b0);
       end
     endcase
   endtask
@@ -138,6 +140,8 @@ module tx_packetizer_tb;
   int   idle_inside;
   logic seen_first;
   logic popped;
+  int   edge_count;
+  int   pop_edges [$];
 
   always @(posedge clk) begin
     popped = w_pop;
@@ -151,8 +155,28 @@ module tx_packetizer_tb;
     end
   end
 
+  // A beat must leave the FIFO at an edge before the one that forms its flit, so the
+  // FIFO's read mux only reaches the beat register. The flit seen now was formed at the
+  // last edge, and at most one beat waits in the packetizer besides it.
   always @(posedge clk) begin
     if (rst_n) begin
+      edge_count++;
+      if (w_pop) begin
+        pop_edges.push_back(edge_count);
+      end
+      if (flit_valid && (expected_beat.size() > 0) && expected_beat[0]) begin
+        if (pop_edges.size() == 0) begin
+          fail("data flit without a pop");
+        end else begin
+          if (pop_edges[0] > edge_count - 2) begin
+            fail("beat popped at the edge that formed its flit");
+          end
+          void'(pop_edges.pop_front());
+        end
+      end
+      if (pop_edges.size() > 2) begin
+        fail("more than one beat waiting in the packetizer");
+      end
       if (held && flit_valid) begin
         fail("flit after a held cycle");
       end
@@ -173,6 +197,7 @@ module tx_packetizer_tb;
           end
           void'(expected.pop_front());
           void'(expected_seq.pop_front());
+          void'(expected_beat.pop_front());
         end
       end else if (seen_first && !held && (expected.size() > 0)) begin
         idle_inside++;
@@ -251,6 +276,7 @@ module tx_packetizer_tb;
     hold        = 1'b0;
     next_seq    = 10'd0;
     strobe_len  = 0;
+    edge_count  = 0;
     flit_count  = 0;
     idle_inside = 0;
     seen_first  = 1'b0;
@@ -372,6 +398,9 @@ module tx_packetizer_tb;
     end
     if (beats.size() != 0) begin
       fail("beats left in the W FIFO");
+    end
+    if (pop_edges.size() != 0) begin
+      fail("popped beats never sent");
     end
 
     if (errors == 0) begin

@@ -569,9 +569,10 @@ module tx_path_tb;
 
     $display("tx path: %0d flits, %0d damaged, %0d markers, %0d NACK and %0d timeout replays, control wait up to %0d",
              written, damaged, markers, replays_nack, replays_timeout, ctrl_wait_max);
-    // Raised in the cycle after a 19-flit packet's start, a control flit is taken in the
-    // cycle after its tail: 19 cycles of waiting, 20 counted from its first cycle
-    if (ctrl_wait_max > 20) begin
+    // Raised in the cycle in which the last flit of one packet goes out, while the
+    // tracker has already started a 19-flit packet, a control flit is taken in the
+    // cycle after that packet's tail: 20 cycles of waiting, 21 counted from its first cycle
+    if (ctrl_wait_max > 21) begin
       fail("control flit waited too long");
     end
     if (damaged < 10 || replays_timeout == 0) begin
