@@ -123,3 +123,6 @@ ci:
 .PHONY: model
 model:
 	model/protocol/run.sh
+
+# Top-level bench in the simulator, outside the sign-off command
+include tools/sim_bench.mk

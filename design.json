@@ -26,15 +26,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fab_clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "host_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "fab_clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "fab_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "host_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "fab_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_lonavala_niu",
-    "files": ["model/niu_ref_pkg.sv", "tb/tb_lonavala_niu.sv"],
+    "files": [
+      "model/niu_ref_pkg.sv",
+      "model/niu_ref_fabric.sv",
+      "model/niu_ref_axi_master.sv",
+      "tb/tb_lonavala_niu.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -55,9 +82,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/niu_ref_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_write16_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write16_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

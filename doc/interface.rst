@@ -154,7 +154,8 @@ handshake has finished.
 
 While a reset or the handshake is in progress, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0,
 ``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat already offered before a fabric reset stays offered
-until taken, as AXI requires), and ``link_out_flit`` is idle during a fabric reset. A transfer accepted in the few cycles
+until taken, as AXI requires), and ``link_out_flit`` is idle from the first ``fab_clk`` edge after ``fab_rst_n`` falls
+until the reset ends. A transfer accepted in the few cycles
 before READY falls is completed, with SLVERR if the fabric was reset. The handshake takes at most about 10 cycles of each
 clock, plus the time to finish a write packet in progress: up to 19 fabric cycles, or longer if a replay holds that packet
 (up to 513 cycles for each replay). Without a replay in progress, READY is 1 again at the latest 64 ``host_clk`` cycles
@@ -259,7 +260,7 @@ Header
      - the source's sequence number of this flit
    * - 13:10
      - node
-     - destination (address bits 31:28)
+     - destination (address bits 31:28); 15 on a configuration response
      - source
    * - 17:14
      - axi_id
@@ -379,7 +380,10 @@ and it also acknowledges every flit before E. A NACK naming the next flit to be 
 lets the fabric leave its drop mode.
 
 On NACK(E), or when the replay timer expires with flits unacknowledged (E is then the oldest), the block sends a
-REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. A NACK that
+REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. After a
+NACK the timing is fixed: with the NACK in the link input register at edge 0, REPLAY(E) is in ``link_out_flit`` at edge
+3 and the first replayed flit at edge 5, or at edge 6 when a new flit of ours was already on its way (that flit goes out
+at edge 2, before the marker). A NACK that
 names the replay in progress (the same E) is ignored. The replay timer restarts on every ACK that acknowledges something
 and on every replay. The first replayed flit leaves at most 7 fabric cycles after the NACK reaches the link input
 register. The REPLAY marker goes out at once, also inside a packet. Our other control flits (ACK, NACK, LINK_INIT) are
