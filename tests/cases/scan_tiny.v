@@ -91,8 +91,8 @@ module lonavala_niu (
   input scan_domain;
   input [7:0] scan_in_fab;
   output [7:0] scan_out_fab;
-  input [4:0] scan_in_host;
-  output [4:0] scan_out_host;
+  input [5:0] scan_in_host;
+  output [5:0] scan_out_host;
   output fault_shadow;
   output fault_link;
 
@@ -246,6 +246,10 @@ module lonavala_niu (
     h3_6_d,
     h4_0_q,
     h4_0_d,
+    h5_0_q,
+    h5_0_d,
+    h5_1_q,
+    h5_1_d,
     h4_1_q,
     h4_1_d,
     h4_2_q,
@@ -475,6 +479,13 @@ module lonavala_niu (
   sky130_fd_sc_hd__nand2_1 h4_10_g (.A(axi_wdata[30]), .B(h4_9_q), .Y(h4_10_d));
   sky130_fd_sc_hd__sdfrtp_1 h4_10 (.CLK(clk_tree), .D(h4_10_d), .SCD(h4_9_q), .SCE(se_tree), .RESET_B(host_reset), .Q(h4_10_q));
   sky130_fd_sc_hd__buf_2 h4_out (.A(h4_10_q), .X(scan_out_host[4]));
+
+  // host chain 5
+  sky130_fd_sc_hd__nand2_1 h5_0_g (.A(axi_wdata[30]), .B(se_tree), .Y(h5_0_d));
+  sky130_fd_sc_hd__sdfxtp_1 h5_0 (.CLK(clk_tree), .D(h5_0_d), .SCD(scan_in_host[5]), .SCE(se_tree), .Q(h5_0_q));
+  sky130_fd_sc_hd__nand2_1 h5_1_g (.A(axi_wdata[31]), .B(h5_0_q), .Y(h5_1_d));
+  sky130_fd_sc_hd__sdfrtp_1 h5_1 (.CLK(clk_tree), .D(h5_1_d), .SCD(h5_0_q), .SCE(se_tree), .RESET_B(host_reset), .Q(h5_1_q));
+  sky130_fd_sc_hd__buf_2 h5_out (.A(h5_1_q), .X(scan_out_host[5]));
 
   // idle functional outputs
   assign link_out_flit = 80'b0;
