@@ -13,4 +13,3 @@ sky130hd.
    integration
    design_review
    testplan
-   runs

@@ -9,51 +9,41 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final routed database.
+The block is handed over as the views below, written from the final routed database. The Makefile has no target that
+writes them yet, so their file names are not fixed here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 44
+   :widths: 20 80
 
    * - View
-     - File
-     - Notes
-   * - Layout
-     - ``lonavala_niu.gds``
-     - standard cells and the six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros merged in
-   * - Abstract
-     - ``lonavala_niu.lef``
+     - Content
+   * - Layout (GDS)
+     - standard cells with the six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros merged in
+   * - Abstract (LEF)
      - outline, pins, obstructions on met1 to met5, supply pins
-   * - Timing, slow
-     - ``lonavala_niu_ss_100C_1v60.lib``
-     - one corner for each file, functional mode
-   * - Timing, typical
-     - ``lonavala_niu_tt_025C_1v80.lib``
-     -
-   * - Timing, fast
-     - ``lonavala_niu_ff_n40C_1v95.lib``
-     -
+   * - Timing (Liberty)
+     - one view for each corner (ss 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V), functional mode
    * - Netlist
-     - ``lonavala_niu.v``
      - routed netlist with the scan chains stitched
-   * - Parasitics
-     - ``lonavala_niu_max.spef``, ``lonavala_niu_nom.spef``, ``lonavala_niu_min.spef``
-     - for the slow, typical and fast corners
-   * - Constraints
-     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
-     - the block's constraints for each mode, as in ``constraints/``
+   * - Parasitics (SPEF)
+     - one for each corner
+   * - Constraints (SDC)
+     - the block's constraints for the functional, shift and capture modes, as in ``constraints/``
    * - Pin order
-     - ``pin_order.cfg``
-     - the edge, span and order of each pin, as in ``constraints/``
+     - the edge, span and order of each pin, as in ``constraints/pin_order.cfg``
+   * - Test sequence
+     - the controller sequence in SoC test controller below
 
-The Liberty views are written from the functional constraints without the block's assumed port drivers, so the SoC's
-drivers and loads are timed at the top. Each view is written in a separate session for its corner. The SRAM macros'
-timing rests on their typical Liberty with a 10% derate, so timing through them is an estimate at the slow and fast
-corners. SoC-level LVS takes the macros' netlist from the same PDK.
+The Liberty views are to be written from the functional constraints without the block's assumed port drivers, so
+that the SoC's drivers and loads are timed at the top. The SRAM macros have typical Liberty only, and the constraints
+derate their delays by 10%, so timing through them is an estimate at the slow and fast corners. SoC-level LVS takes
+the macros' netlist from the same PDK.
 
-The core is about 2,500 x 1,925 um inside a 10 um margin to the die edge (the LEF gives the exact outline, fixed at
-RTL freeze). Signal pins are on met3 on the west and east edges and on met2 on the south edge. The block uses met1 to
-met5 for signals and met4 and met5 for its power grid, so nothing of the SoC can be routed over it.
+The core of the first placement was 2,472 x 1,901 um, with a margin of at least 10 um to the die edge. The outline is
+fixed at RTL freeze, and the LEF will give it exactly. Signal pins are on met3 on the west and east edges and on met2
+on the south edge. The block uses met1 to met5 for signals and met4 and met5 for its power grid, so nothing of the SoC
+can be routed over it.
 
 Clocks
 ------
@@ -84,13 +74,14 @@ Clocks
 
 ``fab_clk`` and ``host_clk`` are asynchronous to each other, and the block needs no phase relation between them. The
 constraints reserve 3% of each period for setup uncertainty (0.36, 0.40 and 1.2 ns) and 50 ps for hold, and the PLLs'
-jitter must fit inside that. Each fast clock passes a clock controller inside the block, and the block's
-insertion delay from the clock pin to any flop is budgeted at 3.5 ns at most, with at most 0.6 ns of skew within each
-domain. The Liberty views carry these delays in their arcs.
+jitter must fit inside that. Each fast clock passes a clock controller inside the block, and the block's insertion delay
+from the clock pin to any flop is budgeted at 3.5 ns at most, with at most 0.6 ns of skew within each domain. The first
+routed tree is still over that budget in the fabric domain, and in the host domain in shift (Lonavala-NIU plan, section
+Clocks and controllers). The Liberty views will carry the delays of the final tree in their arcs.
 
-Both functional clocks must run whenever either domain leaves reset, and in the test modes, because the capture
-pulses are taken from them and the controllers' flops are clocked by them. ``scan_clk`` runs only in steps 2 and 4 of
-the test sequence below and is held low otherwise.
+Both functional clocks must run whenever either domain is out of reset, and in the test modes, because the capture
+pulses are taken from them and the controllers' flops are clocked by them. ``scan_clk`` runs in the shift steps of the
+test sequence below and is stopped low for capture and when leaving test.
 
 Port timing
 -----------
@@ -148,23 +139,28 @@ cycles of the running clock.
      - 4 cycles of each clock, in any overlap
 
 Either reset alone leaves the other domain running. The other side flushes its half of the FIFOs through a handshake,
-and all three AXI READY outputs stay 0 until it has finished. READY is 1 again at the latest 64 ``host_clk`` cycles
-after the later reset is released. After a fabric reset the block sends LINK_INIT and issues no request until the
-fabric answers LINK_READY, so the fabric must be ready to take part in link init (see below). A fabric reset also clears
-the fault outputs.
+and all three AXI READY outputs stay 0 until it has finished. Without a replay in progress, READY is 1 again at the
+latest 64 ``host_clk`` cycles after the later reset is released. A replay that holds back a write packet in progress
+adds up to 513 fabric cycles for each replay. A fabric reset also clears the fault outputs.
 
-``scan_mode`` must be 0 in functional operation. In test modes the reset synchronizers are bypassed, so both resets
-then act directly on the flops.
+After a fabric reset the block sends LINK_INIT carrying its 2-bit reset epoch, and sends no request until the fabric
+answers LINK_READY with the same epoch (see What the fabric must do). A fabric reset alone advances the epoch, a host
+reset alone leaves it, and both together start it at 0. The fabric can't tell the LINK_INIT after both resets from a
+repeat of an earlier one of epoch 0, so the SoC must reset the fabric's port of this block whenever it resets both
+domains together. A power-on reset does this.
+
+``scan_mode`` must be 0 in functional operation, and both domains must be reset after it returns to 0. In test modes
+the reset synchronizers are bypassed, so both resets then act directly on the flops.
 
 SoC test controller
 -------------------
 
-The block has 8 scan chains in the fabric domain (``scan_in_fab[7:0]`` to ``scan_out_fab[7:0]``) and 5 in the host
-domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains, and each holds at most 900 flops. The
-routed netlist gives the length and order of each chain. The clock controllers' flops are not scanned, which is
-why the functional clocks keep running through test. In capture the controller of the domain named by
-``scan_domain`` (0 fabric, 1 host) passes two pulses of that domain's clock at its functional period, and the other
-domain gets none.
+The block has 8 scan chains in the fabric domain (``scan_in_fab[7:0]`` to ``scan_out_fab[7:0]``) and 6 in the host
+domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains. In the placed design each fabric
+chain holds about 736 flops and each host chain about 861, and the routed netlist will give the final length and
+order of each chain. The clock controllers' flops are not scanned, which is why the functional clocks keep running
+through test. In capture the controller of the domain named by ``scan_domain`` (0 fabric, 1 host) passes two pulses
+of that domain's clock at its functional period, and the other domain gets none.
 
 Each pattern runs as follows.
 
@@ -181,51 +177,64 @@ Each pattern runs as follows.
      - 8 ``host_clk`` cycles
      - 107 ns
    * - 2
-     - Set ``scan_en`` to 1, then shift with ``scan_clk``, one cycle for each flop of the longest chain.
+     - Set ``scan_en`` to 1 and give 4 ``scan_clk`` cycles that shift nothing, then shift one cycle for each flop of
+       the longest chain. The controller passes no ``scan_clk`` edge before the fifth after ``scan_en`` rises, so the
+       four cycles must be clocked.
      - 4 ``scan_clk`` cycles before shifting
-     - 160 ns, then at most 1,000 x 40 ns = 40 us
+     - 160 ns, then 861 x 40 ns = 34.4 us
    * - 3
-     - Stop ``scan_clk`` low, set ``scan_domain``, set ``scan_en`` to 0. The two capture pulses come during the wait.
-     - 16 cycles of the pulsed domain's clock
-     - 192 ns (fabric) or 213 ns (host)
+     - Stop ``scan_clk`` low, set ``scan_domain``, then set ``scan_en`` to 0. The two capture pulses come during
+       the wait.
+     - 16 cycles of the pulsed clock
+     - 192 ns (fabric), 213 ns (host)
    * - 4
-     - Set ``scan_en`` to 1 and shift the result out while the next pattern shifts in. Then go on from step 3.
+     - Set ``scan_en`` to 1, start ``scan_clk``, give 4 ``scan_clk`` cycles that shift nothing, and shift the result out while the next
+       pattern shifts in. Then go on from step 3.
      - 4 ``scan_clk`` cycles before shifting
      - 160 ns, then the shift
    * - 5
-     - To leave test, stop ``scan_clk`` low, set ``scan_en`` and then ``scan_mode`` to 0, and reset both domains.
+     - To leave test, stop ``scan_clk`` low, set ``scan_en`` to 0 and then ``scan_mode`` to 0, and reset both
+       domains.
      - the reset lengths above
      -
 
-With chains of 900 flops a pattern takes about (4 + 900) x 40 ns + 0.2 us = 36.4 us. In shift the flops capture on the
+With the longest chain at 861 flops a pattern takes (4 + 861) x 40 ns + 213 ns = 34.8 us. In shift the flops capture on the
 rising edge of ``scan_clk``. The tester may change ``scan_in_*`` and ``scan_en`` up to 16 ns after a rising edge, and
-must leave 16 ns for its path from ``scan_out_*`` before the edge at which it samples them. ``scan_mode`` and
-``scan_domain`` change only while ``scan_clk`` is stopped.
+must leave 16 ns for its path from ``scan_out_*`` before the edge at which it samples them. ``scan_domain`` must be
+set before ``scan_en`` falls.
 
 What the fabric must do
 -----------------------
 
-The link carries one flit per ``fab_clk`` cycle in each direction, and an idle flit is all zeros. The fabric side,
-including each node that answers this block and the safety manager on node 15, must keep to these rules from
-Lonavala-NIU interface, section Link protocol.
+The link carries one flit per ``fab_clk`` cycle in each direction. The fabric side, including each node that answers
+this block and the safety manager on node 15, must keep to these rules from Lonavala-NIU interface, section Link
+protocol.
 
 - Send the flits of a packet contiguously, and each node's packets in sequence order.
 - Answer each request with exactly one response from the same node, with the same AXI ID and epoch, and with len+1
   beats for a read. Answer requests with one AXI ID from one node in order.
 - Acknowledge our flits one by one, NACK with the sequence it expects, and answer a NACK with a REPLAY marker and the
   stored flits.
+- On a REPLAY marker of ours that names a flit below its expected sequence, send an ACK of its last accepted flit
+  again.
 - Start a replay of a node's stream at a packet header. The block acknowledges whole packets only, so the oldest
   unacknowledged flit is always a header.
-- Keep its replay timers longer than the block's ACK coalescing timeout (32 cycles after reset) plus the round trip.
-- On LINK_INIT, reset its expected sequence of our stream and each node's sequence toward us to 0, discard its replay
-  buffers toward us and all responses to requests received before, and then send LINK_READY. After LINK_READY it
-  must send no flit of an earlier stream.
+- Keep its replay timers longer than the block's ACK coalescing timeout (32 cycles after reset) plus the round trip
+  plus the longest packet (19 flits), so that one fault costs one replay.
+- Pass on a damaged flit as it is, never drop it, and send an idle flit as all zeros in all 80 bits. The protocol
+  relies on the framing code to make every lost flit visible.
+- On a LINK_INIT whose epoch differs from the last one it acted on, reset its expected sequence of our stream to 0 and
+  leave drop mode, drop any open packet of ours and any ACK or NACK toward us not yet sent, reset each node's sequence
+  toward us to 0, discard its replay buffers toward us and every response to a request received before, and then send
+  LINK_READY with that epoch. Answer a LINK_INIT of the same epoch with LINK_READY alone. After LINK_READY, send no
+  flit of an earlier stream.
 - Send at most one configuration request at a time from node 15, and wait for its response.
 
-Our stream can have at most 512 flits unacknowledged, which is 6.1 us at full rate, so acknowledgements that come later
+Our stream can have at most 508 flits unacknowledged, about 6.1 us at full rate, so acknowledgements that come later
 than that stall it. After reset the block repeats a NACK or LINK_INIT every 256 cycles and replays after 512 cycles
-without acknowledgement progress. The safety manager can change both timers and the ACK coalescing through the
-configuration registers.
+without acknowledgement progress. For one fault to cost one replay both must exceed the round trip plus 20 cycles,
+which the reset values allow for a round trip of up to 235 cycles. The safety manager can change both timers and the
+ACK coalescing through the configuration registers.
 
 Power
 -----
@@ -239,7 +248,7 @@ of the SoC's grid up to the block edge comes on top and must be budgeted at the 
 Each SRAM is taken at 6 mW at full rate, 36 mW for the six. Standard-cell power at full load and at idle is measured at
 the slow corner from the testbench's sustained and idle runs, and idle power (clocks running, no traffic) is held to
 15% of full load at most. With no traffic the gated clock branches stop, and only the link input registers, the AXI
-input slices, the FIFO pointer synchronizers and the wake logic stay clocked.
+input slices, the FIFO pointer synchronizers, the reset bridge and the wake logic stay clocked.
 
 Safety manager
 --------------
@@ -268,9 +277,9 @@ The counters tell the causes apart: COUNT_7 counts replay-buffer faults, COUNT_9
 shadow mismatches. A fabric reset clears the counters and the flags, so they should be read before the safety manager
 resets the block.
 
-The self-test bits check both paths in the field. Writing 1 to SELFTEST bit 0 makes ``fault_shadow`` rise within a few
-cycles of the next flit that the block sends. The configuration response to that write is itself such a flit, so no
-other traffic is needed. While the bit is 1 each flit counts a shadow mismatch, so the safety manager then clears it
-and clears FAULT bit 0. Writing 1 to SELFTEST bit 1 flips check bit 0 of the next sequenced flit, and the fabric must
+The self-test bits check both paths in the field. Writing 1 to SELFTEST bit 0 makes ``fault_shadow`` rise at most 8
+fabric cycles after the next flit of our stream leaves. The configuration response to that write is itself such a flit,
+so no other traffic is needed. While the bit is 1 each flit counts a shadow mismatch, so the safety manager then clears
+it and clears FAULT bit 0. Writing 1 to SELFTEST bit 1 flips check bit 0 of the next sequenced flit, and the fabric must
 see exactly one corrected check-bit error. Neither bit changes what the host sees. The registers are listed in
 Lonavala-NIU interface, section Configuration registers.

@@ -605,10 +605,9 @@ own flops are not scanned. The SoC test controller runs each pattern as follows:
 #. Set ``scan_en`` to 1 and give 4 ``scan_clk`` cycles that shift nothing, then shift with ``scan_clk`` (at most 1,000
    cycles). The controller skips exactly the first four ``scan_clk`` rising edges after ``scan_en`` rises, so the first
    shifting edge is the fifth. The four cycles must be clocked.
-#. Keep ``scan_clk`` running, set ``scan_domain``, set ``scan_en`` to 0, and wait 10 ``scan_clk`` cycles (400 ns). The controller hands its branches from ``scan_clk`` to the
-   functional clock through a handshake clocked by both, and passes exactly two functional pulses during this wait.
-   ``scan_clk`` reaches no flop in capture.
-#. Set ``scan_en`` to 1, give 4 ``scan_clk`` cycles that shift nothing, and shift the result out while the next pattern
-   shifts in.
-#. To leave test, set ``scan_en`` and then ``scan_mode`` to 0 with ``scan_clk`` still running for 4 more cycles, and
-   reset both domains.
+#. Stop ``scan_clk`` low, set ``scan_domain``, set ``scan_en`` to 0, and wait 16 cycles of the pulsed domain's clock.
+   ``scan_en`` falling closes the scan gate at once, and the controller passes exactly two functional pulses during
+   the wait. ``scan_clk`` reaches no flop in capture.
+#. Set ``scan_en`` to 1, start ``scan_clk``, give 4 ``scan_clk`` cycles that shift nothing, and shift the result out
+   while the next pattern shifts in.
+#. To leave test, stop ``scan_clk`` low, set ``scan_en`` and then ``scan_mode`` to 0, and reset both domains.

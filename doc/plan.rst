@@ -2,11 +2,11 @@ Lonavala-NIU plan
 =================
 
 Lonavala-NIU connects the lockstep MCU cluster to the SoC's safety fabric, as one of the fabric's twelve network
-interfaces. The cluster issues AXI4 reads and writes on ``host_clk`` (75 MHz). We carry them across to ``fab_clk``
+interfaces. The cluster sends AXI4 reads and writes on ``host_clk`` (75 MHz). We carry them across to ``fab_clk``
 (83.3 MHz), turn each transaction into a packet of 80-bit flits, and send the flits over a point-to-point link with
 flit-level replay. Answers come back on the same link from up to 16 fabric nodes, are corrected and checked for order,
 wait in a store-and-forward buffer and return on the AXI4 R and B channels. The block is built flat as one level,
-``lonavala_niu``, on sky130hd, with about 37,000 cells and six SRAM macros. What is seen at the ports and in the
+``lonavala_niu``, on sky130hd, with about 37,000 logic cells and six SRAM macros. What is seen at the ports and in the
 configuration registers is given in the Lonavala-NIU interface document, and this plan does not repeat its rules.
 
 Data flow and units
@@ -115,9 +115,10 @@ responses on the transmit path.
      - root gate enables, wrappers of kit cells
      - 200
 
-``niu_host_core`` holds the front and the outstanding table, and ``niu_fab_core`` holds the fabric units. The sum is
-about 29,000 cells before buffering at ``FIFO_DEPTH`` 16. These figures are estimates until the first synthesis (see
-Sizing).
+``niu_host_core`` holds the front and the outstanding table, and ``niu_fab_core`` holds the fabric units. The
+estimates in the table add up to about 29,000 cells at ``FIFO_DEPTH`` 16. The first synthesis counted 35,166 logic
+cells at that depth and 37,558 at the depth we chose, 20 (see Sizing). It gave no count for each unit, so the column
+stays an estimate.
 
 Link format and protocol
 ------------------------
@@ -131,11 +132,12 @@ lanes that AXI gives for its address, size and burst carries two STROBE flits af
 holds the sequence number, node, AXI ID, opcode, length, size, burst, protection, 28 address bits, the strobe flag and
 the reset epoch.
 
-Each stream numbers its sequenced flits modulo 1024. Our stream is held in the replay buffer at ``seq[8:0]`` until
-the fabric acknowledges it, so at most 512 flits are outstanding and no sequence can be taken for one a window earlier.
-At full rate the window lasts 512 fabric cycles (6.1 us), and our stream stalls only if the fabric's acknowledgement
-takes longer than that. The fabric acknowledges our flits one by one, so our replay may start inside a packet. We
-accept and acknowledge the 16 response streams a whole packet at a time (see Decisions made during design).
+Each stream numbers its sequenced flits modulo 1024. Our stream is held in the replay buffer at ``seq[8:0]`` until the
+fabric acknowledges it. The window is 508 flits, four short of the buffer because it is counted a cycle ahead of a
+packet's start, so no sequence can be taken for one a window earlier. At full rate the window lasts about 6.1 us, and
+our stream stalls only if the fabric's acknowledgement takes longer than that. The fabric acknowledges our flits one by
+one, so our replay may start inside a packet. We accept and acknowledge the 16 response streams a whole packet at a time
+(see Decisions made during design).
 
 Recovery is go-back-N, and one error gives one replay. The receiver sends one NACK naming the sequence it expects,
 drops that stream until a REPLAY marker at or below that sequence arrives, and repeats the NACK only when its timer
@@ -144,6 +146,34 @@ that names the replay it is already sending. A replay also starts when the repla
 unacknowledged. Control flits (ACK, NACK, REPLAY, LINK_INIT, LINK_READY) carry no sequence number and are never
 stored. Field layouts, the packet kinds and the rules are in Lonavala-NIU interface, sections Link format and Link
 protocol.
+
+We checked these rules with two Murphi models before the RTL was written (``make model``, outside CI). The message
+model has one sender and one receiver with loss, corruption and resets, and the pipeline model follows the replay
+path edge by edge with the replay buffer's single port. All seven checks pass, and each of eleven copies with one
+rule broken fails. They needed the following rules, which the interface document now states.
+
+- A REPLAY marker naming a flit below the receiver's expected sequence makes the receiver send its last ACK again.
+  Otherwise a lost last ACK keeps the sender replaying on every timeout, because the duplicates after the marker are
+  counted off silently.
+- A REPLAY marker ends its node's open packet, and our receiver discards the partial packet without a NACK, since the
+  replay brings it again. Otherwise a node whose replay restarts after a replayed header leaves that header open, and
+  the other nodes wait forever.
+- A NACK also acknowledges every flit before the one it names. A NACK naming the next flit to be sent gets a REPLAY
+  marker with no flits behind it, which takes the receiver out of its drop mode.
+- A replay sends every stored flit from its marker on, also those that an ACK frees during the replay, because the
+  receiver counts replayed flits by their position after the marker.
+- LINK_INIT carries the reset epoch and LINK_READY echoes it (see LINK_INIT and LINK_READY under Decisions made during
+  design).
+- The REPLAY marker leaves at once, also inside a packet of ours. Our ACK, NACK and LINK_INIT wait for the end of a
+  packet, at most 20 cycles (a 19-flit packet that had just started, and the cycle in which it started).
+- For one fault to cost one replay, our REPLAY_TIMEOUT and NACK_TIMEOUT must exceed the round trip plus 20 cycles, and
+  the fabric's replay timers the round trip plus our ACK coalescing timeout plus the longest packet. Shorter timers
+  stay correct but cost more replays.
+
+The models run at the smallest sizes at which requests collide (a window of 2 or 3, two nodes, packets of up to
+3 flits, up to 3 faults and one reset), and they leave out data values, the epoch check of stale responses,
+configuration packets and the host side. Their settings and state counts are in Link protocol models, section Results.
+What the fabric must do in return is listed in Lonavala-NIU integration notes, section What the fabric must do.
 
 Memories
 --------
@@ -206,10 +236,10 @@ because each controller has flops on both of its input clocks.
 The always-on branch clocks the link input and decode registers, the AXI input slices, the destination-side pointer
 synchronizers of all five FIFOs, the reset bridge and the wake logic. Everything else is on the gated branch, which
 stops when the domain is idle (no transaction, all FIFOs empty on its side, all flits acknowledged, no ACK pending, no
-timer running, no handshake) and starts again on any incoming flit, AXI VALID, non-empty FIFO or pending handshake.
-The always-on branch has about 600 of the block's roughly 9,000 flops (an estimate). The clock trees alone would use
-most of the specification's idle limit of 15% of full-load power, so the gate has to sit next to the root, where it
-stops nearly the whole tree.
+timer running, no handshake) and starts again on any incoming flit, AXI VALID, non-empty FIFO or pending handshake. The
+always-on branch has about 600 flops (an estimate) of the roughly 11,000 that the placed design has in its scan chains.
+The clock trees alone would use most of the specification's idle limit of 15% of full-load power, so the gate has to sit
+next to the root, where it stops nearly the whole tree.
 
 Insertion delay is budgeted at ss, in all modes, from the clock port (``scan_clk`` in shift) through the controller
 to any flop.
@@ -239,6 +269,11 @@ balanced against each other, since port registers and crossing registers sit on 
 netlist checks this split before the floorplan is fixed, and a script of the project measures insertion and
 skew per domain in each mode.
 
+The first routed tree misses this budget. It gives 4.12 ns of insertion and 0.61 ns of skew in the fabric domain, and
+3.81 ns of insertion in the host domain in shift, where the scan trunk to the host controller is 1.8 mm long. Trunk
+and controller take about 1.3 ns, inside their 1.4 ns, so the excess is in the tree. The run record Clock tree:
+stock tree against a planned one gives the paths and the trees we tried.
+
 The root gate's enable comes from registers on the always-on branch, launched at a leaf about 3.4 ns after the clock
 port, and must reach the gate, which the clock reaches about 0.6 ns after the port. That leaves 12.0 + 0.6 - 3.4 =
 9.2 ns, less 0.36 ns of uncertainty, about 0.2 ns of OCV on the two clock paths, 0.6 ns of clock-to-output and about
@@ -258,10 +293,11 @@ resets and of the handshake, and a transfer accepted in the few cycles before it
 the fabric side was reset.
 
 A host reset alone flushes the host-to-fabric FIFOs, and the fabric side drops the answers to all transactions
-issued before it. The fabric side applies the flush only between packets, so a write packet on the link is finished
-with its own beats. A fabric reset alone clears the link state and advances the 2-bit reset epoch that the host
-domain keeps. The host side then answers all outstanding transactions with SLVERR, and the block sends LINK_INIT and
-no request until the fabric answers LINK_READY. The minimum length of each reset and the time until READY returns are
+accepted before it. The fabric side applies the flush only between packets, so a write packet on the link is finished
+with its own beats. A fabric reset alone clears the link state and advances the 2-bit reset epoch. The host side
+then answers all outstanding transactions with SLVERR, and the block sends LINK_INIT carrying the epoch and no request
+until the fabric answers LINK_READY with the same epoch. How each reset moves the epoch is described under LINK_INIT
+and LINK_READY in Decisions made during design. The minimum length of each reset and the time until READY returns are
 given in Lonavala-NIU interface, section Clocks and resets.
 
 Modes
@@ -296,14 +332,16 @@ all modes. Clock groups appear only behind the controllers' muxes, as physically
 one flow constraint file (``constraints/flow.sdc``) with ``scan_mode`` and ``scan_en`` left free, so that shift paths
 between the two trees get hold repair.
 
-There are 8 fabric chains and 5 host chains. Each holds at most 900 flops (the specification's limit is 1,000), none
-mixes domains, and none ends on a synchronizer's first stage.
+There are 8 fabric chains and 6 host chains, each under the 900 flops we plan for (the specification's limit is
+1,000, and Sizing gives the lengths). No chain mixes domains, and none ends on a synchronizer's first stage.
 
 Floorplan
 ---------
 
-The core is a rectangle 1.3 times as wide as it is tall, fixed at RTL freeze so that standard cells and macros fill 45%
-of it. The first sizing is as follows, with the cell area an estimate until the first synthesis gives it.
+The core is a rectangle 1.3 times as wide as it is tall, sized so that the synthesized cells and the macros fill 45%
+of it. The floorplan script computes it from the netlist's cell area, in whole rows and sites, and the outline is
+fixed at RTL freeze. The first placement, at ``FIFO_DEPTH`` 20, came out as follows (run record First synthesis and
+the FIFO depth).
 
 .. list-table::
    :header-rows: 1
@@ -312,18 +350,18 @@ of it. The first sizing is as follows, with the cell area an estimate until the 
      - Area
    * - Six macros, 6 x 683.1 x 416.5 um
      - 1.707 mm²
-   * - The planned 37,000 cells, about 9,000 scan flops at 26.3 um² and 28,000 other cells at about 8 um²
-     - 0.460 mm²
-   * - Cells and macros
-     - 2.168 mm²
-   * - Core at 45%, 2.168 / 0.45
-     - 4.82 mm²
-   * - Width, sqrt(4.82 x 1.3) mm, and height, width / 1.3
-     - 2,500 x 1,925 um
+   * - Core, 2,472 x 1,901 um
+     - 4.699 mm²
+   * - Cells and macros at 45% of the core
+     - 2.115 mm²
+   * - Synthesized cells, the difference
+     - about 0.41 mm²
+   * - Cells, taps and macros after scan insertion and placement, 48.7% of the core
+     - 2.288 mm²
 
-The floorplan script computes the outline from the synthesized cell area in the same way. Because the macros take a
-third of the core, the cells sit at under 20% density in what is left, so the placement is arranged to keep wires
-short along the data flow rather than to relieve congestion.
+The floorplan check lets taps, scan flops and repair raise the utilization to at most 55% before the tree. Because the
+macros take over a third of the core, the cells sit at under 20% density in what is left, so the placement is arranged
+to keep wires short along the data flow rather than to relieve congestion.
 
 ::
 
@@ -339,7 +377,7 @@ The replay row stands against the north edge, with the port-0 pins of each macro
 logic below. The receive row stands in the lower half, with its write port (port 0, bottom and left) facing the
 receive logic below and its read port (port 1, top and right) facing the readout above. A row of three macros with
 60 um channels between them is 3 x 683.1 + 2 x 60 = 2,169 um long. Both rows keep a 60 um channel to the east edge,
-which leaves about 270 um on the west side for the host column. The two rows take 833 um of the 1,925 um height, and
+which leaves about 240 um on the west side for the host column. The two rows take 833 um of the 1,901 um height, and
 the receive row's lower edge sits at about 22% of the height (about 420 um), which leaves room below it for the checker
 and the receive write registers. The replay row is flush with the north core edge, so that no strip of rows too
 narrow for tap cells is left above it. Macros are found by query and placed by the
@@ -374,7 +412,7 @@ primary packetizer (``u_fab/u_packetizer``), so that one local defect can't corr
      - 2
    * - south
      - ``scan_mode``, ``scan_en``, ``scan_domain``, ``scan_in_*``, ``scan_out_*``, ``fault_shadow``, ``fault_link``
-     - 31
+     - 33
    * - south, between the two controllers
      - ``scan_clk``
      - 1
@@ -389,15 +427,14 @@ The grid uses met4 for vertical straps and met5 for horizontal straps. It is fed
 edge, on met5 at the east and west edges. The met4 straps stop at the macros, and the met5 straps cross the macro
 rows and connect to the met4 supply straps inside the macros (``vccd1``, ``vssd1``).
 
-Power and IR drop are judged at ss (1.60 V, 100 C) with the sustained workload and 6 mW for each SRAM at full rate.
-The limit is 3% per rail, 48 mV at 1.60 V. Each SRAM draws 6 / 1.60 = 3.75 mA, so the six draw 22.5 mA. We use the slow
-corner because at the same power the current is higher and the 3% limit lower there than at 1.80 V (3.33 mA and
-54 mV). With feeds on both edges the farthest point is the vertical centre line, 1,250 um from either edge. A met5 strap
-fed at both ends and loaded evenly drops I x R / 8 at its centre. For example, straps 1.6 um wide (44.5 ohm over
-2,500 um at 0.0285 ohm per square) at a 27.2 um pitch give about 70 straps a rail, and a total of 45 mA (the SRAMs and
-as much again for the cells, a planning figure) then drops about 3.5 mV on met5. Most of the 48 mV is therefore left
-for met4, the followpin rails, the vias and the macros' internal grids, and the sign-off IR analysis on the routed
-layout decides.
+Power and IR drop are judged at ss (1.60 V, 100 C) with the sustained workload and 6 mW for each SRAM at full rate. The
+limit is 3% per rail, 48 mV at 1.60 V. Each SRAM draws 6 / 1.60 = 3.75 mA, so the six draw 22.5 mA. We use the slow
+corner because at the same power the current is higher and the 3% limit lower there than at 1.80 V (3.33 mA and 54 mV).
+With feeds on both edges the farthest point is the vertical centre line, about 1,240 um from either edge. A met5 strap
+fed at both ends and loaded evenly drops I x R / 8 at its centre. For example, straps 1.6 um wide (44 ohm over 2,472 um
+at 0.0285 ohm per square) at a 27.2 um pitch give about 70 straps a rail, and a total of 45 mA (the SRAMs and as much
+again for the cells, a planning figure) then drops about 3.5 mV on met5. Most of the 48 mV is therefore left for met4,
+the followpin rails, the vias and the macros' internal grids, and the sign-off IR analysis on the routed layout decides.
 
 Timing budget
 -------------
@@ -432,14 +469,29 @@ at the port registers, so the insertion delay does not eat into them.
      - 12.0 ns
 
 The first register of each input sits beside its pin, so the port paths are short. The first placement target is a
-placed worst slack at ss, with scan flops, clock gates, OCV and uncertainty in, within 0.6 ns (5%) of the period.
+placed worst slack at ss, with scan flops, clock gates, OCV and uncertainty in, within 0.6 ns (5%) of the period. The
+first placement met setup and hold in every mode before the tree, with a worst func setup slack of +0.07 ns (run
+record First synthesis and the FIFO depth). After the packetizer change below, placed timing at ss gave a worst setup
+slack of +1.73 ns in every mode.
 
 ECC correction, the framing check and the sequence compare share one cycle in the receive checker. Done one after the
 other the stage takes about 11 ns at ss (clock-to-output 0.8, syndrome 1.9, decode and fanout 1.3, correction 0.4, 16:1
 read of the table 2.9, compare 1.9, decision 1.8), which does not fit. So the raw sequence is compared with all 16 table
-entries while the syndrome is computed, the correction mask then adjusts the 16 results (a corrected sequence bit flips
-that compare), and the corrected node selects one. That takes 0.8 + 1.9 + 1.3 + 0.4 + 1.3 (select) + 1.8 = about
-7.5 ns, inside the 10.8 ns. These stage delays are estimates until placed timing of the checker.
+entries while the syndrome is computed, and the correction mask then adjusts the 16 results. A corrected sequence bit
+turns a hit into a miss, and a miss in exactly that bit into a hit. We first let the corrected node select one of the
+16 results, but synthesis folded that select back into a select of the table entry followed by a single compare, and
+the stage took 10.98 ns. The raw node now selects the result, so the select no longer waits for the correction. A
+header whose node bit was corrected is rare, and the next stage compares it again using the corrected node. Unit
+synthesis of the checker puts the stage at 7.33 ns at ss, inside the 10.8 ns.
+
+The table is written as a packet's tail leaves the second stage, in the same cycle in which the flit behind it is
+compared against the old entry in the first. So a bypass register keeps that update (node and new expected
+sequence), and a header right behind its node's tail is checked against the bypass in the next stage.
+
+The packetizer pops each write beat from the W FIFO a cycle before its flit is formed and holds it in a beat register,
+so the FIFO's 24:1 storage mux and the check-bit tree are in different cycles. With both in one cycle, behind the read
+index, the placed design missed by 0.81 ns on that path. Flit timing on the link and the number of pops are
+unchanged, and the path now has +3.43 ns.
 
 The SRAM read data arrives after the falling edge, 6.0 ns after the macro samples the address, plus the macro's
 output delay (about 0.5 ns on the typical model, with the 10% derate that the constraints put on it). The read register
@@ -467,28 +519,45 @@ replayed flit in the link output register. We use five.
    * - 5
      - first replayed flit in the link output register
 
-Of the two spare cycles, one absorbs a packetizer flit that is already on its way when the NACK comes. It still goes
-to the link before the marker, and its write to port 0 goes first, so the first replay read waits a cycle.
+The marker takes the output register at edge 3 even when a packet of ours is in progress. Of the two spare cycles,
+one absorbs a packetizer flit that is already on its way when the NACK comes. That flit leaves at edge 2, before the
+marker, and its write to port 0 goes first, so the first replay read waits a cycle and the first replayed flit leaves
+at edge 6. The replay pipeline model found no case that needs the seventh cycle.
 
 Sizing
 ------
 
-The sizing parameter is ``FIFO_DEPTH`` (8 to 24, nominal 16), the depth of the AW, AR, R and B FIFOs. The W FIFO
-holds 24 entries whatever the depth (see Decisions made during design). A depth that is not a power of two uses the
-centre of the next power-of-two Gray sequence, whose wrap also changes one bit. Throughput does not depend on the
-depth.
+The sizing parameter is ``FIFO_DEPTH`` (8 to 24), the depth of the AW, AR, R and B FIFOs. The W FIFO holds 24
+entries whatever the depth (see Decisions made during design). Throughput does not depend on the depth.
 
-One entry across AW (53 bits with the partial-strobe flag), AR (52), R (71) and B (6) is 182 bits, so each step of 8
-entries adds 1,456 storage flops, or roughly 1,900 to 3,400 cells with their write enables and read multiplexers. The
-count is taken at the first synthesis as the sign-off command's logic cells (buffers and ties aside), and
-``FIFO_DEPTH`` is then set to come nearest 37,000. If the count is still short at 24, the planned size is corrected,
-not padded. On the estimates above the count is about 29,000 at 16 and 32,500 at 24, so the correction is likely.
+The first synthesis counted logic cells, the synthesized cells without buffers and ties, at the slow corner with
+registers kept by name, at three depths (run record First synthesis and the FIFO depth).
 
-The host chains bound the depth too. AW and AR storage is in the host domain, so each entry of depth adds 105 host
-flops. The host domain has about 1,752 (W storage) + 105 x ``FIFO_DEPTH`` + about 1,000 (slices, outstanding table,
-pointers) flops, about 4,400 at depth 16, against 4,500 for five chains of 900. A larger depth needs host chains
-longer than 900 flops (up to the limit of 1,000, about depth 21) or a sixth host chain, which changes the port list.
-The first synthesis gives the real flop counts.
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - Logic cells
+     - Against 37,000
+   * - 16
+     - 35,166
+     - -1,834
+   * - 20
+     - 37,558
+     - +558
+   * - 24
+     - 39,647
+     - +2,647
+
+Each step of four entries moves the count by about 2,200 cells. ``FIFO_DEPTH`` is 20, the nearest to the planned
+37,000, so the planned size needs no correction. A depth that is not a power of two takes its 2 x ``FIFO_DEPTH``
+pointer codes from the centre of the next power-of-two Gray sequence (40 of 64 at depth 20), so the wrap also changes
+one bit.
+
+The host scan chains depend on the depth too, because the AW, W and AR storage is written on ``host_clk``. At depth
+20 the host domain holds about 5,170 flops. Five chains would hold 1,034 each, over the limit of 1,000, so the host
+domain has six (``scan_in_host[5:0]``). The placed run stitched 8 fabric chains of 735 to 737 flops and 6 host chains
+of 856 to 861.
 
 Decisions made during design
 ----------------------------
@@ -500,13 +569,14 @@ W FIFO of 24 entries
     A write packet starts only when all its beats are in the W FIFO, so with 16 entries the FIFO is full when the last
     beat of a 16-beat burst goes in, and the host waits until the fabric side has popped a beat and the host has seen
     it. That loop takes the write pointer into the fabric domain (two synchronizer stages, about 1.5 cycles or 18 ns
-    on average), the tracker's start and the header (2 cycles, 24 ns), the first data pop (1 cycle, 12 ns), and the
-    read pointer back with the registered WREADY (about 2.5 host cycles, 33 ns), about 87 ns in all. Back-to-back
+    on average), the tracker's start and the header, with which the first beat leaves the FIFO (2 cycles, 24 ns), and
+    the read pointer back with the registered WREADY (about 2.5 host cycles, 33 ns), about 75 ns in all. Back-to-back
     bursts would then take about 16 + 6 = 22 host cycles each, 73% of the bus rate, although the link carries 16 beats
     in 17 fabric cycles (204 ns, less than the host's 213 ns for 16 beats). With 24 entries the host has 8 free
-    entries while the loop runs, more than the six or seven it needs, and the fabric side drains faster (12.0 ns a beat)
-    than the host fills (13.33 ns), so the host does not wait. The testbench's workload run measures the sustained write
-    rate.
+    entries while the loop runs, more than the six it needs, and the fabric side drains faster (12.0 ns a beat) than
+    the host fills (13.33 ns). The testbench's workload run measures 17 fabric cycles for each 16-beat write, but only
+    0.88 beats per host cycle for back-to-back 16-beat writes, below the host's full rate of one beat a cycle. We have
+    not yet traced where the remaining host cycles go.
 
 Whole-packet acceptance on the receive side
     The receive side accepts and acknowledges response packets whole. Beats are written as they arrive but become
@@ -516,10 +586,18 @@ Whole-packet acceptance on the receive side
     partial packet. The fabric still gets per-flit acknowledgement of our stream.
 
 LINK_INIT and LINK_READY
-    The reset epoch is kept in the host domain, so a host reset clears it and a fabric reset advances it. When both
-    resets come together the epoch can return to the value that requests issued before carried, and a late answer
-    would then complete a new read with the same ID. After a fabric reset we therefore send LINK_INIT and no request
-    until the fabric answers LINK_READY, which it sends only after discarding all answers to earlier requests.
+    Each domain keeps a copy of the 2-bit reset epoch. A fabric reset alone advances it, because the fabric side takes
+    the host's copy plus one in the flush handshake. A host reset alone leaves it as it was, because the host side
+    takes the fabric's copy back. Both resets together start it at 0, which can be the epoch that earlier requests
+    carried, and a late answer would then complete a new read with the same ID. After a fabric reset we therefore
+    send LINK_INIT carrying the epoch, repeated on the NACK timer, and no request until the fabric answers LINK_READY
+    with the same epoch. The fabric carries out a link init, discarding every answer to earlier requests and
+    restarting the sequences, only when the epoch differs from the last one it acted on, and answers a repeat with
+    LINK_READY alone. The
+    message model showed why. Without the epoch, a LINK_INIT resent while LINK_READY is on its way resets the
+    fabric's nodes a second time, after we have accepted and acknowledged a packet of theirs. Since both resets
+    together restart the epoch at 0, a fabric that last saw epoch 0 would take the new LINK_INIT for a repeat, so the
+    SoC must reset the fabric's port of this block whenever it resets both domains together.
 
 Host flush between packets
     The fabric side applies a host flush only between packets, and a host reset leaves the W storage and pointers

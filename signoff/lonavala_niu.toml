@@ -49,3 +49,9 @@ uncertainty_ns = [0.05, 0.40]
 name = "scan_clk_*"
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# The beat count follows AWLEN, as the interface document states, so WLAST is carried but not used
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the write beat count follows AWLEN; WLAST is not trusted"
