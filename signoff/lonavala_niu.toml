@@ -1,4 +1,4 @@
-include = "signoff/lonavala_niu.limits.toml"
+include = ["signoff/lonavala_niu.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 3
 
