@@ -55,6 +55,7 @@ $(eval $(call inputs_of,place/timing,$(BUILD)/place/$(TOP).odb $(FLOW_COMMON) fl
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/backend.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist
@@ -126,3 +127,22 @@ model:
 
 # Top-level bench in the simulator, outside the sign-off command
 include tools/sim_bench.mk
+
+# Sign-off: the whole layout from the sources, the sign-off command in every mode, and
+# the project's own checks on the final netlist
+SIGNOFF_OWN := clock-check power-ratio pulse-netlist xcheck-netlist scan-netlist
+
+.PHONY: signoff pulse-netlist xcheck-netlist scan-netlist
+
+pulse-netlist: $(BUILD)/eco/$(TOP).odb
+	$(MAKE) pulse PULSE_NETLIST=$(BUILD)/eco/$(TOP).v
+
+xcheck-netlist: $(BUILD)/eco/$(TOP).odb
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/eco/$(TOP).v
+
+scan-netlist: $(BUILD)/eco/$(TOP).odb
+	$(MAKE) scan SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; status=$$?; \
+	  scripts/run_steps.sh $(SIGNOFF_OWN) || status=1; exit $$status

@@ -16,12 +16,13 @@ if {$sdc_mode in {shift flow}} {
   set_output_delay {*}$scan_host_ref -max 16.0 [get_ports scan_out_host*]
   set_output_delay {*}$scan_host_ref -min 0.0 [get_ports scan_out_host*]
 
-  # Before the tree the scan and functional clocks reach the same registers through the
-  # controllers' muxes, which pass only scan_clk while the scan ports are in use.
-  if {!$::clock_tree_built} {
-    set_false_path -from $scan_inputs -to [get_clocks {fab_clk host_clk}]
-    set_false_path -from [get_clocks {fab_clk host_clk}] -to $scan_outputs
-  }
+  # The scan and functional clocks reach the same registers through the controllers'
+  # muxes, which pass only scan_clk while the scan ports are in use (the pulse check
+  # shows no functional pulse in shift). Before the tree that is the port clocks, after
+  # it their branches too; the crossing bounds would otherwise tie these ports to them.
+  set fast_clocks [get_clocks {fab_clk* host_clk*}]
+  set_false_path -from $scan_inputs -to $fast_clocks
+  set_false_path -from $fast_clocks -to $scan_outputs
 } else {
   # The chains hold still outside shift: their ports are bounded like asynchronous
   # ones and have no hold check, and their delays only name the clock

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/lonavala_niu.v"
-def = "build/place/lonavala_niu.def"
+def = "build/eco/lonavala_niu.def"
+gds = "build/gds/lonavala_niu.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +19,11 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The run-time copy of the LEF carries antenna gate areas on the inputs, which the kit's lacks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -55,3 +58,9 @@ uncertainty_ns = [0.05, 1.2]
 what = "unread_input"
 names = ["axi_wlast"]
 reason = "the write beat count follows AWLEN; WLAST is not trusted"
+
+# Power of the sustained workload, in the window that the run prints
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
