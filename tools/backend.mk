@@ -1,0 +1,120 @@
+# Clock tree, routing and ECO with laypnr, GDS and picture with KLayout, and the clock and
+# power checks. Included by the Makefile, or run alone on a placed checkpoint:
+#   make -f tools/backend.mk BUILD=DIR KIT=DIR cts route eco gds clock-check power-ratio
+
+TOP ?= lonavala_niu
+DESIGN ?= design.json
+BUILD ?= build
+KIT ?= $(BUILD)/kit
+SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+BACKEND_TOOL := laypnr
+BACKEND_RUN := $(BACKEND_TOOL) -exit
+BACKEND_THREADS ?= 8
+BACKEND_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(BACKEND_THREADS) CLOCK_HOOKS=tools/clock_hooks.tcl \
+  $(if $(SIGNOFF_SPEF_DIR),SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR))
+BACKEND_COMMON := flow/settings.tcl flow/common.tcl flow/corners.tcl tools/clock_hooks.tcl \
+  $(wildcard constraints/*.sdc) $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_VIEWS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+GDS_LIBRARIES := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS_DIR)/gds/$(SRAM).gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(KIT)/$(SRAM).lef
+
+# Activity of the bench's idle and workload runs on the final netlist (VCD), each with
+# its log, whose FIGURE lines give the measured window
+ACTIVITY_SIM ?= poppy sim --threads 2 --build-threads 4
+KIT_VERILOG ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL ?= model/sram/$(SRAM).v
+ACTIVITY_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN))
+ACTIVITY_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN))
+IDLE_ACTIVITY ?= $(BUILD)/power/idle.vcd
+WORKLOAD_ACTIVITY ?= $(BUILD)/power/workload.vcd
+ACTIVITY_SCOPE ?= $(ACTIVITY_TOP)/dut
+
+.PHONY: cts route eco gds routed-timing clock-check clock-check-bad activity power-ratio power-ratio-bad \
+  backend FORCE
+
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+gds: $(BUILD)/gds/$(TOP).gds
+backend: gds routed-timing clock-check power-ratio
+
+# A stage runs again when the content of one of its inputs changes: each keeps the sums
+# of its inputs in a file that is rewritten only when they differ
+define backend_inputs
+$(BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(sort $(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define backend_stage
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha256
+	$(BACKEND_ENV) $(BACKEND_RUN) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(1).log; echo "failed: see $(BUILD)/$(1)/$(1).log"; exit 1; }
+	@grep -E '^(Clock tree stage|Routed|Final|ECO round [0-9]+:) ' $(BUILD)/$(1)/$(1).log || true
+endef
+
+$(eval $(call backend_inputs,cts,$(BUILD)/place/$(TOP).odb flow/cts.tcl $(BACKEND_COMMON)))
+$(eval $(call backend_inputs,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(BACKEND_COMMON)))
+$(eval $(call backend_inputs,eco,$(BUILD)/route/$(TOP).odb flow/eco.tcl $(BACKEND_COMMON)))
+$(foreach stage,cts route eco,$(eval $(call backend_stage,$(stage))))
+
+# GDS of the final DEF with the cells' and SRAMs' layouts, and its picture
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds.py $(GDS_LIBRARIES)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds.py --def $(BUILD)/eco/$(TOP).def \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LIBRARIES),--gds $(gds)) \
+	  --lyt $(PLATFORM_DIR)/sky130hd.lyt --lyp $(PLATFORM_DIR)/sky130hd.lyp --top $(TOP) \
+	  --out $@ --png $(BUILD)/gds/$(TOP).png > $(BUILD)/gds/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
+
+# Insertion and skew of every domain in every mode, on the final database
+CLOCK_CHECK = python3 scripts/clock_check.py --run "$(BACKEND_ENV) $(BACKEND_RUN)" \
+  --db $(BUILD)/eco/$(TOP).odb --spef-dir $(BUILD)/eco --modes func shift capture
+
+clock-check: $(BUILD)/eco/$(TOP).odb
+	$(CLOCK_CHECK) --out $(BUILD)/clock_check
+
+# The check must fail on limits that the tree cannot meet
+clock-check-bad: $(BUILD)/eco/$(TOP).odb
+	@if $(CLOCK_CHECK) --limits tests/cases/clock_limits_tight.toml --out $(BUILD)/clock_check_bad; then \
+	  echo "clock check passed tight limits, but must fail"; exit 1; \
+	else echo "clock check fails on tight limits as it must"; fi
+
+# Setup and hold of every mode at both corners on the final layout's extracted wires
+routed-timing: $(BUILD)/eco/$(TOP).odb
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner STAGE=eco $(BACKEND_ENV) $(BACKEND_RUN) flow/report.tcl \
+	    > $(BUILD)/eco/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/eco/timing_$${mode}_$$corner.log; exit 1; }; \
+	  head -1 $(BUILD)/eco/timing_$${mode}_$$corner.txt; done; done
+
+# The bench's idle and workload runs on the final netlist, with the kit's cell models. A
+# run that ends is used whatever the bench's verdict, which the power report repeats.
+$(BUILD)/power/%.vcd: $(BUILD)/eco/$(TOP).odb $(ACTIVITY_BENCH)
+	@mkdir -p $(@D)
+	$(ACTIVITY_SIM) -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  $(SRAM_MODEL) $(BUILD)/eco/$(TOP).v $(ACTIVITY_BENCH) -nospecify +test=$* -vcd $@ --top $(ACTIVITY_TOP) \
+	  > $(BUILD)/power/$*.log 2>&1 || { tail -20 $(BUILD)/power/$*.log; rm -f $@; exit 1; }
+	@grep -q '^run $* ' $(BUILD)/power/$*.log || { tail -20 $(BUILD)/power/$*.log; rm -f $@; exit 1; }
+	@grep -E '^BENCH (PASS|FAIL)' $(BUILD)/power/$*.log
+
+activity: $(IDLE_ACTIVITY) $(WORKLOAD_ACTIVITY)
+
+# Idle power over full-load power of the standard cells, at ss with extracted wires
+POWER_RATIO = python3 scripts/power_ratio.py --run "$(BACKEND_ENV) $(BACKEND_RUN)" \
+  --db $(BUILD)/eco/$(TOP).odb --spef $(BUILD)/eco/slow.spef --scope $(ACTIVITY_SCOPE)
+
+power-ratio: $(BUILD)/eco/$(TOP).odb
+	$(POWER_RATIO) --idle $(IDLE_ACTIVITY) --idle-log $(IDLE_ACTIVITY:.vcd=.log) \
+	  --workload $(WORKLOAD_ACTIVITY) --workload-log $(WORKLOAD_ACTIVITY:.vcd=.log) --out $(BUILD)/power/ratio
+
+# The idle run given as the full load and the other way round must fail the check
+power-ratio-bad: $(BUILD)/eco/$(TOP).odb
+	@if $(POWER_RATIO) --idle $(WORKLOAD_ACTIVITY) --idle-log $(WORKLOAD_ACTIVITY:.vcd=.log) \
+	    --workload $(IDLE_ACTIVITY) --workload-log $(IDLE_ACTIVITY:.vcd=.log) --out $(BUILD)/power/ratio_bad; then \
+	  echo "power ratio passed swapped activity, but must fail"; exit 1; \
+	else echo "power ratio fails on swapped activity as it must"; fi
