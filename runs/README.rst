@@ -1,0 +1,64 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is the worst over the modes that the run timed, at ss for
+setup and at the corner named for hold, in ns. Overflow is global routing's; DRC is the router's own count.
+Utilization counts cells, taps and macros over the core. The records beside this file give each run's cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis and placement (9f3c414)
+     - placement, ideal clocks
+     - +0.07
+     - 0
+     - +0.23 (ss)
+     -
+     -
+     - 48.7%
+     - First synthesis and the FIFO depth
+   * - Receive-side protocol rules (efcd0ee)
+     - placement, ideal clocks
+     - -0.81
+     - -1.47
+     - +0.24 (ss)
+     -
+     -
+     - 48.7%
+     - none: the W FIFO read path; fixed in 8ae12bd
+   * - Packetizer beat register (8ae12bd)
+     - placement, ideal clocks
+     - +1.73
+     - 0
+     - +0.25 (ss)
+     -
+     -
+     - 48.7%
+     - commit message of 8ae12bd
+   * - First routed layout (before 892a952)
+     - GDS
+     - -5.68 (shift, scan outputs); +1.26 func
+     - -75.5
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 49.1%
+     - First routed layout; Clock tree; Clock trunks; Clock-pin slew
+   * - Shift constraints after the tree (892a952)
+     - GDS
+     - +1.41
+     - 0
+     - +0.09 (ff)
+     - 0
+     - 0
+     - 49.1%
+     - this table; sign-off run below
