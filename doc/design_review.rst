@@ -62,8 +62,10 @@ First review
    * - R8
      - Insertion delay over 3.5 ns with a four-cell controller and long scan_clk trunks.
      - high
-     - Two cells per controller branch, controllers at their domains' load centres, trunks on met5.
-     - trial clock tree (runs/)
+     - Two cells per controller branch, controllers at their domains' load centres, trunks on met4 and met5. Not met
+       yet: the routed fabric tree reaches 4.35 ns and 0.78 ns of skew (host 3.25 ns, 3.93 ns in shift), because the
+       trunk and controller take about 1.3 ns and the tree four stages across the core.
+     - run records Clock tree and Clock trunks; ``make clock-check`` (fails, listed as pending)
    * - R9
      - Controller flops unclocked in a mode that lacks one of their clocks.
      - medium
@@ -79,12 +81,12 @@ First review
      - medium
      - The project's own script measures insertion from each clock port through its controller and skew per domain,
        in every mode at ss.
-     - clock-tree script (first full pass)
+     - ``make clock-check`` on the routed layout (fails on the fabric domain, listed as pending)
    * - R12
      - Power and IR judged at the typical corner understate the drop at ss.
      - high
      - Power and IR at ss_100C_1v60; the idle ratio on the same corner.
-     - sign-off power and ir (first full pass)
+     - sign-off power and ir at ss; run record Idle to full-load power ratio (6.9%)
    * - R13
      - The sizing parameter cannot reach 37,000 on the plan's estimate, and depth 24 needs a pointer code with a one-bit
        wrap.
@@ -96,7 +98,8 @@ First review
      - The one-cycle ECC and sequence stage takes about 11 ns when the compare waits for correction.
      - medium
      - The raw sequence is compared with all 16 entries during the syndrome; the correction mask adjusts the results.
-     - placed timing of the receive checker (runs/)
+     - unit synthesis of the checker at ss (7.33 ns of a 12 ns period); routed timing, where no checker path is
+       among the worst
    * - R15
      - Two framing errors turn a data flit into an idle flit and a packet silently loses a beat.
      - high
@@ -127,7 +130,8 @@ Second review
        read with the same ID.
      - high
      - After a fabric reset no request leaves until the fabric answers LINK_INIT with LINK_READY, which it sends only
-       once every response to earlier requests is discarded.
+       once every response to earlier requests is discarded. Both carry the epoch, which each domain keeps a copy of,
+       so a host reset alone no longer changes it.
      - ``test=both_resets``, ``test=fab_reset``
    * - S3
      - A host reset during a write packet flushes the W FIFO and leaves a packet without its tail.
@@ -144,5 +148,6 @@ Second review
      - With a 16-entry W FIFO, back-to-back 16-beat writes stall the host about six cycles per burst, so throughput
        depends on the depth.
      - medium
-     - The W FIFO holds 24 entries whatever FIFO_DEPTH is.
+     - The W FIFO holds 24 entries whatever FIFO_DEPTH is. Partly closed: the workload run measures 0.88 beats per
+       host cycle for back-to-back 16-beat writes, so some stall remains; its cause is not yet traced.
      - ``test=workload`` (sustained back-to-back write rate)
