@@ -383,7 +383,8 @@ On NACK(E), or when the replay timer expires with flits unacknowledged (E is the
 REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. After a
 NACK the timing is fixed: with the NACK in the link input register at edge 0, REPLAY(E) is in ``link_out_flit`` at edge
 3 and the first replayed flit at edge 5, or at edge 6 when a new flit of ours was already on its way (that flit goes out
-at edge 2, before the marker). A NACK that
+at edge 2, before the marker). A repeated NACK with the same E at edge 1 takes the replay buffer's port for one cycle
+and may put the first replayed flit one edge later. It is in ``link_out_flit`` by edge 7 in every case. A NACK that
 names the replay in progress (the same E) is ignored. The replay timer restarts on every ACK that acknowledges something
 and on every replay. The first replayed flit leaves at most 7 fabric cycles after the NACK reaches the link input
 register. The REPLAY marker goes out at once, also inside a packet. Our other control flits (ACK, NACK, LINK_INIT) are

@@ -27,6 +27,7 @@ module niu_ack_gen
   output logic        link_up,
 
   output logic        ctrl_valid,
+  output logic        ctrl_pending,
   output logic [79:0] ctrl_flit,
   input  logic        ctrl_taken,
   output logic        busy
@@ -363,6 +364,10 @@ module niu_ack_gen
       held_node  <= chosen.node;
     end
   end
+
+  // More control flits are due behind the one offered: the transmit side starts no new
+  // packet meanwhile, so a queue of ACKs leaves back to back instead of one per packet.
+  assign ctrl_pending = chosen_valid || (ack_due != '0) || (nack_due != '0);
 
   assign busy = !link_up || init_due || init_run || chosen_valid || ctrl_valid || (ack_owed != '0) || (ack_due != '0) || (nack_active != '0) || (nack_due != '0) || (timer_run != '0);
 

@@ -65,6 +65,7 @@ module niu_fab_core
   logic        ctrl_valid;
   logic [79:0] ctrl_flit;
   logic        ctrl_taken;
+  logic        ctrl_pending;
   logic        link_up;
 
   // Packetizer and replay
@@ -183,7 +184,7 @@ module niu_fab_core
     .cfg_rsp_valid  (cfg_rsp_valid),
     .cfg_rsp        (cfg_rsp),
     .cfg_rsp_taken  (cfg_rsp_taken),
-    .ctrl_valid     (ctrl_valid),
+    .ctrl_valid     (ctrl_valid | ctrl_pending),
     .tx_hold        (tx_hold),
     .tx_window_free (tx_window_free),
     .pk_ready       (pk_ready),
@@ -349,6 +350,7 @@ module niu_fab_core
     .link_up        (link_up),
     .ctrl_valid     (ctrl_valid),
     .ctrl_flit      (ctrl_flit),
+    .ctrl_pending   (ctrl_pending),
     .ctrl_taken     (ctrl_taken),
     .busy           (ack_busy)
   );

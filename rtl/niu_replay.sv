@@ -131,7 +131,8 @@ module niu_replay
   // RAM port: a packetizer write first. A NACK or timeout reads its E at once, before
   // it is known to be accepted, since a read has no effect and this saves the decision
   // from the path into the address register. Replay reads leave one gap for a control
-  // flit that is waiting.
+  // flit that is waiting, but not before the marker has gone: until the first replayed
+  // flit arrives the link has empty slots of its own, and a gap there would delay it.
   logic reads_left;
   logic early_read;
   logic replay_read;
@@ -139,7 +140,7 @@ module niu_replay
 
   assign reads_left  = (read_seq != sent);
   assign early_read  = !pk_valid && (rx_nack_valid || timeout);
-  assign replay_read = !pk_valid && !early_read && replaying && reads_left && !(ctrl_valid && !slot_reserved && !send_ctrl);
+  assign replay_read = !pk_valid && !early_read && replaying && reads_left && !(ctrl_valid && !slot_reserved && !send_ctrl && !marker_pending);
   assign first_read  = early_read && (nack_accept ? (rx_nack_seq != sent) : (!rx_nack_valid && unacked));
 
   always_comb begin

@@ -46,6 +46,7 @@ module rx_ack_gen_tb;
     .link_up        (link_up),
     .ctrl_valid     (ctrl_valid),
     .ctrl_flit      (ctrl_flit),
+    .ctrl_pending   (),
     .ctrl_taken     (ctrl_taken),
     .busy           (busy)
   );

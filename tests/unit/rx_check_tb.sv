@@ -211,6 +211,7 @@ module rx_check_tb #(
     .link_up        (link_up),
     .ctrl_valid     (ctrl_valid),
     .ctrl_flit      (ctrl_flit),
+    .ctrl_pending   (),
     .ctrl_taken     (ctrl_taken),
     .busy           (ack_busy)
   );
