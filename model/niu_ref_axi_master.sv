@@ -152,6 +152,11 @@ module niu_ref_axi_master (
       t.reset_hit = 1'b1;
       t.reset_time = $realtime;
     end
+    if ((t.write ? aw_reset_window : ar_reset_window) && t.accept_time > fab_reset_time) begin
+      t.reset_hit = 1'b1;
+      t.reset_strict = 1'b1;
+      t.reset_time = $realtime;
+    end
     if (t.write) begin
       sb_write[t.id].push_back(t);
       aw_accepted++;
@@ -275,11 +280,13 @@ module niu_ref_axi_master (
     real_ok = t.state == TX_ANSWERED && resp == t.resp && (!has_data || data == t.rdata[beat]);
     if (t.reset_hit) begin
       error_ok = resp == RESP_SLVERR && (!has_data || data == 0);
-      if (t.error_seen || present - t.reset_time > reset_window_ns)
+      if (t.error_seen || t.reset_strict || present - t.reset_time > reset_window_ns)
         real_ok = 1'b0;
       if (error_ok && !real_ok) begin
         if (!t.error_seen)
           reset_errors_seen++;
+        if (!t.error_seen && t.reset_strict)
+          strict_errors_seen++;
         t.error_seen = 1'b1;
       end
       if (!real_ok && !error_ok)
@@ -408,6 +415,10 @@ module niu_ref_axi_master (
 
   // inputs change on the falling edge, so a combinational path from them to an output shows as a mid-cycle change
   always @(negedge host_clk or negedge host_rst_n) begin
+    if (axi_awready !== 1'b1)
+      aw_reset_window = 1'b0;
+    if (axi_arready !== 1'b1)
+      ar_reset_window = 1'b0;
     if (host_rst_n !== 1'b1) begin
       clear_channels();
     end else if (armed) begin

@@ -11,6 +11,13 @@ module niu_ref_fabric (
   timeunit 1ns;
   timeprecision 1ps;
 
+  // ACK allowance after the coalescing trigger. The interface allows the pipeline from the fabric's tail flit to the
+  // block's ACK in link_out_flit (8 cycles), one packet of ours that had started (20) and one cycle for each other
+  // node's ACK and a NACK ahead of it (16). The block lets new packets start between ACKs that are due, so the runs
+  // allow 100 cycles, and a directed case of the link_errors run holds it to the interface's 44.
+  localparam int ACK_ALLOWANCE_SPEC = 44;
+  localparam int ACK_ALLOWANCE_RUNS = 100;
+
   // settings, written by the testbench
   int latency_min [16];
   int latency_max [16];
@@ -31,6 +38,12 @@ module niu_ref_fabric (
   int in_fault_rate;
   int out_fault_rate;
   int stale_node;
+  int ready_repeat_delay;
+  int cut_node;
+  int cut_index;
+  bit ack_check;
+  int ack_allowance;
+  bit exact_replay_slot;
 
   // faults waiting for their flit
   niu_ref_fault in_faults [$];
@@ -84,6 +97,14 @@ module niu_ref_fabric (
   int     replay_latency_max;
   int     replay_latency_last;
   int     marker_latency_last;
+  int     replay_timelines;
+  int     nacks_ignored;
+  int     acks_in_replay;
+  int     ack_wait_max;
+  longint node_marker_cycle [16];
+  longint node_ack_cycle [16];
+  longint out_duplicates;
+  int     timed_control_sent;
   int     node_nacks [16];
   bit [9:0] node_nack_seq [16];
   longint node_nack_cycle [16];
@@ -120,8 +141,13 @@ module niu_ref_fabric (
   bit [63:0] rx_beats [$];
   bit [79:0] rx_history [1024];
   int       await_stage;
-  bit       nack_first;
   longint   await_nack_cycle;
+  bit [9:0] await_seq;
+  bit       await_new_at_2;
+  bit       replay_open;
+  int       replay_left;
+  bit [9:0] replay_from_seq;
+  longint   replay_close_cycle;
   int       rx_last_cycles;
   bit       rx_last_clean;
   bit       armed;
@@ -139,6 +165,15 @@ module niu_ref_fabric (
   bit       ready_wanted;
   longint   ready_at;
   bit [79:0] extra_control [$];
+  bit [79:0] timed_control [$];
+  longint   timed_control_at [$];
+
+  // packets of each node that the block has accepted and not yet acknowledged
+  longint   ack_due_cycle [16][$];
+  bit [9:0] ack_due_last [16][$];
+  int       ack_due_flits [16][$];
+  bit       ack_check_off [16];
+  bit       ack_reported [16];
 
   // response streams
   niu_ref_item   pending [16][$];
@@ -190,6 +225,12 @@ module niu_ref_fabric (
     in_fault_rate = 0;
     out_fault_rate = 0;
     stale_node = -1;
+    ready_repeat_delay = 0;
+    cut_node = -1;
+    cut_index = 0;
+    ack_check = 1'b1;
+    ack_allowance = ACK_ALLOWANCE_RUNS;
+    exact_replay_slot = 1'b0;
   endfunction
 
   function automatic void clear_stats();
@@ -219,12 +260,20 @@ module niu_ref_fabric (
     replay_latency_max = 0;
     replay_latency_last = -1;
     marker_latency_last = -1;
+    replay_timelines = 0;
+    ack_wait_max = 0;
+    nacks_ignored = 0;
+    acks_in_replay = 0;
+    out_duplicates = 0;
+    timed_control_sent = 0;
     for (int n = 0; n < 16; n++) begin
       node_nacks[n] = 0;
       node_acks[n] = 0;
       node_replays[n] = 0;
       node_timer_replays[n] = 0;
       node_packets[n] = 0;
+      node_marker_cycle[n] = -1;
+      node_ack_cycle[n] = -1;
     end
     responses_started = 0;
     in_response_headers = 0;
@@ -252,7 +301,10 @@ module niu_ref_fabric (
     nack_wanted = 1'b0;
     ack_wanted = 1'b0;
     await_stage = 0;
-    nack_first = 1'b0;
+    replay_open = 1'b0;
+    replay_left = 0;
+    replay_from_seq = 10'd0;
+    replay_close_cycle = -1000;
   endfunction
 
   function automatic void clear_streams(bit keep_stale);
@@ -275,11 +327,18 @@ module niu_ref_fabric (
       replay_active[n] = 1'b0;
       marker_since_nack[n] = 1'b1;
       dup_wanted[n] = 1'b0;
+      ack_due_cycle[n].delete();
+      ack_due_last[n].delete();
+      ack_due_flits[n].delete();
+      ack_check_off[n] = 1'b0;
+      ack_reported[n] = 1'b0;
     end
     job.delete();
     job_node = -1;
     current = null;
     extra_control.delete();
+    timed_control.delete();
+    timed_control_at.delete();
   endfunction
 
   initial begin
@@ -621,10 +680,8 @@ module niu_ref_fabric (
     rx_silent = silent;
     rx_nack_timer = 0;
     rx_skip_to = rx_expect;
-    if (!rx_silent) begin
+    if (!rx_silent)
       nack_wanted = 1'b1;
-      nack_first = 1'b1;
-    end
   endfunction
 
   // a value of ours within 512 at or below the reference
@@ -636,9 +693,95 @@ module niu_ref_fabric (
     return reference - longint'(behind);
   endfunction
 
+  // ACK coalescing deadlines of the block, per node
+
+  function automatic void ack_suspend(int node);
+    if (node < 0)
+      return;
+    ack_check_off[node] = 1'b1;
+    ack_reported[node] = 1'b0;
+    ack_due_cycle[node].delete();
+    ack_due_last[node].delete();
+    ack_due_flits[node].delete();
+  endfunction
+
+  function automatic void ack_due_add(int node, bit [9:0] last, int flits);
+    if (ack_check_off[node])
+      return;
+    ack_due_cycle[node].push_back(fab_cycle);
+    ack_due_last[node].push_back(last);
+    ack_due_flits[node].push_back(flits);
+  endfunction
+
+  function automatic void ack_due_release(int node, bit [9:0] seq);
+    int count;
+    int flits;
+    longint due;
+    count = cfg_ack_coalesce[4:0] == 0 ? 1 : int'(cfg_ack_coalesce[4:0]);
+    if (!ack_check_off[node] && ack_due_cycle[node].size() > 0 && 10'(seq - ack_due_last[node][0]) < 10'd512) begin
+      due = ack_due_cycle[node][0] + int'(cfg_ack_coalesce[31:16]);
+      flits = 0;
+      foreach (ack_due_cycle[node][k]) begin
+        flits += ack_due_flits[node][k];
+        if (flits >= count) begin
+          if (ack_due_cycle[node][k] < due)
+            due = ack_due_cycle[node][k];
+          break;
+        end
+      end
+      if (fab_cycle - due > ack_wait_max)
+        ack_wait_max = int'(fab_cycle - due);
+    end
+    ack_reported[node] = 1'b0;
+    while (ack_due_last[node].size() > 0 && 10'(seq - ack_due_last[node][0]) < 10'd512) begin
+      void'(ack_due_cycle[node].pop_front());
+      void'(ack_due_last[node].pop_front());
+      void'(ack_due_flits[node].pop_front());
+    end
+  endfunction
+
+  // after a change of ACK_COALESCE, an ACK already waiting may follow either setting: judge from the next one on
+  function automatic void ack_settings_changed();
+    for (int n = 0; n < 16; n++)
+      ack_suspend(n);
+  endfunction
+
+  function automatic void ack_deadlines();
+    int count;
+    int timeout;
+    int flits;
+    longint due;
+    count = cfg_ack_coalesce[4:0] == 0 ? 1 : int'(cfg_ack_coalesce[4:0]);
+    timeout = int'(cfg_ack_coalesce[31:16]);
+    for (int n = 0; n < 16; n++) begin
+      if (ack_check_off[n] && stored[n].size() == 0 && !replay_wanted[n] && !replay_active[n] &&
+          !(current != null && current.node == n))
+        ack_check_off[n] = 1'b0;
+      if (!ack_check || ack_settings_changing || ack_check_off[n] || ack_reported[n] || ack_due_cycle[n].size() == 0)
+        continue;
+      due = ack_due_cycle[n][0] + timeout + ack_allowance;
+      flits = 0;
+      foreach (ack_due_cycle[n][k]) begin
+        flits += ack_due_flits[n][k];
+        if (flits >= count) begin
+          if (ack_due_cycle[n][k] + ack_allowance < due)
+            due = ack_due_cycle[n][k] + ack_allowance;
+          break;
+        end
+      end
+      if (fab_cycle > due) begin
+        fail($sformatf("no ACK to node %0d for seq %0d, accepted %0d cycles ago (%0d flits waiting, ACK_COALESCE count %0d timeout %0d)",
+                       n, ack_due_last[n][0], fab_cycle - ack_due_cycle[n][0], flits, count, timeout));
+        ack_reported[n] = 1'b1;
+      end
+    end
+  endfunction
+
   function automatic void block_ack(int node, bit [9:0] seq);
     int k;
     node_acks[node]++;
+    node_ack_cycle[node] = fab_cycle;
+    ack_due_release(node, seq);
     k = -1;
     foreach (stored[node][i])
       if (k < 0 && packet_last(stored[node][i]) == seq)
@@ -661,6 +804,7 @@ module niu_ref_fabric (
 
   function automatic void block_nack(int node, bit [9:0] seq);
     node_nacks[node]++;
+    ack_suspend(node);
     if (fab_cycle > nack_allowed_until[node])
       fail($sformatf("NACK(%0d, %0d) with no error on node %0d's stream", node, seq, node));
     if (seq == node_nack_seq[node] && !marker_since_nack[node] &&
@@ -709,10 +853,6 @@ module niu_ref_fabric (
         our_markers++;
         our_marker_seq = c.seq;
         our_marker_cycle = fab_cycle;
-        if (await_stage == 1 && c.seq == our_nack_seq) begin
-          marker_latency_last = int'(fab_cycle - await_nack_cycle - 1);
-          await_stage = 2;
-        end
         r = unwrap(rx_dropping ? rx_skip_to : rx_expect, c.seq);
         if (rx_dropping) begin
           if (r > rx_skip_to)
@@ -738,12 +878,28 @@ module niu_ref_fabric (
       CTRL_LINK_INIT: begin
         if (c.node != 0 || c.seq[9:2] != 0)
           fail($sformatf("LINK_INIT with node %0d seq %0d", c.node, c.seq));
+        if (host_epoch_known && c.seq[1:0] != host_epoch && host_epoch_other_ok && c.seq[1:0] == host_epoch_other)
+          take_other_epoch();
         if (host_epoch_known && c.seq[1:0] != host_epoch)
           fail($sformatf("LINK_INIT carries epoch %0d, expected %0d", c.seq[1:0], host_epoch));
+        host_epoch_other_ok = 1'b0;
         link_init(c.seq[1:0]);
       end
       default: fail($sformatf("control flit of kind %0d from the block", c.kind));
     endcase
+  endfunction
+
+  // resets that did not overlap may count as both together or as one after the other
+  function automatic void take_other_epoch();
+    for (int i = 0; i < 16; i++) begin
+      foreach (sb_read[i][k])
+        if (sb_read[i][k].epoch_known && sb_read[i][k].epoch == host_epoch && sb_read[i][k].accept_time > fab_reset_time)
+          sb_read[i][k].epoch = host_epoch_other;
+      foreach (sb_write[i][k])
+        if (sb_write[i][k].epoch_known && sb_write[i][k].epoch == host_epoch && sb_write[i][k].accept_time > fab_reset_time)
+          sb_write[i][k].epoch = host_epoch_other;
+    end
+    host_epoch = host_epoch_other;
   endfunction
 
   function automatic void link_init(bit [1:0] epoch);
@@ -758,8 +914,12 @@ module niu_ref_fabric (
     end
     ready_epoch = epoch;
     rx_wait_init = 1'b0;
-    // a repeat for the epoch already acted on gets LINK_READY alone
+    // a repeat for the epoch already acted on gets LINK_READY alone, here a second one if the first is still held
     if (link_epoch_valid && link_epoch == epoch) begin
+      if (ready_wanted && ready_repeat_delay > 0) begin
+        send_control_later(make_control(CTRL_LINK_READY, 4'd0, {8'h00, epoch}), ready_repeat_delay);
+        return;
+      end
       ready_wanted = 1'b1;
       ready_at = fab_cycle + link_ready_delay;
       return;
@@ -789,6 +949,104 @@ module niu_ref_fabric (
     end
   endfunction
 
+  // Replay timeline of the block. With our NACK in its link input register at edge 0, REPLAY(E) must be in
+  // link_out_flit at edge 3 and the first replayed flit at edge 5, or at edge 6 when a new flit left at edge 2.
+  // Every run holds the marker to edge 3 and the first replayed flit to its slot or later, up to edge 7;
+  // exact_replay_slot holds it to the slot itself. Edge k shows here k + 1 cycles after the cycle that drove the NACK.
+  function automatic void replay_timeline(bit [79:0] raw, bit raw_sequenced, bit replayed);
+    int edge_now;
+    bit is_marker;
+    if (await_stage == 0)
+      return;
+    edge_now = int'(fab_cycle - await_nack_cycle - 1);
+    is_marker = raw[75:72] == FLIT_CONTROL && raw[17:14] == CTRL_REPLAY;
+    if (await_stage == 1) begin
+      if (edge_now == 2 && raw_sequenced && !replayed)
+        await_new_at_2 = 1'b1;
+      if (edge_now < 3)
+        return;
+      if (!is_marker || raw[9:0] != await_seq) begin
+        fail($sformatf("REPLAY(%0d) not in link_out_flit at edge 3 after our NACK, found %s", await_seq,
+                       flit_text(raw)));
+        await_stage = 0;
+        return;
+      end
+      marker_latency_last = edge_now;
+      // a marker naming the next flit to be sent has nothing behind it
+      if (raw[9:0] == rx_wire_high[9:0]) begin
+        replay_timelines++;
+        await_stage = 0;
+      end else begin
+        await_stage = 2;
+      end
+      return;
+    end
+    if (edge_now < (await_new_at_2 ? 6 : 5)) begin
+      if (raw_sequenced) begin
+        fail($sformatf("replayed flit at edge %0d after our NACK, before its slot: %s", edge_now, flit_text(raw)));
+        await_stage = 0;
+      end
+      return;
+    end
+    if (!raw_sequenced && (exact_replay_slot || edge_now >= 7)) begin
+      fail($sformatf("first replayed flit not at edge %0d after our NACK (new flit at edge 2: %0d), found %s at edge %0d",
+                     await_new_at_2 ? 6 : 5, await_new_at_2, flit_text(raw), edge_now));
+      await_stage = 0;
+      return;
+    end
+    if (!raw_sequenced)
+      return;
+    replay_latency_last = edge_now;
+    if (replay_latency_last > replay_latency_max)
+      replay_latency_max = replay_latency_last;
+    replay_timelines++;
+    note($sformatf("replay of %0d: marker at edge 3, first replayed flit at edge %0d, new flit at edge 2: %0d", await_seq,
+                   edge_now, await_new_at_2));
+    await_stage = 0;
+  endfunction
+
+  // which of our flits belong to a replay, from the block's markers as sent
+  function automatic void follow_replay(bit [79:0] raw, bit raw_sequenced);
+    if (raw[75:72] == FLIT_CONTROL && framing_valid(raw[79:72]) && raw[17:14] == CTRL_REPLAY) begin
+      replay_from_seq = raw[9:0];
+      replay_left = int'(10'(rx_wire_high[9:0] - raw[9:0]));
+      replay_open = replay_left != 0;
+      if (!replay_open)
+        replay_close_cycle = fab_cycle;
+    end else if (raw_sequenced && replay_open) begin
+      replay_left--;
+      if (replay_left <= 0) begin
+        replay_open = 1'b0;
+        replay_close_cycle = fab_cycle;
+      end
+    end
+  endfunction
+
+  // a NACK to the block has left undamaged: decide whether the block must replay on it
+  function automatic void nack_leaving(bit [9:0] seq);
+    if (rx_wait_init || !link_up)
+      return;
+    if (await_stage == 1 && seq == await_seq) begin
+      nacks_ignored++;
+      return;
+    end
+    if (await_stage != 0) begin
+      await_stage = 0;
+      return;
+    end
+    if (replay_open && seq == replay_from_seq) begin
+      if (replay_left > 4)
+        nacks_ignored++;
+      return;
+    end
+    if (seq == replay_from_seq && fab_cycle - replay_close_cycle <= 4)
+      return;
+    await_stage = 1;
+    await_nack_cycle = fab_cycle;
+    await_seq = seq;
+    await_new_at_2 = 1'b0;
+  endfunction
+
   // receive one flit of ours
   function automatic void receive(bit [79:0] raw);
     bit [79:0] f;
@@ -806,6 +1064,10 @@ module niu_ref_fabric (
     int pick;
     niu_ref_fault fault;
 
+    // the flit loaded on the edge before a fabric reset may still show for one cycle
+    if (fab_rst_n !== 1'b1 && $realtime - fab_reset_time <= fab_period_ns)
+      return;
+
     f = raw;
     injected = 1'b0;
     silent = 1'b0;
@@ -814,6 +1076,10 @@ module niu_ref_fabric (
     position = rx_wire_pos;
     duplicate = position < rx_skip_to;
     replayed = position < rx_wire_high;
+    if (!rx_wait_init) begin
+      replay_timeline(raw, raw_sequenced, replayed);
+      follow_replay(raw, raw_sequenced);
+    end
 
     if (raw == '0) begin
       if (rx_state != 0 && !rx_dropping && !duplicate && !replayed && !rx_wait_init && fab_rst_n &&
@@ -837,6 +1103,7 @@ module niu_ref_fabric (
           fault = out_faults[k];
           if ((fault.flit_type < 0 ? is_sequenced(raw_type) : fault.flit_type == raw_type) &&
               (fault.control_kind < 0 || (raw_type == FLIT_CONTROL && raw[17:14] == fault.control_kind)) &&
+              (fault.node < 0 || raw_type != FLIT_CONTROL || raw[13:10] == fault.node) &&
               (fault.index < 0 || (!duplicate && raw_type != FLIT_CONTROL && fault.index == (rx_state == 0 ? 0 : rx_index))) &&
               (!fault.replayed_only || replayed)) begin
             if (fault.skip > 0)
@@ -872,22 +1139,14 @@ module niu_ref_fabric (
       end
     end
 
-    if (injected && raw_type == FLIT_CONTROL)
-      await_stage = 0;
+    // an ACK of the block lost here is the block's due ACK no more
+    if (injected && raw_type == FLIT_CONTROL && raw[17:14] == CTRL_ACK)
+      ack_suspend(raw[13:10]);
 
     if (raw_sequenced && !rx_wait_init) begin
       rx_wire_pos++;
       if (rx_wire_pos > rx_wire_high)
         rx_wire_high = rx_wire_pos;
-      if (await_stage == 2) begin
-        replay_latency_last = int'(fab_cycle - await_nack_cycle - 1);
-        if (replay_latency_last > replay_latency_max)
-          replay_latency_max = replay_latency_last;
-        if (replay_latency_last > 7)
-          fail($sformatf("first replayed flit %0d cycles after the NACK reached the link input register",
-                         replay_latency_last));
-        await_stage = 0;
-      end
     end
 
     if (silent) begin
@@ -957,6 +1216,7 @@ module niu_ref_fabric (
     if (rx_dropping)
       return;
     if (duplicate) begin
+      out_duplicates++;
       if (rx_history[position[9:0]][75:72] != flit_type || rx_history[position[9:0]][63:0] != payload)
         fail($sformatf("replayed flit %0d differs: %s, first sent %s", position[9:0], flit_text(f),
                        flit_text(rx_history[position[9:0]])));
@@ -975,6 +1235,7 @@ module niu_ref_fabric (
     if (in_burst_left > 0 && !control && current != null) begin
       in_burst_left--;
       current_poisoned = 1'b1;
+      ack_suspend(current.node);
       nack_allowed_until[current.node] = fab_cycle + 6000;
       in_uncorrectable++;
       return flit ^ mask_ecc_double();
@@ -1013,8 +1274,6 @@ module niu_ref_fabric (
     fault.cycle = fab_cycle;
     in_faults_fired++;
     in_burst_left = fault.burst;
-    if (control)
-      await_stage = 0;
     note($sformatf("flit to the block damaged: %s, mask %h drop %0d", flit_text(flit), fault.mask, fault.drop));
     if (fault.mask[79:72] != 0)
       in_framing++;
@@ -1025,6 +1284,7 @@ module niu_ref_fabric (
     if (fatal_mask(fault.mask)) begin
       if (current != null) begin
         current_poisoned = 1'b1;
+        ack_suspend(current.node);
         nack_allowed_until[current.node] = fab_cycle + 6000;
       end
     end
@@ -1046,16 +1306,16 @@ module niu_ref_fabric (
       link_ready_cycle = fab_cycle;
       return make_control(CTRL_LINK_READY, 4'd0, {8'h00, ready_epoch});
     end
+    if (timed_control.size() > 0 && fab_cycle >= timed_control_at[0]) begin
+      timed_control_sent++;
+      void'(timed_control_at.pop_front());
+      return timed_control.pop_front();
+    end
     if (nack_wanted) begin
       nack_wanted = 1'b0;
       our_nacks++;
       our_nack_seq = rx_skip_to[9:0];
       our_nack_cycle = fab_cycle;
-      if (nack_first) begin
-        await_stage = 1;
-        await_nack_cycle = fab_cycle;
-        nack_first = 1'b0;
-      end
       return make_control(CTRL_NACK, 4'd0, rx_skip_to[9:0]);
     end
     if (extra_control.size() > 0) begin
@@ -1068,13 +1328,16 @@ module niu_ref_fabric (
       ack_wanted = 1'b0;
       ack_sent = ack_ready;
       ack_last_cycle = fab_cycle;
+      if (replay_open)
+        acks_in_replay++;
       return make_control(CTRL_ACK, 4'd0, ack_ready[9:0]);
     end
     return '0;
   endfunction
 
   function automatic bit control_waiting();
-    return (ready_wanted && fab_cycle >= ready_at) || nack_wanted || ack_wanted || extra_control.size() > 0;
+    return (ready_wanted && fab_cycle >= ready_at) || nack_wanted || ack_wanted || extra_control.size() > 0 ||
+           (timed_control.size() > 0 && fab_cycle >= timed_control_at[0]);
   endfunction
 
   function automatic niu_ref_packet build_packet(niu_ref_item item);
@@ -1199,7 +1462,10 @@ module niu_ref_fabric (
       p.poisoned = 1'b1;
     else if (p.sends > 1)
       p.poisoned = 1'b0;
-    if (p.sends == 1) begin
+    if (p.sends == 1 && !current_poisoned)
+      ack_due_add(p.node, packet_last(p), p.flits.size());
+    if (!p.completed) begin
+      p.completed = 1'b1;
       if (p.item.txn != null && !p.item.stale) begin
         p.item.txn.answer_sent = 1'b1;
         p.item.txn.answer_time = $realtime;
@@ -1246,6 +1512,7 @@ module niu_ref_fabric (
         for (int i = k; i < stored[n].size(); i++)
           job.push_back(stored[n][i]);
         job_node = n;
+        ack_suspend(n);
         replay_active[n] = 1'b1;
         replay_seq[n] = stored[n][k].seq;
         replay_timer[n] = 0;
@@ -1260,10 +1527,25 @@ module niu_ref_fabric (
 
   function automatic bit [79:0] transmit();
     bit [79:0] f;
+    bit [79:0] sent;
     niu_ref_packet p;
     if (control_waiting() && (current == null || chance(control_inside))) begin
       in_control_flits++;
-      return damage(take_control(), -1, -1, 1'b1);
+      f = take_control();
+      sent = damage(f, -1, -1, 1'b1);
+      if (sent == f && f[75:72] == FLIT_CONTROL && f[17:14] == CTRL_NACK)
+        nack_leaving(f[9:0]);
+      return sent;
+    end
+    if (current != null && !current_dup && current.sends == 1 && current.node == cut_node &&
+        current_index == cut_index) begin
+      note($sformatf("node %0d packet seq %0d cut after %0d flits for a replay", cut_node, current.seq, cut_index));
+      replay_wanted[cut_node] = 1'b1;
+      replay_from[cut_node] = current.seq;
+      replay_at[cut_node] = fab_cycle;
+      replay_by_timer[cut_node] = 1'b0;
+      current = null;
+      cut_node = -1;
     end
     if (current != null) begin
       if (idle_inside > 0 && chance(idle_inside))
@@ -1276,6 +1558,7 @@ module niu_ref_fabric (
       return '0;
     if (start_replay()) begin
       in_control_flits++;
+      node_marker_cycle[job[0].node] = fab_cycle;
       return damage(make_control(CTRL_REPLAY, job[0].node, job[0].seq), -1, -1, 1'b1);
     end
     if (job.size() > 0) begin
@@ -1286,6 +1569,7 @@ module niu_ref_fabric (
       if (dup_wanted[n]) begin
         dup_wanted[n] = 1'b0;
         if (last_packet[n] != null) begin
+          ack_suspend(n);
           start_packet(last_packet[n], 1'b1);
           return packet_flit();
         end
@@ -1302,6 +1586,8 @@ module niu_ref_fabric (
 
   function automatic void tick();
     niu_ref_item item;
+    ack_deadlines();
+
     // acknowledgements of our stream
     while (ack_queue_cycle.size() > 0 && ack_queue_cycle[0] + ack_latency <= fab_cycle) begin
       ack_ready = ack_queue_seq.pop_front();
@@ -1366,6 +1652,8 @@ module niu_ref_fabric (
         rx_dropping = 1'b0;
         rx_skip_to = rx_expect;
         await_stage = 0;
+        for (int n = 0; n < 16; n++)
+          ack_suspend(n);
       end
       if (verbose && link_out_flit !== '0)
         note($sformatf("out %s", flit_text(link_out_flit)));
@@ -1374,8 +1662,7 @@ module niu_ref_fabric (
       else
         receive(link_out_flit);
       if (await_stage != 0 && fab_cycle - await_nack_cycle > 12) begin
-        if (rx_dropping && !rx_wait_init)
-          fail($sformatf("no replay within 7 cycles of NACK(%0d)", our_nack_seq));
+        fail("bench: the replay timeline after our NACK was left unfinished");
         await_stage = 0;
       end
       tick();
@@ -1399,6 +1686,15 @@ module niu_ref_fabric (
 
   function automatic void add_out_fault(niu_ref_fault f);
     out_faults.push_back(f);
+  endfunction
+
+  function automatic void send_control_later(bit [79:0] f, int delay);
+    int k;
+    k = 0;
+    while (k < timed_control_at.size() && timed_control_at[k] <= fab_cycle + delay)
+      k++;
+    timed_control.insert(k, f);
+    timed_control_at.insert(k, fab_cycle + delay);
   endfunction
 
   function automatic void send_nack_now(bit [9:0] seq);

@@ -367,6 +367,7 @@ package niu_ref_pkg;
     bit          epoch_known;
     txn_state_t  state;
     bit          reset_hit;
+    bit          reset_strict;
     real         reset_time;
     bit [1:0]    resp;
     bit [63:0]   rdata [$];
@@ -398,9 +399,11 @@ package niu_ref_pkg;
   niu_ref_txn sb_write [16][$];
   niu_ref_txn orphans [$];
 
-  // host-side epoch as the block should keep it
+  // host-side epoch as the block should keep it, and the one other value that a LINK_INIT may carry
   bit [1:0] host_epoch;
   bit       host_epoch_known;
+  bit [1:0] host_epoch_other;
+  bit       host_epoch_other_ok;
 
   // reset bookkeeping
   real fab_reset_time;
@@ -414,12 +417,18 @@ package niu_ref_pkg;
   bit  expect_link_init;
   bit  double_reset;
 
+  // a fabric reset has started and READY of the channel has not yet been seen low: what is accepted meanwhile
+  // must be answered SLVERR
+  bit  aw_reset_window;
+  bit  ar_reset_window;
+
   // completion counts
   int reads_done;
   int writes_done;
   int beats_read;
   int local_errors_seen;
   int reset_errors_seen;
+  int strict_errors_seen;
 
   // R handshake log for ordering checks
   int  r_log_serial [$];
@@ -548,6 +557,17 @@ package niu_ref_pkg;
     end
     foreach (orphans[k])
       orphans[k].reset_hit = 1'b1;
+    // the handshake edge fell after the reset started
+    for (int i = 0; i < 16; i++) begin
+      foreach (sb_read[i][k])
+        if (sb_read[i][k].accept_time > now)
+          sb_read[i][k].reset_strict = 1'b1;
+      foreach (sb_write[i][k])
+        if (sb_write[i][k].accept_time > now)
+          sb_write[i][k].reset_strict = 1'b1;
+    end
+    aw_reset_window = 1'b1;
+    ar_reset_window = 1'b1;
     if (double_reset)
       host_epoch = 2'd0;
     else
@@ -558,6 +578,7 @@ package niu_ref_pkg;
   bit [31:0] cfg_replay_timeout;
   bit [31:0] cfg_nack_timeout;
   bit [31:0] cfg_ack_coalesce;
+  bit        ack_settings_changing;
 
   function automatic void config_defaults();
     cfg_replay_timeout = 512;
@@ -643,6 +664,7 @@ package niu_ref_pkg;
     bit [9:0]    seq;
     bit [79:0]   flits [$];
     bit          poisoned;
+    bit          completed;
     int          sends;
     longint      first_cycle;
   endclass
@@ -656,6 +678,7 @@ package niu_ref_pkg;
     next_serial = 0;
     host_epoch = 2'd0;
     host_epoch_known = 1'b0;
+    host_epoch_other_ok = 1'b0;
     fab_reset_time = -1.0e9;
     host_reset_time = -1.0e9;
     fab_reset_release_time = -1.0e9;
@@ -666,11 +689,15 @@ package niu_ref_pkg;
     host_resets = 0;
     expect_link_init = 1'b1;
     double_reset = 1'b0;
+    aw_reset_window = 1'b0;
+    ar_reset_window = 1'b0;
     reads_done = 0;
     writes_done = 0;
     beats_read = 0;
     local_errors_seen = 0;
     reset_errors_seen = 0;
+    strict_errors_seen = 0;
+    ack_settings_changing = 1'b0;
     config_defaults();
   endfunction
 

@@ -403,6 +403,8 @@ module tb_lonavala_niu;
              $realtime / 1000.0);
     $display("our stream: %0d sequenced flits, %0d NACKs from the fabric, %0d replay markers; fabric faults %0d in, %0d out",
              fabric.out_seq_flits, fabric.our_nacks, fabric.our_markers, fabric.in_faults_fired, fabric.out_faults_fired);
+    $display("replay timelines checked %0d, NACKs ignored %0d", fabric.replay_timelines, fabric.nacks_ignored);
+    $display("FIGURE ack_wait_max %0d", fabric.ack_wait_max);
     if (errors > 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
@@ -419,12 +421,14 @@ module tb_lonavala_niu;
     fab_rst_n = 1'b0;
     fab_reset_active = 1'b1;
     fab_reset_event($realtime);
+    note("fab_rst_n asserted");
     config_defaults();
     #(length_ns);
     last_reset_edge = $realtime;
     fab_rst_n = 1'b1;
     fab_reset_active = 1'b0;
     fab_reset_release_time = $realtime;
+    note("fab_rst_n released");
   endtask
 
   task automatic pulse_host_reset(real length_ns, bit with_fabric);
@@ -432,6 +436,7 @@ module tb_lonavala_niu;
     host_rst_n = 1'b0;
     host_reset_active = 1'b1;
     host_reset_event($realtime, with_fabric);
+    note("host_rst_n asserted");
     #(length_ns);
     last_reset_edge = $realtime;
     host_rst_n = 1'b1;
@@ -440,11 +445,14 @@ module tb_lonavala_niu;
   endtask
 
   // READY must return within 64 host_clk cycles of the later release, and what is offered from the release on
-  // must be taken in the first READY cycle
+  // must be taken in the first READY cycle. A channel that has 16 transactions owed at any time meanwhile may keep
+  // READY low until the failed ones are answered, so it is not judged.
   task automatic access_after_reset(int node, bit [3:0] id);
     niu_ref_txn r;
     niu_ref_txn w;
     bit write_offered;
+    bit writes_owed;
+    bit reads_owed;
     int n;
     aw_ready_rise = -1.0;
     ar_ready_rise = -1.0;
@@ -459,19 +467,24 @@ module tb_lonavala_niu;
       issue(w);
     end
     n = 0;
+    writes_owed = sb_write_count() >= 16;
+    reads_owed = sb_read_count() >= 16;
     while ((aw_ready_rise < 0.0 || ar_ready_rise < 0.0) && n < 64) begin
       @(negedge host_clk);
       n++;
+      writes_owed |= sb_write_count() >= 16;
+      reads_owed |= sb_read_count() >= 16;
     end
-    if (aw_ready_rise < 0.0 && sb_write_count() < 16)
+    if (aw_ready_rise < 0.0 && !writes_owed)
       fail($sformatf("AWREADY not back %0d host_clk cycles after the reset ended", n));
-    if (ar_ready_rise < 0.0 && sb_read_count() < 16)
+    if (ar_ready_rise < 0.0 && !reads_owed)
       fail($sformatf("ARREADY not back %0d host_clk cycles after the reset ended", n));
     host_cycles(2);
-    if (ar_ready_rise >= 0.0 && (host.first_ar_time < 0.0 || host.first_ar_time - ar_ready_rise > host_period))
+    if (!reads_owed && ar_ready_rise >= 0.0 &&
+        (host.first_ar_time < 0.0 || host.first_ar_time - ar_ready_rise > host_period))
       fail($sformatf("read offered before ARREADY rose was not taken in the first READY cycle (rise %0.1f ns, taken %0.1f ns)",
                      ar_ready_rise, host.first_ar_time));
-    if (write_offered && aw_ready_rise >= 0.0 &&
+    if (write_offered && !writes_owed && aw_ready_rise >= 0.0 &&
         (host.first_aw_time < 0.0 || host.first_aw_time - aw_ready_rise > host_period))
       fail($sformatf("write offered before AWREADY rose was not taken in the first READY cycle (rise %0.1f ns, taken %0.1f ns)",
                      aw_ready_rise, host.first_aw_time));
@@ -508,6 +521,9 @@ module tb_lonavala_niu;
     c.done = 1'b0;
     c.resp = 2'd0;
     c.result = 32'h0;
+    // ACK deadlines are not judged while the coalescing setting changes
+    if (node == 15 && write && index == REG_ACK_COALESCE)
+      ack_settings_changing = 1'b1;
     config_queue.push_back(c);
     n = 0;
     while (!c.done) begin
@@ -527,6 +543,10 @@ module tb_lonavala_niu;
         REG_ACK_COALESCE:   cfg_ack_coalesce = data & 32'hFFFF_001F;
         default: ;
       endcase
+    if (ack_settings_changing) begin
+      fabric.ack_settings_changed();
+      ack_settings_changing = 1'b0;
+    end
   endtask
 
   task automatic cfg_read(int index, output bit [31:0] value);
@@ -963,9 +983,11 @@ module tb_lonavala_niu;
     niu_ref_fault f;
     niu_ref_fault g;
     int markers0;
+    int nacks0;
     longint first;
     longint second;
     niu_ref_txn t;
+    niu_ref_txn u;
 
     // toward the block
     inbound_case("single ECC error in a data flit", new_fault(2, 5, -1, mask_ecc_single(), 1'b0), 2, 1, 0, 0);
@@ -1086,6 +1108,137 @@ module tb_lonavala_niu;
     if (!g.fired)
       fail("the replayed flit was never damaged");
 
+    // R2: one damaged flit in a 16-beat write among others costs one NACK and one replay
+    markers0 = fabric.our_markers;
+    nacks0 = fabric.our_nacks;
+    f = new_fault(-1, 8, -1, mask_ecc_double(), 1'b0);
+    fabric.add_out_fault(f);
+    for (int i = 0; i < 3; i++)
+      issue(make_write(4'(5 + i), node_addr(1, 'h6_0000 + 'h100 * i), 8'd15, 3'd3, 2'd1, 0));
+    drain(8000, "R2");
+    if (!f.fired || fabric.our_nacks - nacks0 != 1 || fabric.our_markers - markers0 != 1)
+      fail($sformatf("R2: one damaged flit among three writes gave %0d NACKs and %0d replays", fabric.our_nacks - nacks0,
+                     fabric.our_markers - markers0));
+
+    // a NACK naming the next flit to be sent (here after one of our ACKs is damaged) gets a REPLAY marker alone
+    markers0 = fabric.our_markers;
+    first = fabric.out_duplicates;
+    f = new_fault(2, -1, FLIT_CONTROL, mask_ecc_double(), 1'b0);
+    f.control_kind = CTRL_ACK;
+    fabric.add_out_fault(f);
+    issue(make_read(4'd6, node_addr(2, 'h7_0000), 8'd1, 3'd3, 2'd1));
+    drain(4000, "marker-only replay");
+    if (!f.fired || fabric.our_markers - markers0 != 1 || fabric.our_marker_seq != fabric.our_nack_seq ||
+        fabric.out_duplicates != first)
+      fail($sformatf("marker-only replay: %0d markers, REPLAY(%0d) for NACK(%0d), %0d flits replayed", fabric.our_markers - markers0,
+                     fabric.our_marker_seq, fabric.our_nack_seq, fabric.out_duplicates - first));
+
+    // a NACK during a replay names a later flit: the replay restarts there
+    markers0 = fabric.our_markers;
+    nacks0 = fabric.our_nacks;
+    f = new_fault(-1, 2, -1, mask_ecc_double(), 1'b0);
+    g = new_fault(-1, -1, -1, mask_ecc_double(), 1'b0);
+    g.replayed_only = 1'b1;
+    g.skip = 2;
+    fabric.add_out_fault(f);
+    fabric.add_out_fault(g);
+    issue(make_write(4'd7, node_addr(1, 'h6_1000), 8'd15, 3'd3, 2'd1, 0));
+    drain(8000, "restart with a larger E");
+    if (!f.fired || !g.fired || fabric.our_markers - markers0 != 2 || fabric.our_nacks - nacks0 != 2 ||
+        g.seq != f.seq + 10'd2 || fabric.our_marker_seq != g.seq)
+      fail($sformatf("restart: NACKs for %0d and %0d gave %0d markers, the last REPLAY(%0d)", f.seq, g.seq,
+                     fabric.our_markers - markers0, fabric.our_marker_seq));
+
+    // the same NACK again in the middle of its replay is ignored: a NACK for the header of a whole write that
+    // the fabric has not yet acknowledged gives a replay of 17 flits
+    drain(4000, "before a NACK during its replay");
+    fabric.ack_latency = 200;
+    markers0 = fabric.our_markers;
+    second = fabric.rx_expect;
+    issue(make_write(4'd8, node_addr(1, 'h6_2000), 8'd15, 3'd3, 2'd1, 0));
+    while (fabric.rx_expect < second + 17)
+      @(negedge fab_clk);
+    fabric.send_nack_now(second[9:0]);
+    while (fabric.our_markers == markers0)
+      @(negedge fab_clk);
+    fab_cycles(5);
+    first = fabric.nacks_ignored;
+    fabric.send_nack_now(second[9:0]);
+    drain(8000, "NACK during its replay");
+    if (fabric.our_markers - markers0 != 1 || fabric.nacks_ignored != first + 1)
+      fail($sformatf("a repeated NACK in the middle of its replay gave %0d replays", fabric.our_markers - markers0));
+    fabric.set_defaults();
+
+    // replay on timeout while the fabric's ACK comes back during the replay: every stored flit is still replayed
+    cfg_write(REG_REPLAY_TIMEOUT, 32'd64);
+    fabric.ack_latency = 150;
+    markers0 = fabric.our_markers;
+    first = fabric.acks_in_replay;
+    issue(make_write(4'd9, node_addr(1, 'h6_3000), 8'd15, 3'd3, 2'd1, 0));
+    drain(4000, "ACK during a replay");
+    if (fabric.our_markers - markers0 != 1 || fabric.acks_in_replay == first)
+      fail($sformatf("ACK during a timeout replay: %0d replays, %0d ACKs inside them", fabric.our_markers - markers0,
+                     fabric.acks_in_replay - first));
+    fabric.set_defaults();
+    cfg_write(REG_REPLAY_TIMEOUT, 32'd512);
+
+    // the fabric's last ACK is lost: one timeout replay, and the fabric acknowledges again on the marker
+    drain(4000, "before the lost last ACK");
+    markers0 = fabric.our_markers;
+    f = new_fault(-1, -1, FLIT_CONTROL, mask_ecc_double(), 1'b0);
+    f.control_kind = CTRL_ACK;
+    fabric.add_in_fault(f);
+    issue(make_read(4'd10, node_addr(2, 'h7_1000), 8'd0, 3'd3, 2'd1));
+    drain(4000, "lost last ACK toward the block");
+    fab_cycles(2 * int'(cfg_replay_timeout));
+    if (!f.fired || fabric.our_markers - markers0 != 1 ||
+        fabric.our_marker_cycle - f.cycle < longint'(cfg_replay_timeout) - 8 ||
+        fabric.our_marker_cycle - f.cycle > longint'(cfg_replay_timeout) + 80)
+      fail($sformatf("lost last ACK toward the block: %0d replays, the last %0d cycles after the loss", fabric.our_markers - markers0,
+                     fabric.our_marker_cycle - f.cycle));
+
+    // our last ACK to a node is lost: its REPLAY(A, 0) below E brings ACK(A, 0) again
+    if (fabric.next_seq[13] != 10'd0)
+      fail("bench: node 13 has already answered");
+    nacks0 = fabric.node_nacks[13];
+    markers0 = fabric.node_timer_replays[13];
+    f = new_fault(13, -1, FLIT_CONTROL, '0, 1'b1);
+    f.control_kind = CTRL_ACK;
+    fabric.add_out_fault(f);
+    issue(make_write(4'd11, node_addr(13, 'h100), 8'd0, 3'd3, 2'd1, 0));
+    drain(4000, "lost last ACK of ours");
+    if (!f.fired || fabric.node_timer_replays[13] - markers0 != 1 || fabric.node_nacks[13] != nacks0 ||
+        fabric.node_ack_cycle[13] < fabric.node_marker_cycle[13] ||
+        fabric.node_ack_cycle[13] - fabric.node_marker_cycle[13] > longint'(cfg_ack_coalesce[31:16]) + 44)
+      fail($sformatf("lost ACK(13, 0): %0d timeout replays, %0d NACKs, ACK again %0d cycles after REPLAY(13, 0)",
+                     fabric.node_timer_replays[13] - markers0, fabric.node_nacks[13] - nacks0,
+                     fabric.node_ack_cycle[13] - fabric.node_marker_cycle[13]));
+
+    // a damaged header names no node: no NACK, and the next header, of another node, is taken
+    fabric.hold[2] = 1'b1;
+    fabric.hold[5] = 1'b1;
+    nacks0 = fabric.node_nacks[2] + fabric.node_nacks[5];
+    markers0 = fabric.node_replays[5];
+    first = fabric.node_timer_replays[2];
+    t = make_read(4'd12, node_addr(2, 'h7_2000), 8'd3, 3'd3, 2'd1);
+    issue(t);
+    u = make_read(4'd13, node_addr(5, 'h7_2000), 8'd3, 3'd3, 2'd1);
+    issue(u);
+    while (t.state != TX_AT_FABRIC || u.state != TX_AT_FABRIC)
+      @(negedge fab_clk);
+    f = new_fault(2, 0, -1, mask_ecc_double(), 1'b0);
+    fabric.add_in_fault(f);
+    fabric.hold[2] = 1'b0;
+    while (fabric.current == null || fabric.current.node != 2)
+      @(negedge fab_clk);
+    fabric.hold[5] = 1'b0;
+    drain(4000, "damaged header with another node behind it");
+    if (!f.fired || fabric.node_nacks[2] + fabric.node_nacks[5] != nacks0 || fabric.node_replays[5] != markers0 ||
+        fabric.node_timer_replays[2] - first != 1)
+      fail($sformatf("damaged header of node 2 before node 5: %0d NACKs, %0d replays of node 5, %0d timeout replays of node 2",
+                     fabric.node_nacks[2] + fabric.node_nacks[5] - nacks0, fabric.node_replays[5] - markers0,
+                     fabric.node_timer_replays[2] - first));
+
     // both directions at once, random faults, no livelock
     fabric.in_fault_rate = 15;
     fabric.out_fault_rate = 15;
@@ -1098,6 +1251,60 @@ module tb_lonavala_niu;
     fabric.in_fault_rate = 0;
     fabric.out_fault_rate = 0;
     $display("FIGURE replay_latency_max %0d", fabric.replay_latency_max);
+
+    // The interface's exact slots, where every other step allows slack: the first replayed flit at edge 5, or 6
+    // after a new flit at edge 2, and each ACK within 44 cycles of its coalescing trigger.
+    $display("link_errors: exact slots from %0.1f ns", $realtime);
+    fabric.exact_replay_slot = 1'b1;
+    fabric.ack_allowance = fabric.ACK_ALLOWANCE_SPEC;
+    cfg_write(REG_ACK_COALESCE, 32'h0020_0000);
+
+    // a replay inside our write while ACKs of ours wait for the end of that packet
+    for (int round = 0; round < 4; round++) begin
+      for (int n = 2; n < 8; n++) begin
+        fabric.latency_min[n] = 10 + 4 * n + round;
+        fabric.latency_max[n] = 10 + 4 * n + round;
+        issue(make_read(4'(n), node_addr(n, 'hA000 + 'h40 * round), 8'd0, 3'd3, 2'd1));
+      end
+      fabric.add_out_fault(new_fault(-1, 6 + 2 * round, -1, mask_ecc_double(), 1'b0));
+      for (int i = 0; i < 3; i++)
+        issue(make_write(4'(8 + i), node_addr(1, 'hA000 + 'h200 * i + 'h1000 * round), 8'd15, 3'd3, 2'd1, 0));
+      drain(8000, "replay with ACKs of ours due");
+    end
+    fabric.set_defaults();
+    fabric.exact_replay_slot = 1'b1;
+    fabric.ack_allowance = fabric.ACK_ALLOWANCE_SPEC;
+
+    // the same NACK twice while its replay starts: the interface allows the first replayed flit one edge later
+    // here, by edge 7 at the latest, which the general check holds
+    fabric.exact_replay_slot = 1'b0;
+    fabric.ack_latency = 60;
+    markers0 = fabric.our_markers;
+    fabric.add_out_fault(new_fault(-1, 4, -1, mask_ecc_double(), 1'b0));
+    first = fabric.our_nacks;
+    issue(make_write(4'd3, node_addr(1, 'hB000), 8'd15, 3'd3, 2'd1, 0));
+    while (fabric.our_nacks == first)
+      @(negedge fab_clk);
+    fabric.send_nack_now(fabric.our_nack_seq);
+    drain(8000, "the same NACK twice in the loop");
+    if (fabric.our_markers - markers0 != 1)
+      fail($sformatf("two NACKs of one error gave %0d replays", fabric.our_markers - markers0));
+    fabric.ack_latency = 8;
+    fabric.exact_replay_slot = 1'b1;
+
+    // ACKs of twelve nodes due at once during a stream of writes
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 1; n < 13; n++) begin
+        fabric.latency_min[n] = 30;
+        fabric.latency_max[n] = 30;
+        issue(make_read(4'(n), node_addr(n, 'hC000 + 'h40 * round), 8'd0, 3'd3, 2'd1));
+      end
+      for (int i = 0; i < 8; i++)
+        issue(make_write(4'(i), node_addr(1, 'hC000 + 'h200 * i + 'h1000 * round), 8'd15, 3'd3, 2'd1, 0));
+      drain(8000, "ACKs of twelve nodes due");
+    end
+    fabric.set_defaults();
+    cfg_write(REG_ACK_COALESCE, 32'h0020_0010);
   endtask
 
   // two sources: one packet damaged, the other complete before the first is replayed
@@ -1109,6 +1316,8 @@ module tb_lonavala_niu;
     int first_a;
     int last_b;
     int markers0;
+    int nacks0;
+    int acks0;
 
     for (int round = 0; round < 3; round++) begin
       fabric.hold[4] = 1'b1;
@@ -1155,6 +1364,51 @@ module tb_lonavala_niu;
                        fabric.our_markers - markers0, fabric.our_marker_seq, f.seq));
     end
 
+    // a marker closes an open packet: with E = 2, H(11, 2), REPLAY(11, 2), H(11, 2), T(11, 3) commit once, without NACK
+    if (fabric.next_seq[11] != 10'd0)
+      fail("bench: node 11 has already answered");
+    issue(make_read(4'd3, node_addr(11, 'h500), 8'd0, 3'd3, 2'd1));
+    drain(4000, "first packet of node 11");
+    nacks0 = fabric.node_nacks[11];
+    markers0 = fabric.node_replays[11];
+    fabric.cut_node = 11;
+    fabric.cut_index = 1;
+    a = make_read(4'd3, node_addr(11, 'h540), 8'd0, 3'd3, 2'd1);
+    issue(a);
+    drain(4000, "marker inside an open packet");
+    if (fabric.cut_node >= 0 || fabric.node_nacks[11] != nacks0 || fabric.node_replays[11] - markers0 != 1 ||
+        fabric.next_seq[11] != 10'd4 || a.beats_done != 1)
+      fail($sformatf("REPLAY(11, 2) inside the open packet: %0d NACKs, %0d replays, %0d beats to the host",
+                     fabric.node_nacks[11] - nacks0, fabric.node_replays[11] - markers0, a.beats_done));
+    fabric.cut_node = -1;
+
+    // ACKs from every node in time, at several coalescing settings; the fabric model holds each node's ACK to
+    // ack_count flits or ack_timeout cycles and its allowance
+    for (int setting = 0; setting < 3; setting++) begin
+      case (setting)
+        0: cfg_write(REG_ACK_COALESCE, 32'h0040_0004);
+        1: cfg_write(REG_ACK_COALESCE, 32'h0028_001F);
+        default: cfg_write(REG_ACK_COALESCE, 32'h0064_0000);
+      endcase
+      for (int n = 0; n < 16; n++) begin
+        fabric.latency_min[n] = 2 + n;
+        fabric.latency_max[n] = 10 + 3 * n;
+      end
+      acks0 = fabric.node_acks[9];
+      for (int i = 0; i < 48; i++) begin
+        issue(make_read(4'(i % 16), node_addr((i * 7) % 16, 'h6000 + 'h80 * i), i % 3 == 0 ? 8'd15 : 8'(i % 4), 3'd3, 2'd1));
+        if (i % 4 == 1)
+          issue(make_write(4'(i % 16), node_addr((i * 5 + 9) % 16, 'h7000 + 'h80 * i), 8'd0, 3'd3, 2'd1, 0));
+        if (i % 8 == 7)
+          fab_cycles(40 + 20 * setting);
+      end
+      drain(40000, "answers from every node");
+      if (fabric.node_acks[9] == acks0)
+        fail("node 9 answered and was never acknowledged");
+      fabric.set_defaults();
+    end
+    cfg_write(REG_ACK_COALESCE, 32'h0020_0010);
+
     // many sources at once with errors on some of them
     fabric.in_fault_rate = 20;
     for (int i = 0; i < 48; i++)
@@ -1170,6 +1424,7 @@ module tb_lonavala_niu;
     int k;
     bit [3:0] old_id;
     bit [3:0] new_id;
+    niu_ref_txn old [$];
 
     fabric.latency_min[7] = 2;
     fabric.latency_max[7] = 4;
@@ -1205,6 +1460,33 @@ module tb_lonavala_niu;
       drain(6000, $sformatf("host reset %0d cycles into a read response", k));
     end
 
+    // reads and writes of one ID outstanding at a host reset: their answers are dropped, and new requests with that
+    // ID, to the same node and to another, complete
+    fabric.latency_min[9] = 120;
+    fabric.latency_max[9] = 120;
+    for (k = 0; k < 6; k++) begin
+      old.delete();
+      for (int i = 0; i < 3; i++) begin
+        old.push_back(make_read(4'd5, node_addr(9, 'h4000 * k + 'h100 * i), 8'd3, 3'd3, 2'd1));
+        issue(old[$]);
+      end
+      old.push_back(make_write(4'd5, node_addr(9, 'h4000 * k + 'h800), 8'd1, 3'd3, 2'd1, 0));
+      issue(old[$]);
+      foreach (old[i])
+        while (old[i].state != TX_AT_FABRIC)
+          @(negedge fab_clk);
+      fab_cycles(15 * k);
+      pulse_host_reset(4.0 * host_period, 1'b0);
+      access_after_reset(9, 4'd5);
+      issue(make_read(4'd5, node_addr(9, 'h4000 * k + 'h1000), 8'd1, 3'd3, 2'd1));
+      issue(make_write(4'd5, node_addr(9, 'h4000 * k + 'h1800), 8'd0, 3'd3, 2'd1, 0));
+      issue(make_read(4'd5, node_addr(k % 2 == 0 ? 2 : 9, 'h4000 * k + 'h2000), 8'd0, 3'd3, 2'd1));
+      drain(6000, $sformatf("ID 5 again after a host reset, case %0d", k));
+    end
+    fabric.set_defaults();
+    fabric.latency_min[7] = 2;
+    fabric.latency_max[7] = 4;
+
     // in mid-traffic
     for (k = 0; k < 6; k++) begin
       for (int i = 0; i < 24; i++)
@@ -1222,6 +1504,11 @@ module tb_lonavala_niu;
     int headers0;
     int k;
     int errors0;
+    int inits0;
+    int readies0;
+    int sent0;
+    int strict0;
+    longint accepted0;
     niu_ref_txn old_read;
     niu_ref_txn new_read;
     niu_ref_txn t;
@@ -1295,6 +1582,53 @@ module tb_lonavala_niu;
       fail($sformatf("LINK_INIT repeated after %0d cycles (NACK timer %0d)", fabric.link_init_gap, cfg_nack_timeout));
     drain(4000, "repeated LINK_INIT");
 
+    // LINK_READY held past our NACK timer: the repeated LINK_INIT carries the same epoch, its second LINK_READY
+    // comes after traffic has started and resets nothing, and a LINK_READY of another epoch is ignored
+    fabric.link_ready_delay = int'(cfg_nack_timeout) + 40;
+    fabric.ready_repeat_delay = 150;
+    inits0 = fabric.link_inits;
+    sent0 = fabric.timed_control_sent;
+    readies0 = fabric.link_readies;
+    pulse_fab_reset(4.0 * fab_period);
+    for (int i = 0; i < 8; i++)
+      issue(make_read(4'(i), node_addr(4 + i % 4, 'h900 + 'h40 * i), 8'd3, 3'd3, 2'd1));
+    while (fabric.link_readies == readies0)
+      @(negedge fab_clk);
+    fabric.send_control_later(make_control(CTRL_LINK_READY, 4'd0, {8'h00, host_epoch + 2'd2}), 40);
+    for (int j = 0; j < 12; j++) begin
+      for (int i = 0; i < 4; i++)
+        issue(make_read(4'(i + 8), node_addr(4 + i, 'hA00 + 'h40 * (4 * j + i)), 8'd1, 3'd3, 2'd1));
+      fab_cycles(25);
+    end
+    drain(4000, "second LINK_READY");
+    if (fabric.link_inits - inits0 != 2 || fabric.timed_control_sent - sent0 != 2)
+      fail($sformatf("LINK_READY held past the NACK timer: %0d LINK_INITs, %0d late LINK_READYs sent", fabric.link_inits - inits0,
+                     fabric.timed_control_sent - sent0));
+    fabric.set_defaults();
+    fabric.latency_min[7] = 2;
+    fabric.latency_max[7] = 4;
+
+    // transfers accepted while READY falls: the fabric reset lands at steps of 0.37 host_clk cycles after the first
+    // of a train of reads and writes, and all that is accepted after it starts is answered SLVERR
+    strict0 = strict_errors_seen;
+    for (k = 0; k < 24; k++) begin
+      for (int i = 0; i < 10; i++) begin
+        issue(make_read(4'(i), node_addr(7, 'h2_0000 + 'h40 * i), 8'd0, 3'd3, 2'd1));
+        t = make_write(4'(i), node_addr(7, 'h3_0000 + 'h40 * i), 8'd0, 3'd3, 2'd1, 0);
+        t.w_early = 1'b1;
+        issue(t);
+      end
+      accepted0 = host.ar_accepted;
+      while (host.ar_accepted == accepted0)
+        @(negedge host_clk);
+      #(host_period * (0.2 + 0.37 * real'(k)));
+      pulse_fab_reset(4.0 * fab_period);
+      access_after_reset(7, 4'd11);
+      drain(6000, $sformatf("fabric reset while READY falls, step %0d", k));
+    end
+    if (strict_errors_seen - strict0 < 24)
+      fail($sformatf("only %0d transfers were accepted after a fabric reset had started", strict_errors_seen - strict0));
+
     // an answer from before the reset, with its old epoch, is dropped
     fabric.hold[3] = 1'b1;
     old_read = make_read(4'd3, node_addr(3, 'h3000), 8'd7, 3'd3, 2'd1);
@@ -1358,6 +1692,8 @@ module tb_lonavala_niu;
       endcase
       double_reset = 1'b1;
       fabric.port_reset();
+      // a fabric reset that starts after the host reset has ended may also act as a fabric reset alone
+      host_epoch_other = host_epoch + 2'd1;
       fork
         begin
           #(host_delay);
@@ -1369,6 +1705,7 @@ module tb_lonavala_niu;
         end
       join
       double_reset = 1'b0;
+      host_epoch_other_ok = fab_delay > host_delay + host_length;
       access_after_reset(k % 16, 4'(k));
       drain(20000, $sformatf("double reset case %0d", k));
     end
@@ -1387,6 +1724,71 @@ module tb_lonavala_niu;
     cfg_read(REG_COUNT + n, got);
     if (got != value)
       fail($sformatf("%s: COUNT_%0d reads %0d, expected %0d", what, n, got, value));
+  endtask
+
+  // One unrequested answer at a time toward a receive buffer that the host does not empty (RREADY low, 16 reads of
+  // 16 beats answered): each is taken while it fits and dropped and counted at once when it does not. After the
+  // first 16-beat answer that does not fit, answers of 15 down to 1 beats follow: the first that fits fills the
+  // buffer to its last word, the one before it was exactly one beat too long, and nothing fits afterwards.
+  task automatic send_stray_and_count(int node, bit [7:0] len, output bit dropped);
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    cfg_read(REG_COUNT + CNT_DROPPED, count_before);
+    fabric.send_stray(node, 1'b0, 4'(node), len, host_epoch);
+    while (fabric.pending[node].size() > 0 || fabric.current != null)
+      @(negedge fab_clk);
+    fab_cycles(30);
+    cfg_read(REG_COUNT + CNT_DROPPED, count_after);
+    dropped = count_after != count_before;
+  endtask
+
+  task automatic overflow_case();
+    niu_ref_txn reads [$];
+    bit dropped;
+    int taken16;
+    int taken;
+    int filled;
+    fabric.ack_check = 1'b0;
+    fabric.replay_timeout = 100000;
+    host.rready_rate = 0;
+    for (int i = 0; i < 16; i++) begin
+      reads.push_back(make_read(4'(i), node_addr(1 + i % 4, 'h8000 + 'h100 * i), 8'd15, 3'd3, 2'd1));
+      issue(reads[i]);
+    end
+    foreach (reads[i])
+      while (reads[i].state != TX_ANSWERED)
+        @(negedge fab_clk);
+    fab_cycles(100);
+    taken16 = 0;
+    dropped = 1'b0;
+    while (!dropped && taken16 < 40) begin
+      send_stray_and_count(2 + taken16 % 12, 8'd15, dropped);
+      if (!dropped)
+        taken16++;
+    end
+    if (!dropped)
+      fail("receive buffer: no unrequested 16-beat answer was dropped");
+    taken = 0;
+    filled = 0;
+    for (int beats = 15; beats >= 1; beats--) begin
+      send_stray_and_count(2 + beats % 12, 8'(beats - 1), dropped);
+      if (!dropped) begin
+        taken++;
+        filled = beats;
+      end
+    end
+    $display("receive buffer: %0d unrequested 16-beat answers taken, then one of %0d beats of 15 down to 1 (%0d taken)",
+             taken16, filled, taken);
+    if (taken > 1)
+      fail($sformatf("receive buffer: %0d answers of 15 down to 1 beats were taken where %0d words were left", taken, filled));
+    for (int i = 0; i < 2; i++) begin
+      send_stray_and_count(14 - i, 8'd0, dropped);
+      if (!dropped)
+        fail("receive buffer: a single-beat answer was taken into a full buffer");
+    end
+    host.rready_rate = 1000;
+    drain(20000, "receive buffer emptied");
+    fabric.set_defaults();
   endtask
 
   task automatic run_config();
@@ -1447,6 +1849,9 @@ module tb_lonavala_niu;
     cfg_read(REG_STATUS, value);
     if (value[CNT_DROPPED] != 1'b1)
       fail($sformatf("STATUS %h misses the dropped bit", value));
+
+    // receive buffer nearly full
+    overflow_case();
 
     // corrected errors
     clear_counters();
@@ -1672,6 +2077,7 @@ module tb_lonavala_niu;
     niu_ref_txn follower;
     niu_ref_txn reads [$];
     int pauses [4];
+    int lens [4];
 
     pauses = '{5, 0, 15, 9};
     for (int round = 0; round < 4; round++) begin
@@ -1700,6 +2106,37 @@ module tb_lonavala_niu;
                        w.w_last_time));
       if (w.link_cycles != (w.link_strobes ? 19 : 17))
         fail($sformatf("paused write took %0d cycles on the link", w.link_cycles));
+    end
+
+    // the last beat held back while reads wait to leave: the packet leaves only once that beat is in, whatever the
+    // burst length, and the reads around it are not held up
+    lens = '{0, 1, 3, 15};
+    fabric.latency_min[7] = 150;
+    fabric.latency_max[7] = 150;
+    for (int round = 0; round < 16; round++) begin
+      reads.delete();
+      for (int i = 0; i < 4; i++)
+        issue(make_read(4'(8 + i), node_addr(7, 'h100 * i + 'h1000 * round), 8'd0, 3'd3, 2'd1));
+      w = make_write(4'd2, node_addr(1, 'h8000 + 'h200 * round), 8'(lens[round % 4]), 3'd3, 2'd1, round / 8);
+      w.pause_after = lens[round % 4];
+      w.pause_ns = 600.0;
+      issue(w);
+      while (w.state == TX_QUEUED || host.w_pause_until < $realtime)
+        @(negedge host_clk);
+      // reads offered from a few cycles before the last beat to a few after it
+      while ($realtime < host.w_pause_until - host_period * real'(6 - round % 8))
+        @(negedge host_clk);
+      for (int i = 0; i < 6; i++) begin
+        reads.push_back(make_read(4'(i), node_addr(2 + i % 3, 'h40 * i + 'h1000 * round), 8'd0, 3'd3, 2'd1));
+        issue(reads[i]);
+      end
+      drain(8000, "last beat held back");
+      if (w.link_head_time < w.w_last_time)
+        fail($sformatf("write of %0d beats left at %0.1f ns, before its last beat at %0.1f ns", w.len + 1, w.link_head_time,
+                       w.w_last_time));
+      if (w.link_cycles != w.len + 2 + (w.link_strobes ? (w.len + 8) / 8 : 0))
+        fail($sformatf("write of %0d beats with its last beat held back took %0d cycles on the link", w.len + 1,
+                       w.link_cycles));
     end
   endtask
 
