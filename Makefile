@@ -101,7 +101,7 @@ include tools/sim_checks.mk
 
 # Sign-off of the sources alone: the lock, the design description and the bench
 SIGNOFF_CONFIG := signoff/lonavala_niu.toml
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: function early units ci
 
@@ -130,7 +130,7 @@ include tools/sim_bench.mk
 
 # Sign-off: the whole layout from the sources, the sign-off command in every mode, and
 # the project's own checks on the final netlist
-SIGNOFF_OWN := clock-check power-ratio pulse-netlist xcheck-netlist scan-netlist
+SIGNOFF_OWN := clock-check activity power-ratio pulse-netlist xcheck-netlist scan-netlist
 
 .PHONY: signoff pulse-netlist xcheck-netlist scan-netlist
 
