@@ -62,3 +62,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 49.1%
      - this table; sign-off run below
+   * - Whole sign-off run (80d1bec)
+     - GDS, sign-off in three modes
+     - +1.37
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 48.7%
+     - First whole sign-off run
