@@ -27,7 +27,7 @@ setup slack, worst (ss)         +1.37 ns         0
 hold slack, worst (ff)          +0.11 ns         0
 router violations, DRC          0, 0             0
 static IR drop                  1.06 mV (0.07%)  3% per rail
-power, sustained workload (ss)  123.3 mW         (63.8 mW of it the six SRAMs at 6 mW plus their switching)
+power, sustained workload (ss)  123.3 mW         (of which macro power 63.8 mW as the command reports it)
 utilization                     48.7%            45% planned at freeze
 clock-pin slew at tt            348 ps           150 ps
 mutants caught                  21 of 30         26

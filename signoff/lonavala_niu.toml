@@ -64,3 +64,9 @@ reason = "the write beat count follows AWLEN; WLAST is not trusted"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Synthesis keeps every register, but names some entries of the outstanding table by two
+# indexes where the RTL reader uses one, so these can't be paired by name
+[[retimed]]
+registers = ["u_fab.u_tracker.*", "u_fab.u_rx_buffer.*", "u_fab.busy"]
+reason = "the outstanding table's entries are named apart from the RTL's flat index; the equivalence checker proves the netlist equal to the RTL (make equiv)"
