@@ -56,6 +56,7 @@ $(eval $(call inputs_of,place/timing,$(BUILD)/place/$(TOP).odb $(FLOW_COMMON) fl
 include tools/flow.mk
 include tools/equiv.mk
 include tools/backend.mk
+include tools/handoff.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist

@@ -9,8 +9,12 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-The block is handed over as the views below, written from the final routed database. The Makefile has no target that
-writes them yet, so their file names are not fixed here.
+The block is handed over as the views below, written from the final routed database by ``make handoff`` into
+``build/handoff/``: ``lonavala_niu.gds``, ``.lef`` and ``.v``, ``lonavala_niu_<corner>.lib`` for the three corners,
+``lonavala_niu_max.spef`` and ``_min.spef`` (slow and fast extraction), ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+(with the project's sourced files written in) and ``pin_order.cfg``. The timing model leaves out the exceptions that
+name -through or -to pins (the crossing and fault-output bounds), and the SDCs still source the sign-off command's
+helper for the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +31,7 @@ writes them yet, so their file names are not fixed here.
    * - Netlist
      - routed netlist with the scan chains stitched
    * - Parasitics (SPEF)
-     - one for each corner
+     - maximum and minimum RC
    * - Constraints (SDC)
      - the block's constraints for the functional, shift and capture modes, as in ``constraints/``
    * - Pin order
