@@ -1,0 +1,60 @@
+# Hand-off views of the final layout: laypnr writes the LEF and one Liberty view per
+# corner, each in a session of its own, since a session with several corners loaded
+# gives every view the slow corner's clock-to-output
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_THREADS ?= 4
+HANDOFF_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(HANDOFF_THREADS)
+HANDOFF_MODES := func shift capture
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_max.spef $(TOP)_min.spef \
+  $(addsuffix .sdc,$(HANDOFF_MODES)) pin_order.cfg)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+# Constraints of each mode with the project's own files inlined where they are sourced
+$(HANDOFF)/%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+	! grep -q '^source constraints/' $@
+
+define handoff_corner
+$(HANDOFF)/work/$(1)/$(TOP)_$(1).lib: $(BUILD)/eco/$(TOP).odb $(HANDOFF)/func.sdc flow/handoff.tcl $(BACKEND_COMMON)
+	@mkdir -p $$(@D)
+	HANDOFF_CORNER=$(1) $(HANDOFF_ENV) $(BACKEND_RUN) flow/handoff.tcl > $$(@D)/handoff.log 2>&1 \
+	  || $$(call show_failure,$$(@D)/handoff.log)
+	@grep '^Hand-off ' $$(@D)/handoff.log
+
+$(HANDOFF)/$(TOP)_$(1).lib: $(HANDOFF)/work/$(1)/$(TOP)_$(1).lib
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# Every session writes the same abstract: the slow corner's is handed over
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/work/ss_100C_1v60/$(TOP)_ss_100C_1v60.lib
+	cp $(<D)/$(TOP).lef $@
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/gds/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/eco/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/eco/$(TOP).v $@
+
+$(HANDOFF)/$(TOP)_max.spef: $(BUILD)/eco/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/eco/slow.spef $@
+
+$(HANDOFF)/$(TOP)_min.spef: $(BUILD)/eco/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/eco/fast.spef $@
+
+$(HANDOFF)/pin_order.cfg: constraints/pin_order.cfg
+	@mkdir -p $(@D)
+	cp $< $@
