@@ -46,7 +46,7 @@ endef
 
 $(eval $(call inputs_of,synth,$(DESIGN) $(RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB)))
 $(eval $(call inputs_of,floorplan,$(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl \
-  constraints/pin_order.cfg $(CONSTRAINTS),CELL_AREA_UM2=$(CELL_AREA_UM2)))
+  constraints/pin_order.cfg $(CONSTRAINTS)))
 $(eval $(call inputs_of,pdn,$(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON) flow/pdn.tcl $(CONSTRAINTS)))
 $(eval $(call inputs_of,scan,$(BUILD)/pdn/$(TOP).odb $(FLOW_COMMON) flow/scan.tcl $(CONSTRAINTS)))
 $(eval $(call inputs_of,place,$(BUILD)/scan/$(TOP).odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl \

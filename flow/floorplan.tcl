@@ -27,38 +27,38 @@ set sram [[lindex $macros 0] getMaster]
 set macro_width [um [$sram getWidth]]
 set macro_height [um [$sram getHeight]]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
-if {$cell_area_um2 > 0} {
-  puts "Outline from a cell area of $cell_area_um2 um2 (netlist: [format %.0f $cell_area] um2)"
-  set cell_area $cell_area_um2
-}
 
-# Outline at the planned utilization and aspect, in whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
+# Core as fixed at RTL freeze, in whole rows and sites
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
 
-# The core's corner lies on the site grid. Its lower edge may move up by some rows, so
-# that the replay row, flush with the north edge, has its top edge nearest the macro grid.
-set core_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
-set best ""
+# The core's lower edge sits on the row grid at least the margin up, on the first row
+# that brings the replay row, flush with the north edge, within 0.4 um of the macro grid.
+set core_y0 ""
 set first_row [expr {int(ceil($core_margin / $row_height))}]
 for {set rows $first_row} {$rows < $first_row + 30} {incr rows} {
   set north [expr {$rows * $row_height + $core_height}]
   set off [expr {fmod($north - $macro_grid_offset, $macro_grid)}]
-  set off [expr {min($off, $macro_grid - $off)}]
-  if {$best eq "" || $off < $best - 1e-6} {
-    set best $off
+  if {min($off, $macro_grid - $off) <= 0.4} {
     set core_y0 [expr {$rows * $row_height}]
+    break
   }
 }
-set core_x1 [expr {$core_x0 + $core_width}]
+if {$core_y0 eq ""} {
+  error "no core position within 0.4 um of the macro grid"
+}
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
+
+# Die at the planned aspect, on the 5 nm grid, with the core centred across it
 set die_y1 [expr {$core_y1 + $core_margin}]
+set die_x1 [expr {0.005 * round($core_aspect * $die_y1 / 0.005)}]
+set core_x0 [expr {$site_width * round(($die_x1 - $core_width) / 2 / $site_width)}]
+set core_x1 [expr {$core_x0 + $core_width}]
+
 initialize_floorplan -site $site -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
 source $platform_dir/make_tracks.tcl
-puts [format "Core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Die %.3f x %.3f um, core %.2f x %.2f um, synthesized cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $die_x1 $die_y1 $core_width $core_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Macro rows, three macros each, in bit order, against the east channel
 set row_width [expr {3 * $macro_width + 2 * $macro_channel}]

@@ -21,14 +21,18 @@ set dont_use {
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
 }
 
-# Floorplan: outline from the area of cells and macros at the planned utilization. A
-# positive cell_area_um2 fixes the outline at that figure instead of the netlist's.
+# Floorplan: the outline is fixed at RTL freeze. At 45% utilization the core holds the six
+# macros (1,707,231 um2), the standard cells after routing (567,143 um2) and the taps
+# (about 1% of the core), and the die, with its margins, is 1.3 times as wide as it is tall.
 set core_utilization 0.45
 set core_aspect 1.3
-# Taps, scan flops and repair may add this share before the tree
-set utilization_growth 0.10
-set cell_area_um2 [expr {[info exists ::env(CELL_AREA_UM2)] ? $::env(CELL_AREA_UM2) : 0}]
+set core_sites 5642
+set core_rows 734
 set core_margin 10.0
+# Placement leaves room for the tree, repair and routing: the placed cells may read up to
+# this share under the planned utilization, and taps and scan this share over it
+set utilization_shortfall 0.06
+set utilization_growth 0.10
 set site unithd
 set row_height 2.72
 set site_width 0.46

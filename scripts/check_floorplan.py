@@ -163,11 +163,17 @@ def main():
     core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
             max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + settings["row_height"])
     width, height = core[2] - core[0], core[3] - core[1]
-    aspect = width / height
-    if abs(aspect - settings["core_aspect"]) > ASPECT_TOLERANCE * settings["core_aspect"]:
-        fail(f"core aspect {aspect:.3f}, planned {settings['core_aspect']}")
+    planned = (settings["core_sites"] * settings["site_width"], settings["core_rows"] * settings["row_height"])
+    if abs(width - planned[0]) > GRID_TOLERANCE or abs(height - planned[1]) > GRID_TOLERANCE:
+        fail(f"core {width:.2f} x {height:.2f} um, fixed at {planned[0]:.2f} x {planned[1]:.2f}")
     else:
-        note(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}")
+        note(f"core {width:.2f} x {height:.2f} um as fixed")
+    die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    aspect = die_width / die_height
+    if abs(aspect - settings["core_aspect"]) > ASPECT_TOLERANCE * settings["core_aspect"]:
+        fail(f"die aspect {aspect:.3f}, planned {settings['core_aspect']}")
+    else:
+        note(f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.0f} um2), aspect {aspect:.4f}")
 
     macros, cells = {}, {}
     cell_area = 0.0
@@ -184,9 +190,10 @@ def main():
             cell_area += w * h
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b, _ in macros.values())
     utilization = (cell_area + macro_area) / (width * height)
+    least = settings["core_utilization"] - settings["utilization_shortfall"]
     most = settings["core_utilization"] + settings["utilization_growth"]
-    if not settings["core_utilization"] <= utilization <= most:
-        fail(f"utilization {100 * utilization:.1f}%, outside {100 * settings['core_utilization']:.0f} to {100 * most:.0f}%")
+    if not least <= utilization <= most:
+        fail(f"utilization {100 * utilization:.1f}%, outside {100 * least:.0f} to {100 * most:.0f}%")
     else:
         note(f"utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
 
