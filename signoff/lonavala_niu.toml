@@ -2,10 +2,14 @@ include = ["signoff/lonavala_niu.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 3
 
+# Another build folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/lonavala_niu.v"
-def = "build/eco/lonavala_niu.def"
-gds = "build/gds/lonavala_niu.gds"
+synth = "$build/synth/lonavala_niu.v"
+def = "$build/eco/lonavala_niu.def"
+gds = "$build/gds/lonavala_niu.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +27,7 @@ sdc = ["constraints/capture.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
