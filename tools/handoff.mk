@@ -17,11 +17,13 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v \
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
-# Constraints of each mode with the project's own files inlined where they are sourced
-$(HANDOFF)/%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
-	! grep -q '^source constraints/' $@
+# Constraints of each mode, resolved on the final layout, so that they need no procedure
+# of the sign-off command
+$(HANDOFF)/%.sdc: $(BUILD)/eco/$(TOP).odb constraints/%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/work
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_ENV) $(BACKEND_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/work/$*_sdc.log 2>&1 \
+	  || $(call show_failure,$(HANDOFF)/work/$*_sdc.log)
+	! grep -q '^ *source ' $@
 
 define handoff_corner
 $(HANDOFF)/work/$(1)/$(TOP)_$(1).lib: $(BUILD)/eco/$(TOP).odb $(HANDOFF)/func.sdc flow/handoff.tcl $(BACKEND_COMMON)
