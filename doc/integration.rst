@@ -33,7 +33,8 @@ helper for the mean clock arrival.
    * - Parasitics (SPEF)
      - maximum and minimum RC
    * - Constraints (SDC)
-     - the block's constraints for the functional, shift and capture modes, as in ``constraints/``
+     - the block's constraints for the functional, shift and capture modes, as in ``constraints/``, written out on
+       the final layout so that each port delay names its reference register
    * - Pin order
      - the edge, span and order of each pin, as in ``constraints/pin_order.cfg``
    * - Test sequence
@@ -44,8 +45,8 @@ that the SoC's drivers and loads are timed at the top. The SRAM macros have typi
 derate their delays by 10%, so timing through them is an estimate at the slow and fast corners. SoC-level LVS takes
 the macros' netlist from the same PDK.
 
-The core of the first placement was 2,472 x 1,901 um, with a margin of at least 10 um to the die edge. The outline is
-fixed at RTL freeze, and the LEF will give it exactly. Signal pins are on met3 on the west and east edges and on met2
+The outline is fixed: the die is 2,633.175 x 2,025.52 um (5,333,549 um²) and the core 2,595.32 x 1,996.48 um, with a
+margin of 10 to 19 um to the die edge. The LEF gives it exactly. Signal pins are on met3 on the west and east edges and on met2
 on the south edge. The block uses met1 to met5 for signals and met4 and met5 for its power grid, so nothing of the SoC
 can be routed over it.
 

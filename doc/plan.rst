@@ -338,30 +338,36 @@ There are 8 fabric chains and 6 host chains, each under the 900 flops we plan fo
 Floorplan
 ---------
 
-The core is a rectangle 1.3 times as wide as it is tall, sized so that the synthesized cells and the macros fill 45%
-of it. The floorplan script computes it from the netlist's cell area, in whole rows and sites, and the outline is
-fixed at RTL freeze. The first placement, at ``FIFO_DEPTH`` 20, came out as follows (run record First synthesis and
-the FIFO depth).
+The outline was fixed at RTL freeze from the first routed layout (run record First whole sign-off run). The core
+holds the standard cells after routing, the taps and the six macros at 45% utilization, and both core and die are 1.3
+times as wide as they are tall. The taps scale with the core (one every 14 um of each row, about 1% of its area), so
+the core follows from the other two.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Size
      - Area
-   * - Six macros, 6 x 683.1 x 416.5 um
-     - 1.707 mm²
-   * - Core, 2,472 x 1,901 um
-     - 4.699 mm²
-   * - Cells and macros at 45% of the core
-     - 2.115 mm²
-   * - Synthesized cells, the difference
-     - about 0.41 mm²
-   * - Cells, taps and macros after scan insertion and placement, 48.7% of the core
-     - 2.288 mm²
+   * - Six macros
+     - 6 x 683.1 x 416.5 um
+     - 1,707,231 um²
+   * - Standard cells after routing, without taps
+     - at the RTL of the freeze, on the earlier core
+     - 567,143 um²
+   * - Core at 45%: (1,707,231 + 567,143) / (0.45 - 0.0104)
+     - 5,642 sites x 734 rows = 2,595.32 x 1,996.48 um
+     - 5,181,504 um²
+   * - Die, margin 10 um at the top and 19 um below, the core centred across it
+     - 2,633.175 x 2,025.52 um
+     - 5,333,549 um²
 
-The floorplan check lets taps, scan flops and repair raise the utilization to at most 55% before the tree. Because the
-macros take over a third of the core, the cells sit at under 20% density in what is left, so the placement is arranged
-to keep wires short along the data flow rather than to relieve congestion.
+The lower margin is the first whole number of rows of at least 10 um that puts the replay row's top edge, flush with
+the core's north edge, within 0.4 um of the macro grid below. The floorplan check holds the core to this size and the
+die to the aspect. It lets the placed cells read up to 6 points under 45%, since the tree and repair come later, and
+taps, scan flops and repair raise it to at most 55% before the tree. Because the macros take a third of the core, the
+cells sit at under 20% density in what is left, so the placement is arranged to keep wires short along the data flow
+rather than to relieve congestion.
 
 ::
 
@@ -377,8 +383,8 @@ The replay row stands against the north edge, with the port-0 pins of each macro
 logic below. The receive row stands in the lower half, with its write port (port 0, bottom and left) facing the
 receive logic below and its read port (port 1, top and right) facing the readout above. A row of three macros with
 60 um channels between them is 3 x 683.1 + 2 x 60 = 2,169 um long. Both rows keep a 60 um channel to the east edge,
-which leaves about 240 um on the west side for the host column. The two rows take 833 um of the 1,901 um height, and
-the receive row's lower edge sits at about 22% of the height (about 420 um), which leaves room below it for the checker
+which leaves about 366 um on the west side for the host column. The two rows take 833 um of the 1,996 um height, and
+the receive row's lower edge sits at about 22% of the height (428 um), which leaves room below it for the checker
 and the receive write registers. The replay row is flush with the north core edge, so that no strip of rows too
 narrow for tap cells is left above it. Macros are found by query and placed by the
 floorplan script from this data flow, not by the stock macro placer.
@@ -430,9 +436,9 @@ rows and connect to the met4 supply straps inside the macros (``vccd1``, ``vssd1
 Power and IR drop are judged at ss (1.60 V, 100 C) with the sustained workload and 6 mW for each SRAM at full rate. The
 limit is 3% per rail, 48 mV at 1.60 V. Each SRAM draws 6 / 1.60 = 3.75 mA, so the six draw 22.5 mA. We use the slow
 corner because at the same power the current is higher and the 3% limit lower there than at 1.80 V (3.33 mA and 54 mV).
-With feeds on both edges the farthest point is the vertical centre line, about 1,240 um from either edge. A met5 strap
-fed at both ends and loaded evenly drops I x R / 8 at its centre. For example, straps 1.6 um wide (44 ohm over 2,472 um
-at 0.0285 ohm per square) at a 27.2 um pitch give about 70 straps a rail, and a total of 45 mA (the SRAMs and as much
+With feeds on both edges the farthest point is the vertical centre line, about 1,300 um from either edge. A met5 strap
+fed at both ends and loaded evenly drops I x R / 8 at its centre. For example, straps 1.6 um wide (46 ohm over 2,595 um
+at 0.0285 ohm per square) at a 27.2 um pitch give about 73 straps a rail, and a total of 45 mA (the SRAMs and as much
 again for the cells, a planning figure) then drops about 3.5 mV on met5. Most of the 48 mV is therefore left for met4,
 the followpin rails, the vias and the macros' internal grids, and the sign-off IR analysis on the routed layout decides.
 
