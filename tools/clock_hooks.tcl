@@ -1,10 +1,16 @@
-# Clock trunks kept on met4 and met5 by laypnr's set_net_routing, for the clock tree,
-# routing and ECO stages
+# laypnr's own clock commands, for the clock tree, routing and ECO stages
 
+# Trunks held to met4 and met5
 proc trunk_layers {nets} {
   foreach net $nets {
     set_net_routing -layers met4-met5 [get_nets $net]
   }
+}
+
+# Trees on the branch nets by laypnr's builder, with its aim for the slew at the sinks
+# and its bound on skew
+proc build_branch_trees {options sink_slew skew} {
+  clock_tree_synthesis {*}$options -max_sink_slew $sink_slew -max_skew $skew
 }
 
 # Trunks that the routes took off met4 and met5 for more than the last 100 um into the
@@ -20,5 +26,3 @@ proc trunk_check {nets {allowed_um 100.0} {allowed_share 0.05}} {
   }
   return $off
 }
-
-
