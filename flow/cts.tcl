@@ -1,5 +1,4 @@
-# Clock trees: trunks from the clock pins to the controllers, a tree on each
-# controller branch, then timing repair at both corners
+# Clock trunks and trees of both domains
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -16,14 +15,19 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A buffer at (x, y) in database units, driven from input_net, driving a new net
+# A buffer or inverter at (x, y) in database units, driven from input_net, driving a new net
 proc add_buffer {master name input_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input_net
   set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
-  [$inst findITerm X] connect $output_net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output_net
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $output_net
@@ -108,7 +112,7 @@ proc between_straps {coordinate layer_name axis} {
   return $best
 }
 
-# Trunks: a driver near each clock pin drives the clock pins of one controller over
+# Trunks: a driver near each clock pin drives the clock gates of one controller over
 # one wire; scan_clk has a trunk for each controller, since the router kept a single
 # net with two far ends off the upper layers. The wire stays on met4 and met5, which
 # the SRAMs leave free, so its resistance is small, and a tap buffer at the controller
@@ -117,9 +121,18 @@ proc between_straps {coordinate layer_name axis} {
 # rule the router took trunks off met4 and met5. Where a macro row stands between a pin
 # and its controller, the driver moves along the edge to the nearest channel, so that
 # the trunk runs straight up the channel and the port's own net takes the step.
-set trunk_driver sky130_fd_sc_hd__clkbuf_16
+# Each trunk is driven by a clkinv_16, behind a clkinv_8 at the pin that the port's
+# trunks share. A clkbuf_16 took 0.69 ns into the 0.41 pF of the routed fabric trunk,
+# and its 0.62 ns edge slowed the gates. The two inverters take 0.46 ns with a 0.36 ns
+# edge. The inverter at the pin also keeps the step to a channel off the port's driver.
+set trunk_input sky130_fd_sc_hd__clkinv_8
+set trunk_driver sky130_fd_sc_hd__clkinv_16
 set trunks {fab_clk {fab} host_clk {host} scan_clk {fab host}}
 set pin_inset [dbu 15.0]
+
+# The controller's own flops hang on a small buffer beside them. On the trunk itself
+# their clock pins saw the slew of the long wire, over twice the sign-off limit.
+set controller_buffer sky130_fd_sc_hd__clkbuf_8
 
 set trunk_nets {}
 set trunk_cells {}
@@ -129,6 +142,9 @@ foreach {port domains} $trunks {
   lassign [box_centre [[$block findBTerm $port] getBBox]] pin_x pin_y
   set x [expr {min(max($pin_x, [$core xMin] + $pin_inset), [$core xMax] - $pin_inset)}]
   set y [expr {min(max($pin_y, [$core yMin] + $pin_inset), [$core yMax] - $pin_inset)}]
+  set input_name ${port}_trunk_input
+  set input_net [add_buffer $trunk_input $input_name $port_net $x $y]
+  lappend trunk_cells $input_name
   foreach domain $domains {
     set prefix [dict get $controllers $domain]
     lassign [box_centre [lindex [[$block findRegion ${domain}_controller] getBoundaries] 0]] target_x target_y
@@ -140,20 +156,35 @@ foreach {port domains} $trunks {
       set x [between_straps $x met4 x]
     }
     set driver_name ${port}_${domain}_trunk_driver
-    set trunk_net [add_buffer $trunk_driver $driver_name $port_net $x $y]
-    set moved 0
+    set trunk_net [add_buffer $trunk_driver $driver_name $input_net $x $y]
+    set gates {}
+    set flops {}
     foreach iterm $sinks {
-      if {[string match $prefix/* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+      if {[string match $prefix/* [$inst getName]]} {
         $iterm disconnect
-        $iterm connect $trunk_net
-        incr moved
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+          lappend gates $iterm
+        } else {
+          lappend flops $iterm
+        }
       }
     }
-    puts "Trunk $port to $prefix: $moved clock pins"
+    foreach iterm $gates {
+      $iterm connect $trunk_net
+    }
+    set flop_x [expr {[tcl::mathop::+ 0 {*}[lmap iterm $flops {lindex [[$iterm getInst] getLocation] 0}]] / [llength $flops]}]
+    set flop_y [expr {[tcl::mathop::+ 0 {*}[lmap iterm $flops {lindex [[$iterm getInst] getLocation] 1}]] / [llength $flops]}]
+    set local_name ${port}_${domain}_controller_buffer
+    set local_net [add_buffer $controller_buffer $local_name $trunk_net $flop_x $flop_y]
+    foreach iterm $flops {
+      $iterm connect $local_net
+    }
+    puts "Trunk $port to $prefix: [llength $gates] clock gates, [llength $flops] flops behind $local_name"
     lappend trunk_nets [$trunk_net getName]
-    lappend trunk_cells $driver_name
+    lappend trunk_cells $driver_name $local_name
   }
-  if {[llength [$port_net getITerms]] != [llength $domains]} {
+  if {[llength [$port_net getITerms]] != 1} {
     error "$port drives pins outside its clock controllers"
   }
 }
@@ -164,172 +195,107 @@ if {[info exists ::env(CLOCK_HOOKS)]} {
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
-# Trees on the four branch nets behind the controllers' ORs, built level by level from
-# the sinks up: flops and SRAM clock pins alike are cut into leaves of at most leaf_size
-# by halving the wider side, the leaf buffers into groups of at most branch_fanout, and
-# so on until a root buffer beside the controller drives at most branch_fanout. Each
-# buffer stands at the centre of what it drives. The branches of one domain get the
-# same number of levels, the smaller by single buffers above its root, so that the
-# always-on and gated branches start out balanced.
-set tree_buffer sky130_fd_sc_hd__clkbuf_16
-set leaf_size 32
-set branch_fanout 8
-
-# A leaf never straddles a macro: a group with pins on both sides of a macro, across
-# its span, is cut along that macro first, since the leaf's wire would go round it.
-# The upper levels, whose wires run on met4 over the macros, are cut by count alone.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc macro_cut {items} {
-  global macro_boxes
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  foreach box $macro_boxes {
-    lassign $box left bottom right top
-    if {$y0 < $bottom && $y1 > $top && $x0 < $right && $x1 > $left} {
-      return [list 1 [expr {($bottom + $top) / 2}]]
-    }
-    if {$x0 < $left && $x1 > $right && $y0 < $top && $y1 > $bottom} {
-      return [list 0 [expr {($left + $right) / 2}]]
-    }
-  }
-  return {}
-}
-
-proc halves {items limit {leaf 0}} {
-  if {$leaf && [llength $items] > 1} {
-    set cut [macro_cut $items]
-    if {[llength $cut]} {
-      lassign $cut axis at
-      set low [lmap item $items {expr {[lindex $item $axis] < $at ? $item : [continue]}}]
-      set high [lmap item $items {expr {[lindex $item $axis] < $at ? [continue] : $item}}]
-      return [concat [halves $low $limit 1] [halves $high $limit 1]]
-    }
-  }
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-  set half [expr {[llength $items] / 2}]
-  return [concat [halves [lrange $items 0 $half-1] $limit $leaf] \
-    [halves [lrange $items $half end] $limit $leaf]]
-}
-
-# One level: a buffer at the centre of each group drives the group's pins
-proc tree_level {items limit name {leaf 0}} {
-  global tree_buffer
-  set block [ord::get_db_block]
-  set next {}
-  set index 0
-  foreach group [halves $items $limit $leaf] {
-    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-    set buffer_name ${name}_$index
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $buffer_name]
-    set net [odb::dbNet_create $block ${buffer_name}_out]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    foreach item $group {
-      [lindex $item 2] connect $net
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend next [list $x $y [$inst findITerm A]]
-    incr index
-  }
-  return $next
-}
-
-proc tree_depth {count} {
-  global leaf_size branch_fanout
-  set depth 1
-  set groups [expr {int(ceil(double($count) / $leaf_size))}]
-  while {$groups > $branch_fanout} {
-    set groups [expr {int(ceil(double($groups) / $branch_fanout))}]
-    incr depth
-  }
-  return [expr {$depth + 1}]
-}
-
+# Trees on the four branch nets behind the controllers' ORs, built from inverter
+# stages that drive about 0.2 pF each. Stages of clkbuf_16 cut by count drove 0.3 to
+# 0.5 pF at 0.5 to 0.8 ns each and put the fabric domain 0.7 ns over its limit.
 set branches {fab {fab_clk_on fab_clk_gated} host {host_clk_on host_clk_gated}}
-set tree_nets {}
-set sinks_of [dict create]
-foreach {domain nets} $branches {
-  set depth 0
-  foreach name $nets {
-    set net [$block findNet $name]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-          lassign [[$iterm getInst] getLocation] x y
-        }
-        lappend sinks [list $x $y $iterm]
-      }
-    }
-    dict set sinks_of $name $sinks
-    set depth [expr {max($depth, [tree_depth [llength $sinks]])}]
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    set items [dict get $sinks_of $name]
-    foreach item $items {
-      [lindex $item 2] disconnect
-    }
-    set levels 0
-    set items [tree_level $items $leaf_size ${name}_leaf 1]
-    incr levels
-    while {[llength $items] > $branch_fanout} {
-      set items [tree_level $items $branch_fanout ${name}_level$levels]
-      incr levels
-    }
-    set items [tree_level $items $branch_fanout ${name}_root]
-    incr levels
-    while {$levels < $depth} {
-      set items [tree_level $items 1 ${name}_top$levels]
-      incr levels
-    }
-    # The single item left is the top buffer's input, on the branch net
-    lassign [lindex $items 0] - - top_input
-    $top_input connect $net
-    puts "Tree of $name: [llength [dict get $sinks_of $name]] sinks, $levels levels"
-  }
+set tree_options [list -clk_nets [concat {*}[dict values $branches]] \
+  -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span]
+estimate_parasitics -placement
+if {[llength [info commands build_branch_trees]]} {
+  build_branch_trees $tree_options $clock_sink_slew $clock_tree_skew
+} else {
+  clock_tree_synthesis {*}$tree_options
 }
-
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [string match *_out [$net getName]] && ![string match *_trunk_driver_out [$net getName]]} {
-    lappend tree_nets [$net getName]
-  }
-}
-set tree_cells [lmap net $tree_nets {string range $net 0 end-4}]
-set_dont_touch [get_cells $tree_cells]
-
-# The tree builder keeps this tree, gives its upper nets their rule, and bounds what
-# later repair may change in it
-clock_tree_synthesis -clk_nets $tree_nets -keep_tree -max_skew 0.3
 detailed_placement
 
 # Sign-off constraints behind the tree: generated clocks on the branches
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
+
+# Clock pins behind a branch net, through the tree's buffers and inverters
+proc branch_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Earliest and latest arrival behind a branch, from its OR's output
+proc branch_window {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [$net getFirstOutput]
+  set start [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  set arrivals [lmap pin [branch_sinks $net] {get_property [get_pins $pin] arrival_max_rise}]
+  return [list [expr {[tcl::mathfunc::min {*}$arrivals] - $start}] [expr {[tcl::mathfunc::max {*}$arrivals] - $start}]]
+}
+
+# The always-on branches hold a few hundred sinks against thousands on the gated ones,
+# so their trees are two or three stages shorter. Buffers between the OR and the
+# branch's tree delay the earlier branch of each domain until the two windows share
+# their middle.
+set balance_buffer sky130_fd_sc_hd__clkbuf_4
+set balance_tolerance 0.05
+set balance_cells {}
+foreach {domain nets} $branches {
+  lassign $nets on_net gated_net
+  set step 0.0
+  for {set count 0} {$count < 8} {incr count} {
+    lassign [branch_window $on_net] on_early on_late
+    lassign [branch_window $gated_net] gated_early gated_late
+    set lag [expr {($gated_early + $gated_late - $on_early - $on_late) / 2}]
+    puts [format "Branches of %s: always-on %.3f to %.3f ns, gated %.3f to %.3f ns" \
+      $domain $on_early $on_late $gated_early $gated_late]
+    if {$count > 0} {
+      set step [expr {abs($last_lag - $lag)}]
+    }
+    if {abs($lag) < max($step / 2, $balance_tolerance)} {
+      break
+    }
+    set last_lag $lag
+    set early_net [expr {$lag > 0 ? $on_net : $gated_net}]
+    set net [$block findNet $early_net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set name ${early_net}_delay_$count
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set delayed_net [add_buffer $balance_buffer $name $net $x $y]
+    foreach iterm $loads {
+      $iterm connect $delayed_net
+    }
+    lappend balance_cells $name
+    estimate_parasitics -placement
+  }
+}
+if {[llength $balance_cells]} {
+  set_dont_touch [get_cells $balance_cells]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_latency > $report_dir/latency_built.txt
 report_corners "Tree built"
 

@@ -15,7 +15,7 @@ set hold_margin 0.05
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[string match *_trunk_driver [$inst getName]]} {
-    lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    lappend trunk_nets [[[$inst getFirstOutput] getNet] getName]
   }
 }
 if {[info exists ::env(CLOCK_HOOKS)]} {

@@ -92,3 +92,14 @@ set controller_box 30.0
 set place_density 0.60
 set routing_layers met1-met5
 set clock_routing_layers met3-met5
+
+# Clock trees: the builder aims at this slew (ns) on register and SRAM clock pins at
+# the slow corner and keeps skew within this bound, also through later repair. The
+# sign-off limit of 150 ps holds at the typical corner, where our trees show about two
+# thirds of the slow corner's slew.
+set clock_sink_slew 0.22
+set clock_tree_skew 0.3
+# Leaves drive at most this many pins within this span (um). With the builder's own
+# limit of 64 pins the gated trees came 0.4 ns later.
+set clock_leaf_size 24
+set clock_leaf_span 150.0
