@@ -129,10 +129,35 @@ module niu_async_fifo #(
   always_ff @(posedge wr_clk) begin
     if (wr_push) begin
       wr_free <= wr_room - CW'(1);
-      wr_full <= (wr_room == CW'(1));
     end else begin
       wr_free <= wr_room;
-      wr_full <= (wr_room == '0);
+    end
+  end
+
+  // Full compares the synchronized read pointer, still in Gray code, with the
+  // code DEPTH behind ours. Skipping the rd_limit stage frees a slot one cycle
+  // sooner, and the W FIFO needs that cycle to keep up with back-to-back bursts.
+  logic [PW-1:0] wr_back;
+  logic [PW-1:0] wr_back_gray;
+  logic [PW-1:0] wr_back_next_gray;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_back           <= PW'(OFFSET + DEPTH);
+      wr_back_gray      <= to_gray(PW'(OFFSET + DEPTH));
+      wr_back_next_gray <= to_gray(next_code(PW'(OFFSET + DEPTH)));
+    end else if (wr_push) begin
+      wr_back           <= next_code(wr_back);
+      wr_back_gray      <= to_gray(next_code(wr_back));
+      wr_back_next_gray <= to_gray(next_code(next_code(wr_back)));
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
+      wr_full <= (rd_gray_sync == wr_back_next_gray);
+    end else begin
+      wr_full <= (rd_gray_sync == wr_back_gray);
     end
   end
 

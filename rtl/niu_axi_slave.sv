@@ -2,7 +2,7 @@
 // AW, W and AR enter through two-entry slices on the always-on clock, so that
 // a waiting transfer keeps the root gate open. Bursts that break the AXI rules
 // are answered locally. A write's beats go to the W FIFO as they come, and its
-// AW entry follows the last beat with the partial-strobe flag.
+// AW entry goes with the last beat and carries the partial-strobe flag.
 module niu_axi_slave
   import niu_pkg::*;
 (
@@ -93,8 +93,7 @@ module niu_axi_slave
 
   typedef enum logic [1:0] {
     W_IDLE,
-    W_DATA,
-    W_ADDR
+    W_DATA
   } write_state_t;
 
   // Bursts that we answer with SLVERR without sending them
@@ -341,7 +340,9 @@ module niu_axi_slave
   assign axi_active = valid_seen | aw_main_valid | aw_skid_valid | w_main_valid | w_skid_valid |
                       ar_main_valid | ar_skid_valid;
 
-  // Write control: one write at a time, AW entry pushed after its last beat
+  // Write control: one write at a time, AW entry pushed with its last beat.
+  // The next AW is taken in that same cycle, so the outstanding table is
+  // checked at the last beat, where the entry is allocated.
   write_state_t write_state;
   request_t     write_request;
   logic         write_error;
@@ -355,8 +356,9 @@ module niu_axi_slave
   logic         write_last;
   logic         write_done;
 
-  assign aw_take = aw_main_valid & (write_state == W_IDLE) & !wr_table_full;
-  assign w_take  = w_main_valid & (write_state == W_DATA) & (write_error | !ready | !w_full);
+  assign aw_take = aw_main_valid & ((write_state == W_IDLE) | write_done);
+  assign w_take  = w_main_valid & (write_state == W_DATA) & (write_error | !ready | !w_full) &
+                   (!write_last | ((write_error | !ready | !aw_full) & !wr_table_full));
   assign w_push  = w_take & !write_error & ready;
 
   assign write_last  = (write_beat == write_request.len);
@@ -383,11 +385,11 @@ module niu_axi_slave
 
   assign w_data = '{last: write_last, strb: w_main.strb, data: w_main.data};
 
-  assign write_done = (write_state == W_ADDR) & (write_error | !ready | !aw_full);
+  assign write_done = w_take & write_last;
   assign aw_push    = write_done & !write_error & ready;
-  assign aw_data    = '{partial: write_partial, prot: write_request.prot, burst: write_request.burst,
-                        size: write_request.size, len: write_request.len, addr: write_request.addr,
-                        id: write_request.id};
+  assign aw_data    = '{partial: write_partial | (w_main.strb != write_lanes), prot: write_request.prot,
+                        burst: write_request.burst, size: write_request.size, len: write_request.len,
+                        addr: write_request.addr, id: write_request.id};
 
   assign wr_alloc       = write_done;
   assign wr_alloc_id    = write_request.id;
@@ -403,13 +405,8 @@ module niu_axi_slave
             write_state <= W_DATA;
           end
         end
-        W_DATA: begin
-          if (w_take && write_last) begin
-            write_state <= W_ADDR;
-          end
-        end
         default: begin
-          if (write_done) begin
+          if (write_done && !aw_take) begin
             write_state <= W_IDLE;
           end
         end

@@ -163,6 +163,13 @@ module niu_fab_core
   logic [3:0]  marker_node;
   logic        link_ready_seen;
 
+  // A lone control flit holds back only a back-to-back start. The tracker then
+  // starts in the packetizer's idle cycle, and the flit leaves in the one free
+  // slot after the tail instead of costing three. A queue still holds every start.
+  logic ctrl_hold;
+
+  assign ctrl_hold = ctrl_pending | (ctrl_valid & pk_busy);
+
   niu_txn_tracker #(.W_DEPTH(W_DEPTH)) u_tracker (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -184,7 +191,7 @@ module niu_fab_core
     .cfg_rsp_valid  (cfg_rsp_valid),
     .cfg_rsp        (cfg_rsp),
     .cfg_rsp_taken  (cfg_rsp_taken),
-    .ctrl_valid     (ctrl_valid | ctrl_pending),
+    .ctrl_valid     (ctrl_hold),
     .tx_hold        (tx_hold),
     .tx_window_free (tx_window_free),
     .pk_ready       (pk_ready),

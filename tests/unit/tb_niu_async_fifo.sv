@@ -102,14 +102,15 @@ module tb_niu_async_fifo #(
   endtask
 
   // Writer: push at a random rate when not full. The writer's view may lag
-  // behind the reader, but it must never show more room than there is.
+  // behind the reader, but it must never show more room than there is. The
+  // full flag sees a pop one cycle before the free count does.
   always @(posedge wr_clk_on) begin
     if (wr_clk === 1'b1 && !clearing) begin
       if (wr_free > DEPTH - expected.size()) begin
         fail($sformatf("wr_free %0d with %0d entries", wr_free, expected.size()));
       end
-      if (wr_full !== (wr_free == 0)) begin
-        fail("wr_full disagrees with wr_free");
+      if (wr_full === 1'b1 && wr_free != 0) begin
+        fail("wr_full with room in wr_free");
       end
     end
     if (wr_clk === 1'b1 && wr_push) begin
