@@ -63,8 +63,10 @@ module lonavala_niu #(
 
   import niu_pkg::*;
 
-  // The W FIFO holds a whole 16-beat burst and the next one's first beats, so
-  // back-to-back writes never wait for the read pointer to come back.
+  // The W FIFO holds a whole 16-beat burst and the next one's first eight beats.
+  // The rest of the next burst waits for the first pops to come back across the
+  // pointer synchronizers, which holds back-to-back writes to about 0.97 beats a
+  // host cycle at 24 entries.
   localparam int W_DEPTH = (FIFO_DEPTH > 24) ? FIFO_DEPTH : 24;
   localparam int CW      = $clog2(FIFO_DEPTH + 1);
   localparam int WCW     = $clog2(W_DEPTH + 1);
