@@ -148,6 +148,7 @@ Second review
      - With a 16-entry W FIFO, back-to-back 16-beat writes stall the host about six cycles per burst, so throughput
        depends on the depth.
      - medium
-     - The W FIFO holds 24 entries whatever FIFO_DEPTH is. Partly closed: the workload run measures 0.88 beats per
-       host cycle for back-to-back 16-beat writes, so some stall remains; its cause is not yet traced.
+     - The W FIFO holds 24 entries whatever FIFO_DEPTH is. Partly closed: the traced stalls (two cycles a burst in
+       the AXI slave, a late full flag, an ACK holding back a start) are removed, and the workload run measures 0.966
+       beats per host cycle for back-to-back 16-beat writes. The rest is the FIFO's pointer loop at 24 entries.
      - ``test=workload`` (sustained back-to-back write rate)

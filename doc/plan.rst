@@ -580,9 +580,14 @@ W FIFO of 24 entries
     bursts would then take about 16 + 6 = 22 host cycles each, 73% of the bus rate, although the link carries 16 beats
     in 17 fabric cycles (204 ns, less than the host's 213 ns for 16 beats). With 24 entries the host has 8 free
     entries while the loop runs, more than the six it needs, and the fabric side drains faster (12.0 ns a beat) than
-    the host fills (13.33 ns). The testbench's workload run measures 17 fabric cycles for each 16-beat write, but only
-    0.88 beats per host cycle for back-to-back 16-beat writes, below the host's full rate of one beat a cycle. We have
-    not yet traced where the remaining host cycles go.
+    the host fills (13.33 ns). The first workload runs measured 17 fabric cycles for each 16-beat write but only 0.86
+    beats per host cycle for back-to-back bursts. Three limits each held the host to 16 beats in 18 cycles: the AXI
+    slave spent two cycles between bursts pushing the AW entry and taking the next AW, the FIFO's full flag waited
+    for an extra register stage after the read pointer's synchronizer, and a single ACK due held back the next
+    packet's start for three link slots. With all three removed the run measures 0.966 beats per host cycle. What is
+    left is the loop above: beats 9 to 16 of a burst still wait for the previous burst's first pops to come back,
+    which costs about 7 ns a burst (16.6 host cycles for 16 beats). A 25-entry W FIFO measured 0.984, but the requirements allow
+    24 at most, so we keep 24 and list the gap.
 
 Whole-packet acceptance on the receive side
     The receive side accepts and acknowledges response packets whole. Beats are written as they arrive but become
