@@ -117,7 +117,8 @@ Every functional input is registered in the block before use and every functiona
      - Sticky: a replay-buffer or receive-buffer word failed its check
 
 The safety manager reads ``fault_shadow`` and ``fault_link`` asynchronously. Both are register outputs that stay 1
-until cleared in the FAULT register or by a fabric reset.
+until cleared in the FAULT register or by a fabric reset. A fabric reset clears them as soon as ``fab_rst_n`` falls,
+also while ``fab_clk`` is stopped.
 
 Clocks and resets
 -----------------
@@ -125,7 +126,9 @@ Clocks and resets
 ``fab_clk`` and ``host_clk`` each pass through the block's clock controller, which gives the domain an always-on
 branch and a gated branch. The gated branch stops when its domain is idle and starts again on any incoming flit, AXI
 VALID, non-empty FIFO or pending reset handshake. Gating changes no behaviour at the ports: the first flit or transfer
-after an idle period is taken in the same cycle as at any other time.
+after an idle period is taken in the same cycle as at any other time. The gated branch stops at most 32 cycles of its
+own clock after the domain's last activity (an AXI VALID, a flit other than idle on the link, an outstanding
+transaction or a reset), and runs again at most 3 cycles after an AXI VALID (host) or an incoming flit (fabric).
 
 Both resets are asserted asynchronously and released through a synchronizer in their own domain. A domain's reset clears
 only that domain's flops. The other domain sees it through a flush handshake, and no AXI READY is 1 until that

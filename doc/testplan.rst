@@ -113,7 +113,9 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` 
        errors, one damaged flit among three 16-beat writes, three NACKs for one error, the same NACK again in the
        middle of its replay, a NACK for a later flit during a replay, a marker-only replay, a timeout replay during
        which the fabric's ACK arrives, a flit lost without a NACK (replay timeout), a lost REPLAY marker, the 508-flit
-       window with acknowledgements held back. Then random faults both ways. Last, the exact slots (see Deviations).
+       window with acknowledgements held back, and the window filled to exactly 492 flits (28 writes of 17 flits and 16
+       single-beat reads), where a waiting 16-beat write must not leave before an ACK comes. Then random faults both
+       ways. Last, the exact slots (see Deviations).
      - ``nack_to_replay_cycles``, ``replay_latency_max``, ``unacknowledged_max``
    * - ``multi_source``
      - A 16-beat read from node 4 with beat 6 damaged while node 9's whole answer arrives before node 4's replay: the
@@ -125,7 +127,8 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` 
    * - ``host_reset``
      - A host reset of 4 ``host_clk`` cycles swept over the cycles of a write packet on the link (20 steps) and of a
        read response (44 steps). Three reads and a write of ID 5 to a slow node 9 reset in six places, followed by
-       new requests of ID 5 to node 9 and to node 2. Six resets in mid-traffic. The write on the link must finish with
+       new requests of ID 5 to node 9 and to node 2. A read and a write of every ID outstanding at node 9 at a host
+       reset, then every ID again. Six resets in mid-traffic. The write on the link must finish with
        its own beats, no stale answer may reach the host, and an access offered at the release is taken in the first
        READY cycle.
      -
@@ -189,6 +192,67 @@ READY low until they are answered, so its READY is then not judged. The flit loa
 is allowed to show on ``link_out_flit`` for one cycle after the reset starts, and AXI outputs get one ``host_clk``
 cycle after a reset edge before they are held to the clock edges.
 
+Root gate testbench
+-------------------
+
+Gating changes no behaviour at the ports, so ``tb_lonavala_niu`` can't see whether a root gate ever closes. A second
+testbench, ``tb_lonavala_niu_gating``, uses the same reference model and binds a probe into every instance of the kit's
+clock gate cell (``sky130_fd_sc_hd__dlclkp_1``). The probe finds the controllers' gates by instance name
+(``u_fab_occ.u_fast_gated_gate``, ``u_fab_occ.u_fast_on_gate``, ``u_fab_occ.u_scan_gate`` and the same in
+``u_host_occ``), which the RTL and the flattened netlist of the mutant check share, and counts the edges at their
+outputs. Because it reaches inside the design it is an extra bench of the sign-off configuration. It counts for
+coverage and mutants, but does not run on netlists and does not count at a release.
+
+A domain is active while an AXI VALID is high in either direction, a transaction is queued or outstanding, a
+configuration access is waiting, a reset is asserted or ``scan_mode`` is 1. The fabric domain is also active while a
+flit other than idle is on ``link_in_flit`` or ``link_out_flit``. The interface document gives no bound on when the
+gates close, so the limits below are the bench's own, with a margin over what the RTL needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - RTL
+   * - Last edge of the gated branch after the domain's last activity
+     - 32 cycles of its clock
+     - 20 in the host domain (after a reset), 15 in the fabric domain
+   * - First edge of the gated branch after AWVALID or ARVALID (host) or an incoming flit (fabric), once it has been
+       stopped for 32 cycles
+     - 3 cycles
+     - 1
+   * - At the end of every idle period, both gated branches stopped
+     - 64 cycles without an edge
+     -
+   * - Edges of each scan gate while ``scan_en`` is high for 4 + N ``scan_clk`` cycles, and of each fast gate
+     - exactly N and 0
+     - N and 0
+   * - Pulses in a capture, on both fast gates of the named domain and of the other domain
+     - exactly 2 and 0
+     - 2 and 0
+   * - Outputs after a reset asserted while its clock is stopped low
+     - ``fault_shadow`` 0 and ``link_out_flit`` idle (fabric), every AXI READY and VALID 0 (host)
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``idle``
+     - Link init, then two reads and two writes of 1 to 13 beats, each after an idle period, a configuration read from
+       node 15, which must not open the host domain's gate, and 24 reads and 24 writes to ten nodes.
+   * - ``resets``
+     - Each reset alone while idle, each followed by an access. Then each reset with its clock stopped low:
+       ``fab_rst_n`` with ``fault_shadow`` set by SELFTEST bit 0, and ``host_rst_n`` with a read beat offered and
+       RREADY low.
+   * - ``capture``
+     - Four scan patterns as the SoC test controller runs them, with capture in the fabric, host, host and fabric
+       domain and 24 or 8 shift cycles. Test is then left with both resets, and reads and writes must complete.
+
+Every run prints, for each domain, how often its gated branch closed, the longest time from the last activity to
+its last edge, and the longest time from a request to its first edge.
+
 Protocol model counterexamples
 ------------------------------
 
@@ -230,10 +294,11 @@ Each counterexample and rule of the link protocol models is a directed step of a
 Mutants
 -------
 
-The sign-off mutant check left the survivors below. Each one that a port can show has a step aimed at it. The result
-is from a mutant run with the steps of the interface's exact slots left out, since the check needs every run to pass
-without a mutant (see Deviations). It caught 22 of the 30 mutants drawn over all modules (the bar is 26), one more
-was proved to change no output, and 16 of the 20 in control logic (the bar is 14).
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. With both testbenches it
+catches 27 of the 30 (the bar is 26) and 18 of the 20 (the bar is 14). The root gate testbench does not count at a
+release, and the top-level testbench alone catches 24 of the 30 and 17 of the 20. The draw follows the text of the
+RTL, so it moved slightly with the last change of the AXI slave. The table gives every survivor of the top-level
+testbench in the last two draws and the step aimed at it.
 
 .. list-table::
    :header-rows: 1
@@ -251,57 +316,46 @@ was proved to change no output, and 16 of the 20 in control logic (the bar is 14
    * - Replay controller: ``!marker_pending`` stuck at 1
      - every run's replay timeline: a control flit of ours takes the marker's slot at edge 3
      - Caught (config)
+   * - Root gate terms: the host wake hold inverted, the fabric's AW activity term, the receive checker's and the
+       replay controller's busy stuck at 1
+     - root gate testbench: the gated branch must stop within 32 cycles of the last activity
+     - Caught (every run of the root gate testbench)
    * - Transaction tracker: the AW beat count one short
-     - pause, last beat held back, at four lengths and with reads around the last beat
-     - Survives. The packet then leaves at most one cycle sooner, always after its last beat has been taken, and
-       the interface fixes no time from the last W beat to the link.
-   * - AXI slave: READY inverted in the stale mark of the AR skid register
-     - fab_reset, reset at 24 phases of the fall of READY, every transfer accepted after the reset started held to
-       SLVERR
-     - Survives. The ports are the same cycle for cycle with and without it, also with the read table full.
-   * - Transaction tracker: the orphan count never decremented
-     - host_reset, ID 5 again after a host reset
-     - Survives. The ports are the same cycle for cycle, also with the requests still queued behind a full window at
-       the host reset.
+     - link_errors, window filled to 492 flits: the count also sizes the window check, so the waiting 16-beat write
+       leaves with 509 flits unacknowledged
+     - Caught (link_errors). The packet itself never leaves before its last beat, because the AXI slave pushes the
+       AW entry together with the last W beat, never before it.
+   * - Transaction tracker: the orphan count of one entry (writes with ID 10) never decremented
+     - host_reset, every ID again after a host reset: the new write of ID 10 is never answered
+     - Caught (host_reset)
    * - Reset synchronizer of the fabric domain: the second stage without its asynchronous reset
-     - None: the reset then acts at the first ``fab_clk`` edge, which the interface allows. The both_resets run caught
-       it before only because it required epoch 0 where the fabric reset starts after the host reset has ended, which
-       the block itself does not always give.
-     - Survives
-   * - Root-gate wake and busy terms (controller fast-open, wake hold, activity, busy of the fabric side and of the
-       replay controller)
-     - None: gating changes no behaviour at the ports, so these only keep a clock running longer or stop it where
-       no flop has work
-     - Survive
-   * - Acknowledge term of the flush request
-     - None: it changes no port
-     - Survives
-   * - Capture-start term of the clock controller
-     - None in this testbench, which keeps ``scan_mode`` at 0. The pulse check covers capture.
-     - Survives
-   * - Data register without reset (configuration request)
+     - root gate testbench, resets: a fabric reset while ``fab_clk`` is stopped must clear ``fault_shadow``
+     - Caught (resets, and fab_reset since the last change of the AXI slave)
+   * - Host clock controller: the capture-start term stuck at 0
+     - root gate testbench, capture: two pulses on both branches of the host domain
+     - Caught (capture)
+   * - AXI slave: READY inverted in the stale mark of the AR skid register
+     - fab_reset, reset at 24 phases of the fall of READY
+     - Survives. The skid register is loaded only while the AR FIFO is full and the read table is not, which can't
+       happen while FIFO_DEPTH (20) is above the 16 outstanding reads. Coverage lists its lines as never reached.
+   * - Host clock controller: the fast-open register without reset
      - None
-     - Proved to change no output
+     - Survives. The register takes its next value at the first ``host_clk`` edge after a reset, so it differs only
+       while ``host_clk`` stands still after a reset in test mode, which the test procedure of the interface never
+       does.
+   * - Acknowledge term of the flush request (drawn twice)
+     - None
+     - Survives. The tracker also waits for READY of the handshake, which falls a cycle after the request rises and
+       rises two cycles after it falls, so the term changes nothing.
+   * - Configuration request register without reset
+     - None
+     - Survives. It is read only with its valid bit, which is reset.
 
 Deviations
 ----------
 
-Three cases of the block miss what the interface document states. The last steps of the link_errors run hold the
-block to it and fail, and every other step allows the slack given above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Interface
-     - Block
-   * - A NACK arrives inside our 16-beat write while ACKs of ours wait for its end (ACK_COALESCE count 1). A new flit
-       is at edge 2, the marker at edge 3 and one of our ACKs at edge 4.
-     - First replayed flit at edge 6 (Link protocol, Our stream)
-     - Edge 7
-   * - The same NACK twice, the second one cycle later, at edge 1 (a new flit at edge 2)
-     - Ignored, first replayed flit at edge 6
-     - Edge 7
-   * - Twelve nodes answer within 30 cycles while eight 16-beat writes of ours are waiting (ACK_COALESCE count 1)
-     - A control flit goes before a new packet, and waits at most 20 cycles (Where requests meet; Our stream)
-     - A new packet starts after every one to three ACKs, so the last ACK comes up to 91 cycles after it was due
+None at present. The last steps of the link_errors run hold the block to the interface's exact slots in three cases
+that it once missed: a NACK inside our 16-beat write while ACKs of ours wait for its end (first replayed flit at edge
+6), the same NACK twice, the second one cycle later (edge 7 at the latest, as the interface allows), and twelve nodes
+answering while eight writes of ours wait (each ACK within its allowance). All three pass since control flits are sent
+back to back and the replay's first flit keeps its slot.

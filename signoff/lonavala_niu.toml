@@ -74,3 +74,10 @@ to_ns = "workload_end_ns"
 [[retimed]]
 registers = ["u_fab.u_tracker.*", "u_fab.u_rx_buffer.*", "u_fab.busy"]
 reason = "the outstanding table's entries are named apart from the RTL's flat index; the equivalence checker proves the netlist equal to the RTL (make equiv)"
+
+# Root gate checks. A probe bound to the controllers' clock gate cells counts their edges, so this bench
+# reaches inside the design and runs on the RTL only.
+[[extra_bench]]
+top = "tb_lonavala_niu_gating"
+files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_master.sv", "tb/tb_lonavala_niu_gating.sv"]
+plusargs = ["+test=idle", "+test=resets", "+test=capture"]

@@ -988,6 +988,7 @@ module tb_lonavala_niu;
     longint second;
     niu_ref_txn t;
     niu_ref_txn u;
+    real released;
 
     // toward the block
     inbound_case("single ECC error in a data flit", new_fault(2, 5, -1, mask_ecc_single(), 1'b0), 2, 1, 0, 0);
@@ -1081,6 +1082,31 @@ module tb_lonavala_niu;
     $display("FIGURE unacknowledged_max %0d", fabric.window_max);
     fabric.ack_hold = 1'b0;
     drain(20000, "window");
+
+    // window filled to 492 flits, where a 16-beat write (17 flits) must wait for an ACK
+    fab_cycles(50);
+    if (fabric.rx_expect - fabric.ack_sent != 1)
+      fail($sformatf("%0d flits unacknowledged before the window edge case", fabric.rx_expect - fabric.ack_sent - 1));
+    fabric.ack_hold = 1'b1;
+    fabric.window_max = 0;
+    for (int i = 0; i < 28; i++)
+      issue(make_write(4'(i % 16), node_addr(1, 'h5_0000 + 'h100 * i), 8'd15, 3'd3, 2'd1, 0));
+    for (int i = 0; i < 16; i++)
+      issue(make_read(4'(i), node_addr(4, 'h6_0000 + 'h40 * i), 8'd0, 3'd3, 2'd1));
+    first = fab_cycle;
+    while (fabric.window_max < 492 && fab_cycle - first < 4000)
+      @(negedge fab_clk);
+    fab_cycles(20);
+    t = make_write(4'd6, node_addr(1, 'h7_0000), 8'd15, 3'd3, 2'd1, 0);
+    issue(t);
+    fab_cycles(300);
+    if (fabric.window_max != 492)
+      fail($sformatf("window filled to 492 flits and a 16-beat write waiting: %0d flits sent ahead", fabric.window_max));
+    fabric.ack_hold = 1'b0;
+    released = $realtime;
+    drain(20000, "window edge");
+    if (t.done_time == 0.0 || t.link_head_time < released)
+      fail("the write held at the window edge left before the ACKs resumed, or was not answered");
     cfg_write(REG_REPLAY_TIMEOUT, 32'd512);
 
     // replay timeout: the flit is lost and no NACK comes
@@ -1483,6 +1509,26 @@ module tb_lonavala_niu;
       issue(make_read(4'd5, node_addr(k % 2 == 0 ? 2 : 9, 'h4000 * k + 'h2000), 8'd0, 3'd3, 2'd1));
       drain(6000, $sformatf("ID 5 again after a host reset, case %0d", k));
     end
+
+    // a read and a write of every ID outstanding at a host reset, then every ID again, so that each entry of the
+    // outstanding table must forget the answers that it dropped
+    old.delete();
+    for (int i = 0; i < 16; i++) begin
+      old.push_back(make_read(4'(i), node_addr(9, 'h2_0000 + 'h100 * i), 8'd1, 3'd3, 2'd1));
+      issue(old[$]);
+      old.push_back(make_write(4'(i), node_addr(9, 'h2_8000 + 'h100 * i), 8'd0, 3'd3, 2'd1, 0));
+      issue(old[$]);
+    end
+    foreach (old[i])
+      while (old[i].state inside {TX_QUEUED, TX_ACCEPTED})
+        @(negedge fab_clk);
+    pulse_host_reset(4.0 * host_period, 1'b0);
+    access_after_reset(9, 4'd0);
+    for (int i = 0; i < 16; i++) begin
+      issue(make_read(4'(i), node_addr(9, 'h3_0000 + 'h100 * i), 8'd1, 3'd3, 2'd1));
+      issue(make_write(4'(i), node_addr(9, 'h3_8000 + 'h100 * i), 8'd0, 3'd3, 2'd1, 0));
+    end
+    drain(8000, "every ID again after a host reset");
     fabric.set_defaults();
     fabric.latency_min[7] = 2;
     fabric.latency_max[7] = 4;
