@@ -106,7 +106,7 @@ module niu_ack_gen
   assign in_acc_again = (acc_new == 10'd0);
 
   // E of a node is one past its last accepted flit, which is what the NACK names
-  assert property (@(posedge clk) nack_req |-> nack_seq == last_seq[nack_node] + 10'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) nack_req |-> nack_seq == last_seq[nack_node] + 10'd1);
 
   // Choice of the next control flit: LINK_INIT, then NACK, then ACK, lowest node first
   logic       load;

@@ -328,7 +328,7 @@ module niu_host_tracker
   assign rd_finish = (r_emit && r_beat.last) ? decode(r_beat_entry) : '0;
 
   // The fabric sends exactly len+1 beats for every read
-  assert property (@(posedge clk) r_pop |-> (r_data.last == r_beat.last));
+  assert property (@(posedge clk) disable iff (!rst_n) r_pop |-> (r_data.last == r_beat.last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -297,7 +297,7 @@ module niu_rx_buffer
   assign busy = (rd_ptr != committed) || (in_flight != 3'd0);
 
   // The checker gives back words only between packets' writes
-  assert property (@(posedge clk) !(wr_abort && (wr_valid || commit)));
-  assert property (@(posedge clk) !(wr_valid && free == 10'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wr_abort && (wr_valid || commit)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid && free == 10'd0));
 
 endmodule

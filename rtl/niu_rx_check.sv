@@ -555,6 +555,6 @@ module niu_rx_check
   assign busy = pkt_open || (dropping != '0) || link_active || wr_valid || commit || wr_abort || acc_valid || nack_req || marker_seen || link_ready_seen || cfg_req_valid || ev_corrected || ev_uncorrectable || ev_framing || ev_gap || ev_dropped;
 
   // The checker never gives back words in the cycle that it writes one
-  assert property (@(posedge clk) !(wr_abort && (wr_valid || commit)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(wr_abort && (wr_valid || commit)));
 
 endmodule
