@@ -190,21 +190,8 @@ proc segment_flops {items} {
   return $flops
 }
 
-# A chain ends on a flop with an asynchronous reset or set, so that its scan output is
-# known once reset is applied: the nearest such segment before the end moves there.
-proc has_reset {item} {
-  set last [lindex $item 2 end]
-  return [expr {[$last findITerm RESET_B] ne "NULL" || [$last findITerm SET_B] ne "NULL"}]
-}
-
-proc ends_on_reset {items} {
-  for {set index [expr {[llength $items] - 1}]} {$index >= 0} {incr index -1} {
-    if {[has_reset [lindex $items $index]]} {
-      return [concat [lreplace $items $index $index] [list [lindex $items $index]]]
-    }
-  }
-  error "no flop with a reset in the chain starting at [[lindex $items 0 2 0] getName]"
-}
+set scan_out_gate_master [$db findMaster $scan_out_gate]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 file mkdir $build_dir/scan
 set report [open $build_dir/scan/chains.txt w]
@@ -230,39 +217,6 @@ foreach {name count} $scan_chains {
     }
   }
   lappend chains $chain
-
-  # A chain of flops without reset (FIFO storage) takes the nearest reset segment of a
-  # chain that has more than one
-  for {set index 0} {$index < $count} {incr index} {
-    set chain [lindex $chains $index]
-    if {[llength [lmap item $chain {expr {[has_reset $item] ? $item : [continue]}}]]} {
-      continue
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap item $chain {lindex $item 0}]] / [llength $chain]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $chain {lindex $item 1}]] / [llength $chain]}]
-    set best ""
-    for {set other 0} {$other < $count} {incr other} {
-      set members [lindex $chains $other]
-      set resets [lsearch -all [lmap item $members {has_reset $item}] 1]
-      if {$other == $index || [llength $resets] < 2} {
-        continue
-      }
-      foreach at $resets {
-        lassign [lindex $members $at] item_x item_y
-        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $other $at]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "$name: no reset flop to end chain $index"
-    }
-    lassign $best - other at
-    set members [lindex $chains $other]
-    lset chains $index [concat $chain [list [lindex $members $at]]]
-    lset chains $other [lreplace $members $at $at]
-  }
   lassign [dict get $scan_ports $name] in_name out_name
 
   # Chains and port pairs both run west to east
@@ -275,7 +229,7 @@ foreach {name count} $scan_chains {
   set pairs [lsort -integer -index 0 $pairs]
   set index 0
   foreach chain $chains {
-    set order [segment_flops [ends_on_reset [chain_order $chain]]]
+    set order [segment_flops [chain_order $chain]]
     lassign [lindex $pairs $index] - in_port out_port
     set net [$in_port getNet]
     foreach inst $order {
@@ -288,10 +242,22 @@ foreach {name count} $scan_chains {
       }
     }
 
-    # The output port leaves its tie and takes the last flop
+    # The output port leaves its tie and takes the last flop through a gate that holds
+    # it at 0 unless scan_en shifts. Chains end on data flops, some fed by the SRAMs, so
+    # an ungated output would carry unknown values and toggle with traffic. scan_mode
+    # would serve as well but is static, so the flow's constraints would need an
+    # exception for its path to the scan outputs.
     set tied [$out_port getNet]
     $out_port disconnect
-    $out_port connect $net
+    set gate [odb::dbInst_create $block $scan_out_gate_master "[$out_port getName]_gate"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable_net
+    set out_net [odb::dbNet_create $block "[$out_port getName]_gated"]
+    [$gate findITerm X] connect $out_net
+    $out_port connect $out_net
+    lassign [place_of [lindex $order end]] x y
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
     remove_dead_drivers $tied
     puts $report "$name $index [$in_port getName] [$out_port getName] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     incr index

@@ -81,6 +81,7 @@ set scan_chain_limit 1000
 set scan_unscanned {u_fab_occ/* u_host_occ/*}
 set scan_enable_fanout 24
 set scan_enable_buffer sky130_fd_sc_hd__buf_4
+set scan_out_gate sky130_fd_sc_hd__and2_2
 set scan_row_height 40.0
 
 # Controllers: placed at their domains' load centres, in a square sized for their

@@ -337,10 +337,29 @@ def main():
         return None
 
     # Repair may put buffers or inverter pairs between two flops of a chain, or before
-    # its output port: the trace passes through them
-    def passes(component):
+    # its output port, and each output has a gate that scan_en opens: the trace
+    # passes through them
+    def is_repeater(component):
         master = layout.components[component][0]
         return re.search(r"__(clk)?(buf|inv|dlygate|dlymetal)", master) is not None
+
+    enable_nets, todo = set(), [layout.pins.get("scan_en", (None,))[0]]
+    while todo:
+        current = todo.pop()
+        if current is None or current in enable_nets:
+            continue
+        enable_nets.add(current)
+        for component, pin in loads[current]:
+            if component != "PIN" and is_repeater(component):
+                master = layout.components[component][0]
+                out = [p for p, d in directions[master].items() if d == "OUTPUT"]
+                todo.extend(net_of[(component, o)] for o in out if (component, o) in net_of)
+
+    def passes(component):
+        master = layout.components[component][0]
+        if re.search(r"__and2_", master):
+            return any(net_of.get((component, pin)) in enable_nets for pin in ("A", "B"))
+        return is_repeater(component)
 
     def through(net):
         found, todo, seen = [], [net], set()

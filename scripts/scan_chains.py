@@ -31,8 +31,30 @@ def is_latch(cell):
     return re.search(r"__dlx", cell.kind) is not None
 
 
+def enable_nets(netlist):
+    """Nets that carry scan_en from its port through repeaters."""
+    nets, pending = set(), [netlist.find(key) for key, _ in netlist.port_bits if key[1] == "scan_en"]
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for load, pin in netlist.loads.get(net, []):
+            if load != "port" and netlist_graph.is_repeater(load) is not None:
+                pending.append(load.pins[load.outputs()[0]])
+    return nets
+
+
+def is_enable_gate(netlist, cell, pin):
+    """An AND gate on a scan output that scan_en opens, entered on its other input."""
+    if not re.search(r"__and2_", cell.kind):
+        return False
+    return any(other != pin and cell.pins[other] in netlist.scan_enable_nets for other in cell.inputs())
+
+
 def stages(netlist, net, parity):
-    """Scan inputs and scan_out ports reached from a net through repeaters and lockup latches."""
+    """Scan inputs and scan_out ports reached from a net through repeaters, lockup latches and
+    the gates that scan_en opens."""
     found = []
     pending = [(net, parity, 0)]
     seen = set()
@@ -54,6 +76,8 @@ def stages(netlist, net, parity):
                 pending.append((load.pins[load.outputs()[0]], parity ^ inverts, latches))
             elif is_latch(load) and pin == "D":
                 pending.append((load.pins["Q"], parity, latches + 1))
+            elif is_enable_gate(netlist, load, pin):
+                pending.append((load.pins[load.outputs()[0]], parity, latches))
     return found
 
 
@@ -125,6 +149,7 @@ def main():
     arguments = parser.parse_args()
 
     netlist = netlist_graph.load(arguments.netlist, arguments.top, arguments.cells)
+    netlist.scan_enable_nets = enable_nets(netlist)
     chains = []
     errors = 0
     for start in scan_in_ports(netlist):
