@@ -252,29 +252,26 @@ proc branch_window {net_name} {
 }
 
 # The always-on branches hold a few hundred sinks against thousands on the gated ones,
-# so their trees are two or three stages shorter. Buffers between the OR and the
-# branch's tree delay the earlier branch of each domain until the two windows share
-# their middle.
+# so their trees are two or three stages shorter. A buffer between the OR and the tree
+# of the branch that starts earlier delays it, and stays only where it narrows the
+# domain's window of arrivals. Aiming at a shared middle instead traded buffers between
+# the branches and moved both 0.3 ns later for no gain in skew.
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
-set balance_tolerance 0.05
 set balance_cells {}
+
+proc domain_spread {on_net gated_net} {
+  lassign [branch_window $on_net] on_early on_late
+  lassign [branch_window $gated_net] gated_early gated_late
+  puts [format "Branches %s %.3f to %.3f ns, %s %.3f to %.3f ns" \
+    $on_net $on_early $on_late $gated_net $gated_early $gated_late]
+  return [list [expr {max($on_late, $gated_late) - min($on_early, $gated_early)}] \
+    [expr {$on_early < $gated_early ? $on_net : $gated_net}]]
+}
+
 foreach {domain nets} $branches {
   lassign $nets on_net gated_net
-  set step 0.0
+  lassign [domain_spread $on_net $gated_net] spread early_net
   for {set count 0} {$count < 8} {incr count} {
-    lassign [branch_window $on_net] on_early on_late
-    lassign [branch_window $gated_net] gated_early gated_late
-    set lag [expr {($gated_early + $gated_late - $on_early - $on_late) / 2}]
-    puts [format "Branches of %s: always-on %.3f to %.3f ns, gated %.3f to %.3f ns" \
-      $domain $on_early $on_late $gated_early $gated_late]
-    if {$count > 0} {
-      set step [expr {abs($last_lag - $lag)}]
-    }
-    if {abs($lag) < max($step / 2, $balance_tolerance)} {
-      break
-    }
-    set last_lag $lag
-    set early_net [expr {$lag > 0 ? $on_net : $gated_net}]
     set net [$block findNet $early_net]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -286,8 +283,22 @@ foreach {domain nets} $branches {
     foreach iterm $loads {
       $iterm connect $delayed_net
     }
-    lappend balance_cells $name
     estimate_parasitics -placement
+    lassign [domain_spread $on_net $gated_net] new_spread new_early_net
+    if {$new_spread >= $spread - 0.01} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy [$block findInst $name]
+      odb::dbNet_destroy $delayed_net
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "%s: %s delays %s, window %.3f ns" $domain $name $early_net $new_spread]
+    lappend balance_cells $name
+    set spread $new_spread
+    set early_net $new_early_net
   }
 }
 if {[llength $balance_cells]} {
