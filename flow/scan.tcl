@@ -246,13 +246,14 @@ foreach {name count} $scan_chains {
     # it at 0 unless scan_en shifts. Chains end on data flops, some fed by the SRAMs, so
     # an ungated output would carry unknown values and toggle with traffic. scan_mode
     # would serve as well but is static, so the flow's constraints would need an
-    # exception for its path to the scan outputs.
+    # exception for its path to the scan outputs. The names carry no brackets, which
+    # the extraction would read as a bus index.
     set tied [$out_port getNet]
     $out_port disconnect
-    set gate [odb::dbInst_create $block $scan_out_gate_master "[$out_port getName]_gate"]
+    set gate [odb::dbInst_create $block $scan_out_gate_master ${out_name}_gate_$index]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_enable_net
-    set out_net [odb::dbNet_create $block "[$out_port getName]_gated"]
+    set out_net [odb::dbNet_create $block ${out_name}_gated_$index]
     [$gate findITerm X] connect $out_net
     $out_port connect $out_net
     lassign [place_of [lindex $order end]] x y
