@@ -125,98 +125,11 @@ module tb_lonavala_niu_gating;
   logic        fault_shadow;
   logic        fault_link;
 
-  lonavala_niu dut (
-    .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_rst_n),
-    .link_in_flit  (link_in_flit),
-    .link_out_flit (link_out_flit),
-    .host_clk      (host_clk),
-    .host_rst_n    (host_rst_n),
-    .axi_awid      (axi_awid),
-    .axi_awaddr    (axi_awaddr),
-    .axi_awlen     (axi_awlen),
-    .axi_awsize    (axi_awsize),
-    .axi_awburst   (axi_awburst),
-    .axi_awprot    (axi_awprot),
-    .axi_awvalid   (axi_awvalid),
-    .axi_awready   (axi_awready),
-    .axi_wdata     (axi_wdata),
-    .axi_wstrb     (axi_wstrb),
-    .axi_wlast     (axi_wlast),
-    .axi_wvalid    (axi_wvalid),
-    .axi_wready    (axi_wready),
-    .axi_bid       (axi_bid),
-    .axi_bresp     (axi_bresp),
-    .axi_bvalid    (axi_bvalid),
-    .axi_bready    (axi_bready),
-    .axi_arid      (axi_arid),
-    .axi_araddr    (axi_araddr),
-    .axi_arlen     (axi_arlen),
-    .axi_arsize    (axi_arsize),
-    .axi_arburst   (axi_arburst),
-    .axi_arprot    (axi_arprot),
-    .axi_arvalid   (axi_arvalid),
-    .axi_arready   (axi_arready),
-    .axi_rid       (axi_rid),
-    .axi_rdata     (axi_rdata),
-    .axi_rresp     (axi_rresp),
-    .axi_rlast     (axi_rlast),
-    .axi_rvalid    (axi_rvalid),
-    .axi_rready    (axi_rready),
-    .scan_clk      (scan_clk),
-    .scan_mode     (scan_mode),
-    .scan_en       (scan_en),
-    .scan_domain   (scan_domain),
-    .scan_in_fab   (scan_in_fab),
-    .scan_out_fab  (scan_out_fab),
-    .scan_in_host  (scan_in_host),
-    .scan_out_host (scan_out_host),
-    .fault_shadow  (fault_shadow),
-    .fault_link    (fault_link)
-  );
+  lonavala_niu dut (.*);
 
-  niu_ref_fabric fabric (
-    .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_rst_n),
-    .link_out_flit (link_out_flit),
-    .link_in_flit  (link_in_flit)
-  );
+  niu_ref_fabric fabric (.*);
 
-  niu_ref_axi_master host (
-    .host_clk    (host_clk),
-    .host_rst_n  (host_rst_n),
-    .axi_awid    (axi_awid),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awlen   (axi_awlen),
-    .axi_awsize  (axi_awsize),
-    .axi_awburst (axi_awburst),
-    .axi_awprot  (axi_awprot),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wlast   (axi_wlast),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_bid     (axi_bid),
-    .axi_bresp   (axi_bresp),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_arid    (axi_arid),
-    .axi_araddr  (axi_araddr),
-    .axi_arlen   (axi_arlen),
-    .axi_arsize  (axi_arsize),
-    .axi_arburst (axi_arburst),
-    .axi_arprot  (axi_arprot),
-    .axi_arvalid (axi_arvalid),
-    .axi_arready (axi_arready),
-    .axi_rid     (axi_rid),
-    .axi_rdata   (axi_rdata),
-    .axi_rresp   (axi_rresp),
-    .axi_rlast   (axi_rlast),
-    .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready)
-  );
+  niu_ref_axi_master host (.*);
 
   string test_name;
   int    seed;
