@@ -24,14 +24,13 @@ if {$sdc_mode in {shift flow}} {
   set_false_path -from $scan_inputs -to $fast_clocks
   set_false_path -from $fast_clocks -to $scan_outputs
 } else {
-  # The chains hold still outside shift: their ports are bounded like asynchronous
-  # ones and have no hold check, and their delays only name the clock
+  # The chains hold still outside shift: their inputs are bounded like asynchronous
+  # ones and have no hold check, and the port delays only name the clock. With scan_en
+  # at 0 the outputs' gates hold them at 0, so no path reaches them.
   set_input_delay 0.0 -clock scan_clk $scan_inputs
   set_output_delay 0.0 -clock scan_clk $scan_outputs
   set_max_delay 12.0 -from $scan_inputs
-  set_max_delay 12.0 -to $scan_outputs
   set_false_path -hold -from $scan_inputs
-  set_false_path -hold -to $scan_outputs
 }
 
 # The safety manager reads the sticky fault flags asynchronously. We bound them at one
