@@ -62,10 +62,10 @@ First review
    * - R8
      - Insertion delay over 3.5 ns with a four-cell controller and long scan_clk trunks.
      - high
-     - Two cells per controller branch, controllers at their domains' load centres, trunks on met4 and met5. Not met
-       yet: the routed fabric tree reaches 4.35 ns and 0.78 ns of skew (host 3.25 ns, 3.93 ns in shift), because the
-       trunk and controller take about 1.3 ns and the tree four stages across the core.
-     - run records Clock tree and Clock trunks; ``make clock-check`` (fails, listed as pending)
+     - Two cells per controller branch, controllers at their domains' load centres, trunks on met4 and met5 driven
+       by inverters, trees of inverter stages of about 0.2 pF. Met on the frozen RTL: fabric 3.38 ns (3.46 ns in
+       shift), host 2.53 ns (2.99 ns in shift).
+     - run records Clock trees within the limits and Frozen RTL on the fixed outline; ``make clock-check``
    * - R9
      - Controller flops unclocked in a mode that lacks one of their clocks.
      - medium
@@ -81,7 +81,7 @@ First review
      - medium
      - The project's own script measures insertion from each clock port through its controller and skew per domain,
        in every mode at ss.
-     - ``make clock-check`` on the routed layout (fails on the fabric domain, listed as pending)
+     - ``make clock-check`` on the routed layout (passes: skew 0.35 ns fabric, 0.06 ns host)
    * - R12
      - Power and IR judged at the typical corner understate the drop at ss.
      - high

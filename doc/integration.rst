@@ -12,9 +12,9 @@ Hand-off views
 The block is handed over as the views below, written from the final routed database by ``make handoff`` into
 ``build/handoff/``: ``lonavala_niu.gds``, ``.lef`` and ``.v``, ``lonavala_niu_<corner>.lib`` for the three corners,
 ``lonavala_niu_max.spef`` and ``_min.spef`` (slow and fast extraction), ``func.sdc``, ``shift.sdc``, ``capture.sdc``
-(with the project's sourced files written in) and ``pin_order.cfg``. The timing model leaves out the exceptions that
-name -through or -to pins (the crossing and fault-output bounds), and the SDCs still source the sign-off command's
-helper for the mean clock arrival.
+(each read on the final layout and written out again, so that each port delay names its reference register and the
+file sources nothing) and ``pin_order.cfg``. The timing model leaves out the exceptions that name -through or -to
+pins (the crossing and fault-output bounds).
 
 .. list-table::
    :header-rows: 1

@@ -252,13 +252,13 @@ to any flop.
      - Basis
    * - Trunk, pin to controller
      - 0.6
-     - pins face their controllers, met5 under a double-width rule, sized drivers
+     - pins face their controllers, met4 and met5, an inverter at the pin and a clkinv_16 driving each trunk
    * - Controller
      - 0.8
      - clock gate and OR, about 0.7 ns at ss
    * - Tree, controller to flops and macros
      - 2.0
-     - four levels of clock buffers at about 0.45 ns each, plus wire
+     - inverter stages of about 0.2 pF at 0.15 to 0.3 ns each, the first beside the OR
    * - Total
      - 3.4
      - 0.1 ns inside the specification's 3.5 ns
@@ -269,10 +269,13 @@ balanced against each other, since port registers and crossing registers sit on 
 netlist checks this split before the floorplan is fixed, and a script of the project measures insertion and
 skew per domain in each mode.
 
-The first routed tree misses this budget. It gives 4.12 ns of insertion and 0.61 ns of skew in the fabric domain, and
-3.81 ns of insertion in the host domain in shift, where the scan trunk to the host controller is 1.8 mm long. Trunk
-and controller take about 1.3 ns, inside their 1.4 ns, so the excess is in the tree. The run record Clock tree:
-stock tree against a planned one gives the paths and the trees we tried.
+The first routed trees missed this budget, with hand-cut clkbuf_16 stages that each drove 0.3 to 0.5 pF, a
+clkbuf_16 trunk driver into 0.4 pF and the controllers' own flops on the trunk. The trees are now built from
+inverter stages aimed at 0.22 ns of slew at ss (which keeps the clock pins under the sign-off limit of 150 ps at tt),
+in leaves of at most 24 pins within 150 um, and the always-on branch of each domain is delayed by buffers beside its
+OR only where that narrows the domain's window of arrivals. On the frozen RTL the worst fabric sink is at 3.38 ns
+(3.46 ns in shift), the host at 2.53 ns (2.99 ns in shift), with 0.35 and 0.06 ns of skew (run record Clock trees
+within the limits). The fabric shift figure keeps only 0.04 ns to the limit.
 
 The root gate's enable comes from registers on the always-on branch, launched at a leaf about 3.4 ns after the clock
 port, and must reach the gate, which the clock reaches about 0.6 ns after the port. That leaves 12.0 + 0.6 - 3.4 =
@@ -338,7 +341,8 @@ There are 8 fabric chains and 6 host chains, each under the 900 flops we plan fo
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze from the first routed layout (run record First whole sign-off run). The core
+The RTL is frozen at commit d346651, and the outline was fixed with it from the first routed layout (run record First
+whole sign-off run). The core
 holds the standard cells after routing, the taps and the six macros at 45% utilization, and both core and die are 1.3
 times as wide as they are tall. The taps scale with the core (one every 14 um of each row, about 1% of its area), so
 the core follows from the other two.
@@ -353,7 +357,7 @@ the core follows from the other two.
      - 6 x 683.1 x 416.5 um
      - 1,707,231 um²
    * - Standard cells after routing, without taps
-     - at the RTL of the freeze, on the earlier core
+     - first whole run (RTL of ecd8ae1), on the earlier core
      - 567,143 um²
    * - Core at 45%: (1,707,231 + 567,143) / (0.45 - 0.0104)
      - 5,642 sites x 734 rows = 2,595.32 x 1,996.48 um

@@ -71,3 +71,39 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 48.7%
      - First whole sign-off run
+   * - Fixed outline (27b6c95)
+     - GDS, sign-off in three modes
+     - +1.61
+     - 0
+     - +0.09 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Fixed outline
+   * - Clock trees (6a6fbbd)
+     - GDS, clock check
+     - +1.96
+     - 0
+     - +0.08 (ff)
+     - 0
+     - 0
+     - -
+     - Clock trees within the limits
+   * - Write rate (f2ee8a3)
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Back-to-back write rate
+   * - Frozen RTL (e55df3b)
+     - GDS, sign-off in three modes, SIGNOFF PASS
+     - +1.56
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Frozen RTL on the fixed outline

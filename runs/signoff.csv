@@ -3,28 +3,28 @@ lonavala_niu,bench_ack_wait_max,24
 lonavala_niu,bench_idle_control_flits,0
 lonavala_niu,bench_idle_end_ns,35295.1
 lonavala_niu,bench_idle_start_ns,5295.1
-lonavala_niu,bench_in_flits_per_cycle,0.801
-lonavala_niu,bench_mixed_read_beats_per_host_cycle,0.8
-lonavala_niu,bench_mixed_write_beats_per_host_cycle,0.789
+lonavala_niu,bench_in_flits_per_cycle,0.853
+lonavala_niu,bench_mixed_read_beats_per_host_cycle,0.852
+lonavala_niu,bench_mixed_write_beats_per_host_cycle,0.833
 lonavala_niu,bench_nack_to_replay_cycles,6
-lonavala_niu,bench_out_flits_per_cycle,0.799
+lonavala_niu,bench_out_flits_per_cycle,0.842
 lonavala_niu,bench_replay_latency_max,7
 lonavala_niu,bench_unacknowledged_max,495
-lonavala_niu,bench_workload_end_ns,71871.1
-lonavala_niu,bench_workload_start_ns,27063.1
+lonavala_niu,bench_workload_end_ns,67143.1
+lonavala_niu,bench_workload_start_ns,25071.1
 lonavala_niu,bench_write16_cycles,17
 lonavala_niu,bench_write16_strobe_cycles,19
-lonavala_niu,bench_write_beats_per_host_cycle,0.862
-lonavala_niu,cell_area_um2,567143
-lonavala_niu,core_area_um2,4.76801e+06
-lonavala_niu,die_area_um2,5.05012e+06
-lonavala_niu,excepted_endpoints,406773
-lonavala_niu,exceptions,37
-lonavala_niu,hold_slack_ns,0.11089
+lonavala_niu,bench_write_beats_per_host_cycle,0.966
+lonavala_niu,cell_area_um2,572211
+lonavala_niu,core_area_um2,5.1815e+06
+lonavala_niu,die_area_um2,5.33355e+06
+lonavala_niu,excepted_endpoints,407751
+lonavala_niu,exceptions,35
+lonavala_niu,hold_slack_ns,0.11076
 lonavala_niu,max_delays_ns,12
 lonavala_niu,period_ns,12
-lonavala_niu,power_mw,123.301
-lonavala_niu,setup_slack_ns,1.37245
-lonavala_niu,synth_cells,38535
-lonavala_niu,timed_endpoints,81270
-lonavala_niu,wire_length_um,2.80707e+06
+lonavala_niu,power_mw,124.084
+lonavala_niu,setup_slack_ns,1.55616
+lonavala_niu,synth_cells,37735
+lonavala_niu,timed_endpoints,81463
+lonavala_niu,wire_length_um,2.71781e+06
