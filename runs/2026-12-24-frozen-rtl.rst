@@ -54,3 +54,8 @@ The size check passes against the locked ceiling of 74,000 cells; the requiremen
 the project's own count and the ceiling is listed in ``signoff/pending``. The mutant score counts the root-gate
 testbench, an extra bench that runs on the RTL only; the main bench alone catches 24 of 30. The SRAM figures rest on
 typical-only models and are estimates.
+
+``make signoff`` from a clean checkout of commit 61a93bb (this record's commit, with the figure record) then rebuilt
+everything from the sources and gave the same figures, ``SIGNOFF PASS lonavala_niu: 30 passed`` (record 31 of 31
+within 2%), and all six own checks passed (``6 passed, 0 failed``); ``make handoff`` in the same checkout wrote every
+hand-off view.
