@@ -78,3 +78,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_write16_cycles"
 max = 17
+
+# outline fixed at RTL freeze: 45% utilization, 1.3 wide to 1 tall, die 2,633.175 x 2,025.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 5333000
+max = 5334000
