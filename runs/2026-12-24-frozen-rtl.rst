@@ -50,8 +50,9 @@ logic cells                         38,519               37,719
 four-state check, scan outputs      unknown              known
 ==================================  ===================  ===================
 
-The size check passes against the locked ceiling of 74,000 cells; the requirements' size of about 37,000 is held by
-the project's own count and the ceiling is listed in ``signoff/pending``. The mutant score counts the root-gate
+The size check passes against the locked ceiling of 74,000 cells, which is set at twice the planned size because
+synthesis settings alone move the count by half (design review R5); the requirements' size of about 37,000 is held
+by the project's own count. The mutant score counts the root-gate
 testbench, an extra bench that runs on the RTL only; the main bench alone catches 24 of 30. The SRAM figures rest on
 typical-only models and are estimates.
 
