@@ -28,17 +28,31 @@ if {$::clock_tree_built} {
     set scan_names {}
     foreach net $nets {
       set mux_out [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-      create_generated_clock -name $net -source [get_ports $master] -master_clock $master \
-        -combinational -add $mux_out
+      if {$sdc_mode ne "shift"} {
+        create_generated_clock -name $net -source [get_ports $master] -master_clock $master \
+          -combinational -add $mux_out
+        lappend fast_names $net
+      }
       create_generated_clock -name scan_clk_$net -source [get_ports scan_clk] -master_clock scan_clk \
         -combinational -add $mux_out
-      lappend fast_names $net
       lappend scan_names scan_clk_$net
     }
     lappend ${domain}_clocks {*}$fast_names
     lappend scan_clocks {*}$scan_names
     # Each controller passes either its fast clock or scan_clk to both branches, never both
-    set_clock_groups -physically_exclusive -group $fast_names -group $scan_names
+    if {[llength $fast_names]} {
+      set_clock_groups -physically_exclusive -group $fast_names -group $scan_names
+    }
+  }
+}
+
+# In shift each controller holds both fast gates closed while scan_en is 1 (the pulse
+# check counts no fast pulse there), so only scan_clk passes its muxes. The fast clocks
+# still run the controllers' own flops.
+if {$sdc_mode eq "shift"} {
+  foreach {master domain nets} $clock_branches {
+    set_sense -type clock -stop_propagation -clocks [get_clocks $master] \
+      [get_pins [list u_${domain}_occ/u_on_or/A u_${domain}_occ/u_gated_or/A]]
   }
 }
 

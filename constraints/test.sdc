@@ -16,13 +16,15 @@ if {$sdc_mode in {shift flow}} {
   set_output_delay {*}$scan_host_ref -max 16.0 [get_ports scan_out_host*]
   set_output_delay {*}$scan_host_ref -min 0.0 [get_ports scan_out_host*]
 
-  # The scan and functional clocks reach the same registers through the controllers'
-  # muxes, which pass only scan_clk while the scan ports are in use (the pulse check
-  # shows no functional pulse in shift). Before the tree that is the port clocks, after
-  # it their branches too; the crossing bounds would otherwise tie these ports to them.
-  set fast_clocks [get_clocks {fab_clk* host_clk*}]
-  set_false_path -from $scan_inputs -to $fast_clocks
-  set_false_path -from $fast_clocks -to $scan_outputs
+  # In the flow's constraints the scan and functional clocks reach the same registers
+  # through the controllers' muxes, which pass only scan_clk while the scan ports are in
+  # use (the pulse check shows no functional pulse in shift). The crossing bounds would
+  # otherwise tie these ports to the fast clocks. Shift stops the fast clocks at the muxes.
+  if {$sdc_mode eq "flow"} {
+    set fast_clocks [get_clocks {fab_clk* host_clk*}]
+    set_false_path -from $scan_inputs -to $fast_clocks
+    set_false_path -from $fast_clocks -to $scan_outputs
+  }
 } else {
   # The chains hold still outside shift: their inputs are bounded like asynchronous
   # ones and have no hold check, and the port delays only name the clock. With scan_en

@@ -152,3 +152,13 @@ Second review
        the AXI slave, a late full flag, an ACK holding back a start) are removed, and the workload run measures 0.966
        beats per host cycle for back-to-back 16-beat writes. The rest is the FIFO's pointer loop at 24 entries.
      - ``test=workload`` (sustained back-to-back write rate)
+   * - S6
+     - Every mode held ``scan_en`` by case analysis, so its shift budget judged nothing. A scan-enable tree slower than
+       the gap from the fall of ``scan_en`` to the first capture pulse would leave flops in shift during capture while
+       every sign-off check passed.
+     - high
+     - Shift mode leaves ``scan_en`` free, so both data inputs of every scan flop, the scan output gates and the
+       controllers' scan sides are timed at ``scan_clk`` against the 16 ns budget, at ss and ff. The integration notes
+       give its latest arrival at ss against each gap of the controller sequence, and the pulse check fails if a
+       controller passes an edge sooner after a change of ``scan_en`` than that arrival.
+     - sign-off slack in shift, ``make scan-enable``, pulse check (run record Scan enable timed in shift)

@@ -80,9 +80,9 @@ Clocks
 ``fab_clk`` and ``host_clk`` are asynchronous to each other, and the block needs no phase relation between them. The
 constraints reserve 3% of each period for setup uncertainty (0.36, 0.40 and 1.2 ns) and 50 ps for hold, and the PLLs'
 jitter must fit inside that. Each fast clock passes a clock controller inside the block, and the block's insertion delay
-from the clock pin to any flop is budgeted at 3.5 ns at most, with at most 0.6 ns of skew within each domain. The first
-routed tree is still over that budget in the fabric domain, and in the host domain in shift (Lonavala-NIU plan, section
-Clocks and controllers). The Liberty views will carry the delays of the final tree in their arcs.
+from the clock pin to any flop is budgeted at 3.5 ns at most, with at most 0.6 ns of skew within each domain. The
+final tree meets both in every mode (the README gives the figures), and the Liberty views carry its delays in their
+arcs.
 
 Both functional clocks must run whenever either domain is out of reset, and in the test modes, because the capture
 pulses are taken from them and the controllers' flops are clocked by them. ``scan_clk`` runs in the shift steps of the
@@ -162,10 +162,10 @@ SoC test controller
 
 The block has 8 scan chains in the fabric domain (``scan_in_fab[7:0]`` to ``scan_out_fab[7:0]``) and 6 in the host
 domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains. In the placed design each fabric
-chain holds about 736 flops and each host chain about 861, and the routed netlist will give the final length and
-order of each chain. The clock controllers' flops are not scanned, which is why the functional clocks keep running
+chain holds 746 to 755 flops and each host chain 869 in the final netlist, which gives the order of each chain. The clock controllers' flops are not scanned, which is why the functional clocks keep running
 through test. In capture the controller of the domain named by ``scan_domain`` (0 fabric, 1 host) passes two pulses
-of that domain's clock at its functional period, and the other domain gets none.
+of that domain's clock at its functional period, and the other domain gets none. Through test the AXI master and the fabric must hold
+their inputs to the block idle and ignore its AXI, link and fault outputs, which follow the scan data in shift.
 
 Each pattern runs as follows.
 
@@ -186,7 +186,7 @@ Each pattern runs as follows.
        the longest chain. The controller passes no ``scan_clk`` edge before the fifth after ``scan_en`` rises, so the
        four cycles must be clocked.
      - 4 ``scan_clk`` cycles before shifting
-     - 160 ns, then 861 x 40 ns = 34.4 us
+     - 160 ns, then 869 x 40 ns = 34.8 us
    * - 3
      - Stop ``scan_clk`` low, set ``scan_domain``, then set ``scan_en`` to 0. The two capture pulses come during
        the wait.
@@ -203,10 +203,46 @@ Each pattern runs as follows.
      - the reset lengths above
      -
 
-With the longest chain at 861 flops a pattern takes (4 + 861) x 40 ns + 213 ns = 34.8 us. In shift the flops capture on the
+With the longest chain at 869 flops a pattern takes (4 + 869) x 40 ns + 213 ns = 35.1 us. In shift the flops capture on the
 rising edge of ``scan_clk``. The tester may change ``scan_in_*`` and ``scan_en`` up to 16 ns after a rising edge, and
 must leave 16 ns for its path from ``scan_out_*`` before the edge at which it samples them. ``scan_domain`` must be
 set before ``scan_en`` falls.
+
+``scan_en`` is timed in shift against that 16 ns budget, and reaches every load through a buffer tree. The table gives
+its latest arrival at ss, counted from the pin, against the gap in the sequence before the first clock edge that needs
+the new value. The gaps at the flops are the shortest that the pulse check measured from a change of ``scan_en`` to
+the first edge out of either controller (seed 1, 12 sessions of 3 patterns, ``scan_en`` moved inside the 16 ns window).
+Figures are from ``make scan-enable`` on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Load
+     - Pins
+     - Latest arrival
+     - Gap before the first edge that needs the new value
+   * - Scan flop enables
+     - 11,231
+     - 10.25 ns
+     - 186.5 ns from the rise on entry to the first shift edge, 164.8 ns after a capture, 72.4 ns from the fall to
+       the first capture pulse, 39.1 ns from the fall on leaving test to the next edge
+   * - Scan output gates
+     - 14
+     - 1.56 ns
+     - timed in shift with the tester's 16 ns on both sides
+   * - Fabric controller
+     - 2
+     - 5.67 ns
+     - the rise must release the scan side's clear before the next ``scan_clk`` edge, 24 ns after the tester's 16 ns
+       (a recovery check in shift); the fall is taken by a synchronizer
+   * - Host controller
+     - 2
+     - 4.66 ns
+     - as for the fabric controller
+
+The pulse check fails if a controller passes any edge sooner after a change of ``scan_en`` than its latest arrival
+at the scan flops. On the final netlist it takes that arrival from ``make scan-enable``.
 
 What the fabric must do
 -----------------------

@@ -107,3 +107,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Frozen RTL on the fixed outline
+   * - Scan enable timed in shift (layout of 61a93bb)
+     - sign-off timing, constraint and crossing checks
+     - +1.56
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Scan enable timed in shift

@@ -75,3 +75,39 @@ reason = "glitch-free mux handshake, in which each side opens its gate only afte
 scheme = "qualified"
 from = ["u_*_fifo.storage"]
 reason = "entries written in the source domain and read by the destination only once its synchronized copy of the write pointer has passed them"
+
+# Shift
+# In shift every register but the controllers' runs on scan_clk and takes its chain's data
+# while scan_en is 1, so nothing that these paths carry is captured. Capture mode times
+# them on the fast clocks.
+[[crossing]]
+scheme = "other"
+from = ["axi_araddr", "axi_arburst", "axi_arid", "axi_arlen", "axi_arprot", "axi_arsize", "axi_arvalid",
+        "axi_awaddr", "axi_awburst", "axi_awid", "axi_awlen", "axi_awprot", "axi_awsize", "axi_awvalid",
+        "axi_wdata", "axi_wstrb", "axi_wvalid", "axi_bready", "axi_rready", "link_in_flit"]
+modes = ["shift"]
+reason = "the host and the fabric hold these inputs idle through test, and the registers behind them shift their chains' data"
+
+[[crossing]]
+scheme = "other"
+from = ["u_fab.u_replay.link_out_flit", "u_fab.u_config.fault", "u_host.u_slave.w_owed_more", "u_host.u_slave.w_owed_one",
+        "u_host.u_slave.w_ready_q", "u_host.u_slave.w_taken", "u_host.u_slave.r_main_valid", "u_host.u_slave.r_main",
+        "u_host.u_slave.b_main_valid", "u_host.u_slave.b_main", "u_host.u_slave.aw_ready_q", "u_host.u_slave.ar_ready_q",
+        "u_host.u_tracker.wr_valid", "u_host.u_tracker.rd_valid", "u_bridge.host_ready"]
+to = ["link_out_flit", "fault_link", "fault_shadow", "axi_awready", "axi_wready", "axi_bid", "axi_bresp", "axi_bvalid",
+      "axi_arready", "axi_rid", "axi_rdata", "axi_rresp", "axi_rlast", "axi_rvalid"]
+modes = ["shift"]
+reason = "these outputs follow the scan data in shift, and the host, the fabric and the safety manager ignore them through test"
+
+[[crossing]]
+scheme = "other"
+from = ["u_b_fifo.rd_code", "u_b_fifo.wr_seen", "u_r_fifo.rd_code", "u_r_fifo.wr_seen", "u_bridge.u_host_sync.g_bit[*].u_second",
+        "u_bridge.host_req", "u_bridge.host_ack", "u_bridge.host_ready", "u_host.u_slave.*valid*", "u_host.u_slave.valid_seen",
+        "u_host.u_slave.write_state", "u_host.u_tracker.r_busy", "u_host.u_tracker.rd_valid", "u_host.u_tracker.wr_valid",
+        "u_host_wake.holding",
+        "u_ar_fifo.rd_code", "u_ar_fifo.wr_seen", "u_aw_fifo.rd_code", "u_aw_fifo.wr_seen", "u_bridge.u_fab_sync.g_bit[*].u_second",
+        "u_bridge.fab_req", "u_bridge.fab_ack", "u_bridge.fab_ready", "u_fab.busy", "u_fab.u_rx_check.dec_active", "u_fab.u_rx_check.in_flit",
+        "u_fab_wake.holding"]
+to = ["u_host_occ.u_fast_gated_gate.g_plain.u_gate.GATE", "u_fab_occ.u_fast_gated_gate.g_plain.u_gate.GATE"]
+modes = ["shift"]
+reason = "wake terms into each root gate latch, whose gate the controller keeps closed while scan_en is 1, so the latch's output is not used in shift"

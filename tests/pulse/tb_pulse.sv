@@ -6,6 +6,7 @@ module tb_pulse;
   localparam realtime FAB_PERIOD  = 12.0;
   localparam realtime HOST_PERIOD = 13.333;
   localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime TESTER_WINDOW = 16.0;
 
   // Segments of the sequence, one per state of the test ports
   localparam int SEGMENT_FUNC      = 0;
@@ -178,6 +179,7 @@ module tb_pulse;
   int      seed;
   realtime latency;
   realtime tolerance;
+  realtime enable_settle;
 
   // Segment and switch records
   realtime segment_start[$];
@@ -292,6 +294,24 @@ module tb_pulse;
     clocks = scan_running ? 3 : 2;
     which = count % clocks;
     quarter = (count / clocks) % 4;
+
+    // With scan_clk running the tester moves scan_en at most TESTER_WINDOW after a
+    // rising edge. Every phase of a fast clock recurs inside that window.
+    if (kind == SWITCH_LOAD) begin
+      realtime target;
+      @(posedge scan_clk);
+      if (which == 2) begin
+        #((quarter + $urandom_range(20, 980) / 1000.0) * TESTER_WINDOW / 4);
+      end else begin
+        period = source_period(which);
+        target = sources[which].last_rise() + (quarter + $urandom_range(20, 980) / 1000.0) * period / 4;
+        while (target <= $realtime)
+          target += period;
+        #(target - $realtime);
+      end
+      return;
+    end
+
     case (which)
       0: begin
         @(posedge fab_clk);
@@ -508,6 +528,7 @@ module tb_pulse;
   string group_name[GROUPS] = '{"reset and functional", "functional to shift", "shift to capture",
                                 "capture to shift", "shift to functional"};
   string source_name[3] = '{"fab_clk", "host_clk", "scan_clk"};
+  int    enable_switches[4] = '{SWITCH_LOAD, SWITCH_CAPTURE, SWITCH_UNLOAD, SWITCH_LEAVE};
   string switch_name[SWITCHES] = '{"scan_mode rise", "scan_en rise after entry", "scan_en fall to capture",
                                    "scan_en rise after capture", "scan_en fall to leave", "scan_mode fall"};
 
@@ -791,17 +812,61 @@ module tb_pulse;
     end
     text = $sformatf("phases     %s %3d switches, quarters met:", pad(switch_name[kind], 28), count);
     for (int c = 0; c < 3; c++) begin
+      int wanted = 4;
       covered[c] = hit[c][0] + hit[c][1] + hit[c][2] + hit[c][3];
+      // scan_en moves inside the tester's window after a scan_clk edge, and only there
+      if (kind == SWITCH_LOAD && c == 2) begin
+        wanted = 0;
+        for (int q = 0; q < 4; q++) begin
+          bit in_window = (q * SCAN_PERIOD / 4 < TESTER_WINDOW);
+          wanted += in_window;
+          if (hit[c][q] && !in_window)
+            ok = 1'b0;
+        end
+      end
       if (running[c])
-        text = {text, $sformatf(" %s %0d/4", source_name[c], covered[c])};
+        text = {text, $sformatf(" %s %0d/%0d", source_name[c], covered[c], wanted)};
       else
         text = {text, $sformatf(" %s stopped", source_name[c])};
-      if (running[c] && covered[c] < 4)
+      if (running[c] && covered[c] < wanted)
         ok = 1'b0;
     end
     if (kind == SWITCH_TEST || kind == SWITCH_LOAD || kind == SWITCH_UNLOAD)
       ok = ok && running[2];
     report(text, ok && count > 0);
+  endfunction
+
+  // No controller passes an edge after a change of scan_en before the new value has
+  // reached every scan flop (its latest arrival at ss, from the integration notes)
+  function automatic void check_enable_gap(int kind);
+    int      count = 0;
+    int      short_gaps = 0;
+    realtime shortest = 1.0e9;
+    realtime first_bad = -1;
+    foreach (switches[n]) begin
+      realtime next = -1;
+      if (switches[n].kind != kind)
+        continue;
+      count++;
+      for (int i = 0; i < 4; i++) begin
+        int k = outputs[i].rose_by(switches[n].at) + 1;
+        if (k < outputs[i].pulses.size() && (next < 0 || outputs[i].pulses[k].rise < next))
+          next = outputs[i].pulses[k].rise;
+      end
+      if (next < 0)
+        continue;
+      if (next - switches[n].at < shortest)
+        shortest = next - switches[n].at;
+      if (next - switches[n].at < enable_settle) begin
+        short_gaps++;
+        if (first_bad < 0)
+          first_bad = switches[n].at;
+      end
+    end
+    report($sformatf("enable     %s %3d switches, first edge %.3f ns after at the earliest (scan_en settles in %.3f)%s",
+                     pad(switch_name[kind], 28), count, shortest, enable_settle,
+                     short_gaps > 0 ? $sformatf(", %0d too early, first at %.3f ns", short_gaps, first_bad) : ""),
+           count > 0 && short_gaps == 0);
   endfunction
 
   // Stimulus
@@ -811,11 +876,13 @@ module tb_pulse;
     seed = 1;
     latency = 1.0;
     tolerance = 0.005;
+    enable_settle = 10.3;
     void'($value$plusargs("sessions=%d", sessions));
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("latency_ns=%f", latency));
     void'($value$plusargs("tolerance_ns=%f", tolerance));
+    void'($value$plusargs("enable_settle_ns=%f", enable_settle));
     void'($urandom(seed));
 
     foreach (sources[s])
@@ -883,6 +950,8 @@ module tb_pulse;
       check_functional(i);
     for (int kind = 0; kind < SWITCHES; kind++)
       check_phases(kind);
+    foreach (enable_switches[k])
+      check_enable_gap(enable_switches[k]);
 
     $display("probes: %s", probe_nets());
     $display("%0d sessions of %0d patterns, seed %0d, %.1f us simulated", sessions, patterns, seed, $realtime / 1000.0);
