@@ -33,7 +33,7 @@ IDLE_ACTIVITY ?= $(BUILD)/power/idle.vcd
 WORKLOAD_ACTIVITY ?= $(BUILD)/power/workload.vcd
 ACTIVITY_SCOPE ?= $(ACTIVITY_TOP)/dut
 
-.PHONY: cts route eco gds routed-timing clock-check clock-check-bad activity power-ratio power-ratio-bad \
+.PHONY: cts route eco gds routed-timing clock-check clock-check-bad scan-enable activity power-ratio power-ratio-bad \
   backend FORCE
 
 cts: $(BUILD)/cts/$(TOP).odb
@@ -78,6 +78,15 @@ CLOCK_CHECK = python3 scripts/clock_check.py --run "$(BACKEND_ENV) $(BACKEND_RUN
 
 clock-check: $(BUILD)/eco/$(TOP).odb
 	$(CLOCK_CHECK) --out $(BUILD)/clock_check
+
+# Latest arrival of scan_en at ss on the final layout, counted from the port
+$(BUILD)/scan_enable/arrivals.txt: $(BUILD)/eco/$(TOP).odb scripts/scan_enable.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	DB=$(BUILD)/eco/$(TOP).odb SPEF=$(BUILD)/eco/slow.spef OUT=$@ $(BACKEND_ENV) $(BACKEND_RUN) scripts/scan_enable.tcl \
+	  > $(@D)/scan_enable.log 2>&1 || { tail -20 $(@D)/scan_enable.log; rm -f $@; exit 1; }
+	@cat $@
+
+scan-enable: $(BUILD)/scan_enable/arrivals.txt
 
 # The check must fail on limits that the tree cannot meet
 clock-check-bad: $(BUILD)/eco/$(TOP).odb

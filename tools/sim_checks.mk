@@ -12,6 +12,10 @@ SRAM_MODEL     ?= model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v
 RTL_FILES      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 PULSE_SEED     ?= 1
+# Latest arrival of scan_en at the scan flops in ns; empty takes the bench's figure
+PULSE_SETTLE   ?=
+# A settling time longer than the gap before the first capture pulse, which must fail
+PULSE_SETTLE_BAD := 80
 
 # Netlists: empty runs the RTL
 PULSE_NETLIST  ?=
@@ -28,9 +32,9 @@ SCAN_BAD_PATCH   := tests/cases/scan_tiny_no_shift.patch
 # verdict LOG TEXT: the last verdict line of the run must be TEXT
 verdict = grep -E 'CHECK (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx '$(2)'
 
-.PHONY: sim-checks pulse pulse-bad scan scan-tiny scan-bad xcheck xcheck-bad
+.PHONY: sim-checks pulse pulse-bad pulse-settle-bad scan scan-tiny scan-bad xcheck xcheck-bad
 
-sim-checks: pulse pulse-bad scan-tiny scan-bad xcheck xcheck-bad
+sim-checks: pulse pulse-bad pulse-settle-bad scan-tiny scan-bad xcheck xcheck-bad
 
 # Pulse check
 pulse:
@@ -38,7 +42,8 @@ pulse:
 	$(PYTHON) scripts/clock_probes.py $(if $(PULSE_NETLIST),--netlist $(PULSE_NETLIST) --cells $(SRAM_MODEL)) \
 	  -o $(CHECKS_BUILD)/pulse/pulse_probes.svh || { echo "PULSE CHECK FAIL"; exit 1; }
 	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(if $(PULSE_NETLIST),$(PULSE_NETLIST),$(RTL_FILES)) \
-	  tests/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse --top tb_pulse +seed=$(PULSE_SEED) > $(CHECKS_BUILD)/pulse/pulse.log 2>&1 || true
+	  tests/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse --top tb_pulse +seed=$(PULSE_SEED) \
+	  $(if $(PULSE_SETTLE),+enable_settle_ns=$(PULSE_SETTLE)) > $(CHECKS_BUILD)/pulse/pulse.log 2>&1 || true
 	@grep -v 'warning' $(CHECKS_BUILD)/pulse/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse/pulse.log,PULSE CHECK PASS)
 
@@ -52,6 +57,16 @@ pulse-bad:
 	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/pulse_bad/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse_bad/pulse.log,PULSE CHECK FAIL)
 	@echo "pulse check fails on $(OCC_BAD_PATCH), as it must"
+
+pulse-settle-bad:
+	@mkdir -p $(CHECKS_BUILD)/pulse_settle_bad
+	$(PYTHON) scripts/clock_probes.py -o $(CHECKS_BUILD)/pulse_settle_bad/pulse_probes.svh
+	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(RTL_FILES) tests/pulse/tb_pulse.sv \
+	  -I $(CHECKS_BUILD)/pulse_settle_bad --top tb_pulse +enable_settle_ns=$(PULSE_SETTLE_BAD) \
+	  > $(CHECKS_BUILD)/pulse_settle_bad/pulse.log 2>&1 || true
+	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/pulse_settle_bad/pulse.log
+	@$(call verdict,$(CHECKS_BUILD)/pulse_settle_bad/pulse.log,PULSE CHECK FAIL)
+	@echo "pulse check fails with scan_en settling in $(PULSE_SETTLE_BAD) ns, as it must"
 
 # Scan shift simulation
 define scan_run
