@@ -113,7 +113,7 @@ function:
 early: $(BUILD)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
-units: sim-unit sim-tx sim-rx pulse pulse-bad xcheck xcheck-bad scan-tiny scan-bad
+units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
 CI_STEPS := function units ci-flow test-checks test-check-floorplan equiv test-equiv early
@@ -135,8 +135,11 @@ SIGNOFF_OWN := clock-check activity power-ratio pulse-netlist xcheck-netlist sca
 
 .PHONY: signoff pulse-netlist xcheck-netlist scan-netlist
 
-pulse-netlist: $(BUILD)/eco/$(TOP).odb
-	$(MAKE) pulse PULSE_NETLIST=$(BUILD)/eco/$(TOP).v
+# The netlist's pulse check takes the layout's own settling time of scan_en
+pulse-netlist: $(BUILD)/eco/$(TOP).odb $(BUILD)/scan_enable/arrivals.txt
+	settle=$$(awk '$$1 == "scan" && $$2 == "flops" {print $$6}' $(BUILD)/scan_enable/arrivals.txt); \
+	  test -n "$$settle" || { echo "no arrival of scan_en at the scan flops"; echo "PULSE CHECK FAIL"; exit 1; }; \
+	  $(MAKE) pulse PULSE_NETLIST=$(BUILD)/eco/$(TOP).v PULSE_SETTLE=$$settle
 
 xcheck-netlist: $(BUILD)/eco/$(TOP).odb
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/eco/$(TOP).v
