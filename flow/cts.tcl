@@ -201,11 +201,60 @@ set_dont_touch [get_nets $trunk_nets]
 set branches {fab {fab_clk_on fab_clk_gated} host {host_clk_on host_clk_gated}}
 set tree_options [list -clk_nets [concat {*}[dict values $branches]] \
   -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span]
+
+# The builder keeps its cells out of every placement region. With the regions in place
+# the leaves of the packetizers' flops stood on the region edges, up to 250 um from
+# their sinks, and those flops were the fabric tree's latest by up to 0.06 ns. The
+# regions are lifted while the tree is built and set again afterwards, with the tree
+# cells that stand inside them as members.
+set lifted_regions {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  lappend lifted_regions [list [$group getName] [$region getRegionType] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 if {[llength [info commands build_branch_trees]]} {
   build_branch_trees $tree_options $clock_sink_slew $clock_tree_skew
 } else {
   clock_tree_synthesis {*}$tree_options
+}
+
+# Each tree's first cell goes beside its OR. The builder left it up to 80 um away, and
+# the OR's slower edge into that wire cost about 0.07 ns in the OR and the first cell.
+foreach net_name [concat {*}[dict values $branches]] {
+  set net [$block findNet $net_name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] setLocation $x $y
+    }
+  }
+}
+
+foreach lifted $lifted_regions {
+  lassign $lifted name type box members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lassign $box x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[string match clkbuf_* [$inst getName]] && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $group addInst $inst
+    }
+  }
 }
 detailed_placement
 
