@@ -63,9 +63,10 @@ First review
      - Insertion delay over 3.5 ns with a four-cell controller and long scan_clk trunks.
      - high
      - Two cells per controller branch, controllers at their domains' load centres, trunks on met4 and met5 driven
-       by inverters, trees of inverter stages of about 0.2 pF. Met on the frozen RTL: fabric 3.38 ns (3.46 ns in
-       shift), host 2.53 ns (2.99 ns in shift).
-     - run records Clock trees within the limits and Frozen RTL on the fixed outline; ``make clock-check``
+       by inverters, trees of inverter stages of about 0.2 pF that start beside their ORs. Met on the frozen RTL:
+       fabric 3.22 ns (3.27 ns in shift), host 2.48 ns (2.98 ns in shift).
+     - run records Clock trees within the limits, Frozen RTL on the fixed outline and Fabric clock-tree insertion
+       margin; ``make clock-check``
    * - R9
      - Controller flops unclocked in a mode that lacks one of their clocks.
      - medium

@@ -271,16 +271,18 @@ skew per domain in each mode.
 
 The first routed trees missed this budget, with hand-cut clkbuf_16 stages that each drove 0.3 to 0.5 pF, a
 clkbuf_16 trunk driver into 0.4 pF and the controllers' own flops on the trunk. The trees are now built from
-inverter stages aimed at 0.22 ns of slew at ss (which keeps the clock pins under the sign-off limit of 150 ps at tt),
-in leaves of at most 24 pins within 150 um, and the always-on branch of each domain is delayed by buffers beside its
-OR only where that narrows the domain's window of arrivals. On the frozen RTL the worst fabric sink is at 3.38 ns
-(3.46 ns in shift), the host at 2.53 ns (2.99 ns in shift), with 0.35 and 0.06 ns of skew (run record Clock trees
-within the limits). The fabric shift figure keeps only 0.04 ns to the limit.
+inverter stages with the slew at the register pins held to 0.22 ns at ss (which keeps the clock pins under the
+sign-off limit of 150 ps at tt), in leaves of at most 24 pins within 150 um, and the always-on branch of each domain
+is delayed by buffers beside its OR only where that narrows the domain's window of arrivals. The tree builder keeps
+its cells out of the placement regions, so the regions are lifted while it runs, which lets the packetizers' leaves
+stand among their flops, and the first cell of each tree is then put beside its OR. On the frozen RTL the worst
+fabric sink is at 3.22 ns (3.27 ns in shift), the host at 2.48 ns (2.98 ns in shift), with 0.22 and 0.06 ns of skew
+(run record Fabric clock-tree insertion margin). Each fabric figure keeps at least 0.22 ns to the limit.
 
-The root gate's enable comes from registers on the always-on branch, launched at a leaf about 3.4 ns after the clock
-port, and must reach the gate, which the clock reaches about 0.6 ns after the port. That leaves 12.0 + 0.6 - 3.4 =
-9.2 ns, less 0.36 ns of uncertainty, about 0.2 ns of OCV on the two clock paths, 0.6 ns of clock-to-output and about
-0.3 ns of gate setup, so about 7.5 ns of logic after the 5% derate. The wake logic therefore stays within a few gate
+The root gate's enable comes from registers on the always-on branch, launched at a leaf at most 3.2 ns after the
+clock port, and must reach the gate, which the clock reaches about 0.7 ns after the port. That leaves
+12.0 + 0.7 - 3.2 = 9.5 ns, less 0.36 ns of uncertainty, about 0.2 ns of OCV on the two clock paths, 0.6 ns of
+clock-to-output and about 0.3 ns of gate setup, so about 7.6 ns of logic after the 5% derate. The wake logic therefore stays within a few gate
 levels of its registers.
 
 Resets and the flush handshake

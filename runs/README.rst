@@ -107,3 +107,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Frozen RTL on the fixed outline
+   * - Clock-tree margin (e570765)
+     - GDS, sign-off slack, electrical and clocks
+     - +1.76
+     - 0
+     - +0.10 (ff)
+     - 0
+     - 0
+     - -
+     - Fabric clock-tree insertion margin
