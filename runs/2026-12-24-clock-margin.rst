@@ -118,7 +118,9 @@ fabric controller 400 um further east (shorter trunk)     3.282             3.56
 ``scan_clk`` at the foot of its macro channel, routed     3.248             3.278
 ========================================================  ================  ===============
 
-Every change to the builder's settings gave a deeper or slower fabric tree. Moving the ``scan_clk`` pin to the foot of
+Most changes to the builder's settings gave a deeper or slower fabric tree. The builder blind to the data paths came
+out 0.015 ns earlier on its own, but 0.073 ns later (3.224 ns in func) together with the fix above, so it was not
+kept. The controller was moved by hand in that trial only, without a new placement. Moving the ``scan_clk`` pin to the foot of
 the channel where its trunks start cut the gap between shift and func from 0.050 to 0.030 ns, but it needs a new
 floorplan and placement, and the new placement came out 0.027 ns later in func, which is the mode with the least
 margin, so the pin order is unchanged.
