@@ -107,6 +107,15 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Frozen RTL on the fixed outline
+   * - Clock-tree margin (e570765)
+     - GDS, sign-off slack, electrical and clocks
+     - +1.76
+     - 0
+     - +0.10 (ff)
+     - 0
+     - 0
+     - -
+     - Fabric clock-tree insertion margin
    * - Scan enable timed in shift (layout of 61a93bb)
      - sign-off timing, constraint and crossing checks
      - +1.56
