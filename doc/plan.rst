@@ -323,8 +323,8 @@ Modes
      - ``constraints/func.sdc``
    * - ``shift``
      - 1
-     - 1
-     - ``scan_clk`` on all scanned flops of both domains
+     - 1, timed as an input
+     - ``scan_clk`` on all scanned flops of both domains; the fast clocks stop at the controllers' muxes
      - ``constraints/shift.sdc``
    * - ``capture``
      - 1
@@ -333,7 +333,9 @@ Modes
      - ``constraints/capture.sdc``
 
 Crossings between the domains keep ``set_max_delay 12.0 -ignore_clock_latency`` with ``set_false_path -hold`` in
-all modes. Clock groups appear only behind the controllers' muxes, as physically exclusive. Placement and repair use
+all modes. Shift holds no case analysis on ``scan_en``, so both data inputs of every scan flop and the scan-enable
+tree are timed at ``scan_clk`` against the tester's 16 ns. Only the controllers' fast-side synchronizers take it
+untimed, and the pulse check holds the controller sequence's gaps against the tree's latest arrival. Clock groups appear only behind the controllers' muxes, as physically exclusive. Placement and repair use
 one flow constraint file (``constraints/flow.sdc``) with ``scan_mode`` and ``scan_en`` left free, so that shift paths
 between the two trees get hold repair.
 
