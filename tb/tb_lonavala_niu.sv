@@ -1928,6 +1928,82 @@ module tb_lonavala_niu;
     return int'((t.link_head_time - t.accept_time) / fab_period);
   endfunction
 
+  // The gated branches close a few cycles after the last activity, so these steps start each access, incoming
+  // configuration read and reset at every offset from the previous answer, with the gate open, closing and closed.
+  task automatic wake_offsets(int warm_read, int warm_write, int warm_config);
+    niu_ref_txn t;
+    niu_ref_config c;
+    int latency;
+    real issued;
+
+    // ACKs go out with each answer's tail, so that none is still waiting to delay the next packet
+    cfg_write(REG_ACK_COALESCE, 32'h0020_0000);
+
+    // reads and writes, W before AW in one of three
+    drain(8000, "before the offset sweep");
+    for (int k = 0; k < 14; k++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        t = kind == 0 ? make_read(4'(k), node_addr(3, 'h80 * k), 8'd0, 3'd3, 2'd1)
+                      : make_write(4'(k), node_addr(3, 'h80 * k + 'h40), 8'd0, 3'd3, 2'd1, 0);
+        t.w_early = kind == 2;
+        issued = $realtime;
+        issue(t);
+        host_cycles(2);
+        if (t.state == TX_QUEUED || t.accept_time - issued > 1.5 * host_period)
+          fail($sformatf("an access %0d host_clk cycles after the previous answer was not taken at once", k));
+        while (t.done_time == 0.0)
+          @(negedge host_clk);
+        latency = link_latency(t);
+        if (latency > (t.write ? warm_write : warm_read) + 1)
+          fail($sformatf("the %s %0d host_clk cycles after the previous answer took %0d cycles to the link, %0d when warm",
+                         t.write ? "write" : "read", k, latency, t.write ? warm_write : warm_read));
+        host_cycles(k);
+      end
+    end
+    cfg_write(REG_ACK_COALESCE, 32'h0020_0010);
+
+    // configuration reads from the safety manager
+    drain(8000, "before the configuration sweep");
+    for (int k = 0; k < 80; k++) begin
+      c = new;
+      c.write = 1'b0;
+      c.index = REG_ID;
+      c.node = 15;
+      config_queue.push_back(c);
+      while (!c.done)
+        @(negedge fab_clk);
+      if (c.result != 32'h4E49_0001 || int'(c.response_cycle - c.tail_cycle) > warm_config + 1)
+        fail($sformatf("configuration read %0d cycles after the previous one: data %h after %0d cycles (warm %0d)", k,
+                       c.result, c.response_cycle - c.tail_cycle, warm_config));
+      fab_cycles(k);
+    end
+
+    // each reset alone
+    for (int k = 0; k < 14; k++) begin
+      drain(8000, "before a host reset");
+      t = make_read(4'(k), node_addr(3, 'h80 * k), 8'd0, 3'd3, 2'd1);
+      issue(t);
+      while (t.done_time == 0.0)
+        @(negedge host_clk);
+      host_cycles(k);
+      pulse_host_reset(4.0 * host_period, 1'b0);
+      access_after_reset(4, 4'(k));
+    end
+    for (int k = 0; k < 80; k += 6) begin
+      drain(8000, "before a fabric reset");
+      c = new;
+      c.write = 1'b0;
+      c.index = REG_ID;
+      c.node = 15;
+      config_queue.push_back(c);
+      while (!c.done)
+        @(negedge fab_clk);
+      fab_cycles(k);
+      pulse_fab_reset(4.0 * fab_period);
+      access_after_reset(4, 4'(k % 16));
+    end
+  endtask
+
   task automatic run_wake();
     niu_ref_txn t;
     niu_ref_config c;
@@ -2027,6 +2103,8 @@ module tb_lonavala_niu;
     join
     double_reset = 1'b0;
     access_after_reset(4, 4'd6);
+
+    wake_offsets(warm_read, warm_write, warm_config);
   endtask
 
   // a write whose beats pause while reads go on
