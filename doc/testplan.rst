@@ -151,6 +151,10 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` 
    * - ``wake``
      - After 300 idle cycles: a single read and a single write (taken at once, as fast to the link as when warm), a
        configuration read arriving first, an unrequested answer, and each reset alone and both together when idle.
+       Then the same checks at every offset across the closing of the gated branches: a read, a write and a write
+       whose W beat comes before its AW at 0 to 13 ``host_clk`` cycles after the previous answer (ACKs sent per
+       packet), configuration reads at 0 to 79 ``fab_clk`` cycles after the previous one, and each reset alone at
+       such offsets.
      -
    * - ``pause``
      - A 16-beat write whose W beats stop for 2 us (before the first beat, in the middle and before the last) while
@@ -295,10 +299,76 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. With both testbenches it
-catches 27 of the 30 (the bar is 26) and 18 of the 20 (the bar is 14). The root gate testbench does not count at a
-release, and the top-level testbench alone catches 24 of the 30 and 17 of the 20. The draw follows the text of the
-RTL, so it moved slightly with the last change of the AXI slave. The table gives every survivor of the top-level
-testbench in the last two draws and the step aimed at it.
+catches 27 of the 30 (the bar is 26) and 18 of the 20 (the bar is 14). A release counts the top-level testbench alone,
+which catches 24 of the 30 and 17 of the 20, so it meets the control bar and misses the bar over all modules by two.
+The second pair of figures comes from the same check on a copy of the sign-off configuration without the root gate
+testbench. The draw follows the text of the RTL, so it moved slightly with the last change of the AXI slave.
+
+The survivors of the top-level testbench in the current draw are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Steps tried
+     - Result
+   * - Host wake: the hold register inverted (all modules)
+     - The host domain's gated branch stops as soon as the activity terms fall, instead of eight cycles later, and
+       runs on through a long idle period.
+     - wake, offsets: a read, a write and a write with W first at 0 to 13 ``host_clk`` cycles after the previous
+       answer, and a host reset at each offset. The RTL closes the gate about 9 cycles after the answer, so the steps
+       find it open, closing and closed.
+     - Survives. Every register of the host domain on the gated branch either is covered by an activity term while
+       it can change or settles in the cycle in which the terms fall, and the host tracker registers its lookups again
+       once the gate opens. The hold is a margin for the late enable of the gate latch, not a function.
+   * - Fabric wake: the AW term stuck at 1, and the replay controller's busy stuck at 1 (all modules)
+     - The fabric domain's gated branch never stops.
+     - wake, offsets: configuration reads from node 15 at 0 to 79 ``fab_clk`` cycles after the previous answer, and a
+       fabric reset every 6 cycles over the same range. The RTL closes the gate about 40 cycles after the answer, once
+       our ACK to node 15 has left.
+     - Survives. Gating changes no behaviour at the ports, so a gate that stays open can't be told from one that
+       closes. The root gate testbench catches both.
+   * - Reset bridge: the acknowledge term of the flush request stuck at 1 (drawn once in each draw)
+     - The flush request stays high until the host's request falls, instead of falling with the acknowledge.
+     - host_reset, fab_reset and both_resets, with READY and the first access after every reset, and the resets of
+       the wake offsets
+     - Survives. The request only holds back packet starts, and so does the fabric side's READY of the handshake.
+       READY falls on the edge on which the acknowledge can first rise, because both follow the request seen a cycle
+       earlier, and rises two cycles after the request has fallen. While the acknowledge is 1, READY is 0, so the
+       term changes nothing from any reset on.
+   * - Receive checker: the configuration request register without reset (all modules)
+     - Nothing after a reset
+     - config
+     - Survives. Every field is loaded in every cycle, and the register is read only with its valid bit, which is
+       reset and set on the same edge as the fields.
+   * - Host clock controller: the fast-open register without reset (all modules)
+     - Only the scan side reads the register, through its synchronizer, while ``scan_mode`` and ``scan_en`` are 1.
+       It takes its next value at the first ``host_clk`` edge after a reset.
+     - Every run from the all-ones start of the mutant check and from two random starts
+     - Survives. In functional operation the scan side is held clear. The register differs only while ``host_clk``
+       stands still after a reset during shift, and there the mutant lets the scan side take the clock while the RTL
+       waits for a ``host_clk`` edge. No check from the interface document can fail the mutant, and the test procedure
+       never does this.
+   * - AXI slave: READY inverted in the stale mark of the AR skid register (control)
+     - Nothing reachable
+     - fab_reset, reset at 24 phases of the fall of READY
+     - Survives. The skid register is loaded only while the AR FIFO is full and the read table is not, which can't
+       happen while FIFO_DEPTH (20) is above the 16 outstanding reads. Coverage lists its lines as never reached.
+   * - Host clock controller: the capture-start term stuck at 0 (control)
+     - No capture pulses in the host domain
+     - None, since this testbench keeps ``scan_mode`` at 0
+     - Survives here and is caught by the root gate testbench (capture). A capture shows only in the scan chains,
+       which the RTL does not have (its scan outputs are 0 until the chains are stitched), and test ends with both
+       resets.
+
+To check these arguments, a copy of the testbench that prints every change of every output was run on the RTL and
+on each of the six survivors of the draw over all modules, in all twelve runs with the wake offsets, from the all-ones
+start and from two random starts. The outputs matched in every cycle. Three of the six change nothing after a reset in
+functional operation and three only move a root gate, so the bar over all modules can't be met by the top-level
+testbench alone, and a release run fails its mutant check.
+
+Earlier survivors of the top-level testbench, and the steps that catch them:
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +386,7 @@ testbench in the last two draws and the step aimed at it.
    * - Replay controller: ``!marker_pending`` stuck at 1
      - every run's replay timeline: a control flit of ours takes the marker's slot at edge 3
      - Caught (config)
-   * - Root gate terms: the host wake hold inverted, the fabric's AW activity term, the receive checker's and the
-       replay controller's busy stuck at 1
+   * - Receive checker: busy stuck at 1
      - root gate testbench: the gated branch must stop within 32 cycles of the last activity
      - Caught (every run of the root gate testbench)
    * - Transaction tracker: the AW beat count one short
@@ -331,25 +400,6 @@ testbench in the last two draws and the step aimed at it.
    * - Reset synchronizer of the fabric domain: the second stage without its asynchronous reset
      - root gate testbench, resets: a fabric reset while ``fab_clk`` is stopped must clear ``fault_shadow``
      - Caught (resets, and fab_reset since the last change of the AXI slave)
-   * - Host clock controller: the capture-start term stuck at 0
-     - root gate testbench, capture: two pulses on both branches of the host domain
-     - Caught (capture)
-   * - AXI slave: READY inverted in the stale mark of the AR skid register
-     - fab_reset, reset at 24 phases of the fall of READY
-     - Survives. The skid register is loaded only while the AR FIFO is full and the read table is not, which can't
-       happen while FIFO_DEPTH (20) is above the 16 outstanding reads. Coverage lists its lines as never reached.
-   * - Host clock controller: the fast-open register without reset
-     - None
-     - Survives. The register takes its next value at the first ``host_clk`` edge after a reset, so it differs only
-       while ``host_clk`` stands still after a reset in test mode, which the test procedure of the interface never
-       does.
-   * - Acknowledge term of the flush request (drawn twice)
-     - None
-     - Survives. The tracker also waits for READY of the handshake, which falls a cycle after the request rises and
-       rises two cycles after it falls, so the term changes nothing.
-   * - Configuration request register without reset
-     - None
-     - Survives. It is read only with its valid bit, which is reset.
 
 Deviations
 ----------
