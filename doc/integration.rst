@@ -224,21 +224,21 @@ Figures are from ``make scan-enable`` on the final layout.
      - Gap before the first edge that needs the new value
    * - Scan flop enables
      - 11,231
-     - 10.25 ns
+     - 9.74 ns
      - 186.5 ns from the rise on entry to the first shift edge, 164.8 ns after a capture, 72.4 ns from the fall to
        the first capture pulse, 39.1 ns from the fall on leaving test to the next edge
    * - Scan output gates
      - 14
-     - 1.56 ns
+     - 1.39 ns
      - timed in shift with the tester's 16 ns on both sides
    * - Fabric controller
      - 2
-     - 5.67 ns
+     - 5.14 ns
      - the rise must release the scan side's clear before the next ``scan_clk`` edge, 24 ns after the tester's 16 ns
        (a recovery check in shift); the fall is taken by a synchronizer
    * - Host controller
      - 2
-     - 4.66 ns
+     - 4.15 ns
      - as for the fabric controller
 
 The pulse check fails if a controller passes any edge sooner after a change of ``scan_en`` than its latest arrival

@@ -38,5 +38,9 @@ latest ``scan_en`` arrival at a scan flop (ss)   not reported                  1
 shortest gap, fall to first capture pulse        not checked                   72.4 ns (pulse check)
 ===============================================  ============================  ============================
 
+On the layout with the rebuilt clock trees (run record Fabric clock-tree insertion margin) ``make scan-enable`` reads
+9.74 ns at the scan flops, 1.39 ns at the scan output gates, 5.14 ns at the fabric controller and 4.15 ns at the host
+controller, the figures that the integration notes give.
+
 Not checked: the synchronizers' first stages stay untimed for ``scan_en`` in every mode, and the gaps rest on the
 pulse check's zero-delay simulation of the RTL and the final netlist, with the tree's delay taken from the timer.

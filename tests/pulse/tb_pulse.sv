@@ -876,7 +876,7 @@ module tb_pulse;
     seed = 1;
     latency = 1.0;
     tolerance = 0.005;
-    enable_settle = 10.3;
+    enable_settle = 9.74;
     void'($value$plusargs("sessions=%d", sessions));
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("seed=%d", seed));
