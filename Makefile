@@ -147,6 +147,9 @@ xcheck-netlist: $(BUILD)/eco/$(TOP).odb
 scan-netlist: $(BUILD)/eco/$(TOP).odb
 	$(MAKE) scan SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; status=$$?; \
 	  scripts/run_steps.sh $(SIGNOFF_OWN) || status=1; exit $$status
