@@ -6,22 +6,14 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source scripts/final_views.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set source_port [dict create fab $::env(FAB_SOURCE) host $::env(HOST_SOURCE)]
 set out [open $::env(OUT) w]
 
-set_thread_count $threads
-define_corners $corner
-read_liberty [expr {$corner eq "slow" ? $slow_lib : $fast_lib}]
-read_liberty $sram_lib
-read_db $::env(DB)
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $::env(SPEF_DIR)/$corner.spef
+read_final_views $corner $mode $::env(SPEF_DIR)/$corner.spef
 
 set block [ord::get_db_block]
 

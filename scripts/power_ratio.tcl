@@ -4,17 +4,9 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source scripts/final_views.tcl
 
-set_thread_count $threads
-define_corners slow
-read_liberty $slow_lib
-read_liberty $sram_lib
-read_db $::env(DB)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $::env(SPEF)
+read_final_views slow func $::env(SPEF)
 
 set window {}
 if {$::env(BEGIN_PS) ne ""} {

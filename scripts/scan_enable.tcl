@@ -5,19 +5,11 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source scripts/final_views.tcl
 
 set out [open $::env(OUT) w]
 
-set_thread_count $threads
-define_corners slow
-read_liberty $slow_lib
-read_liberty $sram_lib
-read_db $::env(DB)
-set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $::env(SPEF)
+read_final_views slow shift $::env(SPEF)
 
 # Arrivals from the moment the port changes, without the tester's budget
 set_input_delay 0.0 -clock scan_clk [get_ports scan_en]

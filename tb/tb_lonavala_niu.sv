@@ -420,6 +420,17 @@ module tb_lonavala_niu;
     return n;
   endfunction
 
+  // ID register read by the safety manager, with its timing kept for the wake checks
+  task automatic read_id_register(output niu_ref_config c);
+    c = new;
+    c.write = 1'b0;
+    c.index = REG_ID;
+    c.node = 15;
+    config_queue.push_back(c);
+    while (!c.done)
+      @(negedge fab_clk);
+  endtask
+
   // configuration access from the safety manager
 
   task automatic cfg_access(bit write, int index, bit [31:0] data, output bit [1:0] resp, output bit [31:0] result,
@@ -1965,13 +1976,7 @@ module tb_lonavala_niu;
     // configuration reads from the safety manager
     drain(8000, "before the configuration sweep");
     for (int k = 0; k < 80; k++) begin
-      c = new;
-      c.write = 1'b0;
-      c.index = REG_ID;
-      c.node = 15;
-      config_queue.push_back(c);
-      while (!c.done)
-        @(negedge fab_clk);
+      read_id_register(c);
       if (c.result != 32'h4E49_0001 || int'(c.response_cycle - c.tail_cycle) > warm_config + 1)
         fail($sformatf("configuration read %0d cycles after the previous one: data %h after %0d cycles (warm %0d)", k,
                        c.result, c.response_cycle - c.tail_cycle, warm_config));
@@ -1991,13 +1996,7 @@ module tb_lonavala_niu;
     end
     for (int k = 0; k < 80; k += 6) begin
       drain(8000, "before a fabric reset");
-      c = new;
-      c.write = 1'b0;
-      c.index = REG_ID;
-      c.node = 15;
-      config_queue.push_back(c);
-      while (!c.done)
-        @(negedge fab_clk);
+      read_id_register(c);
       fab_cycles(k);
       pulse_fab_reset(4.0 * fab_period);
       access_after_reset(4, 4'(k % 16));
@@ -2033,13 +2032,7 @@ module tb_lonavala_niu;
     end
     warm_config = 0;
     for (int i = 0; i < 3; i++) begin
-      c = new;
-      c.write = 1'b0;
-      c.index = REG_ID;
-      c.node = 15;
-      config_queue.push_back(c);
-      while (!c.done)
-        @(negedge fab_clk);
+      read_id_register(c);
       if (int'(c.response_cycle - c.tail_cycle) > warm_config)
         warm_config = int'(c.response_cycle - c.tail_cycle);
     end
@@ -2066,13 +2059,7 @@ module tb_lonavala_niu;
 
     // an incoming flit first: a configuration read from the safety manager
     idle_period();
-    c = new;
-    c.write = 1'b0;
-    c.index = REG_ID;
-    c.node = 15;
-    config_queue.push_back(c);
-    while (!c.done)
-      @(negedge fab_clk);
+    read_id_register(c);
     $display("wake: configuration read after idle answered in %0d cycles (warm %0d)", c.response_cycle - c.tail_cycle,
              warm_config);
     if (c.result != 32'h4E49_0001 || int'(c.response_cycle - c.tail_cycle) > warm_config + 1)
