@@ -80,7 +80,7 @@ clock-check: $(BUILD)/eco/$(TOP).odb
 	$(CLOCK_CHECK) --out $(BUILD)/clock_check
 
 # Latest arrival of scan_en at ss on the final layout, counted from the port
-$(BUILD)/scan_enable/arrivals.txt: $(BUILD)/eco/$(TOP).odb scripts/scan_enable.tcl $(BACKEND_COMMON)
+$(BUILD)/scan_enable/arrivals.txt: $(BUILD)/eco/$(TOP).odb scripts/scan_enable.tcl scripts/final_views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(@D)
 	DB=$(BUILD)/eco/$(TOP).odb SPEF=$(BUILD)/eco/slow.spef OUT=$@ $(BACKEND_ENV) $(BACKEND_RUN) scripts/scan_enable.tcl \
 	  > $(@D)/scan_enable.log 2>&1 || { tail -20 $(@D)/scan_enable.log; rm -f $@; exit 1; }
