@@ -125,3 +125,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Scan enable timed in shift
+   * - Whole sign-off and release (4dd29a3, clean rebuild)
+     - GDS, sign-off in three modes, SIGNOFF PASS; release FAIL (mutants)
+     - +1.76
+     - 0
+     - +0.10 (ff)
+     - 0
+     - 0
+     - 45.0%
+     - Whole sign-off and release run on the rebuilt clock trees

@@ -15,16 +15,16 @@ lonavala_niu,bench_workload_start_ns,25071.1
 lonavala_niu,bench_write16_cycles,17
 lonavala_niu,bench_write16_strobe_cycles,19
 lonavala_niu,bench_write_beats_per_host_cycle,0.966
-lonavala_niu,cell_area_um2,572211
+lonavala_niu,cell_area_um2,567343
 lonavala_niu,core_area_um2,5.1815e+06
 lonavala_niu,die_area_um2,5.33355e+06
-lonavala_niu,excepted_endpoints,407751
-lonavala_niu,exceptions,35
-lonavala_niu,hold_slack_ns,0.11076
+lonavala_niu,excepted_endpoints,292160
+lonavala_niu,exceptions,34
+lonavala_niu,hold_slack_ns,0.101203
 lonavala_niu,max_delays_ns,12
 lonavala_niu,period_ns,12
-lonavala_niu,power_mw,124.084
-lonavala_niu,setup_slack_ns,1.55616
+lonavala_niu,power_mw,123.75
+lonavala_niu,setup_slack_ns,1.75854
 lonavala_niu,synth_cells,37735
-lonavala_niu,timed_endpoints,81463
-lonavala_niu,wire_length_um,2.71781e+06
+lonavala_niu,timed_endpoints,92697
+lonavala_niu,wire_length_um,2.71096e+06
