@@ -9,41 +9,72 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-The block is handed over as the views below, written from the final routed database by ``make handoff`` into
-``build/handoff/``: ``lonavala_niu.gds``, ``.lef`` and ``.v``, ``lonavala_niu_<corner>.lib`` for the three corners,
-``lonavala_niu_max.spef`` and ``_min.spef`` (slow and fast extraction), ``func.sdc``, ``shift.sdc``, ``capture.sdc``
-(each read on the final layout and written out again, so that each port delay names its reference register and the
-file sources nothing) and ``pin_order.cfg``. The timing model leaves out the exceptions that name -through or -to
-pins (the crossing and fault-output bounds).
+``make handoff`` writes every view from the final routed database into ``build/handoff/``. The views of release 1.0
+come from the clean rebuild of the release run (run record Release 1.0, commit @RELEASE@). The block's timing in
+these views assumes the port budgets of Port timing below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 30 54
 
    * - View
-     - Content
+     - File in ``build/handoff/``
+     - Content, and what it leaves out
    * - Layout (GDS)
-     - standard cells with the six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros merged in
+     - ``lonavala_niu.gds``
+     - standard cells with the six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros merged in, pin shapes and labels
    * - Abstract (LEF)
-     - outline, pins, obstructions on met1 to met5, supply pins
-   * - Timing (Liberty)
-     - one view for each corner (ss 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V), functional mode
+     - ``lonavala_niu.lef``
+     - outline, signal pins as the pin order places them, the ``VDD`` and ``VSS`` straps on met5, obstructions on met1
+       to met5
    * - Netlist
-     - routed netlist with the scan chains stitched
+     - ``lonavala_niu.v``
+     - routed netlist with the scan chains stitched and the scan outputs gated
+   * - Timing (Liberty)
+     - ``lonavala_niu_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - functional mode, one view for each corner, each written in a session of its own from the functional
+       constraints without the assumed port drivers. The model has no -through or -to exceptions, so the crossing
+       and fault-output bounds come from the SDCs. Arcs through the SRAMs rest on typical-only models and are estimates
    * - Parasitics (SPEF)
-     - maximum and minimum RC
+     - ``lonavala_niu_max.spef``, ``lonavala_niu_min.spef``
+     - the slow (maximum RC) and fast (minimum RC) extraction of the flow, not the sign-off command's own
    * - Constraints (SDC)
-     - the block's constraints for the functional, shift and capture modes, as in ``constraints/``, written out on
-       the final layout so that each port delay names its reference register
+     - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - each mode's constraints read on the final layout and written out again, so that each port delay names its
+       reference register and the file sources nothing
    * - Pin order
+     - ``pin_order.cfg``
      - the edge, span and order of each pin, as in ``constraints/pin_order.cfg``
    * - Test sequence
+     - these notes
      - the controller sequence in SoC test controller below
 
-The Liberty views are to be written from the functional constraints without the block's assumed port drivers, so
-that the SoC's drivers and loads are timed at the top. The SRAM macros have typical Liberty only, and the constraints
-derate their delays by 10%, so timing through them is an estimate at the slow and fast corners. SoC-level LVS takes
-the macros' netlist from the same PDK.
+SoC-level LVS takes the macros' netlist from the same PDK. The figures that the SoC balances or budgets against are
+these, from the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Value
+   * - Insertion delay at ss, clock pin to flop
+     - ``fab_clk`` 3.00 to 3.22 ns in func and capture, ``scan_clk`` to the fabric flops 3.05 to 3.27 ns;
+       ``host_clk`` 2.43 to 2.48 ns, ``scan_clk`` to the host flops 2.92 to 2.98 ns; fabric SRAM clock pins 3.00 to
+       3.16 ns (3.05 to 3.21 in shift)
+   * - Supply pins
+     - ``VDD`` and ``VSS``, 73 horizontal met5 straps each, 1.6 um wide at a 27.2 um pitch, across the whole die (``VSS``
+       from y = 31.84 um, ``VDD`` 13.6 um above each ``VSS`` strap, up to y = 2,003.84 um). The SoC's met5 straps must
+       meet them at the east and west edges.
+   * - Static IR drop at ss
+     - 1.05 mV (0.07% of 1.60 V) with the sustained workload, fed at the straps' east and west ends; the SoC grid's own
+       drop up to the edge comes on top
+   * - Power at ss
+     - 123.7 mW at full load (sign-off power check; 63.8 mW of it in the six SRAMs, from their Liberty and the 6 mW
+       each taken at full rate);
+       standard cells 60.9 mW at full load and 4.6 mW idle (7.5%)
+   * - Reset lengths
+     - 4 cycles of each domain's clock, alone or together (Resets below)
 
 The outline is fixed: the die is 2,633.175 x 2,025.52 um (5,333,549 um²) and the core 2,595.32 x 1,996.48 um, with a
 margin of 10 to 19 um to the die edge. The LEF gives it exactly. Signal pins are on met3 on the west and east edges and on met2
@@ -162,46 +193,70 @@ SoC test controller
 
 The block has 8 scan chains in the fabric domain (``scan_in_fab[7:0]`` to ``scan_out_fab[7:0]``) and 6 in the host
 domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains. In the placed design each fabric
-chain holds 746 to 755 flops and each host chain 869 in the final netlist, which gives the order of each chain. The clock controllers' flops are not scanned, which is why the functional clocks keep running
-through test. In capture the controller of the domain named by ``scan_domain`` (0 fabric, 1 host) passes two pulses
+chain holds 746 to 755 flops and each host chain 869 in the final netlist, which gives the order of each chain.
+The clock controllers' flops are not scanned, which is why the functional clocks keep running through test. In capture the controller of the domain named by ``scan_domain`` (0 fabric, 1 host) passes two pulses
 of that domain's clock at its functional period, and the other domain gets none. Through test the AXI master and the fabric must hold
 their inputs to the block idle and ignore its AXI, link and fault outputs, which follow the scan data in shift.
 
-Each pattern runs as follows.
+The tester drives the sequence below. Each row sets the pins as given and then waits at least the minimum gap before
+the next row. The pulse check drives exactly this table, with every gap at its minimum, and places each change at
+swept phases of the running clocks, which can only lengthen a gap. Its first session shifts the full 869 cycles, the
+others 12 to 24, since the controllers count only the first four ``scan_clk`` edges of a shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 54 22 18
+   :widths: 14 10 16 12 18 10 20
 
    * - Step
-     - Action
-     - Wait
-     - Time
-   * - 1
-     - With both resets high and ``fab_clk`` and ``host_clk`` running, set ``scan_mode`` to 1.
-     - 8 ``host_clk`` cycles
-     - 107 ns
-   * - 2
-     - Set ``scan_en`` to 1 and give 4 ``scan_clk`` cycles that shift nothing, then shift one cycle for each flop of
-       the longest chain. The controller passes no ``scan_clk`` edge before the fifth after ``scan_en`` rises, so the
-       four cycles must be clocked.
-     - 4 ``scan_clk`` cycles before shifting
-     - 160 ns, then 869 x 40 ns = 34.8 us
-   * - 3
-     - Stop ``scan_clk`` low, set ``scan_domain``, then set ``scan_en`` to 0. The two capture pulses come during
-       the wait.
-     - 16 cycles of the pulsed clock
-     - 192 ns (fabric), 213 ns (host)
-   * - 4
-     - Set ``scan_en`` to 1, start ``scan_clk``, give 4 ``scan_clk`` cycles that shift nothing, and shift the result out while the next
-       pattern shifts in. Then go on from step 3.
-     - 4 ``scan_clk`` cycles before shifting
-     - 160 ns, then the shift
-   * - 5
-     - To leave test, stop ``scan_clk`` low, set ``scan_en`` to 0 and then ``scan_mode`` to 0, and reset both
-       domains.
-     - the reset lengths above
-     -
+     - ``scan_mode``
+     - ``scan_en``
+     - ``scan_domain``
+     - ``scan_clk``
+     - Resets
+     - Minimum gap to the next step
+   * - 1 Enter test
+     - 0 to 1
+     - 0
+     - any
+     - running
+     - high
+     - 8 ``host_clk`` cycles (107 ns)
+   * - 2 Load
+     - 1
+     - 0 to 1, at most 16 ns after a rising ``scan_clk`` edge
+     - any
+     - running
+     - high
+     - 4 ``scan_clk`` cycles that shift nothing (160 ns), then one cycle for each flop of the longest chain (869 x 40
+       ns = 34.8 us)
+   * - 3 Stop
+     - 1
+     - 1
+     - any
+     - stopped low after the last shift edge
+     - high
+     - none
+   * - 4 Capture
+     - 1
+     - 1 to 0
+     - the domain to pulse (0 fabric, 1 host), set before ``scan_en`` falls
+     - stopped low
+     - high
+     - 16 cycles of the pulsed clock (192 ns fabric, 213 ns host); both pulses come in this gap
+   * - 5 Unload and load
+     - 1
+     - 0 to 1
+     - any
+     - started after ``scan_en`` rises
+     - high
+     - as step 2, then go on from step 3
+   * - 6 Leave test
+     - 1, then 0 after ``scan_en`` falls
+     - 1 to 0, with ``scan_clk`` stopped low
+     - any
+     - stopped low, free after the resets
+     - both asserted once ``scan_mode`` is 0
+     - the minimum reset length of each domain (4 cycles of its clock)
 
 With the longest chain at 869 flops a pattern takes (4 + 869) x 40 ns + 213 ns = 35.1 us. In shift the flops capture on the
 rising edge of ``scan_clk``. The tester may change ``scan_in_*`` and ``scan_en`` up to 16 ns after a rising edge, and
@@ -211,7 +266,7 @@ set before ``scan_en`` falls.
 ``scan_en`` is timed in shift against that 16 ns budget, and reaches every load through a buffer tree. The table gives
 its latest arrival at ss, counted from the pin, against the gap in the sequence before the first clock edge that needs
 the new value. The gaps at the flops are the shortest that the pulse check measured from a change of ``scan_en`` to
-the first edge out of either controller (seed 1, 12 sessions of 3 patterns, ``scan_en`` moved inside the 16 ns window).
+the first edge out of either controller (seed 1, 12 sessions of 3 patterns, the table above at its minimum gaps).
 Figures are from ``make scan-enable`` on the final layout.
 
 .. list-table::
@@ -225,8 +280,8 @@ Figures are from ``make scan-enable`` on the final layout.
    * - Scan flop enables
      - 11,231
      - 9.74 ns
-     - 186.5 ns from the rise on entry to the first shift edge, 164.8 ns after a capture, 72.4 ns from the fall to
-       the first capture pulse, 39.1 ns from the fall on leaving test to the next edge
+     - 186.6 ns from the rise on entry to the first shift edge, 164.7 ns after a capture, 72.1 ns from the fall to
+       the first capture pulse, 41.4 ns from the fall on leaving test to the next edge
    * - Scan output gates
      - 14
      - 1.39 ns

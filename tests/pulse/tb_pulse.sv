@@ -7,6 +7,8 @@ module tb_pulse;
   localparam realtime HOST_PERIOD = 13.333;
   localparam realtime SCAN_PERIOD = 40.0;
   localparam realtime TESTER_WINDOW = 16.0;
+  // The first session shifts the longest chain of the final netlist in full, the others a few cycles
+  localparam int LONGEST_CHAIN = 869;
 
   // Segments of the sequence, one per state of the test ports
   localparam int SEGMENT_FUNC      = 0;
@@ -344,22 +346,22 @@ module tb_pulse;
         repeat ($urandom_range(0, 2)) @(posedge fab_clk);
         #($urandom_range(100, 11900) / 1000.0);
         fab_rst_n = 1'b0;
-        repeat (6) @(posedge fab_clk);
-        #($urandom_range(100, 11900) / 1000.0);
+        #(4 * FAB_PERIOD);
         fab_rst_n = 1'b1;
       end
       begin
         repeat ($urandom_range(0, 2)) @(posedge host_clk);
         #($urandom_range(100, 13200) / 1000.0);
         host_rst_n = 1'b0;
-        repeat (6) @(posedge host_clk);
-        #($urandom_range(100, 13200) / 1000.0);
+        #(4 * HOST_PERIOD);
         host_rst_n = 1'b1;
       end
     join
   endtask
 
-  // Test sequence
+  // Test sequence, step by step as the integration notes give it, each wait at its minimum
+  int sessions_run;
+
   task automatic session(int domain);
     real phase;
     int cycles;
@@ -379,7 +381,7 @@ module tb_pulse;
     repeat (4) @(posedge scan_clk);
     #1;
     new_segment(SEGMENT_SHIFT, GROUP_FUNC_SHIFT);
-    cycles = $urandom_range(12, 24);
+    cycles = sessions_run == 0 ? LONGEST_CHAIN : $urandom_range(12, 24);
     shift(cycles);
 
     for (int pattern = 0; pattern < patterns; pattern++) begin
@@ -407,9 +409,11 @@ module tb_pulse;
       repeat (4) @(posedge scan_clk);
       #1;
       new_segment(SEGMENT_SHIFT, GROUP_CAPTURE_SHIFT);
-      cycles = $urandom_range(12, 24);
+      cycles = sessions_run == 0 ? LONGEST_CHAIN : $urandom_range(12, 24);
       shift(cycles);
     end
+
+    sessions_run++;
 
     // leave test and reset both domains
     stop_scan_clock();
