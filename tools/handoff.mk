@@ -9,7 +9,7 @@ HANDOFF_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(HANDOFF_THREADS)
 HANDOFF_MODES := func shift capture
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP)_max.spef $(TOP)_min.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
   $(addsuffix .sdc,$(HANDOFF_MODES)) pin_order.cfg)
 
 .PHONY: handoff
@@ -49,11 +49,16 @@ $(HANDOFF)/$(TOP).v: $(BUILD)/eco/$(TOP).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/eco/$(TOP).v $@
 
-$(HANDOFF)/$(TOP)_max.spef: $(BUILD)/eco/$(TOP).odb
+# Wires of each corner: the ECO's slow and fast extraction, and the typical one that the
+# typical corner's session makes with the nominal rules
+$(HANDOFF)/$(TOP)_ss_100C_1v60.spef: $(BUILD)/eco/$(TOP).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/eco/slow.spef $@
 
-$(HANDOFF)/$(TOP)_min.spef: $(BUILD)/eco/$(TOP).odb
+$(HANDOFF)/$(TOP)_tt_025C_1v80.spef: $(HANDOFF)/work/tt_025C_1v80/$(TOP)_tt_025C_1v80.lib
+	cp $(<D)/tt_025C_1v80.spef $@
+
+$(HANDOFF)/$(TOP)_ff_n40C_1v95.spef: $(BUILD)/eco/$(TOP).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/eco/fast.spef $@
 
