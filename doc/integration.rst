@@ -36,8 +36,8 @@ these views assumes the port budgets of Port timing below.
        constraints without the assumed port drivers. The model has no -through or -to exceptions, so the crossing
        and fault-output bounds come from the SDCs. Arcs through the SRAMs rest on typical-only models and are estimates
    * - Parasitics (SPEF)
-     - ``lonavala_niu_max.spef``, ``lonavala_niu_min.spef``
-     - the slow (maximum RC) and fast (minimum RC) extraction of the flow, not the sign-off command's own
+     - ``lonavala_niu_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
+     - the flow's extraction with the maximum, nominal and minimum RC rules, not the sign-off command's own
    * - Constraints (SDC)
      - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
      - each mode's constraints read on the final layout and written out again, so that each port delay names its
