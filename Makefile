@@ -129,6 +129,17 @@ model:
 # Top-level bench in the simulator, outside the sign-off command
 include tools/sim_bench.mk
 
+# Floorplan picture of the final layout for the README, drawn with every GDS
+.PHONY: picture
+picture: $(BUILD)/gds/floorplan.png
+gds: picture
+
+$(BUILD)/gds/floorplan.png: $(BUILD)/eco/$(TOP).odb scripts/floorplan_picture.py $(GDS_LEFS)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/floorplan_picture.py --def $(BUILD)/eco/$(TOP).def \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $@ > $(BUILD)/gds/floorplan.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds/floorplan.log; exit 1; }
+
 # Sign-off: the whole layout from the sources, the sign-off command in every mode, and
 # the project's own checks on the final netlist
 SIGNOFF_OWN := clock-check activity power-ratio pulse-netlist xcheck-netlist scan-netlist
