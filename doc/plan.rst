@@ -397,6 +397,9 @@ and the receive write registers. The replay row is flush with the north core edg
 narrow for tap cells is left above it. Macros are found by query and placed by the
 floorplan script from this data flow, not by the stock macro placer.
 
+``make picture``, which ``make gds`` also runs, draws this floorplan from the final layout, with the standard cells
+coloured by unit (``build/gds/floorplan.png``).
+
 The shadow packetizer (everything under ``u_fab/u_shadow``) has its own placement region, at least 100 um from the
 primary packetizer (``u_fab/u_packetizer``), so that one local defect can't corrupt both copies in the same way.
 
