@@ -10,7 +10,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view from the final routed database into ``build/handoff/``. The views of release 1.0
-come from the clean rebuild of the release run (run record Release 1.0, commit @RELEASE@). The block's timing in
+come from the clean rebuild of the release run (run record Release 1.0, commit e4d1cd8). The block's timing in
 these views assumes the port budgets of Port timing below.
 
 .. list-table::

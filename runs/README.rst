@@ -134,3 +134,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.0%
      - Whole sign-off and release run on the rebuilt clock trees
+   * - Release 1.0 (e4d1cd8, clean rebuild)
+     - GDS, sign-off in three modes, SIGNOFF PASS; release FAIL (mutants); hand-off views
+     - +1.76
+     - 0
+     - +0.10 (ff)
+     - 0
+     - 0
+     - 45.0%
+     - Release 1.0
