@@ -121,6 +121,27 @@ CI_STEPS := function units ci-flow test-checks test-check-floorplan equiv test-e
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
+# Release 1.1: READY outputs from flops, an ECO on release 1.0's final database. Its
+# RTL and bench changes are one patch, applied to a copy of rtl/, tb/ and design.json.
+READY_PATCH := eco/axi_ready.patch
+READY_BUILD := $(BUILD)/ready_eco
+READY_SRC := $(READY_BUILD)/src
+READY_DESIGN := $(READY_SRC)/design.json
+BENCH_SOURCES := $(wildcard tb/*.sv)
+
+.PHONY: ready-src
+ready-src: $(READY_DESIGN)
+
+$(eval $(call inputs_of,ready_eco/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) $(READY_PATCH)))
+
+$(READY_DESIGN): $(READY_BUILD)/copy/inputs.sha256
+	rm -rf $(READY_SRC)
+	mkdir -p $(READY_SRC)
+	cp -r rtl tb $(DESIGN) $(READY_SRC)/
+	patch -p1 -s -d $(READY_SRC) < $(READY_PATCH)
+	sed -i -e 's|"rtl/|"$(READY_SRC)/rtl/|' -e 's|"tb/|"$(READY_SRC)/tb/|' $@
+	@! grep -E '"(rtl|tb)/' $@
+
 # Model checks of the link protocol and the replay pipeline, outside CI
 .PHONY: model
 model:
