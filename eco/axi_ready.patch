@@ -357,3 +357,15 @@ diff -ruN a/rtl/niu_reset_bridge.sv b/rtl/niu_reset_bridge.sv
    assign host_clear     = (host_req & fab_ack_seen) | host_ack;
    assign host_fab_reset = host_ack;
    assign host_busy      = !host_quiet | !host_ready;
+diff -ruN a/tests/pulse/tb_pulse.sv b/tests/pulse/tb_pulse.sv
+--- a/tests/pulse/tb_pulse.sv	2026-12-24 15:28:37.326170072 +0000
++++ b/tests/pulse/tb_pulse.sv	2026-12-24 15:28:37.334938984 +0000
+@@ -8,7 +8,7 @@
+   localparam realtime SCAN_PERIOD = 40.0;
+   localparam realtime TESTER_WINDOW = 16.0;
+   // The first session shifts the longest chain of the final netlist in full, the others a few cycles
+-  localparam int LONGEST_CHAIN = 869;
++  localparam int LONGEST_CHAIN = 870;
+ 
+   // Segments of the sequence, one per state of the test ports
+   localparam int SEGMENT_FUNC      = 0;
