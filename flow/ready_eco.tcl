@@ -1,0 +1,747 @@
+# Release 1.1: the READY outputs from flops, as a functional ECO on release 1.0's final
+# database. The cones come from the patched RTL's netlist (scripts/eco_cones.py).
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+read_stage_corners eco
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir $build_dir/ready_eco
+file mkdir $report_dir
+source $report_dir/cones.tcl
+
+foreach {corner name} {slow slow fast fast} {
+  read_spef -corner $corner $build_dir/eco/$name.spef
+}
+report_corners "Release 1.0"
+
+# Nets whose pins change are routed again; cells that the ECO adds or removes are listed
+set touched [dict create]
+set added {}
+set removed {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# Place, size and pins of every net's cells, to find the nets that repair touched
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc is_register {inst} {
+  return [regexp {__(s?e?df|s?dl[xr]|s?dlclkp)} [[$inst getMaster] getName]]
+}
+
+# Buffers, and the delay cells that hold repair adds
+proc is_buffer {inst} {
+  return [regexp {__((clk)?buf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [expr {[is_buffer $inst] || [regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]]}]
+}
+
+proc driven_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The next scan flop or scan output gate behind a net, through repeaters: the load on
+# this net that leads there, and what it leads to
+proc chain_next {net} {
+  foreach iterm [driven_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_* [$inst getName]]} {
+      return [list $iterm $inst]
+    }
+  }
+  foreach iterm [driven_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set found [chain_next [[$inst getFirstOutput] getNet]]
+      if {[llength $found]} {
+        return [list $iterm [lindex $found 1]]
+      }
+    }
+  }
+  return {}
+}
+
+proc distance {inst x y} {
+  lassign [place_of $inst] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+global_route -start_incremental
+
+# Window beside the AXI pins. Its centre follows the cones' leaves, held between the
+# READY pins, and it grows from the core's west edge until its fill covers the new
+# cells three times over: at twice, the router left shorts between the new cells' pins.
+set leaf_ys {}
+foreach leaf $eco_leaves {
+  lassign $leaf - kind name
+  if {$kind eq "register"} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend leaf_ys [lindex [place_of $inst] 1]
+    }
+  }
+}
+set pin_ys {}
+foreach item $eco_ports {
+  set box [[$block findBTerm [lindex $item 0]] getBBox]
+  lappend pin_ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set centre_y [expr {[tcl::mathop::+ {*}$leaf_ys] / [llength $leaf_ys]}]
+set centre_y [expr {max([tcl::mathfunc::min {*}$pin_ys], min([tcl::mathfunc::max {*}$pin_ys], $centre_y))}]
+
+set new_area 0.0
+foreach item [concat $eco_registers $eco_cells] {
+  set master [$db findMaster [lindex $item 1]]
+  set new_area [expr {$new_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set core [$block getCoreArea]
+set fill_masters $fill_cells
+proc fill_in {x0 y0 x1 y1} {
+  global block fill_masters
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[um [$box xMin]] >= $x0 && [um [$box xMax]] <= $x1 && [um [$box yMin]] >= $y0 && [um [$box yMax]] <= $y1} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set x0 [um [$core xMin]]
+set size 40.0
+while {1} {
+  set y0 [expr {$centre_y - $size / 2}]
+  set y1 [expr {$centre_y + $size / 2}]
+  set x1 [expr {$x0 + $size}]
+  set fill [fill_in $x0 $y0 $x1 $y1]
+  set fill_area 0.0
+  foreach inst $fill {
+    set master [$inst getMaster]
+    set fill_area [expr {$fill_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  if {$fill_area >= 3 * $new_area} {
+    break
+  }
+  set size [expr {$size + 10.0}]
+  if {$size > 400} {
+    error "no window up to 400 um holds three times the new cells' area ($new_area um2)"
+  }
+}
+puts [format "Window %.1f %.1f %.1f %.1f um: %d fill cells, %.0f um2 free for %.0f um2 of new cells" \
+  $x0 $y0 $x1 $y1 [llength $fill] $fill_area $new_area]
+set window [list $x0 $y0 $x1 $y1]
+set window_fill [llength $fill]
+foreach inst $fill {
+  odb::dbInst_destroy $inst
+}
+
+# New registers, as scan flops, and the ports that they take over from release 1.0's ANDs
+proc scan_twin {master_name} {
+  if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $master_name -> kind]} {
+    error "no scan twin for $master_name"
+  }
+  return sky130_fd_sc_hd__s$kind
+}
+
+set registers {}
+foreach item $eco_registers {
+  lassign $item name master pins
+  set inst [odb::dbInst_create $block [$db findMaster [scan_twin $master]] $name]
+  lappend added $inst
+  lappend registers $inst
+}
+
+proc port_driver {port} {
+  set net [$port getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[$port getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list $driver $net]
+  }
+}
+
+set dead_seeds {}
+foreach item $eco_ports {
+  lassign $item port_name register_name old_driver old_net
+  lassign [port_driver [$block findBTerm $port_name]] driver net
+  if {[[$driver getInst] getName] ne $old_driver || [$net getName] ne $old_net} {
+    error "$port_name: the database has [[$driver getInst] getName] on [$net getName], the netlist $old_driver on $old_net"
+  }
+  $driver disconnect
+  [[$block findInst $register_name] findITerm Q] connect $net
+  lappend dead_seeds [[$driver getInst] getName]
+  touch $net
+  puts "$port_name: [$net getName] taken from [[$driver getInst] getName] by $register_name"
+}
+
+# Leaves of the cones: register outputs, and input ports after their input buffers
+set net_of [dict create]
+foreach leaf $eco_leaves {
+  lassign $leaf net_name kind name pin
+  switch $kind {
+    register {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no register $name in the database"
+      }
+      set net [[$inst findITerm $pin] getNet]
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      set loads [driven_loads $net]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[is_buffer $buffer]} {
+          set net [[$buffer getFirstOutput] getNet]
+        }
+      }
+    }
+    default {
+      error "leaf $net_name of kind $kind"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "leaf $name/$pin is on no net"
+  }
+  dict set net_of $net_name $net
+  touch $net
+}
+
+# Gates of the cones, and their own nets
+foreach item $eco_cells {
+  lassign $item name master source pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend added $inst
+  foreach pin $pins {
+    lassign $pin pin_name net_name
+    if {![dict exists $net_of $net_name]} {
+      dict set net_of $net_name [odb::dbNet_create $block $net_name]
+    }
+    set net [dict get $net_of $net_name]
+    [$inst findITerm $pin_name] connect $net
+    touch $net
+  }
+}
+
+# Data and reset inputs of the new registers. The reset comes from the nearest
+# register on the same reset.
+foreach item $eco_registers inst $registers {
+  lassign $item name master pins
+  foreach pin $pins {
+    lassign $pin pin_name how partners
+    switch $how {
+      net {
+        [$inst findITerm $pin_name] connect [dict get $net_of $partners]
+        touch [dict get $net_of $partners]
+      }
+      like {
+        set ::partner_pin $pin_name
+        set ::partner_names $partners
+      }
+    }
+  }
+}
+
+# Registers that the change leaves without loads leave their scan chains
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  set scan_in [[$inst findITerm SCD] getNet]
+  set out [[$inst findITerm Q] getNet]
+  lassign [chain_next $out] link
+  if {$link eq ""} {
+    error "$name feeds no scan chain"
+  }
+  $link disconnect
+  $link connect $scan_in
+  foreach iterm [driven_loads $out] {
+    lappend dead_seeds [[$iterm getInst] getName]
+  }
+  touch $scan_in
+  touch $out
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set fanin [$iterm getNet]
+      if {$fanin ne "NULL" && [$iterm isInputSignal]} {
+        set driver [$fanin getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend dead_seeds [[$driver getInst] getName]
+        }
+      }
+    }
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+
+# Gates left without loads go, and then the gates that fed only them
+set queue $dead_seeds
+while {[llength $queue]} {
+  set name [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [is_register $inst]} {
+    continue
+  }
+  set outputs 0
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [driven_loads $net]] > 0 || [$net getBTermCount] > 0)} {
+        set used 1
+      }
+    }
+  }
+  if {$outputs == 0 || $used} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    touch $net
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend queue [[$driver getInst] getName]
+      }
+    }
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+puts "Removed [llength $removed] cells: [lsort $removed]"
+
+# Places: each new cell starts at the mean of its placed neighbours, held inside the
+# window, and the legalizer moves only new cells, into the window's free sites
+lassign $window x0 y0 x1 y1
+set margin 2.0
+foreach round {1 2 3} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && ($round > 1 || $neighbour ni $added)} {
+          lassign [place_of $neighbour] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+    } else {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    set x [expr {max($x0 + $margin, min($x1 - $margin - 5.0, $x))}]
+    set y [expr {max($y0 + $margin, min($y1 - $margin - $row_height, $y))}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Places of the start cells, which none may leave
+set places [dict create]
+foreach inst [$block getInsts] {
+  if {$inst ni $added} {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+}
+# A site each side of every new cell keeps room for its pins' wires
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    error "$name moved in legalization"
+  }
+}
+foreach inst $added {
+  lassign [place_of $inst] x y
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    error "[$inst getName] was placed at $x $y, outside the window"
+  }
+  touch [[$inst getFirstOutput] getNet]
+}
+
+# Clock: the nearest leaf of the always-on host tree, found from the controller's
+# branch net through the tree's buffers and inverters
+set leaf_nets {}
+set queue [list [$block findNet host_clk_on]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set sinks 0
+  foreach iterm [driven_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {__(clk)?(buf|inv|dly)} [[$inst getMaster] getName]]} {
+      lappend queue [[$inst getFirstOutput] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaf_nets $net
+  }
+}
+foreach inst $registers {
+  lassign [place_of $inst] x y
+  set best ""
+  foreach net $leaf_nets {
+    set driver [[$net getFirstOutput] getInst]
+    set d [distance $driver $x $y]
+    if {$best eq "" || $d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  touch $best
+  puts [format "%s: clock from %s, %.0f um away" [$inst getName] [$best getName] $best_distance]
+}
+
+# Reset from the nearest register on the same reset
+foreach inst $registers {
+  lassign [place_of $inst] x y
+  set best ""
+  foreach name $partner_names {
+    set partner [$block findInst $name]
+    set d [distance $partner $x $y]
+    if {$best eq "" || $d < $best_distance} {
+      set best $partner
+      set best_distance $d
+    }
+  }
+  set net [[$best findITerm $partner_pin] getNet]
+  [$inst findITerm $partner_pin] connect $net
+  touch $net
+}
+
+# Scan: the host chains, traced from their inputs; each new register goes into its own
+# chain after the flop that lengthens the chain least, and takes that flop's scan_en
+proc chain_of {port} {
+  set order {}
+  set net [$port getNet]
+  while {1} {
+    lassign [chain_next $net] link next
+    if {$link eq ""} {
+      error "chain of [$port getName] ends at [$net getName]"
+    }
+    if {[string match scan_out_* [$next getName]]} {
+      return $order
+    }
+    lappend order $next
+    set net [[$next findITerm Q] getNet]
+  }
+}
+
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in_host* [$bterm getName]]} {
+    lappend chains [list [$bterm getName] [chain_of $bterm]]
+  }
+}
+set used {}
+foreach inst $registers {
+  lassign [place_of $inst] x y
+  set best ""
+  foreach chain $chains {
+    lassign $chain port order
+    if {$port in $used} {
+      continue
+    }
+    foreach flop $order {
+      set d [distance $flop $x $y]
+      if {$best eq "" || $d < $best_distance} {
+        set best [list $port $flop]
+        set best_distance $d
+      }
+    }
+  }
+  lassign $best port flop
+  lappend used $port
+  set load [lindex [chain_next [[$flop findITerm Q] getNet]] 0]
+  $load disconnect
+  $load connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect [[$flop findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$flop findITerm SCE] getNet]
+  foreach pin {Q SCE} {
+    touch [[$flop findITerm $pin] getNet]
+  }
+  touch [[$inst findITerm Q] getNet]
+  puts [format "%s: chain %s after %s, %.0f um away" [$inst getName] $port [$flop getName] $best_distance]
+}
+
+set channel [open $report_dir/chains.txt w]
+foreach bterm [lsort [lmap bterm [$block getBTerms] {expr {[string match scan_in_* [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
+  set length [llength [chain_of [$block findBTerm $bterm]]]
+  puts $channel "$bterm $length"
+  puts "Chain $bterm: $length flops"
+}
+close $channel
+
+global_connect
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+      if {[$iterm isInputSignal]} {
+        error "input [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+}
+
+# Repair of what the change broke: the leaves' nets now run to the window, and the
+# new paths may miss setup or hold. Release 1.0 met every limit, so only these are
+# repaired. A repair cell lands where the fill under it is taken out.
+proc fill_under {x0 y0 x1 y1} {
+  global block fill_masters
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > $x0 && [um [$box xMin]] < $x1 && [um [$box yMax]] > $y0 && [um [$box yMin]] < $y1} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# One round: repair with every start cell kept as it is, fill taken out under each new or
+# resized cell, the new cells legalized with all others locked, and the nets whose pins
+# changed marked for routing
+proc repair_round {} {
+  global block added fill_masters places row_height touched
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before [net_pins $block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $added && [dict exists $places [$inst getName]] && [[$inst getMaster] getName] ni $fill_masters} {
+      lappend kept [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  unset_dont_touch [get_cells $kept]
+
+  set repaired {}
+  set spot_fill 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lappend repaired $inst
+    lassign [place_of $inst] x y
+    set width [um [[$inst getMaster] getWidth]]
+    foreach fill [fill_under [expr {$x - 3.0}] [expr {$y - $row_height}] [expr {$x + $width + 3.0}] [expr {$y + 2 * $row_height}]] {
+      odb::dbInst_destroy $fill
+      incr spot_fill
+    }
+  }
+  puts "Repair: [llength $repaired] cells added or resized, $spot_fill fill cells taken from under them"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $repaired && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      error "$name moved in legalization"
+    }
+  }
+  dict for {name items} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
+      dict set touched $name 1
+    }
+  }
+}
+
+# Routes of the marked nets, global then detailed, which ends the incremental session.
+# Where violations are left, their nets are routed again once.
+set rerouted [dict create]
+proc route_touched {title} {
+  global block touched rerouted report_dir
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted $name 1
+  }
+  puts "$title: [dict size $touched] nets to route"
+  set touched [dict create]
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set left [regexp -all -inline {srcs:[^\n]*} [read [open $report_dir/route_drc.rpt]]]
+  if {[llength $left] == 0} {
+    return
+  }
+  set nets {}
+  foreach line $left {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets $name
+    }
+  }
+  set nets [lsort -unique $nets]
+  puts "Routing again [llength $nets] nets of [llength $left] violations: $nets"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[regexp {violation type} [read [open $report_dir/route_drc.rpt]]]} {
+    error "detailed routing leaves violations, see $report_dir/route_drc.rpt"
+  }
+}
+
+repair_round
+puts "ECO: [llength $added] cells added, [llength $removed] removed, $window_fill fill cells taken from the window"
+route_touched "ECO"
+extract_corners $report_dir/round0
+report_corners "Routed"
+
+# Repair rounds on the extracted wires, until timing and the limits are met
+set max_rounds 3
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set limits [limit_violations]
+  puts [format "ECO round %d: setup %.3f, hold %.3f, %d slew and capacitance violations" $round $setup $hold $limits]
+  if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+    break
+  }
+  if {$round > 1 && $setup <= $last_setup + 0.001 && $hold <= $last_hold + 0.001 && $limits >= $last_limits} {
+    puts "ECO round [expr {$round - 1}] gained nothing; stopping"
+    break
+  }
+  set last_setup $setup
+  set last_hold $hold
+  set last_limits $limits
+  global_route -start_incremental
+  repair_round
+  route_touched "ECO round $round"
+  extract_corners $report_dir/round$round
+  report_corners "ECO round $round"
+}
+
+# Fill put back, and the supplies of the new cells
+filler_placement $fill_cells
+check_placement
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
+check_antennas -report_file $report_dir/antennas.txt
+
+write_stage ready_eco
+write_verilog $build_dir/ready_eco/$top.v
+extract_corners $report_dir
+report_corners "Final"
+puts "ECO: [dict size $rerouted] nets routed again"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.txt
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/setup.txt
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/hold.txt
+foreach item $eco_ports {
+  report_checks -path_delay max -to [get_ports [lindex $item 0]] -format end >> $report_dir/ready_ports.txt
+}
