@@ -5,23 +5,25 @@ source flow/common.tcl
 source flow/corners.tcl
 
 set corner $::env(HANDOFF_CORNER)
-set out_dir $build_dir/handoff/work/$corner
+set final_dir $build_dir/$::env(HANDOFF_FINAL)
+set handoff_dir $::env(HANDOFF_DIR)
+set out_dir $handoff_dir/work/$corner
 file mkdir $out_dir
 
 # Cell library and wires of each corner. The typical corner has no extraction of the
 # ECO's own, so its wires are extracted here with the nominal rules.
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner_views [dict create \
-  ss_100C_1v60 [list $slow_lib $build_dir/eco/slow.spef] \
+  ss_100C_1v60 [list $slow_lib $final_dir/slow.spef] \
   tt_025C_1v80 [list $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib ""] \
-  ff_n40C_1v95 [list $fast_lib $build_dir/eco/fast.spef]]
+  ff_n40C_1v95 [list $fast_lib $final_dir/fast.spef]]
 lassign [dict get $corner_views $corner] cell_lib spef
 
 set_thread_count $threads
 define_corners $corner
 read_liberty $cell_lib
 read_liberty $sram_lib
-read_db $build_dir/eco/$top.odb
+read_db $final_dir/$top.odb
 source $platform_dir/setRC.tcl
 
 if {$spef eq ""} {
@@ -34,7 +36,7 @@ read_spef $spef
 # Functional constraints without the input driving cell, which the timing model would
 # otherwise add to every arc from an input
 set model_sdc $out_dir/func_model.sdc
-set source_channel [open $build_dir/handoff/func.sdc]
+set source_channel [open $handoff_dir/func.sdc]
 set model_channel [open $model_sdc w]
 foreach line [split [read $source_channel] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {

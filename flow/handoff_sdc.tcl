@@ -6,14 +6,15 @@ source flow/corners.tcl
 
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_SDC)
+set final_dir $build_dir/$::env(HANDOFF_FINAL)
 
 set_thread_count $threads
 define_corners slow
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_db $build_dir/eco/$top.odb
+read_db $final_dir/$top.odb
 source $platform_dir/setRC.tcl
-read_spef $build_dir/eco/slow.spef
+read_spef $final_dir/slow.spef
 
 # Port delays count from the mean clock arrival of the port registers. The written file
 # names the register that stands at that mean as the reference pin, so it needs none of

@@ -90,17 +90,6 @@ reason = "the host and the fabric hold these inputs idle through test, and the r
 
 [[crossing]]
 scheme = "other"
-from = ["u_fab.u_replay.link_out_flit", "u_fab.u_config.fault", "u_host.u_slave.w_owed_more", "u_host.u_slave.w_owed_one",
-        "u_host.u_slave.w_ready_q", "u_host.u_slave.w_taken", "u_host.u_slave.r_main_valid", "u_host.u_slave.r_main",
-        "u_host.u_slave.b_main_valid", "u_host.u_slave.b_main", "u_host.u_slave.aw_ready_q", "u_host.u_slave.ar_ready_q",
-        "u_host.u_tracker.wr_valid", "u_host.u_tracker.rd_valid", "u_bridge.host_ready"]
-to = ["link_out_flit", "fault_link", "fault_shadow", "axi_awready", "axi_wready", "axi_bid", "axi_bresp", "axi_bvalid",
-      "axi_arready", "axi_rid", "axi_rdata", "axi_rresp", "axi_rlast", "axi_rvalid"]
-modes = ["shift"]
-reason = "these outputs follow the scan data in shift, and the host, the fabric and the safety manager ignore them through test"
-
-[[crossing]]
-scheme = "other"
 from = ["u_b_fifo.rd_code", "u_b_fifo.wr_seen", "u_r_fifo.rd_code", "u_r_fifo.wr_seen", "u_bridge.u_host_sync.g_bit[*].u_second",
         "u_bridge.host_req", "u_bridge.host_ack", "u_bridge.host_ready", "u_host.u_slave.*valid*", "u_host.u_slave.valid_seen",
         "u_host.u_slave.write_state", "u_host.u_tracker.r_busy", "u_host.u_tracker.rd_valid", "u_host.u_tracker.wr_valid",
