@@ -9,6 +9,12 @@ KIT ?= $(BUILD)/kit
 SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
+# The final layout that the own checks read: release 1.0's ECO stage, or FINAL=ready_eco
+# for release 1.1. Release 1.0's checks write beside its stages, the others in FINAL's folder.
+FINAL ?= eco
+FINAL_DIR = $(BUILD)/$(FINAL)
+CHECK_DIR = $(if $(filter eco,$(FINAL)),$(BUILD),$(FINAL_DIR))
+
 BACKEND_TOOL := laypnr
 BACKEND_RUN := $(BACKEND_TOOL) -exit
 BACKEND_THREADS ?= 8
@@ -27,10 +33,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
 ACTIVITY_SIM ?= poppy sim --threads 2 --build-threads 4
 KIT_VERILOG ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL ?= model/sram/$(SRAM).v
-ACTIVITY_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN))
-ACTIVITY_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN))
-IDLE_ACTIVITY ?= $(BUILD)/power/idle.vcd
-WORKLOAD_ACTIVITY ?= $(BUILD)/power/workload.vcd
+ACTIVITY_DESIGN ?= $(DESIGN)
+ACTIVITY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ACTIVITY_DESIGN))
+ACTIVITY_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(ACTIVITY_DESIGN))
+IDLE_ACTIVITY ?= $(CHECK_DIR)/power/idle.vcd
+WORKLOAD_ACTIVITY ?= $(CHECK_DIR)/power/workload.vcd
 ACTIVITY_SCOPE ?= $(ACTIVITY_TOP)/dut
 
 .PHONY: cts route eco gds routed-timing clock-check clock-check-bad scan-enable activity power-ratio power-ratio-bad \
@@ -63,67 +70,71 @@ $(eval $(call backend_inputs,route,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(BACK
 $(eval $(call backend_inputs,eco,$(BUILD)/route/$(TOP).odb flow/eco.tcl $(BACKEND_COMMON)))
 $(foreach stage,cts route eco,$(eval $(call backend_stage,$(stage))))
 
-# GDS of the final DEF with the cells' and SRAMs' layouts, and its picture
-$(BUILD)/gds/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds.py $(GDS_LIBRARIES)
+# GDS of a final DEF (STAGE_DIR/TOP.def) with the cells' and SRAMs' layouts, and its picture
+define gds_of
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds.py --def $(BUILD)/eco/$(TOP).def \
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds.py --def $(1)/$(TOP).def \
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LIBRARIES),--gds $(gds)) \
 	  --lyt $(PLATFORM_DIR)/sky130hd.lyt --lyp $(PLATFORM_DIR)/sky130hd.lyp --top $(TOP) \
-	  --out $@ --png $(BUILD)/gds/$(TOP).png > $(BUILD)/gds/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
+	  --out $@ --png $(@D)/$(TOP).png > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+endef
+
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds.py $(GDS_LIBRARIES)
+	$(call gds_of,$(BUILD)/eco)
 
 # Insertion and skew of every domain in every mode, on the final database
 CLOCK_CHECK = python3 scripts/clock_check.py --run "$(BACKEND_ENV) $(BACKEND_RUN)" \
-  --db $(BUILD)/eco/$(TOP).odb --spef-dir $(BUILD)/eco --modes func shift capture
+  --db $(FINAL_DIR)/$(TOP).odb --spef-dir $(FINAL_DIR) --modes func shift capture
 
-clock-check: $(BUILD)/eco/$(TOP).odb
-	$(CLOCK_CHECK) --out $(BUILD)/clock_check
+clock-check: $(FINAL_DIR)/$(TOP).odb
+	$(CLOCK_CHECK) --out $(CHECK_DIR)/clock_check
 
 # Latest arrival of scan_en at ss on the final layout, counted from the port
-$(BUILD)/scan_enable/arrivals.txt: $(BUILD)/eco/$(TOP).odb scripts/scan_enable.tcl scripts/final_views.tcl $(BACKEND_COMMON)
+$(CHECK_DIR)/scan_enable/arrivals.txt: $(FINAL_DIR)/$(TOP).odb scripts/scan_enable.tcl scripts/final_views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(@D)
-	DB=$(BUILD)/eco/$(TOP).odb SPEF=$(BUILD)/eco/slow.spef OUT=$@ $(BACKEND_ENV) $(BACKEND_RUN) scripts/scan_enable.tcl \
+	DB=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/slow.spef OUT=$@ $(BACKEND_ENV) $(BACKEND_RUN) scripts/scan_enable.tcl \
 	  > $(@D)/scan_enable.log 2>&1 || { tail -20 $(@D)/scan_enable.log; rm -f $@; exit 1; }
 	@cat $@
 
-scan-enable: $(BUILD)/scan_enable/arrivals.txt
+scan-enable: $(CHECK_DIR)/scan_enable/arrivals.txt
 
 # The check must fail on limits that the tree cannot meet
-clock-check-bad: $(BUILD)/eco/$(TOP).odb
-	@if $(CLOCK_CHECK) --limits tests/cases/clock_limits_tight.toml --out $(BUILD)/clock_check_bad; then \
+clock-check-bad: $(FINAL_DIR)/$(TOP).odb
+	@if $(CLOCK_CHECK) --limits tests/cases/clock_limits_tight.toml --out $(CHECK_DIR)/clock_check_bad; then \
 	  echo "clock check passed tight limits, but must fail"; exit 1; \
 	else echo "clock check fails on tight limits as it must"; fi
 
 # Setup and hold of every mode at both corners on the final layout's extracted wires
-routed-timing: $(BUILD)/eco/$(TOP).odb
+routed-timing: $(FINAL_DIR)/$(TOP).odb
 	@for mode in func shift capture; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner STAGE=eco $(BACKEND_ENV) $(BACKEND_RUN) flow/report.tcl \
-	    > $(BUILD)/eco/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/eco/timing_$${mode}_$$corner.log; exit 1; }; \
-	  head -1 $(BUILD)/eco/timing_$${mode}_$$corner.txt; done; done
+	  MODE=$$mode CORNER=$$corner STAGE=$(FINAL) $(BACKEND_ENV) $(BACKEND_RUN) flow/report.tcl \
+	    > $(FINAL_DIR)/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(FINAL_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	  head -1 $(FINAL_DIR)/timing_$${mode}_$$corner.txt; done; done
 
 # The bench's idle and workload runs on the final netlist, with the kit's cell models. A
 # run that ends is used whatever the bench's verdict, which the power report repeats.
-$(BUILD)/power/%.vcd: $(BUILD)/eco/$(TOP).odb $(ACTIVITY_BENCH)
+$(CHECK_DIR)/power/%.vcd: $(FINAL_DIR)/$(TOP).odb $(ACTIVITY_BENCH)
 	@mkdir -p $(@D)
 	$(ACTIVITY_SIM) -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
-	  $(SRAM_MODEL) $(BUILD)/eco/$(TOP).v $(ACTIVITY_BENCH) -nospecify +test=$* -vcd $@ --top $(ACTIVITY_TOP) \
-	  > $(BUILD)/power/$*.log 2>&1 || { tail -20 $(BUILD)/power/$*.log; rm -f $@; exit 1; }
-	@grep -q '^run $* ' $(BUILD)/power/$*.log || { tail -20 $(BUILD)/power/$*.log; rm -f $@; exit 1; }
-	@grep -E '^BENCH (PASS|FAIL)' $(BUILD)/power/$*.log
+	  $(SRAM_MODEL) $(FINAL_DIR)/$(TOP).v $(ACTIVITY_BENCH) -nospecify +test=$* -vcd $@ --top $(ACTIVITY_TOP) \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+	@grep -q '^run $* ' $(@D)/$*.log || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+	@grep -E '^BENCH (PASS|FAIL)' $(@D)/$*.log
 
 activity: $(IDLE_ACTIVITY) $(WORKLOAD_ACTIVITY)
 
 # Idle power over full-load power of the standard cells, at ss with extracted wires
 POWER_RATIO = python3 scripts/power_ratio.py --run "$(BACKEND_ENV) $(BACKEND_RUN)" \
-  --db $(BUILD)/eco/$(TOP).odb --spef $(BUILD)/eco/slow.spef --scope $(ACTIVITY_SCOPE)
+  --db $(FINAL_DIR)/$(TOP).odb --spef $(FINAL_DIR)/slow.spef --scope $(ACTIVITY_SCOPE)
 
-power-ratio: $(BUILD)/eco/$(TOP).odb
+power-ratio: $(FINAL_DIR)/$(TOP).odb
 	$(POWER_RATIO) --idle $(IDLE_ACTIVITY) --idle-log $(IDLE_ACTIVITY:.vcd=.log) \
-	  --workload $(WORKLOAD_ACTIVITY) --workload-log $(WORKLOAD_ACTIVITY:.vcd=.log) --out $(BUILD)/power/ratio
+	  --workload $(WORKLOAD_ACTIVITY) --workload-log $(WORKLOAD_ACTIVITY:.vcd=.log) --out $(CHECK_DIR)/power/ratio
 
 # The idle run given as the full load and the other way round must fail the check
-power-ratio-bad: $(BUILD)/eco/$(TOP).odb
+power-ratio-bad: $(FINAL_DIR)/$(TOP).odb
 	@if $(POWER_RATIO) --idle $(WORKLOAD_ACTIVITY) --idle-log $(WORKLOAD_ACTIVITY:.vcd=.log) \
-	    --workload $(IDLE_ACTIVITY) --workload-log $(IDLE_ACTIVITY:.vcd=.log) --out $(BUILD)/power/ratio_bad; then \
+	    --workload $(IDLE_ACTIVITY) --workload-log $(IDLE_ACTIVITY:.vcd=.log) --out $(CHECK_DIR)/power/ratio_bad; then \
 	  echo "power ratio passed swapped activity, but must fail"; exit 1; \
 	else echo "power ratio fails on swapped activity as it must"; fi

@@ -1,11 +1,15 @@
 # Hand-off views of the final layout: laypnr writes the LEF and one Liberty view per
 # corner, each in a session of its own, since a session with several corners loaded
-# gives every view the slow corner's clock-to-output
+# gives every view the slow corner's clock-to-output. Release 1.1's views, from the ECO's
+# layout, go to build/handoff; HANDOFF_FINAL=eco gives release 1.0's in build/handoff_1.0.
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF_FINAL ?= ready_eco
+HANDOFF := $(BUILD)/handoff$(if $(filter eco,$(HANDOFF_FINAL)),_1.0)
+HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_FINAL)
+HANDOFF_GDS := $(if $(filter eco,$(HANDOFF_FINAL)),$(BUILD)/gds,$(HANDOFF_LAYOUT)/gds)/$(TOP).gds
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
-HANDOFF_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(HANDOFF_THREADS) HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_MODES := func shift capture
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v \
@@ -19,14 +23,14 @@ handoff: $(HANDOFF_FILES)
 
 # Constraints of each mode, resolved on the final layout, so that they need no procedure
 # of the sign-off command
-$(HANDOFF)/%.sdc: $(BUILD)/eco/$(TOP).odb constraints/%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
+$(HANDOFF)/%.sdc: $(HANDOFF_LAYOUT)/$(TOP).odb constraints/%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/work
 	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_ENV) $(BACKEND_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/work/$*_sdc.log 2>&1 \
 	  || $(call show_failure,$(HANDOFF)/work/$*_sdc.log)
 	! grep -q '^ *source ' $@
 
 define handoff_corner
-$(HANDOFF)/work/$(1)/$(TOP)_$(1).lib: $(BUILD)/eco/$(TOP).odb $(HANDOFF)/func.sdc flow/handoff.tcl $(BACKEND_COMMON)
+$(HANDOFF)/work/$(1)/$(TOP)_$(1).lib: $(HANDOFF_LAYOUT)/$(TOP).odb $(HANDOFF)/func.sdc flow/handoff.tcl $(BACKEND_COMMON)
 	@mkdir -p $$(@D)
 	HANDOFF_CORNER=$(1) $(HANDOFF_ENV) $(BACKEND_RUN) flow/handoff.tcl > $$(@D)/handoff.log 2>&1 \
 	  || $$(call show_failure,$$(@D)/handoff.log)
@@ -41,26 +45,26 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/work/ss_100C_1v60/$(TOP)_ss_100C_1v60.lib
 	cp $(<D)/$(TOP).lef $@
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/gds/$(TOP).gds
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).v: $(BUILD)/eco/$(TOP).odb
+$(HANDOFF)/$(TOP).v: $(HANDOFF_LAYOUT)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/eco/$(TOP).v $@
+	cp $(HANDOFF_LAYOUT)/$(TOP).v $@
 
 # Wires of each corner: the ECO's slow and fast extraction, and the typical one that the
 # typical corner's session makes with the nominal rules
-$(HANDOFF)/$(TOP)_ss_100C_1v60.spef: $(BUILD)/eco/$(TOP).odb
+$(HANDOFF)/$(TOP)_ss_100C_1v60.spef: $(HANDOFF_LAYOUT)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/eco/slow.spef $@
+	cp $(HANDOFF_LAYOUT)/slow.spef $@
 
 $(HANDOFF)/$(TOP)_tt_025C_1v80.spef: $(HANDOFF)/work/tt_025C_1v80/$(TOP)_tt_025C_1v80.lib
 	cp $(<D)/tt_025C_1v80.spef $@
 
-$(HANDOFF)/$(TOP)_ff_n40C_1v95.spef: $(BUILD)/eco/$(TOP).odb
+$(HANDOFF)/$(TOP)_ff_n40C_1v95.spef: $(HANDOFF_LAYOUT)/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/eco/fast.spef $@
+	cp $(HANDOFF_LAYOUT)/fast.spef $@
 
 $(HANDOFF)/pin_order.cfg: constraints/pin_order.cfg
 	@mkdir -p $(@D)

@@ -5,6 +5,8 @@ SIM            ?= poppy sim
 SIM_OPTIONS    ?= --threads 2 --build-threads 4
 PYTHON         ?= python3
 CHECKS_BUILD   ?= build/pulse
+# Tests of release 1.1 come from the patched copy: TESTS=build/ready_eco/src/tests
+TESTS          ?= tests
 
 KIT_VERILOG    ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_MODELS     := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
@@ -42,7 +44,7 @@ pulse:
 	$(PYTHON) scripts/clock_probes.py $(if $(PULSE_NETLIST),--netlist $(PULSE_NETLIST) --cells $(SRAM_MODEL)) \
 	  -o $(CHECKS_BUILD)/pulse/pulse_probes.svh || { echo "PULSE CHECK FAIL"; exit 1; }
 	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(if $(PULSE_NETLIST),$(PULSE_NETLIST),$(RTL_FILES)) \
-	  tests/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse --top tb_pulse +seed=$(PULSE_SEED) \
+	  $(TESTS)/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse --top tb_pulse +seed=$(PULSE_SEED) \
 	  $(if $(PULSE_SETTLE),+enable_settle_ns=$(PULSE_SETTLE)) > $(CHECKS_BUILD)/pulse/pulse.log 2>&1 || true
 	@grep -v 'warning' $(CHECKS_BUILD)/pulse/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse/pulse.log,PULSE CHECK PASS)
@@ -53,7 +55,7 @@ pulse-bad:
 	$(PYTHON) scripts/clock_probes.py -o $(CHECKS_BUILD)/pulse_bad/pulse_probes.svh
 	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) \
 	  $(patsubst rtl/niu_occ.sv,$(CHECKS_BUILD)/pulse_bad/niu_occ.sv,$(RTL_FILES)) \
-	  tests/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse_bad --top tb_pulse > $(CHECKS_BUILD)/pulse_bad/pulse.log 2>&1 || true
+	  $(TESTS)/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse_bad --top tb_pulse > $(CHECKS_BUILD)/pulse_bad/pulse.log 2>&1 || true
 	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/pulse_bad/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse_bad/pulse.log,PULSE CHECK FAIL)
 	@echo "pulse check fails on $(OCC_BAD_PATCH), as it must"
@@ -61,7 +63,7 @@ pulse-bad:
 pulse-settle-bad:
 	@mkdir -p $(CHECKS_BUILD)/pulse_settle_bad
 	$(PYTHON) scripts/clock_probes.py -o $(CHECKS_BUILD)/pulse_settle_bad/pulse_probes.svh
-	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(RTL_FILES) tests/pulse/tb_pulse.sv \
+	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(TESTS)/pulse/tb_pulse.sv \
 	  -I $(CHECKS_BUILD)/pulse_settle_bad --top tb_pulse +enable_settle_ns=$(PULSE_SETTLE_BAD) \
 	  > $(CHECKS_BUILD)/pulse_settle_bad/pulse.log 2>&1 || true
 	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/pulse_settle_bad/pulse.log
