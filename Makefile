@@ -17,6 +17,14 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LEF)
 MODES := func shift capture flow
 
+# Release 1.1: READY outputs from flops, an ECO on release 1.0's final database. Its
+# RTL and test changes are one patch, applied to a copy of rtl/, tb/, tests/ and design.json.
+READY_PATCH := eco/axi_ready.patch
+READY_BUILD := $(BUILD)/ready_eco
+READY_SRC := $(READY_BUILD)/src
+READY_DESIGN := $(READY_SRC)/design.json
+BENCH_SOURCES := $(wildcard tb/*.sv)
+
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -57,6 +65,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/backend.mk
 include tools/handoff.mk
+include tools/ready_eco.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist
@@ -116,28 +125,21 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function units ci-flow test-checks test-check-floorplan equiv test-equiv early
+CI_STEPS := function ready-function units ci-flow test-checks test-check-floorplan equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
-# Release 1.1: READY outputs from flops, an ECO on release 1.0's final database. Its
-# RTL and bench changes are one patch, applied to a copy of rtl/, tb/ and design.json.
-READY_PATCH := eco/axi_ready.patch
-READY_BUILD := $(BUILD)/ready_eco
-READY_SRC := $(READY_BUILD)/src
-READY_DESIGN := $(READY_SRC)/design.json
-BENCH_SOURCES := $(wildcard tb/*.sv)
-
+# The patched copy of release 1.1
 .PHONY: ready-src
 ready-src: $(READY_DESIGN)
 
-$(eval $(call inputs_of,ready_eco/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) $(READY_PATCH)))
+$(eval $(call inputs_of,ready_eco/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) tests/pulse/tb_pulse.sv $(READY_PATCH)))
 
 $(READY_DESIGN): $(READY_BUILD)/copy/inputs.sha256
 	rm -rf $(READY_SRC)
 	mkdir -p $(READY_SRC)
-	cp -r rtl tb $(DESIGN) $(READY_SRC)/
+	cp -r rtl tb tests $(DESIGN) $(READY_SRC)/
 	patch -p1 -s -d $(READY_SRC) < $(READY_PATCH)
 	sed -i -e 's|"rtl/|"$(READY_SRC)/rtl/|' -e 's|"tb/|"$(READY_SRC)/tb/|' $@
 	@! grep -E '"(rtl|tb)/' $@
@@ -168,20 +170,57 @@ SIGNOFF_OWN := clock-check activity power-ratio pulse-netlist xcheck-netlist sca
 .PHONY: signoff pulse-netlist xcheck-netlist scan-netlist
 
 # The netlist's pulse check takes the layout's own settling time of scan_en
-pulse-netlist: $(BUILD)/eco/$(TOP).odb $(BUILD)/scan_enable/arrivals.txt
-	settle=$$(awk '$$1 == "scan" && $$2 == "flops" {print $$6}' $(BUILD)/scan_enable/arrivals.txt); \
+pulse-netlist: $(FINAL_DIR)/$(TOP).odb $(CHECK_DIR)/scan_enable/arrivals.txt
+	settle=$$(awk '$$1 == "scan" && $$2 == "flops" {print $$6}' $(CHECK_DIR)/scan_enable/arrivals.txt); \
 	  test -n "$$settle" || { echo "no arrival of scan_en at the scan flops"; echo "PULSE CHECK FAIL"; exit 1; }; \
-	  $(MAKE) pulse PULSE_NETLIST=$(BUILD)/eco/$(TOP).v PULSE_SETTLE=$$settle
+	  $(MAKE) pulse PULSE_NETLIST=$(FINAL_DIR)/$(TOP).v PULSE_SETTLE=$$settle CHECKS_BUILD=$(CHECK_DIR)/pulse
 
-xcheck-netlist: $(BUILD)/eco/$(TOP).odb
-	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/eco/$(TOP).v
+xcheck-netlist: $(FINAL_DIR)/$(TOP).odb
+	$(MAKE) xcheck XCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS_BUILD=$(CHECK_DIR)/pulse
 
-scan-netlist: $(BUILD)/eco/$(TOP).odb
-	$(MAKE) scan SCAN_NETLIST=$(BUILD)/eco/$(TOP).v
+scan-netlist: $(FINAL_DIR)/$(TOP).odb
+	$(MAKE) scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS_BUILD=$(CHECK_DIR)/pulse
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# Release 1.1's own checks: the READY outputs from flops on its netlist (and not on
+# release 1.0's), their budget slack against release 1.0's, and the lockstep comparison
+READY_CONFIG := signoff/lonavala_niu_eco.toml
+READY_OWN := ready-registers ready-registers-bad ready-slack
+READY_ENV = FINAL=ready_eco TESTS=$(READY_SRC)/tests ACTIVITY_DESIGN=$(READY_DESIGN)
+PORT_REGISTERS = python3 scripts/port_registers.py --top $(TOP) --cells model/sram/$(SRAM).v --ports 'axi_*'
+
+.PHONY: ready-registers ready-registers-bad ready-slack ready-function
+
+ready-registers: $(READY_BUILD)/$(TOP).odb
+	$(PORT_REGISTERS) $(READY_BUILD)/$(TOP).v | tee $(READY_BUILD)/port_registers.txt | grep -v '^pass'
+
+ready-registers-bad: $(BUILD)/eco/$(TOP).odb
+	@if $(PORT_REGISTERS) $(BUILD)/eco/$(TOP).v > $(READY_BUILD)/port_registers_1.0.txt; then \
+	  echo "release 1.0's netlist passes, but its READY outputs come from gates"; exit 1; \
+	else grep '^FAIL' $(READY_BUILD)/port_registers_1.0.txt; echo "fails on release 1.0's netlist, as it must"; fi
+
+$(READY_BUILD)/slack_%.txt: scripts/ready_slack.tcl scripts/final_views.tcl $(BACKEND_COMMON) FORCE
+	DB=$(BUILD)/$*/$(TOP).odb SPEF=$(BUILD)/$*/slow.spef OUT=$@ $(BACKEND_ENV) $(BACKEND_RUN) scripts/ready_slack.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+
+# Each READY output's worst setup slack at ss, in func and capture, no worse than release 1.0's
+ready-slack: $(READY_BUILD)/slack_eco.txt $(READY_BUILD)/slack_ready_eco.txt
+	@for release in eco ready_eco; do \
+	  awk '{print $$1"/"$$2, $$3}' $(READY_BUILD)/slack_$$release.txt | sort > $(READY_BUILD)/slack_$$release.sorted; done
+	@join $(READY_BUILD)/slack_eco.sorted $(READY_BUILD)/slack_ready_eco.sorted | awk 'BEGIN {print "mode/port release-1.0 release-1.1 (ns)"} \
+	    {print; n++; if ($$3 < $$2) bad++} END {if (n != 6) {print "FAIL " n " of 6 paths"; exit 1} \
+	    if (bad) {print "FAIL " bad " outputs lose slack"; exit 1} print "READY SLACK PASS"}'
+
+# Lock, design and bench of the ECO's configuration, on the patched copy
+ready-function: $(READY_DESIGN)
+	signoff run $(READY_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ready_function
+
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
+# then the ECO on its final database and release 1.1's sign-off and own checks.
 SIGNOFF_ARGS ?=
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; status=$$?; \
-	  scripts/run_steps.sh $(SIGNOFF_OWN) || status=1; exit $$status
+	  scripts/run_steps.sh $(SIGNOFF_OWN) || status=1; \
+	  $(MAKE) --no-print-directory ready-gds || exit 1; \
+	  signoff run $(READY_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ready || status=1; \
+	  $(READY_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(READY_OWN) || status=1; exit $$status
