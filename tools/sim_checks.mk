@@ -1,4 +1,5 @@
-# Simulator runs of the pulse check, the scan shift simulation and the four-state reset check.
+# Simulator runs of the pulse check, the scan shift simulation, the four-state reset check and the lockstep
+# comparison of the two releases.
 # Included by the Makefile, or run alone from the checkout: make -f tools/sim_checks.mk pulse
 
 SIM            ?= poppy sim
@@ -123,3 +124,95 @@ xcheck-bad:
 	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/xcheck_bad/xcheck.log
 	@$(call verdict,$(CHECKS_BUILD)/xcheck_bad/xcheck.log,XCHECK FAIL)
 	@echo "four-state check fails on $(XCHECK_BAD_PATCH), as it must"
+
+# Lockstep comparison of release 1.0 and release 1.1 (functional mode only: scan_mode stays 0, and the gating
+# bench's capture run is left out). Both copies run in one simulation under a wrapper named lonavala_niu, and
+# every output port is compared continuously. Runs: every run of the top-level bench in release 1.1's design.json,
+# the gating bench's idle and reset runs, and the four-state check, from unknown and from random start states.
+# Needs release 1.1's copy (make ready-src), so it runs from the Makefile: make lockstep
+LOCKSTEP_BUILD       ?= $(or $(BUILD),build)/lockstep
+LOCKSTEP_DESIGN      ?= $(or $(BUILD),build)/ready_eco/src/design.json
+LOCKSTEP_SRC         := $(dir $(LOCKSTEP_DESIGN))
+LOCKSTEP_SIM_OPTIONS ?= --threads 1 --build-threads 4
+LOCKSTEP_TIMEOUT     ?= 900
+LOCKSTEP_SEEDS       ?= 1 2 3
+LOCKSTEP_LATE_PATCH  := tests/cases/eco_ready_late.patch
+LOCKSTEP_KIT         := -DFUNCTIONAL -DUNIT_DELAY=\#1 -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+LOCKSTEP_COMMON      := $(SRAM_MODEL) rtl/niu_pkg.sv tests/lockstep/lockstep_port.sv tests/lockstep/frozen_clock_gate.sv
+LOCKSTEP_MODEL       := model/niu_ref_pkg.sv model/niu_ref_fabric.sv model/niu_ref_axi_master.sv
+LOCKSTEP_RENAME      := $(PYTHON) tests/lockstep/rename_modules.py --keep niu_pkg.sv
+
+lockstep_field = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join($(1)))' $(LOCKSTEP_DESIGN)
+
+$(LOCKSTEP_BUILD)/frozen/files.f: $(RTL_FILES) tests/lockstep/rename_modules.py
+	$(LOCKSTEP_RENAME) --prefix frozen_ --cell sky130_fd_sc_hd__dlclkp_1 --out $(@D) --list $@ $(RTL_FILES)
+
+$(LOCKSTEP_BUILD)/patched/files.f: $(LOCKSTEP_DESIGN) tests/lockstep/rename_modules.py
+	cmp rtl/niu_pkg.sv $(LOCKSTEP_SRC)rtl/niu_pkg.sv
+	rm -rf $(@D)
+	$(LOCKSTEP_RENAME) --prefix patched_ --out $(@D) --list $@ $$($(call lockstep_field,d["files"]))
+
+# The late copy is release 1.1's renamed copy with the deliberate test bug on top
+$(LOCKSTEP_BUILD)/late/files.f: $(LOCKSTEP_BUILD)/patched/files.f $(LOCKSTEP_LATE_PATCH)
+	rm -rf $(@D)
+	cp -r $(LOCKSTEP_BUILD)/patched $(@D)
+	patch -p2 -s -d $(@D) < $(LOCKSTEP_LATE_PATCH)
+	sed 's|/patched/|/late/|' $< > $@
+
+# lockstep_runs COPY_LIST LOG_FOLDER: every run against the given release 1.1 copy; a run passes when the simulator
+# exits 0, the bench's own last verdict is PASS and the comparison's is LOCKSTEP PASS
+define lockstep_runs
+	@mkdir -p $(2)
+	@rm -f $(2)/failed
+	@run() { \
+	  name=$$1; top=$$2; bench=$$3; shift 3; \
+	  start=$$(date +%s.%N); \
+	  timeout $(LOCKSTEP_TIMEOUT) $(SIM) $(LOCKSTEP_SIM_OPTIONS) $(LOCKSTEP_KIT) $(LOCKSTEP_COMMON) \
+	    $$(cat $(LOCKSTEP_BUILD)/frozen/files.f $(1)) tests/lockstep/lonavala_niu.sv $$bench --top $$top "$$@" \
+	    > $(2)/$$name.log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  bench_verdict=$$(grep -E '^(BENCH|XCHECK) (PASS|FAIL)$$' $(2)/$$name.log | tail -n 1); \
+	  lockstep_verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL)' $(2)/$$name.log | tail -n 1 | cut -d: -f1); \
+	  printf '%-28s exit %-3s %-13s %-14s %6.1f s\n' $$name $$status "$${bench_verdict:-no verdict}" \
+	    "$${lockstep_verdict:-no comparison}" $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -ne 0 ] || [ "$${bench_verdict#* }" != PASS ] || [ "$$lockstep_verdict" != "LOCKSTEP PASS" ]; then \
+	    echo $$name >> $(2)/failed; \
+	    grep -E '^LOCKSTEP DIFFERENCE|^ERROR|^FAIL|error' $(2)/$$name.log | grep -v warning | head -n 8 | sed 's/^/    /'; \
+	  fi; \
+	}; \
+	begin=$$(date +%s.%N); \
+	bench_files="$$($(call lockstep_field,d["bench"]["files"]) | tr '\n' ' ')"; \
+	$(call lockstep_field,d["bench"]["plusargs"]) | while read -r args; do \
+	  run $$(echo "$$args" | sed -e 's/+test=//' -e 's/+//g' -e 's/ /_/g' -e 's/=/-/g') tb_lonavala_niu "-y model +libext+.sv $$bench_files" \
+	    $$args +period_ns=12.0; \
+	done; \
+	for test in idle resets; do \
+	  run gating_$$test tb_lonavala_niu_gating "$(LOCKSTEP_MODEL) $(LOCKSTEP_SRC)tb/tb_lonavala_niu_gating.sv" \
+	    +test=$$test +period_ns=12.0; \
+	done; \
+	run xcheck tb_xcheck tests/xcheck/tb_xcheck.sv; \
+	run xcheck_payload tb_xcheck tests/xcheck/tb_xcheck.sv +x_payload; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  run xcheck_random_$$seed tb_xcheck tests/xcheck/tb_xcheck.sv --two-state=random:$$seed \
+	    --two-state-module lonavala_niu --two-state-no-assert +reset_edges=2; \
+	done; \
+	printf 'total %0.1f s\n' $$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	if [ -s $(2)/failed ]; then echo "LOCKSTEP FAIL: $$(tr '\n' ' ' < $(2)/failed)"; exit 1; fi; \
+	echo "LOCKSTEP PASS"
+endef
+
+.PHONY: lockstep lockstep-late test-lockstep
+
+lockstep: $(LOCKSTEP_BUILD)/frozen/files.f $(LOCKSTEP_BUILD)/patched/files.f
+	$(call lockstep_runs,$(LOCKSTEP_BUILD)/patched/files.f,$(LOCKSTEP_BUILD)/runs)
+
+# Must fail: a READY substitute one cycle late
+lockstep-late: $(LOCKSTEP_BUILD)/frozen/files.f $(LOCKSTEP_BUILD)/late/files.f
+	$(call lockstep_runs,$(LOCKSTEP_BUILD)/late/files.f,$(LOCKSTEP_BUILD)/late_runs)
+
+test-lockstep:
+	@if $(MAKE) --no-print-directory lockstep-late; then echo "lockstep-late passed, but must fail"; exit 1; fi
+	@grep -h '^LOCKSTEP DIFFERENCE' $(LOCKSTEP_BUILD)/late_runs/*.log | head -n 5
+	@grep -qs '^LOCKSTEP DIFFERENCE' $(LOCKSTEP_BUILD)/late_runs/*.log \
+	  || { echo "lockstep-late failed without a reported difference"; exit 1; }
+	@echo "lockstep comparison fails on $(LOCKSTEP_LATE_PATCH), as it must"
