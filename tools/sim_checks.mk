@@ -216,3 +216,25 @@ test-lockstep:
 	@grep -qs '^LOCKSTEP DIFFERENCE' $(LOCKSTEP_BUILD)/late_runs/*.log \
 	  || { echo "lockstep-late failed without a reported difference"; exit 1; }
 	@echo "lockstep comparison fails on $(LOCKSTEP_LATE_PATCH), as it must"
+
+# The bench's READY-fall run must fail on release 1.1 with READY held one cycle past what the slices accept
+READY_FALL_BAD_PATCH := tests/cases/eco_ready_fall_lost.patch
+READY_FALL_BAD       := $(LOCKSTEP_BUILD)/ready_fall_bad
+
+.PHONY: test-ready-fall
+
+test-ready-fall: $(LOCKSTEP_DESIGN)
+	rm -rf $(READY_FALL_BAD)
+	mkdir -p $(READY_FALL_BAD)
+	cp -r $(LOCKSTEP_SRC)rtl $(READY_FALL_BAD)/
+	patch -p1 -s -d $(READY_FALL_BAD) < $(READY_FALL_BAD_PATCH)
+	$(SIM) $(LOCKSTEP_SIM_OPTIONS) $(LOCKSTEP_KIT) -y model +libext+.sv $(SRAM_MODEL) \
+	  $$($(call lockstep_field,d["files"]) | sed 's|^$(LOCKSTEP_SRC)rtl/|$(READY_FALL_BAD)/rtl/|') \
+	  $$($(call lockstep_field,d["bench"]["files"])) --top tb_lonavala_niu +test=ready_fall +period_ns=12.0 \
+	  > $(READY_FALL_BAD)/ready_fall.log 2>&1 < /dev/null || true
+	@grep -E '^ERROR' $(READY_FALL_BAD)/ready_fall.log | head -n 3
+	@grep -qE '^ERROR.*READY-fall case' $(READY_FALL_BAD)/ready_fall.log \
+	  || { echo "the READY-fall run did not run its cases"; exit 1; }
+	@grep -E '^BENCH (PASS|FAIL)$$' $(READY_FALL_BAD)/ready_fall.log | tail -n 1 | grep -qx 'BENCH FAIL' \
+	  || { echo "the READY-fall run passed on $(READY_FALL_BAD_PATCH), but must fail"; exit 1; }
+	@echo "READY-fall run fails on $(READY_FALL_BAD_PATCH), as it must"
