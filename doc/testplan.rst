@@ -401,6 +401,55 @@ Earlier survivors of the top-level testbench, and the steps that catch them:
      - root gate testbench, resets: a fabric reset while ``fab_clk`` is stopped must clear ``fault_shadow``
      - Caught (resets, and fab_reset since the last change of the AXI slave)
 
+Release 1.1
+-----------
+
+Release 1.1 drives AWREADY, WREADY and ARREADY from flops that load the next value of release 1.0's AND, so the
+ports must not change in any cycle. Two checks hold it to that.
+
+Lockstep comparison
+~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` builds copies of both releases with every module renamed (``frozen_`` for release 1.0,
+``patched_`` for release 1.1, sharing ``niu_pkg``) and puts them under a wrapper named ``lonavala_niu``, which
+the benches instantiate unchanged. Release 1.1 drives the ports, and release 1.0 runs beside it on the same
+inputs. Every output port is compared continuously: a difference fails when it lasts past the time step in which it
+appears, since the two copies settle through delta cycles in a different order. The run fails on any difference,
+naming the port, its start, its length and both values, and also when the bench fails, when the simulator exits
+with an error, or when the run ends without its verdicts.
+
+The runs are functional only (``scan_mode`` 0):
+
+- every run of this bench that release 1.1's ``design.json`` lists, seeds included;
+- the root gate testbench's ``idle`` and ``resets`` runs (its ``capture`` run is in test mode);
+- the four-state check from unknown flops, with payloads at 0 and unknown, and from three random start states.
+
+From a random start state the two copies draw different values, which the resets clear at the first edges of their
+clocks. Those runs compare from the second rising edge of both ``host_clk`` and ``fab_clk``, and fail if either
+reset has been released by then. Release 1.0's clock gate cells are a renamed copy of the kit's, so that the root
+gate testbench's probes count release 1.1 alone.
+
+``make test-lockstep`` runs the same comparison on release 1.1 with ``tests/cases/eco_ready_late.patch`` on top,
+in which WREADY's flop loads the beats-owed flags' current values, a cycle late. It passes only when that
+comparison fails with a reported difference.
+
+READY-fall run
+~~~~~~~~~~~~~~
+
+Release 1.1's bench adds the ``ready_fall`` run. One transfer waits on AW, on W in the middle of a 16-beat burst, or
+on AR, and a fabric reset of 4 ``fab_clk`` cycles is asserted at five phases of ``host_clk`` while the transfer's
+VALID rises at seven steps from about two cycles before the reset to four after it (35 cases a channel). A monitor
+records the last ``host_clk`` edge at which each READY was still high after the reset asserted, and whether a
+handshake took place there. The run fails unless each channel's handshake lands on that edge at least once. Each
+case must then complete: a transfer accepted after the reset asserted, and a write whose beats were still arriving,
+with SLVERR, a transfer accepted once READY is back without it. The access offered at the reset's release must be
+taken in the first READY cycle, and nothing may be left outstanding.
+
+``make test-ready-fall`` shows the run failing on ``tests/cases/eco_ready_fall_lost.patch``, where READY stays high
+one cycle after the slices stop accepting. A READY that stays high one cycle longer while the slices still accept
+is not a failure: the interface document allows a transfer in the few cycles before READY falls, and the stale
+marking answers it with SLVERR.
+
 Deviations
 ----------
 
