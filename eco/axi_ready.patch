@@ -1,3 +1,14 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-24 15:54:30.450783445 +0000
++++ b/design.json	2026-12-24 15:54:30.457572259 +0000
+@@ -74,6 +74,7 @@
+       "+test=host_reset",
+       "+test=fab_reset",
+       "+test=both_resets",
++      "+test=ready_fall",
+       "+test=config",
+       "+test=wake",
+       "+test=pause",
 diff -ruN a/rtl/lonavala_niu.sv b/rtl/lonavala_niu.sv
 --- a/rtl/lonavala_niu.sv	2026-12-24 15:15:15.671638114 +0000
 +++ b/rtl/lonavala_niu.sv	2026-12-24 15:15:44.734655656 +0000
@@ -357,6 +368,167 @@ diff -ruN a/rtl/niu_reset_bridge.sv b/rtl/niu_reset_bridge.sv
    assign host_clear     = (host_req & fab_ack_seen) | host_ack;
    assign host_fab_reset = host_ack;
    assign host_busy      = !host_quiet | !host_ready;
+diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
+--- a/tb/tb_lonavala_niu.sv	2026-12-24 15:54:30.443735447 +0000
++++ b/tb/tb_lonavala_niu.sv	2026-12-24 15:54:30.457948884 +0000
+@@ -185,6 +185,31 @@
+       end
+     end
+ 
++  // READY of AW, W and AR at each host_clk edge from a fabric reset's assertion until it falls: the last edge at
++  // which it was high, and whether a handshake took place there
++  bit         fall_watch;
++  bit         fall_done [3];
++  real        fall_last_edge [3];
++  bit         fall_last_handshake [3];
++  int         fall_last_beat;
++  niu_ref_txn fall_last_write;
++
++  always @(posedge host_clk)
++    if (fall_watch)
++      for (int c = 0; c < 3; c++)
++        if (!fall_done[c]) begin
++          if ((c == 0 ? axi_awready : (c == 1 ? axi_wready : axi_arready)) === 1'b1) begin
++            fall_last_edge[c] = $realtime;
++            fall_last_handshake[c] = (c == 0 ? axi_awvalid : (c == 1 ? axi_wvalid : axi_arvalid)) === 1'b1;
++            if (c == 1) begin
++              fall_last_beat = host.w_beat;
++              fall_last_write = host.w_current;
++            end
++          end else begin
++            fall_done[c] = 1'b1;
++          end
++        end
++
+   always @(negedge fab_clk)
+     if (armed && fab_rst_n === 1'b0 && $realtime - fab_reset_time > fab_period && link_out_flit !== '0)
+       fail($sformatf("link_out_flit is not idle during the fabric reset: %h", link_out_flit));
+@@ -1681,6 +1706,117 @@
+     end
+   endtask
+ 
++  // READY falling after a fabric reset. One transfer waits on AW, on W in mid-burst or on AR, and the reset is
++  // asserted at a swept phase of host_clk while the transfer's VALID rises from about two cycles before it to four
++  // after it, so that some handshakes land in the last cycle in which READY is still high. A transfer accepted
++  // after the reset asserted, and a write whose beats were still arriving, must end with SLVERR, and one accepted
++  // once READY is back must not.
++  task automatic run_ready_fall();
++    string      names [3];
++    int         landed [3];
++    int         failed_by_reset [3];
++    real        phases [5];
++    niu_ref_txn t;
++    real        anchor;
++    real        reset_at;
++    int         trial;
++    bit         last_cycle;
++
++    names = '{"AW", "W", "AR"};
++    phases = '{0.05, 0.3, 0.55, 0.8, 0.97};
++    landed = '{0, 0, 0};
++    failed_by_reset = '{0, 0, 0};
++    trial = 0;
++    for (int c = 0; c < 3; c++)
++      for (int m = 0; m < 7; m++)
++        foreach (phases[p]) begin
++          drain(6000, "before a READY-fall case");
++
++          // the waiting transfer; the write of the W cases stops before one of its middle beats
++          if (c == 0) begin
++            t = make_write(4'(trial % 16), node_addr(6, 'h100 * trial), 8'd1, 3'd3, 2'd1, 0);
++          end else if (c == 1) begin
++            t = make_write(4'(trial % 16), node_addr(6, 'h100 * trial), 8'd15, 3'd3, 2'd1, 0);
++            t.pause_after = 1 + trial % 14;
++            t.pause_ns = 1.0e6;
++            issue(t);
++            while (!(host.w_current == t && host.w_beat == t.pause_after && axi_wvalid === 1'b0))
++              @(negedge host_clk);
++            host_cycles(4);
++          end else begin
++            t = make_read(4'(trial % 16), node_addr(7, 'h100 * trial), 8'd3, 3'd3, 2'd1);
++          end
++
++          @(posedge host_clk);
++          anchor = $realtime;
++          reset_at = anchor + (2.0 + phases[p]) * host_period;
++          fork
++            begin
++              #(reset_at - $realtime);
++              fall_done = '{0, 0, 0};
++              fall_last_edge = '{-1.0, -1.0, -1.0};
++              fall_last_handshake = '{0, 0, 0};
++              fall_last_write = null;
++              fall_watch = 1'b1;
++              pulse_fab_reset(4.0 * fab_period);
++            end
++            begin
++              // VALID rises at the falling edge after the m-th rising edge from the anchor
++              repeat (m) @(posedge host_clk);
++              if (c == 1)
++                host.w_pause_until = $realtime;
++              else
++                issue(t);
++            end
++          join
++          access_after_reset(trial % 16, 4'((trial + 8) % 16));
++          fall_watch = 1'b0;
++          drain(6000, $sformatf("READY-fall case %s, VALID %0d cycles after the anchor, phase %0.2f", names[c], m,
++                                phases[p]));
++
++          if (!fall_done[c])
++            fail($sformatf("%s READY did not fall after the fabric reset at %0.3f ns", names[c], reset_at));
++          if (t.done_time < anchor)
++            fail($sformatf("%s case at %0.3f ns: the transfer never completed", names[c], reset_at));
++          if (c == 1) begin
++            last_cycle = fall_last_handshake[1] && fall_last_write == t && fall_last_beat > 0 &&
++                         fall_last_beat < t.len;
++            if (t.w_last_time > reset_at) begin
++              failed_by_reset[1]++;
++              if (!t.error_seen)
++                fail($sformatf("write whose beats were still arriving at the fabric reset (%0.3f ns) did not end with SLVERR",
++                               reset_at));
++            end
++          end else begin
++            last_cycle = fall_last_handshake[c] && t.accept_time > fall_last_edge[c] - 0.01 &&
++                         t.accept_time < fall_last_edge[c] + 0.01;
++            if (t.accept_time > reset_at && t.accept_time < fall_last_edge[c] + 0.01) begin
++              failed_by_reset[c]++;
++              if (!t.error_seen)
++                fail($sformatf("%s accepted at %0.3f ns, after the fabric reset at %0.3f ns, did not end with SLVERR",
++                               names[c], t.accept_time, reset_at));
++            end
++            if (t.accept_time > fall_last_edge[c] + 0.01 && t.error_seen)
++              fail($sformatf("%s accepted at %0.3f ns, once READY was back after the fabric reset, ended with SLVERR",
++                             names[c], t.accept_time));
++          end
++          if (last_cycle && fall_last_edge[c] > reset_at) begin
++            landed[c]++;
++            note($sformatf("%s handshake in the last READY cycle at %0.3f ns, fabric reset at %0.3f ns", names[c],
++                           fall_last_edge[c], reset_at));
++          end
++          trial++;
++        end
++
++    $display("handshakes in the last READY cycle after a fabric reset: AW %0d, W in mid-burst %0d, AR %0d of %0d cases each",
++             landed[0], landed[1], landed[2], 7 * $size(phases));
++    $display("transfers failed by the reset with SLVERR: AW %0d, W %0d, AR %0d", failed_by_reset[0],
++             failed_by_reset[1], failed_by_reset[2]);
++    foreach (landed[c])
++      if (landed[c] == 0)
++        fail($sformatf("no %s handshake landed in the last cycle in which READY was high", names[c]));
++  endtask
++
+   // configuration registers, counters, safety self-test
+ 
+   task automatic clear_counters();
+@@ -2221,6 +2357,7 @@
+       "host_reset":   run_host_reset();
+       "fab_reset":    run_fab_reset();
+       "both_resets":  run_both_resets();
++      "ready_fall":   run_ready_fall();
+       "config":       run_config();
+       "wake":         run_wake();
+       "pause":        run_pause();
 diff -ruN a/tests/pulse/tb_pulse.sv b/tests/pulse/tb_pulse.sv
 --- a/tests/pulse/tb_pulse.sv	2026-12-24 15:28:37.326170072 +0000
 +++ b/tests/pulse/tb_pulse.sv	2026-12-24 15:28:37.334938984 +0000
