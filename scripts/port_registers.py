@@ -45,7 +45,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--cells", action="append", default=[], help="Verilog of macros")
-    parser.add_argument("--ports", nargs="+", required=True, help="patterns of output port names")
+    parser.add_argument("--ports", action="append", required=True, help="pattern of output port names")
     arguments = parser.parse_args()
 
     netlist = netlist_graph.load(arguments.netlist, arguments.top, arguments.cells)
