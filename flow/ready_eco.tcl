@@ -600,7 +600,8 @@ proc repair_round {} {
     }
   }
   set_dont_touch [get_cells $kept]
-  repair_design
+  # Margins, since the sign-off extraction gave a few per cent more slew than ours
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   unset_dont_touch [get_cells $kept]

@@ -24,6 +24,24 @@ to = ["link_out_flit", "fault_link", "fault_shadow", "axi_awready", "axi_wready"
 modes = ["shift"]
 reason = "these outputs follow the scan data in shift, and the host, the fabric and the safety manager ignore them through test"
 
+# The READY flops' copy of the host root gate's enable. These controller registers sit in
+# front of the mux, which the search takes as another clock. The scan side of the mux is held
+# cleared while scan_mode or scan_en is low, so in func and capture both ends run on the same
+# host_clk edges and the paths are timed as ordinary paths of that clock.
+[[crossing]]
+scheme = "other"
+from = ["u_host_occ.fast_sel", "u_host_occ.u_fast_sync.g_bit[*].u_second", "u_host_occ.window"]
+to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.w_ready_out", "u_host.u_slave.ar_ready_out"]
+modes = ["func", "capture"]
+reason = "controller registers into the READY flops, which the always-on branch clocks on the same host_clk edges while the scan side of the mux is held cleared"
+
+[[crossing]]
+scheme = "other"
+from = ["u_host_occ.fast_sel", "u_host_occ.u_fast_sync.g_bit[*].u_second", "u_host_occ.window"]
+to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.w_ready_out", "u_host.u_slave.ar_ready_out"]
+modes = ["shift"]
+reason = "in shift the READY flops take their chains' data while scan_en is 1, so nothing that these paths carry is captured"
+
 # Root gate checks, on the patched copy
 [[extra_bench]]
 top = "tb_lonavala_niu_gating"
@@ -31,16 +49,18 @@ files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_m
          "$build/ready_eco/src/tb/tb_lonavala_niu_gating.sv"]
 plusargs = ["+test=idle", "+test=resets", "+test=capture"]
 
-# Release 1.0's final layout is the start. The ECO adds the READY flops, their cones and the
-# repair buffers of the cones' leaf nets (eco_*, and the repair's own names), and removes the
-# gates and the two W credit flags that the change leaves without loads. Fill is taken out of
-# the window beside the AXI pins, where the new cells go, and from under each repair buffer,
-# and put back after routing.
+# Release 1.0's final layout is the start. The ECO removes the gates that drove the READY
+# outputs (_6177_, _6189_, _6193_), the W credit decode and its buffers (_6192_, rebuffer3576,
+# rebuffer9954, u_host/u_slave/_4450_ to _4453_) and the two W credit flags that it leaves
+# without loads. The check counts neither the new cells nor the fill, which the ECO takes out
+# of the window beside the AXI pins and from under each repair buffer and puts back after routing.
 [frozen]
 start = "$build/eco/lonavala_niu.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["eco_*", "FILLER_*"]
-reason = "eco_* are the new cells; FILLER_* is the fill taken out of the window beside the AXI pins and from under the repair buffers, and put back after routing"
+except = ["_6177_", "_6189_", "_6193_", "_6192_", "rebuffer3576", "rebuffer9954", "u_host/u_slave/_4450_",
+          "u_host/u_slave/_4451_", "u_host/u_slave/_4452_", "u_host/u_slave/_4453_",
+          "u_host/u_slave/w_owed_more$_DFF_PN0_", "u_host/u_slave/w_owed_one$_DFF_PN0_"]
+reason = "gates and flops that the READY change leaves without loads, removed by the ECO: the three ANDs that drove axi_awready, axi_arready and axi_wready, the W credit decode with its buffers, and the flags w_owed_one and w_owed_more, whose next value the W READY flop now takes"
 
 # No start cell moves
 [[goal]]
