@@ -125,7 +125,8 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function units ci-flow test-checks test-check-floorplan equiv test-equiv early
+CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall units ci-flow test-checks test-check-floorplan \
+  equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -182,16 +183,18 @@ scan-netlist: $(FINAL_DIR)/$(TOP).odb
 	$(MAKE) scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS_BUILD=$(CHECK_DIR)/pulse
 
 # Release 1.1's own checks: the READY outputs from flops on its netlist (and not on
-# release 1.0's), their budget slack against release 1.0's, and the lockstep comparison
+# release 1.0's), their budget slack against release 1.0's, the lockstep comparison of the
+# two releases' RTL and the bench's READY-fall run on a bad copy
 READY_CONFIG := signoff/lonavala_niu_eco.toml
-READY_OWN := ready-registers ready-registers-bad ready-slack
+READY_OWN := ready-registers ready-registers-bad ready-slack ready-slack-bad lockstep test-lockstep test-ready-fall
 READY_ENV = FINAL=ready_eco TESTS=$(READY_SRC)/tests ACTIVITY_DESIGN=$(READY_DESIGN)
 PORT_REGISTERS = python3 scripts/port_registers.py --top $(TOP) --cells model/sram/$(SRAM).v --ports 'axi_*'
 
 .PHONY: ready-registers ready-registers-bad ready-slack ready-function
 
 ready-registers: $(READY_BUILD)/$(TOP).odb
-	$(PORT_REGISTERS) $(READY_BUILD)/$(TOP).v | tee $(READY_BUILD)/port_registers.txt | grep -v '^pass'
+	$(PORT_REGISTERS) $(READY_BUILD)/$(TOP).v > $(READY_BUILD)/port_registers.txt; status=$$?; \
+	  grep -v '^pass' $(READY_BUILD)/port_registers.txt; exit $$status
 
 ready-registers-bad: $(BUILD)/eco/$(TOP).odb
 	@if $(PORT_REGISTERS) $(BUILD)/eco/$(TOP).v > $(READY_BUILD)/port_registers_1.0.txt; then \
@@ -199,16 +202,33 @@ ready-registers-bad: $(BUILD)/eco/$(TOP).odb
 	else grep '^FAIL' $(READY_BUILD)/port_registers_1.0.txt; echo "fails on release 1.0's netlist, as it must"; fi
 
 $(READY_BUILD)/slack_%.txt: scripts/ready_slack.tcl scripts/final_views.tcl $(BACKEND_COMMON) FORCE
-	DB=$(BUILD)/$*/$(TOP).odb SPEF=$(BUILD)/$*/slow.spef OUT=$@ $(BACKEND_ENV) $(BACKEND_RUN) scripts/ready_slack.tcl \
-	  > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+	@rm -f $@
+	for mode in func capture; do \
+	  MODE=$$mode DB=$(BUILD)/$*/$(TOP).odb SPEF=$(BUILD)/$*/slow.spef OUT=$(@:.txt=_$$mode.txt) $(BACKEND_ENV) \
+	    $(BACKEND_RUN) scripts/ready_slack.tcl > $(@:.txt=_$$mode.log) 2>&1 || { tail -20 $(@:.txt=_$$mode.log); exit 1; }; \
+	  cat $(@:.txt=_$$mode.txt) >> $@; done
 
-# Each READY output's worst setup slack at ss, in func and capture, no worse than release 1.0's
-ready-slack: $(READY_BUILD)/slack_eco.txt $(READY_BUILD)/slack_ready_eco.txt
-	@for release in eco ready_eco; do \
+# Each READY output's worst setup slack at ss, in func and capture, no worse than release
+# 1.0's; the comparison the other way round must fail
+define compare_slack
+	@for release in $(1) $(2); do \
 	  awk '{print $$1"/"$$2, $$3}' $(READY_BUILD)/slack_$$release.txt | sort > $(READY_BUILD)/slack_$$release.sorted; done
-	@join $(READY_BUILD)/slack_eco.sorted $(READY_BUILD)/slack_ready_eco.sorted | awk 'BEGIN {print "mode/port release-1.0 release-1.1 (ns)"} \
+	@join $(READY_BUILD)/slack_$(1).sorted $(READY_BUILD)/slack_$(2).sorted | awk 'BEGIN {print "mode/port $(1) $(2) (ns)"} \
 	    {print; n++; if ($$3 < $$2) bad++} END {if (n != 6) {print "FAIL " n " of 6 paths"; exit 1} \
 	    if (bad) {print "FAIL " bad " outputs lose slack"; exit 1} print "READY SLACK PASS"}'
+endef
+
+ready-slack: $(READY_BUILD)/slack_eco.txt $(READY_BUILD)/slack_ready_eco.txt
+	$(call compare_slack,eco,ready_eco)
+
+ready-slack-bad: $(READY_BUILD)/slack_eco.txt $(READY_BUILD)/slack_ready_eco.txt
+	@if $(MAKE) --no-print-directory compare-slack-reversed; then \
+	  echo "release 1.0 against release 1.1 passes, but its READY slack is smaller"; exit 1; \
+	else echo "fails with the releases swapped, as it must"; fi
+
+.PHONY: compare-slack-reversed ready-slack-bad
+compare-slack-reversed:
+	$(call compare_slack,ready_eco,eco)
 
 # Lock, design and bench of the ECO's configuration, on the patched copy
 ready-function: $(READY_DESIGN)
