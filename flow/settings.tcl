@@ -94,10 +94,11 @@ set place_density 0.60
 set routing_layers met1-met5
 set clock_routing_layers met3-met5
 
-# Clock trees: the builder aims at this slew (ns) on register and SRAM clock pins at
-# the slow corner and keeps skew within this bound, also through later repair. The
-# sign-off limit of 150 ps holds at the typical corner, where our trees show about two
-# thirds of the slow corner's slew.
+# Clock trees: the builder holds the slew (ns) on register and SRAM clock pins at the
+# slow corner under this limit, aiming lower by itself (163 ps, from the library), and
+# keeps skew within this bound, also through later repair. The sign-off limit of 150 ps
+# holds at the typical corner, where our trees show about two thirds of the slow corner's
+# slew.
 set clock_sink_slew 0.22
 set clock_tree_skew 0.3
 # Leaves drive at most this many pins within this span (um). With the builder's own
