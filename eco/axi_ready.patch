@@ -1,14 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json	2026-12-24 15:54:30.450783445 +0000
-+++ b/design.json	2026-12-24 15:54:30.457572259 +0000
-@@ -74,6 +74,7 @@
++++ b/design.json	2026-12-24 16:22:08.896583276 +0000
+@@ -72,7 +72,7 @@
+       "+test=link_errors",
+       "+test=multi_source",
        "+test=host_reset",
-       "+test=fab_reset",
+-      "+test=fab_reset",
++      "+test=fab_reset +ready_fall",
        "+test=both_resets",
-+      "+test=ready_fall",
        "+test=config",
        "+test=wake",
-       "+test=pause",
 diff -ruN a/rtl/lonavala_niu.sv b/rtl/lonavala_niu.sv
 --- a/rtl/lonavala_niu.sv	2026-12-24 15:15:15.671638114 +0000
 +++ b/rtl/lonavala_niu.sv	2026-12-24 15:15:44.734655656 +0000
@@ -370,7 +371,7 @@ diff -ruN a/rtl/niu_reset_bridge.sv b/rtl/niu_reset_bridge.sv
    assign host_busy      = !host_quiet | !host_ready;
 diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 --- a/tb/tb_lonavala_niu.sv	2026-12-24 15:54:30.443735447 +0000
-+++ b/tb/tb_lonavala_niu.sv	2026-12-24 15:54:30.457948884 +0000
++++ b/tb/tb_lonavala_niu.sv	2026-12-24 16:22:08.895899415 +0000
 @@ -185,6 +185,31 @@
        end
      end
@@ -521,9 +522,19 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    // configuration registers, counters, safety self-test
  
    task automatic clear_counters();
-@@ -2221,6 +2357,7 @@
+@@ -2219,8 +2355,16 @@
+       "link_errors":  run_link_errors();
+       "multi_source": run_multi_source();
        "host_reset":   run_host_reset();
-       "fab_reset":    run_fab_reset();
+-      "fab_reset":    run_fab_reset();
++      // the design description allows 12 runs, so the READY-fall cases also follow the fabric reset run
++      "fab_reset": begin
++        run_fab_reset();
++        if ($test$plusargs("ready_fall")) begin
++          drain(40000, "fabric reset run");
++          run_ready_fall();
++        end
++      end
        "both_resets":  run_both_resets();
 +      "ready_fall":   run_ready_fall();
        "config":       run_config();

@@ -24,21 +24,21 @@ to = ["link_out_flit", "fault_link", "fault_shadow", "axi_awready", "axi_wready"
 modes = ["shift"]
 reason = "these outputs follow the scan data in shift, and the host, the fabric and the safety manager ignore them through test"
 
-# The READY flops' copy of the host root gate's enable. These controller registers sit in
+# The AW and AR READY flops' copy of the host root gate's enable, for the table-full flags. These controller registers sit in
 # front of the mux, which the search takes as another clock. The scan side of the mux is held
 # cleared while scan_mode or scan_en is low, so in func and capture both ends run on the same
 # host_clk edges and the paths are timed as ordinary paths of that clock.
 [[crossing]]
 scheme = "other"
 from = ["u_host_occ.fast_sel", "u_host_occ.u_fast_sync.g_bit[*].u_second", "u_host_occ.window"]
-to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.w_ready_out", "u_host.u_slave.ar_ready_out"]
+to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.ar_ready_out"]
 modes = ["func", "capture"]
 reason = "controller registers into the READY flops, which the always-on branch clocks on the same host_clk edges while the scan side of the mux is held cleared"
 
 [[crossing]]
 scheme = "other"
 from = ["u_host_occ.fast_sel", "u_host_occ.u_fast_sync.g_bit[*].u_second", "u_host_occ.window"]
-to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.w_ready_out", "u_host.u_slave.ar_ready_out"]
+to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.ar_ready_out"]
 modes = ["shift"]
 reason = "in shift the READY flops take their chains' data while scan_en is 1, so nothing that these paths carry is captured"
 
@@ -66,3 +66,11 @@ reason = "gates and flops that the READY change leaves without loads, removed by
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The ECO itself changes the pins of about 740 nets: the cones' 597 nets and 141 leaf nets,
+# the three ports' nets, the clock, reset, scan and scan_en nets of the new flops, and the
+# repair's. The router moves some neighbours to fit them (about 70 on the ECO as built);
+# the bound leaves a quarter over the ECO's own count for that.
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
