@@ -138,7 +138,11 @@ LOCKSTEP_SRC         := $(dir $(LOCKSTEP_DESIGN))
 LOCKSTEP_SIM_OPTIONS ?= --threads 1 --build-threads 4
 LOCKSTEP_TIMEOUT     ?= 900
 LOCKSTEP_SEEDS       ?= 1 2 3
-LOCKSTEP_LATE_PATCH  := tests/cases/eco_ready_late.patch
+# Deliberate test bugs that the comparison must find: a READY substitute a cycle late, and the
+# rebuilt root gate enable without its wake term (a survivor of the sign-off mutant run)
+LOCKSTEP_LATE_PATCHES := tests/cases/eco_ready_late.patch tests/cases/eco_gate_no_wake.patch
+LOCKSTEP_LATE_PATCH  ?= $(firstword $(LOCKSTEP_LATE_PATCHES))
+LOCKSTEP_LATE        ?= $(LOCKSTEP_BUILD)/$(basename $(notdir $(LOCKSTEP_LATE_PATCH)))
 LOCKSTEP_KIT         := -DFUNCTIONAL -DUNIT_DELAY=\#1 -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 LOCKSTEP_COMMON      := $(SRAM_MODEL) rtl/niu_pkg.sv tests/lockstep/lockstep_port.sv tests/lockstep/frozen_clock_gate.sv
 LOCKSTEP_MODEL       := model/niu_ref_pkg.sv model/niu_ref_fabric.sv model/niu_ref_axi_master.sv
@@ -155,11 +159,11 @@ $(LOCKSTEP_BUILD)/patched/files.f: $(LOCKSTEP_DESIGN) tests/lockstep/rename_modu
 	$(LOCKSTEP_RENAME) --prefix patched_ --out $(@D) --list $@ $$($(call lockstep_field,d["files"]))
 
 # The late copy is release 1.1's renamed copy with the deliberate test bug on top
-$(LOCKSTEP_BUILD)/late/files.f: $(LOCKSTEP_BUILD)/patched/files.f $(LOCKSTEP_LATE_PATCH)
+$(LOCKSTEP_LATE)/files.f: $(LOCKSTEP_BUILD)/patched/files.f $(LOCKSTEP_LATE_PATCH)
 	rm -rf $(@D)
 	cp -r $(LOCKSTEP_BUILD)/patched $(@D)
 	patch -p2 -s -d $(@D) < $(LOCKSTEP_LATE_PATCH)
-	sed 's|/patched/|/late/|' $< > $@
+	sed 's|/patched/|/$(notdir $(LOCKSTEP_LATE))/|' $< > $@
 
 # lockstep_runs COPY_LIST LOG_FOLDER: every run against the given release 1.1 copy; a run passes when the simulator
 # exits 0, the bench's own last verdict is PASS and the comparison's is LOCKSTEP PASS
@@ -208,16 +212,20 @@ endef
 lockstep: $(LOCKSTEP_BUILD)/frozen/files.f $(LOCKSTEP_BUILD)/patched/files.f
 	$(call lockstep_runs,$(LOCKSTEP_BUILD)/patched/files.f,$(LOCKSTEP_BUILD)/runs)
 
-# Must fail: a READY substitute one cycle late
-lockstep-late: $(LOCKSTEP_BUILD)/frozen/files.f $(LOCKSTEP_BUILD)/late/files.f
-	$(call lockstep_runs,$(LOCKSTEP_BUILD)/late/files.f,$(LOCKSTEP_BUILD)/late_runs)
+# Must fail: release 1.1 with one deliberate test bug (LOCKSTEP_LATE_PATCH)
+lockstep-late: $(LOCKSTEP_BUILD)/frozen/files.f $(LOCKSTEP_LATE)/files.f
+	$(call lockstep_runs,$(LOCKSTEP_LATE)/files.f,$(LOCKSTEP_LATE)_runs)
 
 test-lockstep:
-	@if $(MAKE) --no-print-directory lockstep-late; then echo "lockstep-late passed, but must fail"; exit 1; fi
-	@grep -h '^LOCKSTEP DIFFERENCE' $(LOCKSTEP_BUILD)/late_runs/*.log | head -n 5
-	@grep -qs '^LOCKSTEP DIFFERENCE' $(LOCKSTEP_BUILD)/late_runs/*.log \
-	  || { echo "lockstep-late failed without a reported difference"; exit 1; }
-	@echo "lockstep comparison fails on $(LOCKSTEP_LATE_PATCH), as it must"
+	@for patch in $(LOCKSTEP_LATE_PATCHES); do \
+	  late=$(LOCKSTEP_BUILD)/$$(basename $$patch .patch); \
+	  if $(MAKE) --no-print-directory lockstep-late LOCKSTEP_LATE_PATCH=$$patch; then \
+	    echo "lockstep-late passed on $$patch, but must fail"; exit 1; fi; \
+	  grep -h '^LOCKSTEP DIFFERENCE' $${late}_runs/*.log | head -n 3; \
+	  grep -qs '^LOCKSTEP DIFFERENCE' $${late}_runs/*.log \
+	    || { echo "lockstep-late failed on $$patch without a reported difference"; exit 1; }; \
+	  echo "lockstep comparison fails on $$patch, as it must"; \
+	done
 
 # The bench's READY-fall run must fail on release 1.1 with READY held one cycle past what the slices accept
 READY_FALL_BAD_PATCH := tests/cases/eco_ready_fall_lost.patch
