@@ -11,6 +11,8 @@ Ports
 -----
 
 Every functional input is registered in the block before use and every functional output comes from a register.
+From release 1.1 this also holds for ``axi_awready``, ``axi_wready`` and ``axi_arready``, which each come from a
+register of their own. Their values are the same as release 1.0's in every cycle, resets included.
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +157,18 @@ handshake has finished.
      - 4 cycles of each clock, in any overlap
      - As a fabric reset, with the host side starting empty.
 
-While a reset or the handshake is in progress, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0,
-``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat already offered before a fabric reset stays offered
-until taken, as AXI requires), and ``link_out_flit`` is idle from the first ``fab_clk`` edge after ``fab_rst_n`` falls
-until the reset ends. A transfer accepted in the few cycles
-before READY falls is completed, with SLVERR if the fabric was reset. The handshake takes at most about 10 cycles of each
-clock, plus the time to finish a write packet in progress: up to 19 fabric cycles, or longer if a replay holds that packet
-(up to 513 cycles for each replay). Without a replay in progress, READY is 1 again at the latest 64 ``host_clk`` cycles
-after the later reset is released. ``scan_mode`` must be 0 in functional operation, and both domains must be reset after
-it returns to 0.
+While a reset or the handshake is in progress, ``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat
+already offered before a fabric reset stays offered until taken, as AXI requires), and ``link_out_flit`` is idle from
+the first ``fab_clk`` edge after ``fab_rst_n`` falls until the reset ends. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` fall as ``host_rst_n`` falls. After ``fab_rst_n`` falls they can still be 1 at the first three rising
+edges of ``host_clk``, or the first four when ``fab_rst_n`` falls less than about 1 ns before a ``host_clk`` edge, and
+from the next edge on they are 0 until the handshake has finished. A transfer accepted at one of these edges is
+completed with SLVERR, and so is the write of a W beat accepted there.
+
+The handshake takes at most about 10 cycles of each clock, plus the time to finish a write packet in progress: up to
+19 fabric cycles, or longer if a replay holds that packet (up to 513 cycles for each replay). Without a replay in
+progress, READY is 1 again at the latest 64 ``host_clk`` cycles after the later reset is released. ``scan_mode`` must
+be 0 in functional operation, and both domains must be reset after it returns to 0.
 
 AXI4 slave
 ----------
