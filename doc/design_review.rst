@@ -163,3 +163,58 @@ Second review
        give its latest arrival at ss against each gap of the controller sequence, and the pulse check fails if a
        controller passes an edge sooner after a change of ``scan_en`` than that arrival.
      - sign-off slack in shift, ``make scan-enable``, pulse check (run record Scan enable timed in shift)
+
+Release 1.1
+-----------
+
+The change of release 1.1 (the AXI READY outputs from registers) was reviewed the same way, by a reviewer who had no
+part in it, through ordinary operation, resets, gating, scan and the budgets. The output budget, the chain limit and
+the host reset gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A READY flop that loads a term's current value instead of its next one keeps READY high a cycle too long. In
+       back-to-back 16-beat writes the beats-owed term falls at the edge that takes beat 16, so WREADY stays 1 and the
+       next burst's first beat is written over a W FIFO entry that has not been read. A table-full flag a cycle late
+       admits one AW more than the table holds.
+     - high
+     - Every term is taken at its exact next value. The table-full flags are on the gated branch, so theirs is
+       ``gate open ? D : Q``, with the gate's enable rebuilt from the controller's registers rather than taken from
+       the enable net.
+     - ``make lockstep`` (no difference at any output in any run) and ``make test-lockstep`` (fails on a WREADY flop
+       fed by the current flags). The gate term is argued only: in functional mode the gate stays open 8 cycles after
+       any activity, so no allocation or free meets a closed gate, and the comparison also passes with the term at 1.
+   * - E2
+     - The next value of a synchronized term comes from a synchronizer's first stage. After a fabric reset between two
+       host edges, a flop that matches release 1.0 cycle for cycle would load a first stage, which can be metastable,
+       and drive both the port and the slice's handshake from it.
+     - high
+     - Does not arise. The domain's ``ready`` is a register one stage behind the synchronizer outputs, so its next
+       value is formed from those outputs and local registers. READY falls at the same host edge as in release 1.0
+       after either reset, and the interface states that edge.
+     - ``test=ready_fall`` (a handshake on AW, on W in mid-burst and on AR at the last edge with READY high, each
+       completed with SLVERR), ``make test-ready-fall``, and the lockstep comparison over the reset runs
+   * - E3
+     - The final database is filled, so with every other cell locked the new cells find no legal site near the AXI
+       pins.
+     - medium
+     - Fill (fillers and decaps, never taps) is taken out of a window beside the west-edge AXI pins, the new cells
+       are legalized into it with every other cell locked, and fill goes back after routing. Repair buffers land
+       outside the window, and the fill under each of them is taken out as well.
+     - ECO run (the script stops if a start cell moves or a new cell lands outside the window); sign-off frozen
+       check with no start cell moved
+   * - E4
+     - The six host chains hold 869 flops each, and three new flops on one chain would make it 872.
+     - low
+     - One new flop goes into each of three host chains. The longest chain becomes 870, and the controller sequence
+       states it.
+     - scan shift simulation through all 14 chains of release 1.1's netlist; pulse check, whose first session shifts
+       870 cycles
