@@ -294,8 +294,8 @@ other domain learns of it through ``niu_reset_bridge``. The reset side raises a 
 it once it can apply the flush, and each side holds its FIFO pointers at zero only while the other side is known
 to ignore them. This avoids the failure in which a reset in one domain clears a FIFO half asynchronously and the
 other domain reads mixed beats or a multi-bit Gray jump. READY falls from the host side's synchronized view of both
-resets and of the handshake, and a transfer accepted in the few cycles before it falls is completed, with SLVERR if
-the fabric side was reset.
+resets and of the handshake. A transfer accepted after a fabric reset has asserted but before READY falls is completed
+with SLVERR.
 
 A host reset alone flushes the host-to-fabric FIFOs, and the fabric side drops the answers to all transactions
 accepted before it. The fabric side applies the flush only between packets, so a write packet on the link is finished
@@ -646,3 +646,140 @@ Burst checks answered locally
 16 outstanding per channel
     The host side holds at most 16 reads and 16 writes. This sizes the outstanding table, and with the reservation
     above it keeps at most 272 receive-buffer words reserved.
+
+Release 1.1: READY outputs from registers
+-----------------------------------------
+
+Release 1.0 drives ``axi_awready``, ``axi_wready`` and ``axi_arready`` from an AND of registers, which breaks the rule
+that every port is registered at the boundary. Chip integration budgets the AXI boundary from a flop's clock-to-output
+alone, so release 1.1 drives each of the three from one flop on the always-on host branch, through buffers only, and
+changes nothing else. It is a functional ECO on release 1.0's final database. ``rtl/`` stays frozen, and
+``make signoff`` still rebuilds release 1.0 from it before the ECO runs.
+
+Design
+~~~~~~
+
+The flops are ``aw_ready_out``, ``w_ready_out`` and ``ar_ready_out`` in ``niu_axi_slave``. Like ``aw_ready_q`` they
+are cleared asynchronously by the host reset, so READY still falls as the reset asserts. Each loads the value that
+release 1.0's AND will have after the edge, so the port is the same as release 1.0's in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Term of the AND
+     - Register in release 1.0
+     - Next value loaded by the flop
+   * - Slice ready flag
+     - ``aw_ready_q``, ``w_ready_q``, ``ar_ready_q``
+     - ``load | (ready_q & !accept)``
+   * - Domain ready
+     - ``host_ready`` in ``niu_reset_bridge``
+     - ``host_ready_next = host_quiet & host_quiet_last``
+   * - Table not full (AW, AR)
+     - ``wr_table_full``, ``rd_table_full``, the AND of the table's valid bits
+     - the AND of the valid bits after the edge, each ``gate open ? D : Q``
+   * - Beats owed (W)
+     - ``w_owed_more | (w_owed_one & !w_taken)``
+     - ``(w_credit_next > 1) | (w_credit_next == 1 & !w_accept)``
+
+Two of these need care. The table's valid bits are on the gated branch, which passes the next edge only while the
+root gate is open, so their next value is ``D`` only when the gate opens. We rebuild the gate's enable from the
+controller's registers (``host_gate_open = fast_sel & ((!fast_scan_mode & wake) | window)``, with ``fast_sel``,
+``fast_scan_mode`` and ``window`` brought out of ``niu_occ``) instead of tapping the enable net, which is the host
+domain's tightest path. The term changes nothing in practice. In capture both branches of the controller take the same
+pulses, and in functional mode the gate stays open 8 cycles after any activity, so no entry is allocated or freed
+behind a closed gate. It is kept so that the flop's equation is the register's next state in every state.
+
+The other is the domain's ``ready``. Its next value must never come from inside a synchronizer, where a first stage
+can be metastable. Here ``host_ready`` is a register one stage behind the synchronizer outputs (``fab_req_seen``,
+``fab_ack_seen``), so ``host_ready_next`` is formed from those outputs and local registers, and no first stage is read.
+READY therefore falls at the same host edge as in release 1.0 after either reset. For example, a fabric reset between
+host edges h0 and h1 reaches the synchronizer's output at h2, and ``host_ready`` and the new flops both fall at h3.
+
+The W flags ``w_owed_one`` and ``w_owed_more`` are left without loads and are removed.
+
+How the ECO is done
+~~~~~~~~~~~~~~~~~~~
+
+The RTL and bench changes are one patch, ``eco/axi_ready.patch``, which make applies to a copy of ``rtl/``, ``tb/``,
+``tests/`` and ``design.json`` in ``build/ready_eco/src``. The copy is synthesized with release 1.0's settings.
+``scripts/eco_cones.py`` pairs the registers of that netlist with those of release 1.0's final netlist by name and
+writes the fan-in cone of each new register down to registers, ports and constants. It fails if any other register
+sees a different cone, which would mean the change reaches further than the copied cones.
+
+``flow/ready_eco.tcl`` then works on release 1.0's final database:
+
+#. Fill (fillers and decaps, never taps) is taken out of a window beside the west-edge AXI pins.
+#. The 3 flops, as scan flops, and the 447 gates of their cones are added by name. Each READY port's net is handed
+   from its AND to its flop.
+#. The 12 cells left without loads are removed: the three ANDs, the W credit decode with its gates and buffers, and
+   the two W flags.
+#. The new cells are legalized into the window with every other cell locked. The script stops if a start cell moves
+   or a new cell lands outside the window.
+#. Each new flop takes its clock from the nearest leaf of the always-on host tree (``clknet_leaf_6`` and
+   ``clknet_leaf_9`` of ``host_clk_on``), its reset from the nearest register on the same reset, and a place in its
+   own host scan chain after the flop nearest to it.
+#. Only what the change breaks is repaired (slew and capacitance with 10% margins, then setup and hold), with every
+   start cell kept as it is. The repair adds or resizes about 108 buffers in three rounds, some outside the window,
+   and the fill under each is taken out too.
+#. The changed nets are routed incrementally (735 nets), then fill goes back, and extraction and GDS follow.
+
+The window starts as a 40 um square at the core's west edge, centred on the cones' leaves and held between the
+READY pins, and grows in 10 um steps until its fill covers the new cells' area three times over. With twice the
+area, the router left shorts between the new cells' pins. The new cells take 2,541 um², so the window needs
+7,623 um² of fill, and a 100 um square is the first that holds it (9,261 um² in 1,112 fill cells). It lies at x 18.9
+to 118.9 um and y 1,311.7 to 1,411.7 um.
+
+The two removed W flags were both in the first host chain, and each of the three host chains that took a new flop
+grew by one. The host chains hold 868, 870, 870, 869, 869 and 869 flops, so the longest grows from 869 to 870, and
+the fabric chains are unchanged.
+
+Checks
+~~~~~~
+
+The ECO has its own sign-off configuration with the locked limits, the same modes and corners, and a ``[frozen]``
+table started from release 1.0's final database. It keeps the pins, pin order, outline and placement, lists the 12
+removed cells with their reason, and sets the goal that no start cell moves. The project's own checks run on release
+1.1's netlist as on release 1.0's (clock, power ratio, pulse, four-state, scan shift through all 14 chains). Four
+more hold the ECO to its purpose. They are described in the test plan, section Release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it shows
+   * - ``make lockstep``
+     - Release 1.0 and 1.1 side by side, all 16 output ports equal in every run of the bench, the root gate bench's
+       functional runs and the four-state runs. ``make test-lockstep`` fails as it must on a copy whose WREADY loads
+       a term a cycle late.
+   * - ``test=ready_fall``
+     - A handshake on AW, on W in mid-burst and on AR in the last cycle with READY high after a fabric reset, each
+       completed with SLVERR. ``make test-ready-fall`` fails as it must on a READY held a cycle past the slices.
+   * - ``make ready-registers``
+     - Every AXI output comes from a flop through buffers (inverter pairs allowed). ``make ready-registers-bad`` fails
+       as it must on release 1.0's netlist, on exactly the three READY ports.
+   * - ``make ready-slack``
+     - Each READY output's worst setup slack at ss against the 4.7 ns output budget, in func and capture, is no worse
+       than release 1.0's. ``make ready-slack-bad`` fails as it must with the releases swapped.
+
+The budget leaves 13.33 - 4.7 - 0.40 = 8.2 ns from the clock edge to the pin (Timing budget). In release 1.0 the
+worst READY paths started at the tables' valid bits and at ``host_ready`` and went through the AND. Now each starts at
+its own flop. The figures are the same in func and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Release 1.0 slack (ns)
+     - Release 1.1 slack (ns)
+   * - ``axi_awready``
+     - 3.071
+     - 5.031
+   * - ``axi_wready``
+     - 4.662
+     - 5.301
+   * - ``axi_arready``
+     - 3.230
+     - 5.811
