@@ -9,9 +9,11 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final routed database into ``build/handoff/``. The views of release 1.0
-come from the clean rebuild of the release run (run record Release 1.0, commit e4d1cd8). The block's timing in
-these views assumes the port budgets of Port timing below.
+``make handoff`` writes every view of release 1.1 from the ECO's final routed database into ``build/handoff/``.
+``make handoff HANDOFF_FINAL=eco`` writes release 1.0's views from its own final database into ``build/handoff_1.0/``,
+with the same file names. The views of release 1.1 come from the clean rebuild at commit TBD, and those of release 1.0
+from the clean rebuild of its release run (run record Release 1.0, commit e4d1cd8). The block's timing in these views
+assumes the port budgets of Port timing below.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,7 @@ these views assumes the port budgets of Port timing below.
      - the controller sequence in SoC test controller below
 
 SoC-level LVS takes the macros' netlist from the same PDK. The figures that the SoC balances or budgets against are
-these, from the same run.
+these, from release 1.0's run. Release 1.1 moved no cell of release 1.0 and changed no pin.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +82,53 @@ The outline is fixed: the die is 2,633.175 x 2,025.52 um (5,333,549 um²) and th
 margin of 10 to 19 um to the die edge. The LEF gives it exactly. Signal pins are on met3 on the west and east edges and on met2
 on the south edge. The block uses met1 to met5 for signals and met4 and met5 for its power grid, so nothing of the SoC
 can be routed over it.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes one thing at the ports. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are now register
+outputs, each from its own flop on the always-on host branch through buffers only, where release 1.0 drove each from
+an AND of registers. Their values are the same as release 1.0's in every cycle, so the AXI behaviour, the reset
+behaviour and the pins are unchanged, and only the longest scan chain grows by one flop (SoC test controller below).
+
+The SoC can now budget the three outputs from the clock-to-output of the hand-off Liberty alone. The table gives it
+at each corner, from the clock pin to the output pin at the 20 fF load that the constraints assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - ss, 1.0 (ns)
+     - ss, 1.1 (ns)
+     - tt, 1.0 (ns)
+     - tt, 1.1 (ns)
+     - ff, 1.0 (ns)
+     - ff, 1.1 (ns)
+   * - ``axi_awready``
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - ``axi_wready``
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - ``axi_arready``
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+
+After a fabric reset alone READY falls at the same ``host_clk`` edge as in release 1.0, and a transfer accepted
+before it falls is answered with SLVERR. Lonavala-NIU interface, section Clocks and resets, gives that edge. After a
+host reset READY falls with ``host_rst_n``, as before.
 
 Clocks
 ------
@@ -192,16 +241,19 @@ SoC test controller
 -------------------
 
 The block has 8 scan chains in the fabric domain (``scan_in_fab[7:0]`` to ``scan_out_fab[7:0]``) and 6 in the host
-domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains. In the placed design each fabric
-chain holds 746 to 755 flops and each host chain 869 in the final netlist, which gives the order of each chain.
+domain (``scan_in_host[5:0]`` to ``scan_out_host[5:0]``). No chain mixes domains. The final netlist gives the order of
+each chain. In release 1.1 the fabric chains hold 746 to 754 flops, as in release 1.0, and the host chains 868 to
+870, where release 1.0 has 869 in each. The ECO put one new flop into each of the first three host chains, and the
+first of them also lost the two flops that the change removed.
 The clock controllers' flops are not scanned, which is why the functional clocks keep running through test. In capture the controller of the domain named by ``scan_domain`` (0 fabric, 1 host) passes two pulses
 of that domain's clock at its functional period, and the other domain gets none. Through test the AXI master and the fabric must hold
 their inputs to the block idle and ignore its AXI, link and fault outputs, which follow the scan data in shift.
 
 The tester drives the sequence below. Each row sets the pins as given and then waits at least the minimum gap before
 the next row. The pulse check drives exactly this table, with every gap at its minimum, and places each change at
-swept phases of the running clocks, which can only lengthen a gap. Its first session shifts the full 869 cycles, the
-others 12 to 24, since the controllers count only the first four ``scan_clk`` edges of a shift.
+swept phases of the running clocks, which can only lengthen a gap. Its first session shifts the full 870 cycles of
+release 1.1's longest chain (869 for release 1.0), the others 12 to 24, since the controllers count only the first
+four ``scan_clk`` edges of a shift.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +279,7 @@ others 12 to 24, since the controllers count only the first four ``scan_clk`` ed
      - any
      - running
      - high
-     - 4 ``scan_clk`` cycles that shift nothing (160 ns), then one cycle for each flop of the longest chain (869 x 40
+     - 4 ``scan_clk`` cycles that shift nothing (160 ns), then one cycle for each flop of the longest chain (870 x 40
        ns = 34.8 us)
    * - 3 Stop
      - 1
@@ -258,16 +310,18 @@ others 12 to 24, since the controllers count only the first four ``scan_clk`` ed
      - both asserted once ``scan_mode`` is 0
      - the minimum reset length of each domain (4 cycles of its clock)
 
-With the longest chain at 869 flops a pattern takes (4 + 869) x 40 ns + 213 ns = 35.1 us. In shift the flops capture on the
-rising edge of ``scan_clk``. The tester may change ``scan_in_*`` and ``scan_en`` up to 16 ns after a rising edge, and
-must leave 16 ns for its path from ``scan_out_*`` before the edge at which it samples them. ``scan_domain`` must be
-set before ``scan_en`` falls.
+With the longest chain at 870 flops a pattern takes (4 + 870) x 40 ns + 213 ns = 35.2 us, one ``scan_clk`` cycle more
+than release 1.0's (4 + 869) x 40 ns + 213 ns = 35.1 us. In shift the flops capture on the rising edge of
+``scan_clk``. The tester may change ``scan_in_*`` and ``scan_en`` up to 16 ns after a rising edge, and must leave
+16 ns for its path from ``scan_out_*`` before the edge at which it samples them. ``scan_domain`` must be set before
+``scan_en`` falls.
 
 ``scan_en`` is timed in shift against that 16 ns budget, and reaches every load through a buffer tree. The table gives
 its latest arrival at ss, counted from the pin, against the gap in the sequence before the first clock edge that needs
 the new value. The gaps at the flops are the shortest that the pulse check measured from a change of ``scan_en`` to
 the first edge out of either controller (seed 1, 12 sessions of 3 patterns, the table above at its minimum gaps).
-Figures are from ``make scan-enable`` on the final layout.
+Figures are from ``make scan-enable`` on release 1.0's final layout. On release 1.1's layout the scan flop enables
+are 11,232 pins, and no latest arrival moves by more than 0.01 ns.
 
 .. list-table::
    :header-rows: 1

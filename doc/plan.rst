@@ -731,9 +731,9 @@ area, the router left shorts between the new cells' pins. The new cells take 2,5
 7,623 um² of fill, and a 100 um square is the first that holds it (9,261 um² in 1,112 fill cells). It lies at x 18.9
 to 118.9 um and y 1,311.7 to 1,411.7 um.
 
-The two removed W flags were both in the first host chain, and each of the three host chains that took a new flop
-grew by one. The host chains hold 868, 870, 870, 869, 869 and 869 flops, so the longest grows from 869 to 870, and
-the fabric chains are unchanged.
+Each of the first three host chains took one new flop, and the first also lost the two removed W flags. The host
+chains hold 868, 870, 870, 869, 869 and 869 flops, so the longest grows from 869 to 870, and the fabric chains are
+unchanged.
 
 Checks
 ~~~~~~
