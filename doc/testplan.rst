@@ -405,7 +405,8 @@ Release 1.1
 -----------
 
 Release 1.1 drives AWREADY, WREADY and ARREADY from flops that load the next value of release 1.0's AND, so the
-ports must not change in any cycle. Two checks hold it to that.
+ports must not change in any cycle. Two checks hold it to that, and two more show that the change did what it was
+for: each READY now comes from a flop, and none lost output-budget slack.
 
 Lockstep comparison
 ~~~~~~~~~~~~~~~~~~~
@@ -433,6 +434,16 @@ gate testbench's probes count release 1.1 alone.
 in which WREADY's flop loads the beats-owed flags' current values, a cycle late. It passes only when that
 comparison fails with a reported difference.
 
+On release 1.1 the comparison finds no difference in any run. On the bad copy the first difference is on
+``axi_wready`` at 519.059 ns.
+
+The rebuilt root gate enable in the table-full flags' next value is not exercised. In functional mode no entry is
+allocated or freed while the host gate is closed, so the comparison also passes with that enable replaced by 1, and
+the term rests on the argument in Lonavala-NIU plan, section Release 1.1: READY outputs from registers. The sign-off
+mutant check, which runs the benches but not this comparison, left a survivor in the same enable (its wake term
+stuck at 0). That mutant takes the table-full flags a cycle late, which the bench accepts as backpressure. The
+comparison has not been run on it.
+
 READY-fall run
 ~~~~~~~~~~~~~~
 
@@ -446,9 +457,28 @@ with SLVERR, a transfer accepted once READY is back without it. The access offer
 taken in the first READY cycle, and nothing may be left outstanding.
 
 ``make test-ready-fall`` shows the run failing on ``tests/cases/eco_ready_fall_lost.patch``, where READY stays high
-one cycle after the slices stop accepting. A READY that stays high one cycle longer while the slices still accept
-is not a failure: the interface document allows a transfer in the few cycles before READY falls, and the stale
-marking answers it with SLVERR.
+one cycle after the slices stop accepting. The run does not check which edge is the last one with READY high. The
+notes it prints give that edge and the reset time, and the interface document's edge was measured from them. The
+lockstep comparison holds release 1.1 to release 1.0's edge in every reset run. A READY that stayed high one cycle
+longer while the slices still accept would pass this run and fail the comparison.
+
+Port registers
+~~~~~~~~~~~~~~
+
+``make ready-registers`` traces every AXI output of release 1.1's final netlist back from its pin through buffers
+and inverters. A port passes when the trace ends at a flop's output after an even number of inverters, because repair
+adds inverter pairs as buffers. Any other cell, a tie or an input port fails it. ``make ready-registers-bad`` runs the
+same script on release 1.0's final netlist and passes only when it fails there, which it does on exactly the three
+READY ports.
+
+READY slack
+~~~~~~~~~~~
+
+``make ready-slack`` loads each release's final database with its slow extraction, in one session for func and one
+for capture, and takes the worst setup slack at ss into each READY output against the 4.7 ns output budget. It fails
+unless all six paths are found and none has less slack in release 1.1 than in release 1.0. ``make ready-slack-bad``
+makes the same comparison with the releases swapped and passes only when that fails. The figures are in Lonavala-NIU
+plan, section Release 1.1: READY outputs from registers.
 
 Deviations
 ----------
