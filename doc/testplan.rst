@@ -441,7 +441,7 @@ The rebuilt root gate enable in the table-full flags' next value is not exercise
 allocated or freed while the host gate is closed, so the comparison also passes with that enable replaced by 1, and
 the term rests on the argument in Lonavala-NIU plan, section Release 1.1: READY outputs from registers. The sign-off
 mutant check, which runs the benches but not this comparison, left a survivor in the same enable (its wake term
-stuck at 0). That mutant takes the table-full flags a cycle late, which the bench accepts as backpressure. The
+stuck at 0). That mutant takes the table-full flags a cycle late, which no check of the bench fails. The
 comparison has not been run on it.
 
 READY-fall run
