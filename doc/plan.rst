@@ -742,7 +742,7 @@ The ECO has its own sign-off configuration with the locked limits, the same mode
 table started from release 1.0's final database. It keeps the pins, pin order, outline and placement, lists the 12
 removed cells with their reason, and sets the goal that no start cell moves. The project's own checks run on release
 1.1's netlist as on release 1.0's (clock, power ratio, pulse, four-state, scan shift through all 14 chains). Four
-more hold the ECO to its purpose. They are described in the test plan, section Release 1.1.
+more hold the ECO to its purpose. Lonavala-NIU top-level testbench, section Release 1.1, describes them.
 
 .. list-table::
    :header-rows: 1
