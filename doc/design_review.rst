@@ -167,9 +167,8 @@ Second review
 Release 1.1
 -----------
 
-The change of release 1.1 (the AXI READY outputs from registers) was reviewed the same way, by a reviewer who had no
-part in it, through ordinary operation, resets, gating, scan and the budgets. The output budget, the chain limit and
-the host reset gave no fault.
+These cases were worked through the plan's change for release 1.1, the AXI READY outputs from registers, before the
+ECO was built.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +188,10 @@ the host reset gave no fault.
      - Every term is taken at its exact next value. The table-full flags are on the gated branch, so theirs is
        ``gate open ? D : Q``, with the gate's enable rebuilt from the controller's registers rather than taken from
        the enable net.
-     - ``make lockstep`` (no difference at any output in any run) and ``make test-lockstep`` (fails on a WREADY flop
-       fed by the current flags). The gate term is argued only: in functional mode the gate stays open 8 cycles after
-       any activity, so no allocation or free meets a closed gate, and the comparison also passes with the term at 1.
+     - ``make lockstep`` (no difference at any output in any run) and ``make test-lockstep``, which fails on a WREADY
+       flop fed by the current flags and on the rebuilt enable without its wake term. With the gate term held at 1 the
+       comparison still passes: in functional mode the gate stays open 8 cycles after any activity, so no allocation
+       or free meets a closed gate, and that part rests on this argument.
    * - E2
      - The next value of a synchronized term comes from a synchronizer's first stage. After a fabric reset between two
        host edges, a flop that matches release 1.0 cycle for cycle would load a first stage, which can be metastable,
@@ -200,8 +200,8 @@ the host reset gave no fault.
      - Does not arise. The domain's ``ready`` is a register one stage behind the synchronizer outputs, so its next
        value is formed from those outputs and local registers. READY falls at the same host edge as in release 1.0
        after either reset, and the interface states that edge.
-     - ``test=ready_fall`` (a handshake on AW, on W in mid-burst and on AR at the last edge with READY high, each
-       completed with SLVERR), ``make test-ready-fall``, and the lockstep comparison over the reset runs
+     - ``test=fab_reset +ready_fall`` (a handshake on AW, on W in mid-burst and on AR at the last edge with READY
+       high, each completed with SLVERR), ``make test-ready-fall``, and the lockstep comparison over the reset runs
    * - E3
      - The final database is filled, so with every other cell locked the new cells find no legal site near the AXI
        pins.

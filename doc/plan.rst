@@ -687,9 +687,11 @@ Two of these need care. The table's valid bits are on the gated branch, which pa
 root gate is open, so their next value is ``D`` only when the gate opens. We rebuild the gate's enable from the
 controller's registers (``host_gate_open = fast_sel & ((!fast_scan_mode & wake) | window)``, with ``fast_sel``,
 ``fast_scan_mode`` and ``window`` brought out of ``niu_occ``) instead of tapping the enable net, which is the host
-domain's tightest path. The term changes nothing in practice. In capture both branches of the controller take the same
-pulses, and in functional mode the gate stays open 8 cycles after any activity, so no entry is allocated or freed
-behind a closed gate. It is kept so that the flop's equation is the register's next state in every state.
+domain's tightest path. Taking ``D`` alone would give the same values in every case we know of. In capture both
+branches of the controller take the same pulses, and in functional mode the gate stays open 8 cycles after any
+activity, so no entry is allocated or freed behind a closed gate. The term is kept so that the flop's equation is the
+register's next state in every state. An enable that is wrong the other way, closed while the gate is open, is a real
+fault, and the lockstep comparison finds it (see Checks).
 
 The other is the domain's ``ready``. Its next value must never come from inside a synchronizer, where a first stage
 can be metastable. Here ``host_ready`` is a register one stage behind the synchronizer outputs (``fab_req_seen``,
@@ -753,8 +755,8 @@ more hold the ECO to its purpose. Lonavala-NIU top-level testbench, section Rele
    * - ``make lockstep``
      - Release 1.0 and 1.1 side by side, all 16 output ports equal in every run of the bench, the root gate bench's
        functional runs and the four-state runs. ``make test-lockstep`` fails as it must on a copy whose WREADY loads
-       a term a cycle late.
-   * - ``test=ready_fall``
+       a term a cycle late and on one whose rebuilt gate enable lacks its wake term.
+   * - ``test=fab_reset +ready_fall``
      - A handshake on AW, on W in mid-burst and on AR in the last cycle with READY high after a fabric reset, each
        completed with SLVERR. ``make test-ready-fall`` fails as it must on a READY held a cycle past the slices.
    * - ``make ready-registers``

@@ -430,24 +430,25 @@ clocks. Those runs compare from the second rising edge of both ``host_clk`` and 
 reset has been released by then. Release 1.0's clock gate cells are a renamed copy of the kit's, so that the root
 gate testbench's probes count release 1.1 alone.
 
-``make test-lockstep`` runs the same comparison on release 1.1 with ``tests/cases/eco_ready_late.patch`` on top,
-in which WREADY's flop loads the beats-owed flags' current values, a cycle late. It passes only when that
-comparison fails with a reported difference.
+``make test-lockstep`` runs the same comparison on two bad copies of release 1.1 and passes only when each fails
+with a reported difference. In ``tests/cases/eco_ready_late.patch`` WREADY's flop loads the beats-owed flags'
+current values, a cycle late. ``tests/cases/eco_gate_no_wake.patch`` drops the wake term from the rebuilt root gate
+enable, as a survivor of the sign-off mutant check did, so that the table-full flags' next value is their current one.
 
-On release 1.1 the comparison finds no difference in any run. On the bad copy the first difference is on
-``axi_wready`` at 519.059 ns.
+On release 1.1 the comparison finds no difference in any run. On the first bad copy the first difference is on
+``axi_wready`` at 519.059 ns, in every bench run. The second differs on ``axi_arready`` in 9 of the 15 bench and root
+gate runs, while the bench itself passes all of them: READY is 1 a cycle too long, which the AXI rules allow, so only
+the comparison with release 1.0 shows it. That survivor is therefore caught here and not by the bench.
 
-The rebuilt root gate enable in the table-full flags' next value is not exercised. In functional mode no entry is
-allocated or freed while the host gate is closed, so the comparison also passes with that enable replaced by 1, and
-the term rests on the argument in Lonavala-NIU plan, section Release 1.1: READY outputs from registers. The sign-off
-mutant check, which runs the benches but not this comparison, left a survivor in the same enable (its wake term
-stuck at 0). That mutant takes the table-full flags a cycle late, which no check of the bench fails. The
-comparison has not been run on it.
+With the rebuilt enable held at 1 instead, the comparison still passes. In functional mode no entry is allocated or
+freed while the host gate is closed, so that half of the term rests on the argument in Lonavala-NIU plan, section
+Release 1.1: READY outputs from registers.
 
 READY-fall run
 ~~~~~~~~~~~~~~
 
-Release 1.1's bench adds the ``ready_fall`` run. One transfer waits on AW, on W in the middle of a 16-beat burst, or
+Release 1.1's bench adds the ``ready_fall`` cases, which run after the fabric reset run (``+test=fab_reset
++ready_fall``, since the design description allows twelve runs) or alone (``+test=ready_fall``). One transfer waits on AW, on W in the middle of a 16-beat burst, or
 on AR, and a fabric reset of 4 ``fab_clk`` cycles is asserted at five phases of ``host_clk`` while the transfer's
 VALID rises at seven steps from about two cycles before the reset to four after it (35 cases a channel). A monitor
 records the last ``host_clk`` edge at which each READY was still high after the reset asserted, and whether a
