@@ -11,7 +11,7 @@ Hand-off views
 
 ``make handoff`` writes every view of release 1.1 from the ECO's final routed database into ``build/handoff/``.
 ``make handoff HANDOFF_FINAL=eco`` writes release 1.0's views from its own final database into ``build/handoff_1.0/``,
-with the same file names. The views of release 1.1 come from the clean rebuild at commit TBD, and those of release 1.0
+with the same file names. The views of release 1.1 come from the clean rebuild at commit d6d2a8a (run record READY ECO and release 1.1), and those of release 1.0
 from the clean rebuild of its release run (run record Release 1.0, commit e4d1cd8). The block's timing in these views
 assumes the port budgets of Port timing below.
 
@@ -92,7 +92,10 @@ an AND of registers. Their values are the same as release 1.0's in every cycle, 
 behaviour and the pins are unchanged, and only the longest scan chain grows by one flop (SoC test controller below).
 
 The SoC can now budget the three outputs from the clock-to-output of the hand-off Liberty alone. The table gives it
-at each corner, from the clock pin to the output pin at the 20 fF load that the constraints assume.
+at each corner from the two releases' hand-off Liberty views, from an ideal edge at ``host_clk`` to the output pin at
+the 20 fF load that the constraints assume, the worst of rise and fall. ``axi_bvalid`` is in the table because it
+moved: its register also feeds the READY flops' copy of the root gate enable, and that branch loads its output.
+Every other AXI output moved by 0.05 ns or less at ss.
 
 .. list-table::
    :header-rows: 1
@@ -105,26 +108,33 @@ at each corner, from the clock pin to the output pin at the 20 fF load that the 
      - ff, 1.0 (ns)
      - ff, 1.1 (ns)
    * - ``axi_awready``
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 5.03
+     - 4.16
+     - 2.63
+     - 2.21
+     - 1.71
+     - 1.45
    * - ``axi_wready``
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 4.48
+     - 3.83
+     - 2.31
+     - 2.03
+     - 1.50
+     - 1.32
    * - ``axi_arready``
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 4.68
+     - 3.47
+     - 2.45
+     - 1.83
+     - 1.59
+     - 1.20
+   * - ``axi_bvalid``
+     - 3.90
+     - 4.40
+     - 2.08
+     - 2.31
+     - 1.37
+     - 1.51
 
 After a fabric reset alone READY falls at the same ``host_clk`` edge as in release 1.0, and a transfer accepted
 before it falls is answered with SLVERR. Lonavala-NIU interface, section Clocks and resets, gives that edge. After a

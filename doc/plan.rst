@@ -723,9 +723,10 @@ sees a different cone, which would mean the change reaches further than the copi
    ``clknet_leaf_9`` of ``host_clk_on``), its reset from the nearest register on the same reset, and a place in its
    own host scan chain after the flop nearest to it.
 #. Only what the change breaks is repaired (slew and capacitance with 10% margins, then setup and hold), with every
-   start cell kept as it is. The repair adds or resizes about 108 buffers in three rounds, some outside the window,
-   and the fill under each is taken out too.
-#. The changed nets are routed incrementally (735 nets), then fill goes back, and extraction and GDS follow.
+   start cell kept as it is. The repair adds 110 buffers (104 for slew and 6 for hold) in two rounds, one on global
+   routes and one on the extracted wires. 103 of them stand outside the window, on the leaves' long nets, and the
+   fill under each is taken out too.
+#. The changed nets are routed incrementally (743 nets), then fill goes back, and extraction and GDS follow.
 
 The window starts as a 40 um square at the core's west edge, centred on the cones' leaves and held between the
 READY pins, and grows in 10 um steps until its fill covers the new cells' area three times over. With twice the
@@ -768,7 +769,8 @@ more hold the ECO to its purpose. Lonavala-NIU top-level testbench, section Rele
 
 The budget leaves 13.33 - 4.7 - 0.40 = 8.2 ns from the clock edge to the pin (Timing budget). In release 1.0 the
 worst READY paths started at the tables' valid bits and at ``host_ready`` and went through the AND. Now each starts at
-its own flop. The figures are the same in func and capture.
+its own flop. The figures are the same in func and capture, and come from the release run (run record READY ECO and
+release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -778,10 +780,10 @@ its own flop. The figures are the same in func and capture.
      - Release 1.1 slack (ns)
    * - ``axi_awready``
      - 3.071
-     - 5.031
+     - 5.155
    * - ``axi_wready``
      - 4.662
-     - 5.301
+     - 5.342
    * - ``axi_arready``
      - 3.230
-     - 5.811
+     - 5.809

@@ -61,3 +61,164 @@ The mutant run of the ECO configuration (both testbenches, which the normal run 
 new code: the rebuilt gate enable with its wake term stuck at 0. The bench passes every run with it, since READY
 high a cycle longer breaks no AXI rule. The lockstep comparison fails on it in 9 of 15 runs, so it is now one of the
 comparison's bad inputs (``tests/cases/eco_gate_no_wake.patch``).
+
+Release 1.1 run
+---------------
+
+Run: from a clean checkout of commit d6d2a8a with an empty build folder, ``make signoff SIGNOFF_ARGS=--record``
+(release 1.0 to GDS, its sign-off and own checks, then the ECO, release 1.1's sign-off and own checks), then
+``signoff run signoff/lonavala_niu_eco.toml --release``, then ``make handoff`` and ``make handoff
+HANDOFF_FINAL=eco``, one after the other in the same build folder. The rebuilt release 1.0 is the same layout as at
+e4d1cd8: its final DEF and netlist compare equal with those of the earlier clean build of that commit, and its
+figures in ``runs/signoff.csv`` did not move. The flow settings' comment on the tree's slew is the only change to a
+stage's inputs since then.
+
+``make signoff``, release 1.0::
+
+  PASS  crossings    20 of 20 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        3 of 3 items passed
+  SIGNOFF PASS lonavala_niu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  6 passed, 0 failed
+
+The ECO stage::
+
+  Window 18.9 1311.7 118.9 1411.7 um: 1112 fill cells, 9261 um2 free for 2541 um2 of new cells
+  Removed 12 cells: _6177_ _6189_ _6192_ _6193_ rebuffer3576 rebuffer9954 u_host/u_slave/_4450_ ...
+  ECO: 450 cells added, 12 removed, 1112 fill cells taken from the window
+  ECO round 1: setup 1.256, hold 0.094, 19 slew and capacitance violations
+  ECO round 2: setup 1.256, hold 0.094, 0 slew and capacitance violations
+  ECO: 743 nets routed again
+
+``make signoff``, release 1.1::
+
+  PASS  crossings    22 of 22 items passed
+  PASS  frozen       5 of 5 items passed
+  PASS  electrical   28 of 28 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  SIGNOFF PASS lonavala_niu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  13 passed, 0 failed
+
+The 13 own checks were release 1.0's six on release 1.1's netlist (clock, activity, power ratio, pulse with an
+870-shift first session, four-state, scan shift through all 14 chains) and ``ready-registers``,
+``ready-registers-bad``, ``ready-slack``, ``ready-slack-bad``, ``lockstep``, ``test-lockstep`` and
+``test-ready-fall``. The figures of the new configuration were recorded into ``runs/signoff.csv`` by this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells added, removed, resized, moved (frozen check)
+     - 
+     - 560 (450 of the change, 104 slew and 6 hold buffers), 12, 0, 0
+   * - Nets routed again (frozen check; goal at most 1,000)
+     - 
+     - 811 (743 by the ECO's own count)
+   * - Setup slack at ss: func and capture, shift (ns)
+     - +1.759, +3.263
+     - +1.402, +3.263
+   * - Hold slack at ff: func, capture, shift (ns)
+     - +0.101, +0.101, +0.119
+     - +0.114, +0.114, +0.119
+   * - READY setup slack at ss, func and capture: ``axi_awready``, ``axi_wready``, ``axi_arready`` (ns)
+     - 3.071, 4.662, 3.230
+     - 5.155, 5.342, 5.809
+   * - Host insertion at ss, func and capture (shift) (ns)
+     - 2.425 to 2.481 (2.922 to 2.979)
+     - 2.438 to 2.533 (2.924 to 3.015)
+   * - Host skew at ss, func (shift) (ns)
+     - 0.057 (0.057)
+     - 0.095 (0.091)
+   * - Host scan chains (flops)
+     - 869 each
+     - 868, 870, 870, 869, 869, 869
+   * - Idle over full-load cell power
+     - 7.5% (4.57 of 60.9 mW)
+     - 7.5% (4.59 of 61.0 mW)
+   * - Latest ``scan_en`` arrival at the scan flops at ss; shortest gap to a controller edge
+     - 9.741 ns; 41.4 ns
+     - 9.748 ns; 44.0 ns
+
+Release 1.1's worst setup path is new: from ``w_taken`` through the copied credit adder, a ripple of ten full adders
+that the patched netlist's synthesis chose, into ``w_ready_out`` (+1.402 ns). In release 1.0 the same sum feeds
+``w_owed_one`` and ``w_owed_more``, whose paths are gone with them. The READY paths now start at their own flops;
+in release 1.0 they started at the tables' valid bits and at ``host_ready``.
+
+The new flops took the nearest always-on host leaves (``clknet_leaf_6`` and ``clknet_leaf_9`` of
+``host_clk_on``), 65 to 71 um away. They are the host domain's latest sinks, which widens the host skew from 0.057 to
+0.095 ns, well inside 0.6 ns.
+
+The release run::
+
+  FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+  PASS  record       31 of 31 items passed
+  SIGNOFF FAIL lonavala_niu_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The top-level testbench alone catches 25 of release 1.1's 30 mutants (release 1.0's run: 24), one short of the bar,
+and 17 of 20 of the control set (bar 14). The survivors are four of release 1.0's kind (the host wake hold inverted,
+the flush acknowledge term, the replay busy term stuck at 1, the scan-side enable copy never reset) and one in the new
+code, the rebuilt gate enable without its wake term, which the lockstep comparison catches (``make test-lockstep``).
+This is the same open row as release 1.0's, ``release_mutants`` in ``signoff/pending``.
+
+``make handoff`` wrote release 1.1's views into ``build/handoff/``, and ``make handoff HANDOFF_FINAL=eco`` release
+1.0's into ``build/handoff_1.0/``. Clock-to-output of the READY outputs in the two hand-off Liberty views, from
+``host_clk`` to the pin at 20 fF with an ideal clock edge, worst of rise and fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - ss, 1.0 (ns)
+     - ss, 1.1 (ns)
+     - tt, 1.0 (ns)
+     - tt, 1.1 (ns)
+     - ff, 1.0 (ns)
+     - ff, 1.1 (ns)
+   * - ``axi_awready``
+     - 5.03
+     - 4.16
+     - 2.63
+     - 2.21
+     - 1.71
+     - 1.45
+   * - ``axi_wready``
+     - 4.48
+     - 3.83
+     - 2.31
+     - 2.03
+     - 1.50
+     - 1.32
+   * - ``axi_arready``
+     - 4.68
+     - 3.47
+     - 2.45
+     - 1.83
+     - 1.59
+     - 1.20
+   * - ``axi_bvalid``
+     - 3.90
+     - 4.40
+     - 2.08
+     - 2.31
+     - 1.37
+     - 1.51
+   * - ``axi_rvalid``
+     - 3.53
+     - 3.57
+     - 1.87
+     - 1.89
+     - 1.24
+     - 1.25
+
+The READY outputs gain 0.4 to 1.2 ns at ss. ``axi_bvalid`` loses 0.50 ns at ss, though its path keeps the same
+cells: its flop, ``b_main_valid``, is a leaf of the copied wake cone, so the flop's output net now also carries the
+branch toward the window, which loads it. Against the 8.2 ns from clock edge to pin it keeps more than 3.8 ns.
+``axi_rvalid`` moves by 0.04 ns for the same reason.
+
+Not run: the ECO's lockstep comparison covers functional mode only; the READY-fall cases do not judge which edge is
+the last with READY high (the lockstep comparison holds it to release 1.0's).

@@ -143,3 +143,21 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.0%
      - Release 1.0
+   * - READY ECO, first sign-off (development build, before 5efd645)
+     - ECO on release 1.0's final layout, GDS; SIGNOFF FAIL (crossings, frozen, electrical, record)
+     - +1.38
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - READY ECO and release 1.1
+   * - Release 1.1 (d6d2a8a, clean rebuild)
+     - release 1.0 SIGNOFF PASS; ECO to GDS, SIGNOFF PASS; release FAIL (mutants); hand-off views
+     - +1.40
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - READY ECO and release 1.1
