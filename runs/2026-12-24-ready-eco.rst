@@ -70,7 +70,12 @@ Run: from a clean checkout of commit d6d2a8a with an empty build folder, ``make 
 ``signoff run signoff/lonavala_niu_eco.toml --release``, then ``make handoff`` and ``make handoff
 HANDOFF_FINAL=eco``, one after the other in the same build folder. The rebuilt release 1.0 is the same layout as at
 e4d1cd8: its final DEF and netlist compare equal with those of the earlier clean build of that commit, and its
-figures in ``runs/signoff.csv`` did not move. The flow settings' comment on the tree's slew is the only change to a
+figures in ``runs/signoff.csv`` did not move. Since ``--record`` writes the figures rather than comparing them, a
+further ``signoff run signoff/lonavala_niu.toml`` in the same build folder checked them::
+
+  PASS  record       31 of 31 items passed
+  SIGNOFF PASS lonavala_niu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+ The flow settings' comment on the tree's slew is the only change to a
 stage's inputs since then.
 
 ``make signoff``, release 1.0::
