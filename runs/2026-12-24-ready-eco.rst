@@ -148,10 +148,52 @@ The 13 own checks were release 1.0's six on release 1.1's netlist (clock, activi
      - 9.741 ns; 41.4 ns
      - 9.748 ns; 44.0 ns
 
-Release 1.1's worst setup path is new: from ``w_taken`` through the copied credit adder, a ripple of ten full adders
+Release 1.1's worst setup path is new: from ``w_taken`` through the copied credit adder, a ripple of full adders
 that the patched netlist's synthesis chose, into ``w_ready_out`` (+1.402 ns). In release 1.0 the same sum feeds
 ``w_owed_one`` and ``w_owed_more``, whose paths are gone with them. The READY paths now start at their own flops;
 in release 1.0 they started at the tables' valid bits and at ``host_ready``.
+
+The path behind it, from the sign-off report of the release 1.1 run at d6d2a8a (func, ss), with the clock tree
+lines left out::
+
+  Startpoint: u_host/u_slave/w_taken$_DFF_PN0_ (rising edge-triggered flip-flop clocked by host_clk_on)
+  Endpoint: u_host/u_slave/w_ready_out$_DFF_PN0_ (rising edge-triggered flip-flop clocked by host_clk_on)
+                      0.1189    0.0014    2.4830 ^ u_host/u_slave/w_taken$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+       2   22.8400    0.3157    0.8544    3.3374 ^ u_host/u_slave/w_taken$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+       1    7.1829    0.1064    0.2086    3.5460 v eco_cell_399/Y (sky130_fd_sc_hd__inv_1)
+       2   13.6154    0.2539    1.2890    4.8350 v eco_cell_400/SUM (sky130_fd_sc_hd__fa_1)
+       1    6.3604    0.1709    0.9722    5.8072 v eco_cell_425/COUT (sky130_fd_sc_hd__fa_1)
+       ...  six more full adders, eco_cell_426 to eco_cell_431, 0.92 to 0.95 ns each
+       1    5.9337    0.1669    0.9351   12.3491 v eco_cell_437/COUT (sky130_fd_sc_hd__fa_1)
+       1    3.2981    0.1174    0.3211   12.6701 v eco_cell_439/X (sky130_fd_sc_hd__xor2_1)
+       1    3.2688    0.4054    0.3472   13.0174 ^ eco_cell_440/Y (sky130_fd_sc_hd__nor4_1)
+       1    5.5521    0.1481    0.2982   13.3155 v eco_cell_446/Y (sky130_fd_sc_hd__a21oi_1)
+                                         14.7179   data required time
+                                        -13.3158   data arrival time
+                                          1.4021   slack (MET)
+
+Release 1.0's worst path at ss (+1.759 ns) is in the fabric domain and is unchanged by the ECO: from
+``u_fab/u_config/nack_timeout[7]$_DFFE_PN0P_`` through the NACK deadline adder to
+``u_fab/u_ack_gen/nack_deadline[15]$_DFF_PN0_``. The same start point in release 1.0 ended at ``w_owed_more`` with
++3.416 ns, through release 1.0's own adder::
+
+  Startpoint: u_host/u_slave/w_taken$_DFF_PN0_ (rising edge-triggered flip-flop clocked by host_clk_on)
+  Endpoint: u_host/u_slave/w_owed_more$_DFF_PN0_ (rising edge-triggered flip-flop clocked by host_clk_on)
+                      0.1314    0.0020    2.4741 ^ u_host/u_slave/w_taken$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+       1    4.8000    0.0998    0.6783    3.1524 ^ u_host/u_slave/w_taken$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+       2   12.1549    0.0610    0.1017    3.2540 v _6191_/Y (sky130_fd_sc_hd__inv_2)
+       2    9.3263    0.1701    1.0512    4.3052 v u_host/u_slave/_4306_/SUM (sky130_fd_sc_hd__fa_2)
+       ...  six fa_2 carry stages at 0.74 to 0.79 ns, with one a21oi_1 and inv_1 pair between them
+       2    5.8932    0.1555    0.9494   10.2355 v u_host/u_slave/_4335_/SUM (sky130_fd_sc_hd__fa_2)
+       2    9.2791    0.1716    1.0655   11.3010 v u_host/u_slave/_4452_/X (sky130_fd_sc_hd__or4_4)
+                                         14.7171   data required time
+                                        -11.3014   data arrival time
+                                          3.4157   slack (MET)
+
+The stage that grew is the adder. From the inverter's output to its last carry or sum, the path takes 8.80 ns in
+release 1.1 (nine ``fa_1`` cells) against 6.98 ns in release 1.0 (eight ``fa_2`` cells and an ``a21oi_1`` and
+``inv_1`` pair), 1.82 ns more. Clock-to-output of ``w_taken`` adds 0.18 ns, since its Q now also drives the copied
+cone (22.8 fF against 4.8 fF). The required times are within 1 ps of each other.
 
 The new flops took the nearest always-on host leaves (``clknet_leaf_6`` and ``clknet_leaf_9`` of
 ``host_clk_on``), 65 to 71 um away. They are the host domain's latest sinks, which widens the host skew from 0.057 to
