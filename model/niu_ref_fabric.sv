@@ -83,6 +83,7 @@ module niu_ref_fabric (
   int     wrong_ready;
   bit     ack_hold;
   int     window_max;
+  int     epoch_link_inits;
   longint link_init_cycle;
   longint link_init_gap;
   int     link_readies;
@@ -362,8 +363,9 @@ module niu_ref_fabric (
     wrong_ready = 0;
     ack_hold = 1'b0;
     window_max = 0;
+    epoch_link_inits = 0;
     link_init_cycle = 0;
-    link_init_gap = 0;
+    link_init_gap = -1;
     link_readies = 0;
     link_ready_cycle = 0;
     cfg_current = null;
@@ -904,7 +906,9 @@ module niu_ref_fabric (
 
   function automatic void link_init(bit [1:0] epoch);
     link_inits++;
-    link_init_gap = fab_cycle - link_init_cycle;
+    if (epoch_link_inits > 0)
+      link_init_gap = fab_cycle - link_init_cycle;
+    epoch_link_inits++;
     link_init_cycle = fab_cycle;
     if (!expect_link_init)
       fail("LINK_INIT without a fabric reset");
@@ -1641,6 +1645,16 @@ module niu_ref_fabric (
       end
     end
   endfunction
+
+  // A fabric reset ends the link at once: LINK_READY comes again only for a LINK_INIT of the new epoch, and the gap
+  // between LINK_INITs is measured within that epoch.
+  always @(negedge fab_rst_n)
+    if (armed) begin
+      link_up = 1'b0;
+      ready_wanted = 1'b0;
+      epoch_link_inits = 0;
+      link_init_gap = -1;
+    end
 
   // the fabric works on the falling edge, half a cycle away from the block's sampling edge
   always @(negedge fab_clk) begin

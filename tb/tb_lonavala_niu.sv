@@ -1548,7 +1548,9 @@ module tb_lonavala_niu;
     pulse_fab_reset(4.0 * fab_period);
     access_after_reset(2, 4'd2);
     wait_link_up(1200);
-    if (fabric.link_init_gap < longint'(cfg_nack_timeout) - 8 || fabric.link_init_gap > longint'(cfg_nack_timeout) + 40)
+    if (fabric.link_init_gap < 0)
+      fail("LINK_INIT was not repeated after the fabric ignored the first one");
+    else if (fabric.link_init_gap < longint'(cfg_nack_timeout) - 8 || fabric.link_init_gap > longint'(cfg_nack_timeout) + 40)
       fail($sformatf("LINK_INIT repeated after %0d cycles (NACK timer %0d)", fabric.link_init_gap, cfg_nack_timeout));
     drain(4000, "repeated LINK_INIT");
 
