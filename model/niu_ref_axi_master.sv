@@ -52,8 +52,8 @@ module niu_ref_axi_master (
   int  aw_gap_rate;
   int  ar_gap_rate;
   int  w_gap_rate;
-  real reset_window_ns;
-  real accept_window_ns;
+  real reset_window_cycles;
+  real accept_window_cycles;
 
   // channel state
   niu_ref_txn aw_current;
@@ -95,8 +95,8 @@ module niu_ref_axi_master (
     aw_gap_rate = 0;
     ar_gap_rate = 0;
     w_gap_rate = 0;
-    reset_window_ns = 160.0;
-    accept_window_ns = 80.0;
+    reset_window_cycles = 12.0;
+    accept_window_cycles = 6.0;
     w_beats = 0;
     aw_accepted = 0;
     ar_accepted = 0;
@@ -148,7 +148,7 @@ module niu_ref_axi_master (
     t.accept_fab_cycle = fab_cycle;
     t.epoch_known = host_epoch_known;
     t.epoch = host_epoch;
-    if (fab_reset_active || $realtime - fab_reset_time < accept_window_ns) begin
+    if (fab_reset_active || $realtime - fab_reset_time < accept_window_cycles * host_period_ns) begin
       t.reset_hit = 1'b1;
       t.reset_time = $realtime;
     end
@@ -280,7 +280,7 @@ module niu_ref_axi_master (
     real_ok = t.state == TX_ANSWERED && resp == t.resp && (!has_data || data == t.rdata[beat]);
     if (t.reset_hit) begin
       error_ok = resp == RESP_SLVERR && (!has_data || data == 0);
-      if (t.error_seen || t.reset_strict || present - t.reset_time > reset_window_ns)
+      if (t.error_seen || t.reset_strict || present - t.reset_time > reset_window_cycles * host_period_ns)
         real_ok = 1'b0;
       if (error_ok && !real_ok) begin
         if (!t.error_seen)

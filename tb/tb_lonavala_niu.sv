@@ -77,15 +77,25 @@ module tb_lonavala_niu;
   real    aw_ready_rise;
   real    ar_ready_rise;
   bit     watch_ready;
+  int     ready_return_max;
+  bit     ready_limit_skipped;
   longint progress_mark;
   longint stall_cycles;
+  int     fab_reset_edges;
+
+  // The runs were written for the nominal clocks. Other periods are set with +period_ns (fab_clk, which the
+  // sign-off command sets) and +host_period_ns.
+  localparam real NOMINAL_FAB_PERIOD = 12.0;
+  localparam real NOMINAL_HOST_PERIOD = 13.333;
 
   // clocks start at unrelated offsets and never stop
   initial begin
-    fab_period = 12.0;
+    fab_period = NOMINAL_FAB_PERIOD;
     if ($value$plusargs("period_ns=%f", fab_period))
       $display("fab_clk period %0.3f ns", fab_period);
-    host_period = 13.333;
+    host_period = NOMINAL_HOST_PERIOD;
+    if ($value$plusargs("host_period_ns=%f", host_period))
+      $display("host_clk period %0.3f ns", host_period);
     scan_period = 40.0;
     fab_period_ns = fab_period;
     host_period_ns = host_period;
@@ -117,6 +127,10 @@ module tb_lonavala_niu;
 
   always @(negedge host_clk)
     host_cycle++;
+
+  always @(posedge host_clk)
+    if ($realtime > fab_reset_time)
+      fab_reset_edges++;
 
   // monitors
 
@@ -171,12 +185,14 @@ module tb_lonavala_niu;
         if ({axi_bvalid, axi_rvalid} !== 2'b00)
           fail("BVALID or RVALID is high during the host reset");
       end
-      if (fab_reset_active && $realtime - fab_reset_time > 5.0 * host_period &&
-          {axi_awready, axi_wready, axi_arready} !== 3'b000)
-        fail("an AXI READY is high during the fabric reset");
-      if (!fab_reset_active && fab_reset_release_time > fab_reset_time + 5.0 * host_period &&
-          $realtime - fab_reset_release_time < 3.0 * host_period && {axi_awready, axi_wready, axi_arready} !== 3'b000)
-        fail("an AXI READY rose less than 3 host_clk cycles after the fabric reset ended");
+      // READY may still be high at the first four host_clk edges after fab_rst_n falls, whatever the length of
+      // the reset, and must then stay low until at least 3 host_clk cycles after its release
+      if (fab_reset_edges >= 4 && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+        if (fab_reset_active)
+          fail($sformatf("an AXI READY is high %0d host_clk edges into the fabric reset", fab_reset_edges));
+        else if ($realtime - fab_reset_release_time < 3.0 * host_period)
+          fail("an AXI READY rose less than 3 host_clk cycles after the fabric reset ended");
+      end
       if (watch_ready) begin
         if (axi_awready === 1'b1 && aw_ready_rise < 0.0)
           aw_ready_rise = $realtime;
@@ -199,7 +215,7 @@ module tb_lonavala_niu;
       if (outstanding() > 0 && reads_done + writes_done + beats_read == progress_mark && !fab_reset_active &&
           !host_reset_active) begin
         stall_cycles++;
-        if (stall_cycles > 40000) begin
+        if (stall_cycles > fab_limit(40000)) begin
           fail($sformatf("watchdog: no response for %0d cycles with %0d transactions outstanding", stall_cycles,
                          outstanding()));
           end_run();
@@ -213,6 +229,28 @@ module tb_lonavala_niu;
     end
 
   // common steps
+
+  // Limits in fab_clk cycles that also cover host-side work grow by as much as host_clk is slower, against fab_clk,
+  // than at the nominal clocks.
+  function automatic int fab_limit(int cycles);
+    real lag;
+    lag = (host_period / fab_period) / (NOMINAL_HOST_PERIOD / NOMINAL_FAB_PERIOD);
+    return lag > 1.0 ? int'($ceil(real'(cycles) * lag)) : cycles;
+  endfunction
+
+  // a time that was set for work in both domains at the nominal clocks, stretched by the slower of them
+  function automatic real both_domains_ns(real nominal_ns);
+    real stretch;
+    stretch = host_period / NOMINAL_HOST_PERIOD;
+    if (fab_period / NOMINAL_FAB_PERIOD > stretch)
+      stretch = fab_period / NOMINAL_FAB_PERIOD;
+    return nominal_ns * stretch;
+  endfunction
+
+  // a check that the interface does not promise at this clock ratio
+  function automatic void skipped(string check, string reason);
+    $display("SKIPPED: %s at fab_clk %0.3f ns and host_clk %0.3f ns: %s", check, fab_period, host_period, reason);
+  endfunction
 
   task automatic fab_cycles(int n);
     repeat (n) @(negedge fab_clk);
@@ -252,7 +290,7 @@ module tb_lonavala_niu;
     while (!(outstanding() == 0 && host_w_queue.size() == 0 && host.quiet() && fabric.streams_idle())) begin
       @(negedge fab_clk);
       n++;
-      if (n > limit) begin
+      if (n > fab_limit(limit)) begin
         fail($sformatf("%s: not settled after %0d cycles: %s", what, n, state_text()));
         return;
       end
@@ -265,7 +303,7 @@ module tb_lonavala_niu;
     while (!(fabric.link_up && axi_awready === 1'b1 && axi_arready === 1'b1)) begin
       @(negedge fab_clk);
       n++;
-      if (n > limit) begin
+      if (n > fab_limit(limit)) begin
         fail($sformatf("link not up %0d cycles after reset (LINK_INIT seen %0d, LINK_READY sent %0d)", n,
                        fabric.link_inits, fabric.link_readies));
         return;
@@ -276,10 +314,12 @@ module tb_lonavala_niu;
   task automatic start_run();
     model_init();
     seed_random(seed);
-    time_limit_ns = 4.0e6;
+    time_limit_ns = both_domains_ns(4.0e6);
     fault_allowed = 1'b0;
     finished = 1'b0;
     watch_ready = 1'b0;
+    ready_return_max = -1;
+    ready_limit_skipped = 1'b0;
     progress_mark = 0;
     stall_cycles = 0;
     last_reset_edge = 0.0;
@@ -289,7 +329,8 @@ module tb_lonavala_niu;
     host_reset_active = 1'b1;
     fab_reset_time = 0.0;
     host_reset_time = 0.0;
-    #(10.0 * host_period + 1.7);
+    fab_reset_edges = 0;
+    #((host_period > fab_period ? 10.0 * host_period : 10.0 * fab_period) + 1.7);
     armed = 1'b1;
     fabric.armed = 1'b1;
     host.armed = 1'b1;
@@ -318,6 +359,8 @@ module tb_lonavala_niu;
              fabric.out_seq_flits, fabric.our_nacks, fabric.our_markers, fabric.in_faults_fired, fabric.out_faults_fired);
     $display("replay timelines checked %0d, NACKs ignored %0d", fabric.replay_timelines, fabric.nacks_ignored);
     $display("FIGURE ack_wait_max %0d", fabric.ack_wait_max);
+    if (ready_return_max >= 0)
+      $display("FIGURE ready_return_host_cycles_max %0d", ready_return_max);
     if (errors > 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
@@ -333,6 +376,7 @@ module tb_lonavala_niu;
     last_reset_edge = $realtime;
     fab_rst_n = 1'b0;
     fab_reset_active = 1'b1;
+    fab_reset_edges = 0;
     fab_reset_event($realtime);
     note("fab_rst_n asserted");
     config_defaults();
@@ -359,7 +403,9 @@ module tb_lonavala_niu;
 
   // READY must return within 64 host_clk cycles of the later release, and what is offered from the release on
   // must be taken in the first READY cycle. A channel that has 16 transactions owed at any time meanwhile may keep
-  // READY low until the failed ones are answered, so it is not judged.
+  // READY low until the failed ones are answered, so it is not judged. The 64 cycles cover the handshake's 10
+  // cycles of each clock and a write packet of 19 fab_clk cycles only while fab_clk's period is at most 1.8 times
+  // host_clk's. Beyond that the limit grows with the fabric's share.
   task automatic access_after_reset(int node, bit [3:0] id);
     niu_ref_txn r;
     niu_ref_txn w;
@@ -367,11 +413,7 @@ module tb_lonavala_niu;
     bit writes_owed;
     bit reads_owed;
     int n;
-    aw_ready_rise = -1.0;
-    ar_ready_rise = -1.0;
-    host.first_aw_time = -1.0;
-    host.first_ar_time = -1.0;
-    watch_ready = 1'b1;
+    int limit;
     r = make_read(id, node_addr(node, 'h8000 + 64 * random_below(64)), 8'd3, 3'd3, 2'd1);
     host_ar_queue.push_front(r);
     write_offered = host_aw_queue.size() == 0 && host_w_queue.size() == 0;
@@ -382,12 +424,43 @@ module tb_lonavala_niu;
     n = 0;
     writes_owed = sb_write_count() >= 16;
     reads_owed = sb_read_count() >= 16;
-    while ((aw_ready_rise < 0.0 || ar_ready_rise < 0.0) && n < 64) begin
+
+    // A fabric reset shorter than four host_clk cycles can end while READY is still high from before it. What is
+    // taken then ends with SLVERR, so the access is offered again once READY has fallen.
+    while (fab_reset_edges < 4) begin
+      @(negedge host_clk);
+      n++;
+    end
+    if (r.state != TX_QUEUED) begin
+      r = make_read(id, node_addr(node, 'h8000 + 64 * random_below(64)), 8'd3, 3'd3, 2'd1);
+      host_ar_queue.push_front(r);
+    end
+    if (write_offered && w.state != TX_QUEUED) begin
+      w = make_write(id, node_addr(node, 'h9000 + 64 * random_below(64)), 8'd1, 3'd3, 2'd1, 0);
+      issue(w);
+    end
+    aw_ready_rise = -1.0;
+    ar_ready_rise = -1.0;
+    host.first_aw_time = -1.0;
+    host.first_ar_time = -1.0;
+    watch_ready = 1'b1;
+
+    limit = 64;
+    if (fab_period > 1.8 * host_period) begin
+      limit = int'($ceil(64.0 * fab_period / (1.8 * host_period)));
+      if (!ready_limit_skipped)
+        skipped("READY back within 64 host_clk cycles of a reset's release",
+                $sformatf("a write packet of 19 fab_clk cycles no longer fits, held to %0d cycles instead", limit));
+      ready_limit_skipped = 1'b1;
+    end
+    while ((aw_ready_rise < 0.0 || ar_ready_rise < 0.0) && n < limit) begin
       @(negedge host_clk);
       n++;
       writes_owed |= sb_write_count() >= 16;
       reads_owed |= sb_read_count() >= 16;
     end
+    if (aw_ready_rise >= 0.0 && ar_ready_rise >= 0.0 && n > ready_return_max)
+      ready_return_max = n;
     if (aw_ready_rise < 0.0 && !writes_owed)
       fail($sformatf("AWREADY not back %0d host_clk cycles after the reset ended", n));
     if (ar_ready_rise < 0.0 && !reads_owed)
@@ -596,6 +669,7 @@ module tb_lonavala_niu;
     longint cycle0;
     longint mixed_beats0;
     real mixed_time0;
+    real write_fab_rate;
     int target;
 
     for (int n = 0; n < 16; n++) begin
@@ -637,6 +711,7 @@ module tb_lonavala_niu;
     beats1 = host.w_beats;
     time1 = $realtime;
     write_rate = real'(beats1 - beats0) / ((time1 - time0) / host_period);
+    write_fab_rate = real'(beats1 - beats0) / ((time1 - time0) / fab_period);
     drain(20000, "write phase");
 
     foreach (narrow[k])
@@ -675,6 +750,7 @@ module tb_lonavala_niu;
     $display("FIGURE write16_cycles %0d", fabric.write16_max);
     $display("FIGURE write16_strobe_cycles %0d", fabric.write16_strobe_max);
     $display("FIGURE write_beats_per_host_cycle %0.3f", write_rate);
+    $display("FIGURE write_beats_per_fab_cycle %0.3f", write_fab_rate);
     $display("FIGURE mixed_write_beats_per_host_cycle %0.3f", mixed_write_rate);
     $display("FIGURE mixed_read_beats_per_host_cycle %0.3f", read_rate);
     $display("FIGURE out_flits_per_cycle %0.3f", out_rate);
@@ -682,9 +758,24 @@ module tb_lonavala_niu;
     if (fabric.write16_max != 17 || fabric.write16_count < 60)
       fail($sformatf("16-beat writes took up to %0d cycles on the link (%0d measured)", fabric.write16_max,
                      fabric.write16_count));
-    if (write_rate < 0.5 || out_rate < 0.5 || in_rate < 0.5)
-      fail($sformatf("throughput collapsed: %0.3f write beats per host cycle, %0.3f flits per cycle out, %0.3f in",
-                     write_rate, out_rate, in_rate));
+    // The AXI port sets the write rate while fab_clk is at least as fast as host_clk, and the link when it is
+    // slower. The link's flit rates need a host that feeds half a flit per fab_clk cycle.
+    if (fab_period <= host_period) begin
+      if (write_rate < 0.5)
+        fail($sformatf("throughput collapsed: %0.3f write beats per host cycle", write_rate));
+    end else begin
+      skipped("write beats per host cycle at least 0.5",
+              "fab_clk is slower than host_clk, so the link sets the write rate, checked per fab_clk cycle instead");
+      if (write_fab_rate < 0.5)
+        fail($sformatf("throughput collapsed: %0.3f write beats per fab cycle", write_fab_rate));
+    end
+    if (host_period <= 2.0 * fab_period) begin
+      if (out_rate < 0.5 || in_rate < 0.5)
+        fail($sformatf("throughput collapsed: %0.3f flits per cycle out, %0.3f in", out_rate, in_rate));
+    end else begin
+      skipped("link flits per fab_clk cycle at least 0.5 each way",
+              "one AXI beat per host_clk cycle is less than half a flit per fab_clk cycle");
+    end
   endtask
 
   // idle: clocks running, nothing to do
@@ -1000,7 +1091,7 @@ module tb_lonavala_niu;
     fabric.window_max = 0;
     for (int i = 0; i < 36; i++)
       issue(make_write(4'(i % 16), node_addr(1 + i % 3, 'h4_0000 + 'h100 * i), 8'd15, 3'd3, 2'd1, 0));
-    fab_cycles(1200);
+    fab_cycles(fab_limit(1200));
     if (fabric.window_max > 508 || fabric.window_max < 490)
       fail($sformatf("with no acknowledgement the block sent %0d flits ahead, the window is 508", fabric.window_max));
     $display("FIGURE unacknowledged_max %0d", fabric.window_max);
@@ -1018,12 +1109,12 @@ module tb_lonavala_niu;
     for (int i = 0; i < 16; i++)
       issue(make_read(4'(i), node_addr(4, 'h6_0000 + 'h40 * i), 8'd0, 3'd3, 2'd1));
     first = fab_cycle;
-    while (fabric.window_max < 492 && fab_cycle - first < 4000)
+    while (fabric.window_max < 492 && fab_cycle - first < fab_limit(4000))
       @(negedge fab_clk);
     fab_cycles(20);
     t = make_write(4'd6, node_addr(1, 'h7_0000), 8'd15, 3'd3, 2'd1, 0);
     issue(t);
-    fab_cycles(300);
+    fab_cycles(fab_limit(300));
     if (fabric.window_max != 492)
       fail($sformatf("window filled to 492 flits and a 16-beat write waiting: %0d flits sent ahead", fabric.window_max));
     fabric.ack_hold = 1'b0;
@@ -1367,6 +1458,14 @@ module tb_lonavala_niu;
     fabric.in_fault_rate = 0;
   endtask
 
+  // Steps of one fab_clk cycle from a 16-beat read response's header on the link to its last beat at the host: 20
+  // cycles on the link and through the receive side, then the beats cross and leave at one a host_clk cycle.
+  function automatic int response_steps();
+    int steps;
+    steps = 20 + int'($floor(22.0 * host_period / fab_period));
+    return steps > 44 ? steps : 44;
+  endfunction
+
   // host reset alone
 
   task automatic run_host_reset();
@@ -1396,7 +1495,7 @@ module tb_lonavala_niu;
     end
 
     // swept over a read response
-    for (k = 0; k < 44; k++) begin
+    for (k = 0; k < response_steps(); k++) begin
       old_id = 4'(k % 8);
       new_id = 4'(8 + k % 8);
       headers0 = fabric.in_response_headers;
@@ -1502,7 +1601,7 @@ module tb_lonavala_niu;
     end
 
     // swept over a read response
-    for (k = 0; k < 44; k++) begin
+    for (k = 0; k < response_steps(); k++) begin
       headers0 = fabric.in_response_headers;
       issue(make_read(4'(k % 16), node_addr(7, 'h800 * k), 8'd15, 3'd3, 2'd1));
       while (fabric.in_response_headers == headers0)
@@ -1539,6 +1638,7 @@ module tb_lonavala_niu;
     fabric.wrong_ready = 1;
     pulse_fab_reset(4.0 * fab_period);
     access_after_reset(2, 4'd1);
+    wait_link_up(600);
     drain(4000, "LINK_READY of another epoch");
     if (fabric.wrong_ready != 0)
       fail("bench: the LINK_READY of another epoch was not sent");
@@ -1651,14 +1751,14 @@ module tb_lonavala_niu;
       fab_delay = 0.0;
       case (k / 2)
         0: ;
-        1: fab_delay = 20.0;
-        2: host_delay = 20.0;
+        1: fab_delay = 0.375 * host_length;
+        2: host_delay = fab_length * 5.0 / 12.0;
         3: begin
           fab_delay = 2.0;
         end
         4: begin
           fab_length = 8.0 * fab_period;
-          host_delay = 10.0;
+          host_delay = fab_length * 5.0 / 48.0;
         end
         default: fab_delay = host_length + 1.0;
       endcase
@@ -2110,7 +2210,7 @@ module tb_lonavala_niu;
       reads.delete();
       w = make_write(4'd2, node_addr(1, 'h4000 + 'h200 * round), 8'd15, 3'd3, 2'd1, round % 2);
       w.pause_after = pauses[round];
-      w.pause_ns = 2000.0;
+      w.pause_ns = both_domains_ns(2000.0);
       w.w_early = round == 3;
       issue(w);
       follower = make_write(4'd3, node_addr(5, 'h4000 + 'h200 * round), 8'd3, 3'd3, 2'd1, 0);
@@ -2145,7 +2245,7 @@ module tb_lonavala_niu;
         issue(make_read(4'(8 + i), node_addr(7, 'h100 * i + 'h1000 * round), 8'd0, 3'd3, 2'd1));
       w = make_write(4'd2, node_addr(1, 'h8000 + 'h200 * round), 8'(lens[round % 4]), 3'd3, 2'd1, round / 8);
       w.pause_after = lens[round % 4];
-      w.pause_ns = 600.0;
+      w.pause_ns = both_domains_ns(600.0);
       issue(w);
       while (w.state == TX_QUEUED || host.w_pause_until < $realtime)
         @(negedge host_clk);
