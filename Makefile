@@ -152,6 +152,7 @@ model:
 
 # Top-level bench in the simulator, outside the sign-off command
 include tools/sim_bench.mk
+include tools/sim_rates.mk
 
 # Floorplan picture of the final layout for the README, drawn with every GDS
 .PHONY: picture
