@@ -405,7 +405,7 @@ module tb_lonavala_niu;
   // must be taken in the first READY cycle. A channel that has 16 transactions owed at any time meanwhile may keep
   // READY low until the failed ones are answered, so it is not judged. The 64 cycles cover the handshake's 10
   // cycles of each clock and a write packet of 19 fab_clk cycles only while fab_clk's period is at most 1.8 times
-  // host_clk's. Beyond that the limit grows with the fabric's share.
+  // host_clk's. Beyond that READY is held to 10 host_clk cycles and 29 fab_clk cycles.
   task automatic access_after_reset(int node, bit [3:0] id);
     niu_ref_txn r;
     niu_ref_txn w;
@@ -447,7 +447,7 @@ module tb_lonavala_niu;
 
     limit = 64;
     if (fab_period > 1.8 * host_period) begin
-      limit = int'($ceil(64.0 * fab_period / (1.8 * host_period)));
+      limit = int'($ceil(10.0 + 29.0 * fab_period / host_period));
       if (!ready_limit_skipped)
         skipped("READY back within 64 host_clk cycles of a reset's release",
                 $sformatf("a write packet of 19 fab_clk cycles no longer fits, held to %0d cycles instead", limit));
