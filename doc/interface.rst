@@ -170,6 +170,33 @@ The handshake takes at most about 10 cycles of each clock, plus the time to fini
 progress, READY is 1 again at the latest 64 ``host_clk`` cycles after the later reset is released. ``scan_mode`` must
 be 0 in functional operation, and both domains must be reset after it returns to 0.
 
+Clock ratio
+~~~~~~~~~~~
+
+``fab_clk`` and ``host_clk`` may run at any ratio, as long as neither is faster than its rated frequency (periods of
+12.0 and 13.33 ns). Every signal between the domains is a Gray-coded FIFO pointer or a level of the flush handshake that
+is held until the other side answers, and each enters the other domain through a two-stage synchronizer on that
+domain's always-on branch. No pulse crosses. So every figure in this document that counts cycles of one clock holds at
+any ratio, among them the reset lengths, the edges at which READY falls after a fabric reset, the gating bounds and the
+replay and ACK timing. The crossing paths are bounded at 12.0 ns, which keeps the bits of a Gray pointer within
+one period of the clock that launched them only while both periods are at least 12.0 ns. That bound, and not the logic,
+sets the upper frequency limit.
+
+Three figures combine the two clocks, and they depend on the ratio:
+
+- Throughput. The link carries one flit per ``fab_clk`` cycle each way and each AXI channel one beat per ``host_clk``
+  cycle, so a sustained stream runs at the slower of the two. A 16-beat write takes 17 ``fab_clk`` cycles on the link
+  at every ratio. Back-to-back 16-beat writes reach 0.97 beats per ``host_clk`` cycle at the rated clocks, and 0.99 or
+  more once the ``fab_clk`` period is at most three quarters of the ``host_clk`` period. When ``fab_clk`` is the slower
+  clock, the link sets the rate (about 16 beats in 18 ``fab_clk`` cycles, with our ACKs between packets) and no rate
+  per ``host_clk`` cycle is given.
+- READY around a short fabric reset. READY falls at the edges of ``host_clk`` given above, whatever the length of the
+  fabric reset. A fabric reset shorter than three ``host_clk`` cycles (4 cycles of a 9 ns ``fab_clk`` against
+  13.33 ns, for example) can therefore end while READY is still 1, and READY then falls after the release.
+- READY after the handshake. The 64 ``host_clk`` cycles cover about 10 cycles of each clock and a write packet of 19
+  ``fab_clk`` cycles only while the ``fab_clk`` period is at most 1.8 times the ``host_clk`` period. At a larger ratio
+  READY is 1 again at the latest 10 ``host_clk`` cycles plus 29 ``fab_clk`` cycles after the later release.
+
 AXI4 slave
 ----------
 

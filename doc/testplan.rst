@@ -34,8 +34,11 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Besides t
 - ACK deadlines per node (see below).
 - The replay timeline after every NACK that the block must act on (see below).
 - ``fault_shadow`` and ``fault_link`` low, except ``fault_shadow`` during the SELFTEST bit 0 step of the config run.
-- During a reset: READY low, BVALID and RVALID low in a host reset, ``link_out_flit`` idle in a fabric reset.
-- A watchdog: a limit of 4 ms of simulated time, and 40,000 fabric cycles without a response while one is due.
+- During a reset: READY low, BVALID and RVALID low in a host reset, ``link_out_flit`` idle in a fabric reset. After
+  ``fab_rst_n`` falls, READY is held low from the fourth ``host_clk`` edge on until 3 ``host_clk`` cycles after the
+  release, whatever the length of the reset.
+- A watchdog: a limit of 4 ms of simulated time, and 40,000 fabric cycles without a response while one is due, both
+  at the rated clocks and stretched when the clocks are slower.
 
 Replay timeline
 ~~~~~~~~~~~~~~~
@@ -80,8 +83,10 @@ everything it has sent is acknowledged, nor across a fabric reset or a change of
 Runs
 ----
 
-A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` sets the ``fab_clk`` period (12.0 ns).
-``host_clk`` runs at 13.333 ns and ``scan_clk`` at 40 ns, free and unrelated. ``scan_mode`` and ``scan_en`` stay 0.
+A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` sets the ``fab_clk`` period (12.0 ns)
+and ``+host_period_ns`` the ``host_clk`` period (13.333 ns). ``scan_clk`` runs at 40 ns. The three clocks are free and
+unrelated, and ``scan_mode`` and ``scan_en`` stay 0. The runs were sized at the rated clocks, and at other periods
+(see Clock rates) their waits and limits follow the clock that does the work.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +98,9 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` 
      - 80 back-to-back 16-beat writes (a narrow, an unaligned and partial-strobe ones among them), then 192 writes and
        192 reads of 16 beats at full rate, answered by eight nodes.
      - ``write16_cycles`` (must be 17), ``write16_strobe_cycles``, ``write_beats_per_host_cycle``,
-       ``mixed_write_beats_per_host_cycle``, ``mixed_read_beats_per_host_cycle``, ``out_flits_per_cycle``,
-       ``in_flits_per_cycle``, ``workload_start_ns``, ``workload_end_ns`` (the window for power)
+       ``write_beats_per_fab_cycle``, ``mixed_write_beats_per_host_cycle``, ``mixed_read_beats_per_host_cycle``,
+       ``out_flits_per_cycle``, ``in_flits_per_cycle``, ``workload_start_ns``, ``workload_end_ns`` (the window for
+       power)
    * - ``idle``
      - Reset and link init, then 2,500 fabric cycles with nothing to do: no sequenced flit, no output moves. One read
        and one write afterwards.
@@ -126,11 +132,11 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` 
      -
    * - ``host_reset``
      - A host reset of 4 ``host_clk`` cycles swept over the cycles of a write packet on the link (20 steps) and of a
-       read response (44 steps). Three reads and a write of ID 5 to a slow node 9 reset in six places, followed by
-       new requests of ID 5 to node 9 and to node 2. A read and a write of every ID outstanding at node 9 at a host
-       reset, then every ID again. Six resets in mid-traffic. The write on the link must finish with
-       its own beats, no stale answer may reach the host, and an access offered at the release is taken in the first
-       READY cycle.
+       read response (44 steps at the rated clocks, more when ``host_clk`` is slower). Three reads and a write of ID 5
+       to a slow node 9 reset in six places, followed by new requests of ID 5 to node 9 and to node 2. A read and a
+       write of every ID outstanding at node 9 at a host reset, then every ID again. Six resets in mid-traffic. The
+       write on the link must finish with its own beats, no stale answer may reach the host, and an access offered at
+       the release is taken in the first READY cycle.
      -
    * - ``fab_reset``
      - A fabric reset of 4 ``fab_clk`` cycles swept the same way, four in mid-traffic with slow reads outstanding,
@@ -160,14 +166,15 @@ A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). ``+period_ns`` 
      - A 16-beat write whose W beats stop for 2 us (before the first beat, in the middle and before the last) while
        eight reads complete; the write packet leaves only after its last beat, in 17 or 19 cycles. Writes of 1, 2, 4
        and 16 beats whose last beat is held back for 600 ns, with reads to a slow node outstanding and six more reads
-       offered from six cycles before that beat to one after it.
+       offered from six cycles before that beat to one after it. Both pauses are stretched with the slower clock.
      -
    * - ``random``
      - 400 random bursts, random node latencies, backpressure, idle and control flits inside the fabric's packets,
        error responses, reordering across IDs, and random faults in both directions, with ``+seed``.
      -
 
-Every run also prints ``ack_wait_max``.
+Every run also prints ``ack_wait_max``, and each run with resets ``ready_return_host_cycles_max``, the longest time
+from a release to READY on AW and AR.
 
 Receive buffer full
 ~~~~~~~~~~~~~~~~~~~
@@ -183,18 +190,140 @@ FIFO_DEPTH 20, 17 answers of 16 beats fit, then one of 6 beats.
 Reset rules
 -----------
 
-A transaction outstanding when a fabric reset starts may still complete with its real answer if its response was
-offered to the host within 160 ns of the reset, and otherwise must get SLVERR with zero data for every remaining beat.
-A transfer whose handshake edge comes after the fabric reset has started, up to the first cycle in which READY of its
-channel is seen low, must get SLVERR. After a host reset, the transactions from before it are kept aside. Their
-requests may still reach the fabric within 48 fabric cycles (the packet being sent), and no answer to them may reach
-the host. The epoch is 0 after both resets, unchanged by a host reset alone, and one more after a fabric reset alone.
-When the fabric reset starts after the host reset has ended, the block may take the two as one or as one after the
-other, so LINK_INIT may carry 0 or the old epoch plus one. A new request may leave on the link before a request of the
-same ID that a fabric reset failed has been answered. After a reset, a channel that has 16 transactions owed may keep
-READY low until they are answered, so its READY is then not judged. The flit loaded on the edge before a fabric reset
-is allowed to show on ``link_out_flit`` for one cycle after the reset starts, and AXI outputs get one ``host_clk``
-cycle after a reset edge before they are held to the clock edges.
+A transaction outstanding when a fabric reset starts may still complete with its real answer if its response was offered
+to the host within 12 ``host_clk`` cycles of the reset, and otherwise must get SLVERR with zero data for every remaining
+beat. A transfer whose handshake edge comes after the fabric reset has started, up to the first cycle in which READY of
+its channel is seen low, must get SLVERR. A fabric reset can end before READY has fallen, so the access offered at its
+release may be taken there and answered SLVERR, and it is offered again once READY is low. After a host reset, the
+transactions from before it are kept aside. Their requests may still reach the fabric within 48 fabric cycles (the
+packet being sent), and no answer to them may reach the host. The epoch is 0 after both resets, unchanged by a host
+reset alone, and one more after a fabric reset alone. When the fabric reset starts after the host reset has ended, the
+block may take the two as one or as one after the other, so LINK_INIT may carry 0 or the old epoch plus one. A new
+request may leave on the link before a request of the same ID that a fabric reset failed has been answered. After a
+reset, a channel that has 16 transactions owed may keep READY low until they are answered, so its READY is then not
+judged. The flit loaded on the edge before a fabric reset is allowed to show on ``link_out_flit`` for one cycle after
+the reset starts, and AXI outputs get one ``host_clk`` cycle after a reset edge before they are held to the clock edges.
+
+Clock rates
+-----------
+
+``fab_clk`` and ``host_clk`` come from independent PLLs, so ``make rates`` runs every run of both releases' design
+description at seven pairs of periods: ``fab_clk`` at 9.0, 10.0, 12.0, 14.0 and 16.0 ns against ``host_clk`` at
+13.333 ns, and ``host_clk`` at 10.0 and 20.0 ns against ``fab_clk`` at 12.0 ns. It passes only when every run ends with
+``BENCH PASS``, and its summary counts the ``SKIPPED:`` lines of each run. ``make rates-ci`` runs ``host_reset``,
+``fab_reset`` and ``both_resets`` of both releases at 10.0 and 16.0 ns ``fab_clk`` and at 20.0 ns ``host_clk``.
+``make test-rates`` runs ``fab_reset`` at all seven pairs on ``tests/cases/link_init_half_timer.patch``, where LINK_INIT
+repeats after half the NACK timer, and passes only when every pair fails on the repeat.
+
+A wait or limit that the runs count in ``fab_clk`` cycles, but that also covers work on the host side, grows by as
+much as ``host_clk`` is slower against ``fab_clk`` than at the rated clocks. Times set in ns for work in both domains
+(the pauses of the pause run and the watchdog) stretch with the slower clock, and the reset windows of the reference
+model are counted in ``host_clk`` cycles. Three checks hold a figure that the interface document gives only over a
+range of ratios (Lonavala-NIU interface, Clock ratio). Outside it the run prints a line starting ``SKIPPED:`` with the
+reason and checks what the interface does give there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Held while
+     - Otherwise
+   * - Back-to-back writes at 0.5 beats per ``host_clk`` cycle or more
+     - the ``fab_clk`` period is at most the ``host_clk`` period
+     - 0.5 beats per ``fab_clk`` cycle or more
+   * - 0.5 flits per ``fab_clk`` cycle or more each way in the mixed phase
+     - the ``host_clk`` period is at most twice the ``fab_clk`` period
+     - not checked
+   * - READY back within 64 ``host_clk`` cycles of the later release
+     - the ``fab_clk`` period is at most 1.8 times the ``host_clk`` period
+     - within 10 ``host_clk`` cycles plus 29 ``fab_clk`` cycles
+
+The first rate runs failed on the steps below, each of which held at the rated clocks by the order of events alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failure at other ratios
+     - Run and step
+   * - LINK_INIT repeat timed across two epochs
+     - The fabric model kept ``link_up`` from the epoch before when it ignored a LINK_INIT, so the wait for the link
+       ended at once and the gap was measured to the last LINK_INIT of the case before (126 to 239 cycles against a
+       NACK timer of 256, at every ``fab_clk`` period but 12.0 ns). A fabric reset now ends the model's link, and the
+       gap is taken between the first and second LINK_INIT of the new epoch.
+     - fab_reset: a LINK_INIT that the fabric ignores once
+   * - READY still high after a short fabric reset
+     - A fabric reset of 4 ``fab_clk`` cycles shorter than three ``host_clk`` cycles ends before READY falls. The
+       access after the reset was then taken at a falling edge and answered SLVERR, READY's return was never seen, and
+       a drain ended before LINK_READY. The access is now offered again once READY is low.
+     - fab_reset, both_resets and wake: every access after a fabric reset
+   * - The transfer of a READY-fall case overtaken
+     - With the fabric reset over before the case's AR was on its channel, the access after the reset went ahead of
+       it, and AR landed in the last READY cycle at 3 of 5 phases at 20.0 ns ``host_clk``.
+     - fab_reset with ``+ready_fall`` (release 1.1)
+   * - Reads inside a W pause of 2 us
+     - Eight reads of 8 beats need more than 2 us at 20.0 ns ``host_clk``. The pause now stretches with the slower
+       clock.
+     - pause
+   * - A read response swept in ``fab_clk`` steps
+     - 44 steps end before the host has taken all 16 beats when ``host_clk`` is slower. The sweep now covers 20
+       ``fab_clk`` cycles and 22 ``host_clk`` cycles.
+     - host_reset and fab_reset
+
+Results of ``make rates`` on both releases, with the figures of the workload run and the longest return of READY
+after a host reset (release 1.1 gives the same figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fab_clk`` (ns)
+     - ``host_clk`` (ns)
+     - Runs passed, 1.0 and 1.1
+     - Write beats per ``host_clk`` cycle
+     - Write beats per ``fab_clk`` cycle
+     - READY after a host reset (``host_clk`` cycles)
+   * - 9.0
+     - 13.333
+     - 12, 12
+     - 1.000
+     - 0.675
+     - 16
+   * - 10.0
+     - 13.333
+     - 12, 12
+     - 0.989
+     - 0.742
+     - 19
+   * - 12.0
+     - 13.333
+     - 12, 12
+     - 0.966
+     - 0.870
+     - 21
+   * - 14.0
+     - 13.333
+     - 12, 12
+     - 0.843 (skipped)
+     - 0.885
+     - 23
+   * - 16.0
+     - 13.333
+     - 11, 11 (link_errors, see Deviations)
+     - 0.738 (skipped)
+     - 0.886
+     - 26
+   * - 12.0
+     - 10.0
+     - 12, 12
+     - 0.738 (skipped)
+     - 0.886
+     - 26
+   * - 12.0
+     - 20.0
+     - 12, 12
+     - 1.000
+     - 0.600
+     - 15
 
 Root gate testbench
 -------------------
@@ -484,8 +613,20 @@ plan, section Release 1.1: READY outputs from registers.
 Deviations
 ----------
 
-None at present. The last steps of the link_errors run hold the block to the interface's exact slots in three cases
-that it once missed: a NACK inside our 16-beat write while ACKs of ours wait for its end (first replayed flit at edge
+The window of 508 unacknowledged flits is not held when ``fab_clk`` is slower than ``host_clk``. Write packets then
+start back to back, and the transaction tracker judges a start from a window count that lags the packetizer by more
+than the four flits it allows for (``WINDOW_MARGIN``), so the link_errors step with acknowledgements held back sends 512
+flits ahead. That still fits the 512-entry replay buffer, but it is four over the interface's figure, and the step
+fails. With seeds 1 to 12 it failed at 5 of 12 seeds at 16.0 ns, 3 at 14.0 ns and 5 with ``host_clk`` at 10.0 ns,
+always with 512, and never at the rated clocks or with ``fab_clk`` the faster by more. With seed 1, ``make rates``
+shows it at 16.0 ns on both releases. The RTL is frozen, so the run is left failing there.
+
+The same seeds gave two other failures of link_errors, both with seed 3 and ``fab_clk`` faster than at the rated clocks,
+which were not investigated. At 9.0 ns an ACK of ours took the slot of the first replayed flit in the exact-slot steps,
+and at 10.0 ns the fabric model saw an ACK of node 13 cover a packet that the block had not received intact.
+
+The last steps of the link_errors run hold the block to the interface's exact slots in three cases that it once
+missed: a NACK inside our 16-beat write while ACKs of ours wait for its end (first replayed flit at edge
 6), the same NACK twice, the second one cycle later (edge 7 at the latest, as the interface allows), and twelve nodes
 answering while eight writes of ours wait (each ACK within its allowance). All three pass since control flits are sent
 back to back and the replay's first flit keeps its slot.
