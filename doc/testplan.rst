@@ -98,9 +98,8 @@ unrelated, and ``scan_mode`` and ``scan_en`` stay 0. The runs were sized at the 
      - 80 back-to-back 16-beat writes (a narrow, an unaligned and partial-strobe ones among them), then 192 writes and
        192 reads of 16 beats at full rate, answered by eight nodes.
      - ``write16_cycles`` (must be 17), ``write16_strobe_cycles``, ``write_beats_per_host_cycle``,
-       ``write_beats_per_fab_cycle``, ``mixed_write_beats_per_host_cycle``, ``mixed_read_beats_per_host_cycle``,
-       ``out_flits_per_cycle``, ``in_flits_per_cycle``, ``workload_start_ns``, ``workload_end_ns`` (the window for
-       power)
+       ``mixed_write_beats_per_host_cycle``, ``mixed_read_beats_per_host_cycle``, ``out_flits_per_cycle``,
+       ``in_flits_per_cycle``, ``workload_start_ns``, ``workload_end_ns`` (the window for power)
    * - ``idle``
      - Reset and link init, then 2,500 fabric cycles with nothing to do: no sequenced flit, no output moves. One read
        and one write afterwards.
@@ -173,8 +172,9 @@ unrelated, and ``scan_mode`` and ``scan_en`` stay 0. The runs were sized at the 
        error responses, reordering across IDs, and random faults in both directions, with ``+seed``.
      -
 
-Every run also prints ``ack_wait_max``, and each run with resets ``ready_return_host_cycles_max``, the longest time
-from a release to READY on AW and AR.
+Every run also prints ``ack_wait_max``. Outside the figures, a run with resets prints
+``ready_return_host_cycles_max``, the longest time from a release to READY on AW and AR, and the workload run prints
+``write_beats_per_fab_cycle``.
 
 Receive buffer full
 ~~~~~~~~~~~~~~~~~~~

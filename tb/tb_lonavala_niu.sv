@@ -360,7 +360,7 @@ module tb_lonavala_niu;
     $display("replay timelines checked %0d, NACKs ignored %0d", fabric.replay_timelines, fabric.nacks_ignored);
     $display("FIGURE ack_wait_max %0d", fabric.ack_wait_max);
     if (ready_return_max >= 0)
-      $display("FIGURE ready_return_host_cycles_max %0d", ready_return_max);
+      $display("ready_return_host_cycles_max %0d", ready_return_max);
     if (errors > 0) begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
@@ -750,7 +750,7 @@ module tb_lonavala_niu;
     $display("FIGURE write16_cycles %0d", fabric.write16_max);
     $display("FIGURE write16_strobe_cycles %0d", fabric.write16_strobe_max);
     $display("FIGURE write_beats_per_host_cycle %0.3f", write_rate);
-    $display("FIGURE write_beats_per_fab_cycle %0.3f", write_fab_rate);
+    $display("write_beats_per_fab_cycle %0.3f", write_fab_rate);
     $display("FIGURE mixed_write_beats_per_host_cycle %0.3f", mixed_write_rate);
     $display("FIGURE mixed_read_beats_per_host_cycle %0.3f", read_rate);
     $display("FIGURE out_flits_per_cycle %0.3f", out_rate);
