@@ -125,8 +125,8 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall units ci-flow test-checks test-check-floorplan \
-  equiv test-equiv early
+CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall rates-ci test-rates kit-flop-case units ci-flow \
+  test-checks test-check-floorplan equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -236,7 +236,9 @@ ready-function: $(READY_DESIGN)
 	signoff run $(READY_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ready_function
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
-# then the ECO on its final database and release 1.1's sign-off and own checks.
+# then the ECO on its final database and release 1.1's sign-off and own checks, then the
+# top-level bench of both releases at other clock rates and its bad input.
+RATES_OWN := rates test-rates
 SIGNOFF_ARGS ?=
 
 signoff: gds
@@ -244,4 +246,5 @@ signoff: gds
 	  scripts/run_steps.sh $(SIGNOFF_OWN) || status=1; \
 	  $(MAKE) --no-print-directory ready-gds || exit 1; \
 	  signoff run $(READY_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ready || status=1; \
-	  $(READY_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(READY_OWN) || status=1; exit $$status
+	  $(READY_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(READY_OWN) || status=1; \
+	  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status

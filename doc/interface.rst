@@ -182,6 +182,10 @@ replay and ACK timing. The crossing paths are bounded at 12.0 ns, which keeps th
 one period of the clock that launched them only while both periods are at least 12.0 ns. That bound, and not the logic,
 sets the upper frequency limit.
 
+Releases 1.0 and 1.1 do not keep the window of 508 unacknowledged flits (Link protocol, Our stream) when ``fab_clk``
+is the slower clock. They can then send up to 512 flits ahead, which the replay buffer still holds. The test plan
+lists this under Deviations.
+
 Three figures combine the two clocks, and they depend on the ratio:
 
 - Throughput. The link carries one flit per ``fab_clk`` cycle each way and each AXI channel one beat per ``host_clk``
@@ -191,8 +195,8 @@ Three figures combine the two clocks, and they depend on the ratio:
   clock, the link sets the rate (about 16 beats in 18 ``fab_clk`` cycles, with our ACKs between packets) and no rate
   per ``host_clk`` cycle is given.
 - READY around a short fabric reset. READY falls at the edges of ``host_clk`` given above, whatever the length of the
-  fabric reset. A fabric reset shorter than three ``host_clk`` cycles (4 cycles of a 9 ns ``fab_clk`` against
-  13.33 ns, for example) can therefore end while READY is still 1, and READY then falls after the release.
+  fabric reset. A fabric reset shorter than three ``host_clk`` cycles (4 cycles of a 12.0 ns ``fab_clk`` against a
+  20 ns ``host_clk``, for example) can therefore end while READY is still 1, and READY then falls after the release.
 - READY after the handshake. The 64 ``host_clk`` cycles cover about 10 cycles of each clock and a write packet of 19
   ``fab_clk`` cycles only while the ``fab_clk`` period is at most 1.8 times the ``host_clk`` period. At a larger ratio
   READY is 1 again at the latest 10 ``host_clk`` cycles plus 29 ``fab_clk`` cycles after the later release.
