@@ -218,3 +218,40 @@ ECO was built.
        states it.
      - scan shift simulation through all 14 chains of release 1.1's netlist; pulse check, whose first session shifts
        870 cycles
+
+Clock rates
+-----------
+
+These cases came from running the top-level testbench at clock periods other than the rated ones, since ``fab_clk``
+and ``host_clk`` come from independent PLLs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - C1
+     - The testbench's repeated-LINK_INIT case after a fabric reset at a ``fab_clk`` period of 9.0, 10.0, 14.0 or
+       16.0 ns. The fabric model ignores the first LINK_INIT of the new epoch but keeps ``link_up`` from the epoch
+       before, so the wait for the link ends at once and the gap is measured between LINK_INITs of two epochs (126 to
+       239 cycles against a NACK timer of 256). At 12.0 ns the order of events hid this, so the block's LINK_INIT
+       repeat was checked at one clock ratio only.
+     - medium
+     - A fabric reset ends the model's link. Every wait for the link waits for the LINK_READY of the new epoch, and
+       the gap is taken between the first and second LINK_INIT of that epoch. The other waits and limits of the
+       testbench were made to follow the clock that does the work (test plan, Clock rates).
+     - ``make rates`` (every run of both releases at seven pairs of periods), ``make rates-ci``, and ``make
+       test-rates``, which fails at every pair on a copy whose LINK_INIT repeats after half the NACK timer
+   * - C2
+     - With ``fab_clk`` slower than ``host_clk`` (16.0 ns against 13.333 ns), back-to-back write packets and
+       acknowledgements held back. The transaction tracker admits a packet against a window count that lags the
+       packetizer by more than the four flits it allows for, so the block sends 512 flits ahead where the interface
+       gives 508. The 512-entry replay buffer still holds them.
+     - medium
+     - None yet: the RTL of both releases is frozen, and the fix is a later ECO. The interface (Clock ratio) and the
+       test plan (Deviations) state the deviation.
+     - ``test=link_errors`` in ``make rates``, failing at 16.0 ns on both releases (a listed miss)

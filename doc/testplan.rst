@@ -251,7 +251,8 @@ The first rate runs failed on the steps below, each of which held at the rated c
        ended at once and the gap was measured to the last LINK_INIT of the case before (126 to 239 cycles against a
        NACK timer of 256, at every ``fab_clk`` period but 12.0 ns). A fabric reset now ends the model's link, and the
        gap is taken between the first and second LINK_INIT of the new epoch.
-     - fab_reset: a LINK_INIT that the fabric ignores once
+     - fab_reset: a LINK_INIT that the fabric ignores once, at seven pairs of periods in ``make rates`` and three in
+       ``make rates-ci``; ``make test-rates`` on the bad copy
    * - READY still high after a short fabric reset
      - A fabric reset of 4 ``fab_clk`` cycles shorter than three ``host_clk`` cycles ends before READY falls. The
        access after the reset was then taken at a falling edge and answered SLVERR, READY's return was never seen, and
