@@ -1015,6 +1015,9 @@ module niu_ref_fabric (
       replay_from_seq = raw[9:0];
       replay_left = int'(10'(rx_wire_high[9:0] - raw[9:0]));
       replay_open = replay_left != 0;
+      // A marker damaged on the way never reaches our_control, which rewinds the position, so the marker as sent
+      // rewinds it here too; otherwise the replayed flits count as new ones
+      rx_wire_pos = rx_wire_high - replay_left;
       if (!replay_open)
         replay_close_cycle = fab_cycle;
     end else if (raw_sequenced && replay_open) begin
@@ -1462,10 +1465,21 @@ module niu_ref_fabric (
     current = null;
     if (current_dup)
       return;
-    if (current_poisoned)
+    // A damaged copy of a packet that the block already holds (a replay after our ACK was lost) leaves it held. A
+    // clean copy is held only if every earlier unacknowledged packet of its node is held.
+    if (current_poisoned && !p.held)
       p.poisoned = 1'b1;
-    else if (p.sends > 1)
-      p.poisoned = 1'b0;
+    if (!current_poisoned) begin
+      if (p.sends > 1)
+        p.poisoned = 1'b0;
+      p.held = 1'b1;
+      foreach (stored[p.node][k]) begin
+        if (stored[p.node][k] == p)
+          break;
+        if (!stored[p.node][k].held)
+          p.held = 1'b0;
+      end
+    end
     if (p.sends == 1 && !current_poisoned)
       ack_due_add(p.node, packet_last(p), p.flits.size());
     if (!p.completed) begin

@@ -664,6 +664,7 @@ package niu_ref_pkg;
     bit [9:0]    seq;
     bit [79:0]   flits [$];
     bit          poisoned;
+    bit          held;
     bit          completed;
     int          sends;
     longint      first_cycle;
