@@ -238,7 +238,9 @@ reason and checks what the interface does give there.
      - the ``fab_clk`` period is at most 1.8 times the ``host_clk`` period
      - within 10 ``host_clk`` cycles plus 29 ``fab_clk`` cycles
 
-The first rate runs failed on the steps below, each of which held at the rated clocks by the order of events alone.
+The first rate runs failed on the steps below, each of which passed at the rated clocks by the order of events alone.
+The last two are faults of the fabric model that showed only with seed 3, which the design description does not run,
+at ``fab_clk`` periods of 9.0 and 10.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +272,19 @@ The first rate runs failed on the steps below, each of which held at the rated c
      - 44 steps end before the host has taken all 16 beats when ``host_clk`` is slower. The sweep now covers 20
        ``fab_clk`` cycles and 22 ``host_clk`` cycles.
      - host_reset and fab_reset
+   * - Stream position after a damaged REPLAY marker of ours
+     - The model rewound its count of our stream only on a marker it received intact. When a timeout's marker was
+       damaged, the replayed flits counted as new ones, and after the next replay 34 new flits were still taken as
+       replayed, so a new flit at edge 2 was missed and the exact-slot step wanted the first replayed flit at edge 5
+       where the block rightly sent it at edge 6 (link_errors, seed 3, 9.0 ns). The marker as sent now rewinds the
+       count as well.
+     - link_errors: replay timelines; with seed 5 at 10.0 ns one more timeline is now checked
+   * - A damaged replay of a packet the block already holds
+     - A node replayed a packet after our ACK of it was lost, and the replayed tail was damaged. The block, holding
+       the packet, dropped the copy as a duplicate, but the model marked the packet as not received and failed the
+       block's next ACK of the node as covering it (link_errors, seed 3, 10.0 ns). A packet now stays held once a
+       clean copy arrived while every earlier packet of its node was held.
+     - link_errors: ACKs never over a damaged packet
 
 Results of ``make rates`` on both releases, with the figures of the workload run and the longest return of READY
 after a host reset (release 1.1 gives the same figures):
@@ -622,9 +637,6 @@ fails. With seeds 1 to 12 it failed at 5 of 12 seeds at 16.0 ns, 3 at 14.0 ns an
 always with 512, and never at the rated clocks or with ``fab_clk`` the faster by more. With seed 1, ``make rates``
 shows it at 16.0 ns on both releases. The RTL is frozen, so the run is left failing there.
 
-The same seeds gave two other failures of link_errors, both with seed 3 and ``fab_clk`` faster than at the rated clocks,
-which were not investigated. At 9.0 ns an ACK of ours took the slot of the first replayed flit in the exact-slot steps,
-and at 10.0 ns the fabric model saw an ACK of node 13 cover a packet that the block had not received intact.
 
 The last steps of the link_errors run hold the block to the interface's exact slots in three cases that it once
 missed: a NACK inside our 16-beat write while ACKs of ours wait for its end (first replayed flit at edge
