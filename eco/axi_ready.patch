@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 21:15:04.444377516 +0000
-+++ b/design.json	2026-12-24 21:15:04.457083960 +0000
+--- a/design.json	2026-12-24 22:26:55.250772985 +0000
++++ b/design.json	2026-12-24 22:26:55.264084063 +0000
 @@ -72,7 +72,7 @@
        "+test=link_errors",
        "+test=multi_source",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
        "+test=config",
        "+test=wake",
 diff -ruN a/rtl/lonavala_niu.sv b/rtl/lonavala_niu.sv
---- a/rtl/lonavala_niu.sv	2026-12-24 21:15:04.433218438 +0000
-+++ b/rtl/lonavala_niu.sv	2026-12-24 21:15:04.457440869 +0000
+--- a/rtl/lonavala_niu.sv	2026-12-24 22:26:55.244172656 +0000
++++ b/rtl/lonavala_niu.sv	2026-12-24 22:26:55.264436022 +0000
 @@ -83,6 +83,9 @@
    logic host_clk_on;
    logic host_clk_gated;
@@ -82,8 +82,8 @@ diff -ruN a/rtl/lonavala_niu.sv b/rtl/lonavala_niu.sv
      .busy          (host_busy),
      .axi_active    (host_axi_active)
 diff -ruN a/rtl/niu_axi_slave.sv b/rtl/niu_axi_slave.sv
---- a/rtl/niu_axi_slave.sv	2026-12-24 21:15:04.433393306 +0000
-+++ b/rtl/niu_axi_slave.sv	2026-12-24 21:15:04.457812625 +0000
+--- a/rtl/niu_axi_slave.sv	2026-12-24 22:26:55.244429877 +0000
++++ b/rtl/niu_axi_slave.sv	2026-12-24 22:26:55.264798140 +0000
 @@ -52,16 +52,19 @@
    output ar_entry_t   ar_data,
    input  logic        ar_full,
@@ -180,8 +180,8 @@ diff -ruN a/rtl/niu_axi_slave.sv b/rtl/niu_axi_slave.sv
    logic valid_seen;
  
 diff -ruN a/rtl/niu_host_core.sv b/rtl/niu_host_core.sv
---- a/rtl/niu_host_core.sv	2026-12-24 21:15:04.433565148 +0000
-+++ b/rtl/niu_host_core.sv	2026-12-24 21:15:04.458267527 +0000
+--- a/rtl/niu_host_core.sv	2026-12-24 22:26:55.244761939 +0000
++++ b/rtl/niu_host_core.sv	2026-12-24 22:26:55.265163885 +0000
 @@ -55,6 +55,8 @@
    output logic        b_pop,
  
@@ -243,8 +243,8 @@ diff -ruN a/rtl/niu_host_core.sv b/rtl/niu_host_core.sv
      .r_data        (r_data),
      .r_pop         (r_pop),
 diff -ruN a/rtl/niu_host_tracker.sv b/rtl/niu_host_tracker.sv
---- a/rtl/niu_host_tracker.sv	2026-12-24 21:15:04.433636892 +0000
-+++ b/rtl/niu_host_tracker.sv	2026-12-24 21:15:04.458581094 +0000
+--- a/rtl/niu_host_tracker.sv	2026-12-24 22:26:55.244824406 +0000
++++ b/rtl/niu_host_tracker.sv	2026-12-24 22:26:55.265437778 +0000
 @@ -10,16 +10,19 @@
    input  logic       rst_n,
    input  logic       ready,
@@ -318,8 +318,8 @@ diff -ruN a/rtl/niu_host_tracker.sv b/rtl/niu_host_tracker.sv
      for (int i = 0; i < ENTRIES; i++) begin
        wr_tail[i] = wr_valid[i] & !wr_linked[i] & !wr_freed[i] & (wr_id[i] == wr_alloc_id);
 diff -ruN a/rtl/niu_occ.sv b/rtl/niu_occ.sv
---- a/rtl/niu_occ.sv	2026-12-24 21:15:04.433698147 +0000
-+++ b/rtl/niu_occ.sv	2026-12-24 21:15:04.458905041 +0000
+--- a/rtl/niu_occ.sv	2026-12-24 22:26:55.244889458 +0000
++++ b/rtl/niu_occ.sv	2026-12-24 22:26:55.265749081 +0000
 @@ -15,7 +15,10 @@
    input  logic scan_domain,
    input  logic wake,
@@ -345,8 +345,8 @@ diff -ruN a/rtl/niu_occ.sv b/rtl/niu_occ.sv
    // after the enable, when the last fast pulse has ended.
    always_ff @(posedge fast_clk or negedge fast_rst_n) begin
 diff -ruN a/rtl/niu_reset_bridge.sv b/rtl/niu_reset_bridge.sv
---- a/rtl/niu_reset_bridge.sv	2026-12-24 21:15:04.433899223 +0000
-+++ b/rtl/niu_reset_bridge.sv	2026-12-24 21:15:04.459173553 +0000
+--- a/rtl/niu_reset_bridge.sv	2026-12-24 22:26:55.245158211 +0000
++++ b/rtl/niu_reset_bridge.sv	2026-12-24 22:26:55.265985934 +0000
 @@ -8,6 +8,7 @@
    input  logic       host_rst_n,
    output logic       host_clear,
@@ -370,9 +370,9 @@ diff -ruN a/rtl/niu_reset_bridge.sv b/rtl/niu_reset_bridge.sv
    assign host_fab_reset = host_ack;
    assign host_busy      = !host_quiet | !host_ready;
 diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
---- a/tb/tb_lonavala_niu.sv	2026-12-24 21:15:04.434308369 +0000
-+++ b/tb/tb_lonavala_niu.sv	2026-12-24 21:17:41.384699481 +0000
-@@ -201,6 +201,31 @@
+--- a/tb/tb_lonavala_niu.sv	2026-12-24 22:26:55.245855196 +0000
++++ b/tb/tb_lonavala_niu.sv	2026-12-24 22:26:55.266383329 +0000
+@@ -212,6 +212,31 @@
        end
      end
  
@@ -404,7 +404,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    always @(negedge fab_clk)
      if (armed && fab_rst_n === 1'b0 && $realtime - fab_reset_time > fab_period && link_out_flit !== '0)
        fail($sformatf("link_out_flit is not idle during the fabric reset: %h", link_out_flit));
-@@ -1783,6 +1808,122 @@
+@@ -1794,6 +1819,122 @@
      end
    endtask
  
@@ -527,7 +527,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    // configuration registers, counters, safety self-test
  
    task automatic clear_counters();
-@@ -2321,8 +2462,16 @@
+@@ -2332,8 +2473,16 @@
        "link_errors":  run_link_errors();
        "multi_source": run_multi_source();
        "host_reset":   run_host_reset();
@@ -546,8 +546,8 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
        "wake":         run_wake();
        "pause":        run_pause();
 diff -ruN a/tests/pulse/tb_pulse.sv b/tests/pulse/tb_pulse.sv
---- a/tests/pulse/tb_pulse.sv	2026-12-24 21:15:04.439479393 +0000
-+++ b/tests/pulse/tb_pulse.sv	2026-12-24 21:15:04.460350688 +0000
+--- a/tests/pulse/tb_pulse.sv	2026-12-24 22:26:55.248555393 +0000
++++ b/tests/pulse/tb_pulse.sv	2026-12-24 22:26:55.267075685 +0000
 @@ -8,7 +8,7 @@
    localparam realtime SCAN_PERIOD = 40.0;
    localparam realtime TESTER_WINDOW = 16.0;

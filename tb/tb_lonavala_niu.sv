@@ -82,11 +82,13 @@ module tb_lonavala_niu;
   longint progress_mark;
   longint stall_cycles;
   int     fab_reset_edges;
+  real    fab_reset_first_edge;
 
   // The runs were written for the nominal clocks. Other periods are set with +period_ns (fab_clk, which the
   // sign-off command sets) and +host_period_ns.
   localparam real NOMINAL_FAB_PERIOD = 12.0;
   localparam real NOMINAL_HOST_PERIOD = 13.333;
+  localparam real READY_FALL_MARGIN = 3.0;
 
   // clocks start at unrelated offsets and never stop
   initial begin
@@ -129,8 +131,11 @@ module tb_lonavala_niu;
     host_cycle++;
 
   always @(posedge host_clk)
-    if ($realtime > fab_reset_time)
+    if ($realtime > fab_reset_time) begin
       fab_reset_edges++;
+      if (fab_reset_edges == 1)
+        fab_reset_first_edge = $realtime;
+    end
 
   // monitors
 
@@ -185,8 +190,14 @@ module tb_lonavala_niu;
         if ({axi_bvalid, axi_rvalid} !== 2'b00)
           fail("BVALID or RVALID is high during the host reset");
       end
-      // READY may still be high at the first four host_clk edges after fab_rst_n falls, whatever the length of
-      // the reset, and must then stay low until at least 3 host_clk cycles after its release
+      // READY may still be high at the first three host_clk edges after fab_rst_n falls, and at the fourth only if
+      // fab_rst_n fell less than about 1 ns before the first (the margin also covers the unit delays of the kit's
+      // cell models). It must then stay low, whatever the length of the reset, until at least 3 host_clk cycles
+      // after the release.
+      if (fab_reset_edges == 3 && fab_reset_first_edge - fab_reset_time >= READY_FALL_MARGIN &&
+          {axi_awready, axi_wready, axi_arready} !== 3'b000)
+        fail($sformatf("an AXI READY is high at the fourth host_clk edge after fab_rst_n fell %0.3f ns before the first",
+                       fab_reset_first_edge - fab_reset_time));
       if (fab_reset_edges >= 4 && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
         if (fab_reset_active)
           fail($sformatf("an AXI READY is high %0d host_clk edges into the fabric reset", fab_reset_edges));
