@@ -35,8 +35,9 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Besides t
 - The replay timeline after every NACK that the block must act on (see below).
 - ``fault_shadow`` and ``fault_link`` low, except ``fault_shadow`` during the SELFTEST bit 0 step of the config run.
 - During a reset: READY low, BVALID and RVALID low in a host reset, ``link_out_flit`` idle in a fabric reset. After
-  ``fab_rst_n`` falls, READY is held low from the fourth ``host_clk`` edge on until 3 ``host_clk`` cycles after the
-  release, whatever the length of the reset.
+  ``fab_rst_n`` falls, READY may be high at the first three ``host_clk`` edges, at the fourth only if ``fab_rst_n``
+  fell less than 3 ns before the first (the interface's 1 ns and the unit delays of the kit's cell models), and is then
+  held low until 3 ``host_clk`` cycles after the release, whatever the length of the reset.
 - A watchdog: a limit of 4 ms of simulated time, and 40,000 fabric cycles without a response while one is due, both
   at the rated clocks and stretched when the clocks are slower.
 
@@ -286,8 +287,8 @@ at ``fab_clk`` periods of 9.0 and 10.0 ns.
        clean copy arrived while every earlier packet of its node was held.
      - link_errors: ACKs never over a damaged packet
 
-Results of ``make rates`` on both releases, with the figures of the workload run and the longest return of READY
-after a host reset (release 1.1 gives the same figures):
+Results of ``make rates`` on both releases in the ``make signoff`` run at acbb651, with the figures of the workload
+run and the longest return of READY after a host reset (release 1.1 gives the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -161,3 +161,13 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - READY ECO and release 1.1
+   * - Testbench at other clock rates (acbb651, clean rebuild)
+     - both releases rebuilt, layouts equal to d6d2a8a's; SIGNOFF PASS twice; rate runs 166 of 168; release FAIL
+       (mutants)
+     - +1.40
+     - 0
+     - +0.10 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Testbench at other clock rates
