@@ -29,8 +29,9 @@ a case in which LINK_INIT is not repeated fails. ``+host_period_ns`` sets the ``
 default) as ``+period_ns`` sets the ``fab_clk`` period. The rest of the bench and the model were read for waits and
 windows that held at one ratio only, and these were changed (test plan, Clock rates):
 
-- READY during and after a fabric reset is judged in ``host_clk`` edges (low from the fourth edge on), where it was
-  judged after five ``host_clk`` periods, which a reset of 4 ``fab_clk`` cycles never reached.
+- READY during and after a fabric reset is judged in ``host_clk`` edges (low from the fifth edge on, and at the
+  fourth unless ``fab_rst_n`` fell within 3 ns of the first, as below), where it was judged after five ``host_clk``
+  periods, which a reset of 4 ``fab_clk`` cycles never reached.
 - A fabric reset shorter than three ``host_clk`` cycles ends before READY falls. The access after it is offered again
   once READY is low, since the first one can be taken and answered SLVERR.
 - The READY-fall cases of release 1.1 wait until their own transfer is on its channel, since at 20.0 ns ``host_clk``
@@ -45,7 +46,7 @@ windows that held at one ratio only, and these were changed (test plan, Clock ra
   release while the ``fab_clk`` period is at most 1.8 times the ``host_clk`` period. Outside its range each prints a
   ``SKIPPED:`` line with its reason and checks what the interface gives there.
 
-At the rated clocks the runs do the same steps as before, and the figures that the sign-off command records are
+At the rated clocks the runs take the same steps as before, and the figures that the sign-off command records are
 unchanged.
 
 Rate runs
