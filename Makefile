@@ -25,6 +25,13 @@ READY_SRC := $(READY_BUILD)/src
 READY_DESIGN := $(READY_SRC)/design.json
 BENCH_SOURCES := $(wildcard tb/*.sv)
 
+# Release 1.2: the transmit window of 508 flits, an ECO on release 1.1's final database. Its
+# RTL and test changes are one patch on top of release 1.1's.
+WINDOW_PATCH := eco/tx_window.patch
+WINDOW_BUILD := $(BUILD)/window_eco
+WINDOW_SRC := $(WINDOW_BUILD)/src
+WINDOW_DESIGN := $(WINDOW_SRC)/design.json
+
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -144,6 +151,41 @@ $(READY_DESIGN): $(READY_BUILD)/copy/inputs.sha256
 	patch -p1 -s -d $(READY_SRC) < $(READY_PATCH)
 	sed -i -e 's|"rtl/|"$(READY_SRC)/rtl/|' -e 's|"tb/|"$(READY_SRC)/tb/|' $@
 	@! grep -E '"(rtl|tb)/' $@
+
+# The patched copy of release 1.2, built from the sources and both patches
+.PHONY: window-src window-edit window-patch
+window-src: $(WINDOW_DESIGN)
+
+$(eval $(call inputs_of,window_eco/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) tests/pulse/tb_pulse.sv $(READY_PATCH) \
+  $(WINDOW_PATCH)))
+
+define release_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb tests $(DESIGN) $(1)/
+	patch -p1 -s -d $(1) < $(READY_PATCH)
+endef
+
+$(WINDOW_DESIGN): $(WINDOW_BUILD)/copy/inputs.sha256
+	$(call release_copy,$(WINDOW_SRC))
+	patch -p1 -s -d $(WINDOW_SRC) < $(WINDOW_PATCH)
+	sed -i -e 's|"rtl/|"$(WINDOW_SRC)/rtl/|' -e 's|"tb/|"$(WINDOW_SRC)/tb/|' $@
+	@! grep -E '"(rtl|tb)/' $@
+
+# Changes to release 1.2 are made in WINDOW_BUILD/edit, which window-edit writes once from the
+# patch, and window-patch turns back into the patch against release 1.1's sources
+window-edit:
+	@test ! -e $(WINDOW_BUILD)/edit || { echo "$(WINDOW_BUILD)/edit exists; remove it to start again"; exit 1; }
+	$(call release_copy,$(WINDOW_BUILD)/edit)
+	patch -p1 -s -d $(WINDOW_BUILD)/edit < $(WINDOW_PATCH)
+
+window-patch:
+	$(call release_copy,$(WINDOW_BUILD)/base)
+	cd $(WINDOW_BUILD) && rm -rf a b && mv base a && cp -r edit b && find a b -name '*.orig' -delete && \
+	  { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > patch.new
+	mv $(WINDOW_BUILD)/patch.new $(WINDOW_PATCH)
+	rm -rf $(WINDOW_BUILD)/a $(WINDOW_BUILD)/b
+	@grep -c '^+++ ' $(WINDOW_PATCH) | sed 's/$$/ files changed/'
 
 # Model checks of the link protocol and the replay pipeline, outside CI
 .PHONY: model
