@@ -1,4 +1,5 @@
-# Top-level bench at other clock rates in Poppy, on both releases. Included by the Makefile after tools/sim_bench.mk.
+# Top-level bench at other clock rates in Poppy, on every release, and release 1.2's directed window run on release
+# 1.1's RTL. Included by the Makefile after tools/sim_bench.mk.
 
 RATES_BUILD     ?= $(BUILD)/rates
 RATES_CI_BUILD  ?= $(BUILD)/rates-ci
@@ -13,6 +14,8 @@ RATES_CI_POINTS ?= 10.0/13.333 16.0/13.333 12.0/20.0
 RATES_CI_TESTS  := host_reset fab_reset both_resets
 
 RATES_BAD_PATCH := tests/cases/link_init_half_timer.patch
+RATES_EXPECTED  := tests/cases/rates_expected.txt
+RATES_RELEASES   = 1.0:$(DESIGN) 1.1:$(READY_DESIGN) 1.2:$(WINDOW_DESIGN) 1.1-window:$(WINDOW_OLD_DESIGN)
 
 rates_field = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))'
 rates_runs  = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
@@ -38,42 +41,32 @@ define rates_commands
 endef
 
 # rates_summary OUT: release, periods, run, last verdict and SKIPPED lines of every log; fails unless each run's last
-# verdict is BENCH PASS
+# verdict is BENCH PASS, or BENCH FAIL with the listed text for a run that RATES_EXPECTED lists. EXTRA goes to the script.
 define rates_summary
-	@cd $(1) && for log in $$(find . -name '*.log' | sort); do \
-	  release=$$(echo $$log | cut -d/ -f2); point=$$(echo $$log | cut -d/ -f3); \
-	  fab=$${point%_h*}; fab=$${fab#f}; host=$${point#*_h}; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
-	  printf '%-8s %-9s %-10s %-28s %-11s %s\n' $$release $$fab $$host $$(basename $$log .log) \
-	    "$${verdict:-no verdict}" $$(grep -c '^SKIPPED:' $$log); \
-	done | sort -k1,1 -k2,2n -k3,3n -k4,4 > rows
-	@{ printf '%-8s %-9s %-10s %-28s %-11s %s\n' release fab_ns host_ns run verdict skipped; cat $(1)/rows; \
-	   echo "$$(grep -c 'BENCH PASS' $(1)/rows) of $$(wc -l < $(1)/rows) runs pass"; } > $(1)/summary.txt
-	@rm -f $(1)/rows
-	@cat $(1)/summary.txt
-	@sed -n 's/^SKIPPED: //p' $$(find $(1) -name '*.log') | sort | uniq -c
-	@! grep -vE '^(release|[0-9]+ of )' $(1)/summary.txt | grep -v 'BENCH PASS' | grep -q .
+	@python3 scripts/rates_summary.py $(1) --expected $(RATES_EXPECTED) $(2) > $(1)/summary.txt; \
+	  status=$$?; cat $(1)/summary.txt; \
+	  sed -n 's/^SKIPPED: //p' $$(find $(1) -name '*.log') | sort | uniq -c; exit $$status
 endef
 
-# rates_run COMMANDS OUT
+# rates_run COMMANDS OUT EXTRA
 define rates_run
 	@echo "$$(wc -l < $(1)) runs, $(RATES_JOBS) at a time"
 	@xargs -P $(RATES_JOBS) -d '\n' -n 1 sh -c < $(1) || true
-	$(call rates_summary,$(2))
+	$(call rates_summary,$(2),$(3))
 endef
 
 .PHONY: rates rates-ci test-rates
 
-rates: $(READY_DESIGN)
+rates: $(READY_DESIGN) $(WINDOW_DESIGN) $(WINDOW_OLD_DESIGN)
 	@rm -rf $(RATES_BUILD)
 	@mkdir -p $(RATES_BUILD)
-	@$(call rates_commands,1.0:$(DESIGN) 1.1:$(READY_DESIGN),$(RATES_POINTS),,$(RATES_BUILD)) > $(RATES_BUILD)/commands
-	$(call rates_run,$(RATES_BUILD)/commands,$(RATES_BUILD))
+	@$(call rates_commands,$(RATES_RELEASES),$(RATES_POINTS),,$(RATES_BUILD)) > $(RATES_BUILD)/commands
+	$(call rates_run,$(RATES_BUILD)/commands,$(RATES_BUILD),--all-expected)
 
-rates-ci: $(READY_DESIGN)
+rates-ci: $(READY_DESIGN) $(WINDOW_DESIGN) $(WINDOW_OLD_DESIGN)
 	@rm -rf $(RATES_CI_BUILD)
 	@mkdir -p $(RATES_CI_BUILD)
-	@$(call rates_commands,1.0:$(DESIGN) 1.1:$(READY_DESIGN),$(RATES_CI_POINTS),$(RATES_CI_TESTS),$(RATES_CI_BUILD)) \
+	@$(call rates_commands,$(RATES_RELEASES),$(RATES_CI_POINTS),$(RATES_CI_TESTS),$(RATES_CI_BUILD)) \
 	  > $(RATES_CI_BUILD)/commands
 	$(call rates_run,$(RATES_CI_BUILD)/commands,$(RATES_CI_BUILD))
 
