@@ -132,7 +132,8 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall rates-ci test-rates kit-flop-case units ci-flow \
+CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall rates-ci test-rates test-rates-summary kit-flop-case \
+  units ci-flow \
   test-checks test-check-floorplan equiv test-equiv early
 
 ci:
@@ -172,6 +173,14 @@ $(WINDOW_DESIGN): $(WINDOW_BUILD)/copy/inputs.sha256
 	sed -i -e 's|"rtl/|"$(WINDOW_SRC)/rtl/|' -e 's|"tb/|"$(WINDOW_SRC)/tb/|' $@
 	@! grep -E '"(rtl|tb)/' $@
 
+# Release 1.2's directed window run on release 1.1's RTL, which must fail there
+WINDOW_OLD_DESIGN := $(WINDOW_BUILD)/old/design.json
+
+$(WINDOW_OLD_DESIGN): $(READY_DESIGN) $(WINDOW_DESIGN)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; old, new = (json.load(open(name)) for name in sys.argv[1:3]); new["files"] = old["files"]; \
+	  new["bench"]["plusargs"] = ["+test=window"]; json.dump(new, open(sys.argv[3], "w"), indent=2)' $^ $@
+
 # Changes to release 1.2 are made in WINDOW_BUILD/edit, which window-edit writes once from the
 # patch, and window-patch turns back into the patch against release 1.1's sources
 window-edit:
@@ -186,6 +195,21 @@ window-patch:
 	mv $(WINDOW_BUILD)/patch.new $(WINDOW_PATCH)
 	rm -rf $(WINDOW_BUILD)/a $(WINDOW_BUILD)/b
 	@grep -c '^+++ ' $(WINDOW_PATCH) | sed 's/$$/ files changed/'
+
+# The judge of the rate runs must fail on a run listed to fail that passed, and on one that failed otherwise
+.PHONY: test-rates-summary
+test-rates-summary:
+	@rm -rf $(BUILD)/rates-summary && mkdir -p $(BUILD)/rates-summary/logs/1.0/f12.0_h13.333
+	@printf 'BENCH PASS\n' > $(BUILD)/rates-summary/logs/1.0/f12.0_h13.333/test=idle.log
+	@printf 'ERROR at 1 ns: some other fault\nBENCH FAIL\n' > $(BUILD)/rates-summary/logs/1.0/f12.0_h13.333/test=wake.log
+	@printf '1.0 12.0 13.333 test=idle some text\n1.0 12.0 13.333 test=wake the window is 508\n' \
+	  > $(BUILD)/rates-summary/expected.txt
+	@if python3 scripts/rates_summary.py $(BUILD)/rates-summary/logs --expected $(BUILD)/rates-summary/expected.txt \
+	  > $(BUILD)/rates-summary/summary.txt; then cat $(BUILD)/rates-summary/summary.txt; \
+	  echo "the judge passed a listed run that passed and one that failed on other text"; exit 1; fi
+	@test $$(grep -c 'FAIL: listed to fail' $(BUILD)/rates-summary/summary.txt) -eq 2 \
+	  || { cat $(BUILD)/rates-summary/summary.txt; echo "the judge did not fail both runs"; exit 1; }
+	@echo "the rate judge fails both bad runs, as it must"
 
 # Model checks of the link protocol and the replay pipeline, outside CI
 .PHONY: model
