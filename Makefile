@@ -115,6 +115,7 @@ include tools/sim_unit.mk
 include tools/sim_tx.mk
 include tools/sim_rx.mk
 include tools/sim_checks.mk
+include tools/sim_lockstep_window.mk
 
 # Sign-off of the sources alone: the lock, the design description and the bench
 SIGNOFF_CONFIG := signoff/lonavala_niu.toml
