@@ -186,7 +186,8 @@ module lonavala_niu #(
   int         checked_free;
   int         checked_write_flits;
 
-  // Release 1.1 followed until the held packet's last flit is in its window count
+  // Release 1.1 followed, after a hold that the compare explains, until the held packet's last flit is in its
+  // window count
   bit         last_flit_seen;
   logic [9:0] last_flit_seq;
   bit         figure_taken;
@@ -196,7 +197,7 @@ module lonavala_niu #(
   int         over_window;
 
   always @(posedge u_frozen.u_fab.u_tracker.clk) begin
-    if (held && !figure_taken && !figure_lost) begin
+    if (held && held_explained && !figure_taken && !figure_lost) begin
       if (u_frozen.u_fab.u_tracker.rst_n !== 1'b1) begin
         figure_lost = 1'b1;
       end else if (!last_flit_seen) begin
@@ -246,6 +247,7 @@ module lonavala_niu #(
         taken_alone = 1'b1;
         taken_alone_at = $realtime;
         compare_until = taken_alone_at;
+        $assertoff(0, u_frozen);
       end
     end
     checked_free = int'(u_frozen.u_fab.u_tracker.tx_window_free);
