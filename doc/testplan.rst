@@ -627,6 +627,93 @@ unless all six paths are found and none has less slack in release 1.1 than in re
 makes the same comparison with the releases swapped and passes only when that fails. The figures are in Lonavala-NIU
 plan, section Release 1.1: READY outputs from registers.
 
+Release 1.2
+-----------
+
+Lockstep comparison with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes only the window compare of the transaction tracker. Until release 1.2 holds a start that release
+1.1 takes, both releases therefore hold the same state and must agree at every output in every cycle.
+``make lockstep-window`` puts them side by side under ``tests/lockstep/lonavala_niu_window.sv``, built as the
+comparison of releases 1.0 and 1.1 is. Release 1.1 takes the ``frozen_`` names and the renamed clock gate, release
+1.2 takes the ``patched_`` names and drives the ports, so release 1.2's bench sees and judges release 1.2. Every
+output port is compared continuously, as there.
+
+The runs are read from release 1.2's ``design.json``, so a run added to its bench joins without a change here:
+
+- every bench run at the rated clocks (``+period_ns=12.0``, ``host_clk`` at 13.333 ns);
+- the root gate testbench's ``idle`` and ``resets`` runs;
+- the four-state check from unknown flops, with payloads at 0 and unknown, and from three random start states.
+
+At each edge of release 1.1's tracker clock the wrapper reads both trackers' starts (``cfg_rsp_taken``, ``aw_pop``
+and ``ar_pop``). The first start that release 1.1 takes and release 1.2 does not ends the port comparison at that
+edge. The hold must then be one that the window compare explains. With F flits in the held packet (two for a
+configuration response, one for a read, and header, strobe and data flits for a write) and f the ``tx_window_free``
+from which the eligibility flags were registered a cycle earlier, release 1.1 starts when F + 4 <= f and release 1.2
+holds when F + 8 > f. Any other hold fails the run, and so does a start that release 1.2 takes and release 1.1 does
+not, since the larger margin can only remove starts.
+
+After an explained hold, release 1.1 is followed until the held packet's last flit is in its replay unit's ``sent``,
+and the wrapper prints ``sent - base`` there against 508, as it is, zero and negative figures included. For example,
+with the writes of the full-window step in ``link_errors`` cut to 4 beats (a local change, not a listed run), the
+first held start is a write of 5 flits with 9 free, and release 1.1 then has 512 flits sent and not acknowledged:
+
+.. code-block:: text
+
+   LOCKSTEP WINDOW at 51081.100 ns: release 1.1 starts a write of 5 flits that release 1.2 holds, with 9 free a
+   cycle before; once its last flit is counted at 51165.100 ns release 1.1 has 512 flits sent and not acknowledged,
+   and passes 508 by 4 flits
+
+The run then goes on to its end, because the bench still judges release 1.2 alone, its check of the 508 bound after
+every start included, and its verdict counts. Release 1.1 keeps running with its assertions turned off, since its
+inputs now answer release 1.2's outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Meaning
+   * - ``LOCKSTEP PASS``
+     - Every output equal throughout, and no held start
+   * - ``LOCKSTEP HELD``
+     - Every output equal up to the first held start, the hold explained by the window compare, and release 1.1's
+       figure against 508 taken
+   * - ``LOCKSTEP FAIL``
+     - A difference before the first held start, a start of release 1.2 alone, a hold that the compare does not
+       explain, the figure not taken before a fabric reset or the end of the run, ``scan_mode`` not 0, or a run that
+       must reach a held start without one
+
+A run passes when the simulator exits 0, the bench's last verdict is PASS and the comparison's is PASS or HELD. The
+directed ``window`` run must reach a held start, and the target fails while release 1.2's ``design.json`` does not
+list it.
+
+``make test-lockstep-window`` runs two bad copies of release 1.2 and passes only when both fail as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs
+     - Must fail with
+   * - ``tests/cases/window_ack_late.patch``: the ACK coalescing deadline one cycle late
+     - all
+     - a reported difference
+   * - ``tests/cases/window_margin_four.patch``: the window margin back at 4, as in release 1.1
+     - ``window``
+     - no held start in the run
+
+On release 1.2 every listed run passes with ``LOCKSTEP PASS``, and none reaches a held start. The full-window step of
+``link_errors`` uses 16-beat writes of 17 flits, at which both margins stop at the same start. The target still
+fails, because the directed ``window`` run is not listed yet. Until it is, the HELD verdict and the figure are covered
+by no listed run, and the second bad input cannot run, so ``make test-lockstep-window`` fails there too.
+
+On the late ACK copy all 14 runs of the two benches fail. Thirteen report differences on ``link_out_flit``, an ACK
+flit one cycle late (the earliest at 969.100 ns in ``config``), and ``bursts`` fails on a start of release 1.2 alone,
+because a control flit waiting to go out holds back a start. The bench itself fails only ``wake``. The five four-state
+runs are too short for an ACK timer and pass. The comparison of releases 1.0 and 1.1 gives the same results as
+before.
+
 Deviations
 ----------
 
