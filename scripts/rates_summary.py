@@ -83,9 +83,9 @@ def main():
         print("no runs under %s" % arguments.folder)
         return 1
     rows.sort(key=lambda row: row[:4])
-    print("%-8s %-7s %-8s %-24s %-11s %-7s %s" % ("release", "fab_ns", "host_ns", "run", "verdict", "skipped", "judged"))
+    print("%-10s %-7s %-8s %-24s %-11s %-7s %s" % ("release", "fab_ns", "host_ns", "run", "verdict", "skipped", "judged"))
     for release, fab, host, run, verdict, skipped, judged, first_error in rows:
-        print("%-8s %-7s %-8s %-24s %-11s %-7d %s" % (release, fab, host, run, verdict, skipped, judged))
+        print("%-10s %-7s %-8s %-24s %-11s %-7d %s" % (release, fab, host, run, verdict, skipped, judged))
         if judged.startswith("FAIL") or judged == "fails as listed":
             for line in first_error:
                 print("    %s" % line[:200])
