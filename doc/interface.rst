@@ -182,9 +182,10 @@ replay and ACK timing. The crossing paths are bounded at 12.0 ns, which keeps th
 one period of the clock that launched them only while both periods are at least 12.0 ns. That bound, and not the logic,
 sets the upper frequency limit.
 
-Releases 1.0 and 1.1 do not keep the window of 508 unacknowledged flits (Link protocol, Our stream) when ``fab_clk``
-is the slower clock. They can then send up to 512 flits ahead, which the replay buffer still holds. The test plan
-lists this under Deviations.
+Releases 1.0 and 1.1 do not keep the window of 508 unacknowledged flits (Link protocol, Our stream) at any clock
+ratio, the rated clocks included. When short packets start back to back near a full window, they can send up to 512
+flits ahead, which the replay buffer still holds. Release 1.2 keeps the window. The test plan lists this under
+Deviations.
 
 Three figures combine the two clocks, and they depend on the ratio:
 
@@ -412,8 +413,8 @@ Our stream
 
 Every flit of our stream (requests and configuration responses) is written into the 512-entry replay buffer at
 ``seq[8:0]`` as it is sent and stays there until acknowledged. ACK(s) acknowledges every flit up to and including s.
-A packet waits until it fits in the window, which the block keeps at 508 unacknowledged flits (four short of the
-512-entry buffer, because the window is counted a cycle ahead of the start). The fabric acknowledges per flit, so an ACK
+A packet waits until it fits in the window, which the block keeps at 508 unacknowledged flits, four short of the
+512-entry buffer (releases 1.0 and 1.1 reach 512, see Clock ratio). The fabric acknowledges per flit, so an ACK
 may fall inside a packet. A NACK(E) is taken only for E from the oldest unacknowledged flit up to the next one to be sent,
 and it also acknowledges every flit before E. A NACK naming the next flit to be sent gives a REPLAY marker alone, which
 lets the fabric leave its drop mode.

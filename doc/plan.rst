@@ -133,8 +133,8 @@ holds the sequence number, node, AXI ID, opcode, length, size, burst, protection
 the reset epoch.
 
 Each stream numbers its sequenced flits modulo 1024. Our stream is held in the replay buffer at ``seq[8:0]`` until the
-fabric acknowledges it. The window is 508 flits, four short of the buffer because it is counted a cycle ahead of a
-packet's start, so no sequence can be taken for one a window earlier. At full rate the window lasts about 6.1 us, and
+fabric acknowledges it. The window is 508 flits, four short of the buffer, and section Release 1.2 derives the
+tracker's margin that keeps it. At full rate the window lasts about 6.1 us, and
 our stream stalls only if the fabric's acknowledgement takes longer than that. The fabric acknowledges our flits one by
 one, so our replay may start inside a packet. We accept and acknowledge the 16 response streams a whole packet at a time
 (see Decisions made during design).
@@ -787,3 +787,73 @@ release 1.1).
    * - ``axi_arready``
      - 3.230
      - 5.809
+
+Release 1.2: the transmit window of 508 flits
+---------------------------------------------
+
+The interface gives our stream a window of 508 unacknowledged flits (Lonavala-NIU interface, Link protocol, Our
+stream), four short of the 512-entry replay buffer. Releases 1.0 and 1.1 can leave up to 512 flits unacknowledged
+after a start. The buffer still holds them, so no entry is overwritten and no data is lost, but the figure is four
+over the interface's. Release 1.2 corrects the transaction tracker's margin and changes nothing else. Like release
+1.1, it is a functional ECO, here on release 1.1's final database.
+
+Cause
+~~~~~
+
+The tracker decides a start from the registered flags ``write_ok``, ``read_ok`` and ``cfg_ok``. Each is formed one
+cycle earlier by comparing the head packet's flits plus ``WINDOW_MARGIN`` with ``tx_window_free``, the replay unit's
+registered ``512 - (sent - base)``. That figure lags the packetizer. A flit formed in cycle e passes these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Where the flit formed in cycle e stands
+   * - e
+     - The packetizer forms it (``emit``).
+   * - e+1
+     - It is in the packetizer's output register (``flit_valid``). The replay unit writes it and advances ``sent``.
+   * - e+2
+     - ``sent`` counts it, and ``window_free`` is formed from ``sent`` and ``base``.
+   * - e+3
+     - ``tx_window_free`` counts it. The tracker compares and registers its eligibility flags.
+   * - e+4
+     - A start can use that eligibility.
+
+A start in cycle t therefore uses a figure that counts the flits formed up to cycle t-4 and misses those formed in
+t-3, t-2, t-1 and t. The packetizer forms at most one flit a cycle, so at most four flits are missed. No flit of an
+earlier packet is formed after t, because ``pk_ready`` needs an idle packetizer or its last flit in the cycle of the
+start. A read's header is its only flit, so a start can follow a read one cycle later, before the read is in any
+count. That header was formed in t, the start's own cycle, and is one of the four. ``base`` only moves forward
+(an ACK, or an accepted NACK), and replayed flits and the REPLAY marker don't advance ``sent``, so none of them adds
+to the count.
+
+With F the new packet's flits, M the margin and U the flits sent and not acknowledged once the packet is out:
+
+* the check passes when F + M <= ``tx_window_free``, so the counted flits are at most 512 - F - M,
+* U is at most the counted flits, plus 4 missed ones, plus F, which is 516 - M,
+* U <= 508 holds for every start exactly when M >= 8.
+
+Releases 1.0 and 1.1 have M = 4 and so reach at most 512, never 513. They reach 512 when a start finds exactly F + 4
+free and the packetizer formed a flit in each of the four cycles before, that is when short packets follow each other
+back to back near a full window. That happens at every clock ratio, the rated clocks included. At 12.0 ns and 13.333
+ns a 4-beat write takes 60 ns on the link and 53 ns on W, so 4-beat writes start back to back. The rate runs first
+showed it with ``fab_clk`` at 16.0 ns, where longer writes run back to back as well.
+
+Design
+~~~~~~
+
+Release 1.2 sets ``WINDOW_MARGIN`` to 8 in ``niu_txn_tracker``, and the write, read and configuration-response
+compares all use it. It adds no flop, clock, scan or path: only the constants of three compares change. After the
+packetizer has been idle for four cycles, nothing is missed, so the margin then costs four flits of window, and a
+packet of F flits waits until at most 504 - F flits are unacknowledged. At full rate that is under 1% of the window,
+and the fabric's ACKs arrive long before it matters.
+
+A count of flits promised to started packets would save those four flits but needs a new register and path, and it
+must count a start in the check's own cycle too. Taken from the eligibility register alone, it misses the read of the
+cycle before, and a write admitted at 491 + 17 = 508 then leaves 509 with the read's header. We chose the margin.
+
+Nothing else changes: the link format, the replay and ACK timing (a NACK to the first replayed flit in at most 7
+cycles), the throughput (a 16-beat write takes 17 cycles from header to last data flit), the window figure of 508 in
+the interface, and the 512-entry replay buffer.

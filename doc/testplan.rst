@@ -208,11 +208,16 @@ the reset starts, and AXI outputs get one ``host_clk`` cycle after a reset edge 
 Clock rates
 -----------
 
-``fab_clk`` and ``host_clk`` come from independent PLLs, so ``make rates`` runs every run of both releases' design
-description at seven pairs of periods: ``fab_clk`` at 9.0, 10.0, 12.0, 14.0 and 16.0 ns against ``host_clk`` at
-13.333 ns, and ``host_clk`` at 10.0 and 20.0 ns against ``fab_clk`` at 12.0 ns. It passes only when every run ends with
-``BENCH PASS``, and its summary counts the ``SKIPPED:`` lines of each run. ``make rates-ci`` runs ``host_reset``,
-``fab_reset`` and ``both_resets`` of both releases at 10.0 and 16.0 ns ``fab_clk`` and at 20.0 ns ``host_clk``.
+``fab_clk`` and ``host_clk`` come from independent PLLs, so ``make rates`` runs every run of each release's design
+description (releases 1.0, 1.1 and 1.2, each with its own bench) at seven pairs of periods: ``fab_clk`` at 9.0, 10.0,
+12.0, 14.0 and 16.0 ns against ``host_clk`` at 13.333 ns, and ``host_clk`` at 10.0 and 20.0 ns against ``fab_clk`` at
+12.0 ns. It also runs release 1.2's directed window run on release 1.1's RTL at the same pairs. A run passes with
+``BENCH PASS``. The runs listed in ``tests/cases/rates_expected.txt`` must instead fail, each with the text that the
+list gives in its error line, because releases 1.0 and 1.1 keep their window deviation (see Deviations).
+``scripts/rates_summary.py`` judges every run against the list, fails on a listed run that is missing, and counts the
+``SKIPPED:`` lines of each run. ``make test-rates-summary`` shows it failing on a listed run that passed and on one
+that failed with other text. ``make rates-ci`` runs ``host_reset``, ``fab_reset`` and ``both_resets`` of the three
+releases at 10.0 and 16.0 ns ``fab_clk`` and at 20.0 ns ``host_clk``.
 ``make test-rates`` runs ``fab_reset`` at all seven pairs on ``tests/cases/link_init_half_timer.patch``, where LINK_INIT
 repeats after half the NACK timer, and passes only when every pair fails on the repeat.
 
