@@ -82,7 +82,13 @@ module niu_ref_fabric (
   bit [1:0] ready_epoch;
   int     wrong_ready;
   bit     ack_hold;
+  longint ack_limit;
   int     window_max;
+  int     window_limit;
+  longint our_acknowledged;
+  longint our_starts;
+  int     window_at_start;
+  int     window_at_start_max;
   int     epoch_link_inits;
   longint link_init_cycle;
   longint link_init_gap;
@@ -258,6 +264,9 @@ module niu_ref_fabric (
     selftest_flips_seen = 0;
     our_nacks = 0;
     our_markers = 0;
+    our_starts = 0;
+    window_at_start = 0;
+    window_at_start_max = 0;
     replay_latency_max = 0;
     replay_latency_last = -1;
     marker_latency_last = -1;
@@ -298,6 +307,7 @@ module niu_ref_fabric (
     ack_queue_cycle.delete();
     ack_ready = -1;
     ack_sent = -1;
+    our_acknowledged = -1;
     ack_last_cycle = 0;
     nack_wanted = 1'b0;
     ack_wanted = 1'b0;
@@ -362,7 +372,9 @@ module niu_ref_fabric (
     ready_epoch = 2'd0;
     wrong_ready = 0;
     ack_hold = 1'b0;
+    ack_limit = -1;
     window_max = 0;
+    window_limit = 0;
     epoch_link_inits = 0;
     link_init_cycle = 0;
     link_init_gap = -1;
@@ -574,6 +586,25 @@ module niu_ref_fabric (
     cfg_current = null;
   endfunction
 
+  // Flits of ours sent and not acknowledged once the packet of this header is out, counted from what has reached us
+  // and what we have acknowledged. We have received no flit that the block has not sent, and the block has taken
+  // no ACK or NACK that we have not sent, so the count is never above the block's own.
+  function automatic void check_window(bit [3:0] flit_type, header_t h);
+    int flits;
+    case (flit_type)
+      FLIT_HEAD_REQ: flits = h.len + 2 + (h.strobes ? (h.len + 8) / 8 : 0);
+      FLIT_HEAD_CFG: flits = 2;
+      default:       flits = 1;
+    endcase
+    our_starts++;
+    window_at_start = int'(rx_expect + flits - 1 - our_acknowledged);
+    if (window_at_start > window_at_start_max)
+      window_at_start_max = window_at_start;
+    if (window_limit > 0 && window_at_start > window_limit)
+      fail($sformatf("window: %s seq %0d of %0d flits leaves %0d flits sent and not acknowledged, over %0d",
+                     type_name(flit_type), h.seq, flits, window_at_start, window_limit));
+  endfunction
+
   // one sequenced flit of ours, in order
   function automatic void accept_flit(bit [3:0] flit_type, bit [63:0] payload, bit is_new);
     header_t h;
@@ -587,6 +618,7 @@ module niu_ref_fabric (
           if (h.seq != rx_expect[9:0])
             fail($sformatf("header seq %0d where %0d was expected: %s", h.seq, rx_expect[9:0],
                            flit_text({framing_code(flit_type), 8'h00, payload})));
+          check_window(flit_type, h);
           rx_head = h;
           rx_head_cycle = fab_cycle;
           rx_head_time = $realtime;
@@ -1029,6 +1061,18 @@ module niu_ref_fabric (
     end
   endfunction
 
+  // An ACK(s) or a NACK(s + 1) of ours has left undamaged: the block may take every flit up to s as acknowledged
+  function automatic void acknowledge_leaving(bit [79:0] f);
+    longint last;
+    if (rx_wait_init || f[75:72] != FLIT_CONTROL || !(f[17:14] == CTRL_ACK || f[17:14] == CTRL_NACK))
+      return;
+    last = unwrap(rx_expect, f[9:0]);
+    if (f[17:14] == CTRL_NACK)
+      last--;
+    if (last > our_acknowledged)
+      our_acknowledged = last;
+  endfunction
+
   // a NACK to the block has left undamaged: decide whether the block must replay on it
   function automatic void nack_leaving(bit [9:0] seq);
     if (rx_wait_init || !link_up)
@@ -1333,11 +1377,15 @@ module niu_ref_fabric (
     end
     if (ack_wanted) begin
       ack_wanted = 1'b0;
-      ack_sent = ack_ready;
+      // while ACKs are held, the bench lets them go up to ack_limit
+      if (ack_hold && ack_limit > ack_sent && ack_limit < ack_ready)
+        ack_sent = ack_limit;
+      else
+        ack_sent = ack_ready;
       ack_last_cycle = fab_cycle;
       if (replay_open)
         acks_in_replay++;
-      return make_control(CTRL_ACK, 4'd0, ack_ready[9:0]);
+      return make_control(CTRL_ACK, 4'd0, ack_sent[9:0]);
     end
     return '0;
   endfunction
@@ -1553,6 +1601,8 @@ module niu_ref_fabric (
       sent = damage(f, -1, -1, 1'b1);
       if (sent == f && f[75:72] == FLIT_CONTROL && f[17:14] == CTRL_NACK)
         nack_leaving(f[9:0]);
+      if (sent == f)
+        acknowledge_leaving(f);
       return sent;
     end
     if (current != null && !current_dup && current.sends == 1 && current.node == cut_node &&
@@ -1611,7 +1661,8 @@ module niu_ref_fabric (
       ack_ready = ack_queue_seq.pop_front();
       void'(ack_queue_cycle.pop_front());
     end
-    if (ack_ready > ack_sent && !ack_wanted && fab_cycle - ack_last_cycle >= ack_interval && !rx_wait_init && !ack_hold)
+    if (ack_ready > ack_sent && !ack_wanted && fab_cycle - ack_last_cycle >= ack_interval && !rx_wait_init &&
+        (!ack_hold || ack_sent < ack_limit))
       ack_wanted = 1'b1;
     if (int'(rx_expect - ack_sent - 1) > window_max)
       window_max = int'(rx_expect - ack_sent - 1);
