@@ -132,8 +132,8 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall rates-ci test-rates kit-flop-case units ci-flow \
-  test-checks test-check-floorplan equiv test-equiv early
+CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall rates-ci test-rates window-run window-old \
+  test-window kit-flop-case units ci-flow test-checks test-check-floorplan equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -195,6 +195,7 @@ model:
 # Top-level bench in the simulator, outside the sign-off command
 include tools/sim_bench.mk
 include tools/sim_rates.mk
+include tools/sim_window.mk
 
 # Floorplan picture of the final layout for the README, drawn with every GDS
 .PHONY: picture
