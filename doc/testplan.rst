@@ -285,7 +285,8 @@ at ``fab_clk`` periods of 9.0 and 10.0 ns.
        the packet, dropped the copy as a duplicate, but the model marked the packet as not received and failed the
        block's next ACK of the node as covering it (link_errors, seed 3, 10.0 ns). A packet now stays held once a
        clean copy arrived while every earlier packet of its node was held.
-     - link_errors: ACKs never over a damaged packet
+     - link_errors: ACKs never over a damaged packet; in release 1.2 also a case of its own (Release 1.2, Held
+       packet)
 
 Results of ``make rates`` on both releases in the ``make signoff`` run at acbb651, with the figures of the workload
 run and the longest return of READY after a host reset (release 1.1 gives the same figures):
@@ -627,16 +628,124 @@ unless all six paths are found and none has less slack in release 1.1 than in re
 makes the same comparison with the releases swapped and passes only when that fails. The figures are in Lonavala-NIU
 plan, section Release 1.1: READY outputs from registers.
 
+Release 1.2
+-----------
+
+Release 1.2 sets the transaction tracker's window margin to eight flits, so that no start leaves more than 508 flits
+sent and not acknowledged (Lonavala-NIU plan, section Release 1.2: the transmit window of 508 flits). Its bench is
+release 1.1's with three additions, and the fabric model gains two settings that are off by default, so releases 1.0
+and 1.1 give the same log as before in every run at all seven clock pairs.
+
+The 508 bound
+~~~~~~~~~~~~~
+
+At every header of ours, the fabric model counts the flits of ours sent and not acknowledged once that packet is
+out: the flits it has received up to the header, plus the rest of the packet, less those up to the last flit that an
+ACK or NACK of its own has acknowledged. The fabric has received no flit that the block has not sent, and the block
+has taken no ACK or NACK that the fabric has not sent, so the count is never above the block's own. Every run of
+release 1.2 fails on a count over 508 and prints the largest count of the run. No run other than the window run
+comes near it: at the rated clocks the largest counts are 3 (idle) to 59 (random), and 495 in link_errors before its
+window steps.
+
+Window run
+~~~~~~~~~~
+
+The design description allows twelve runs, so the window run follows the link error run (``+test=link_errors
++window``), and ``+test=window`` runs it alone. The fabric withholds its ACKs throughout and the replay timeout is
+16,000 cycles. With its packetizer idle, release 1.2 lets a packet of F flits start once at most 504 - F flits are
+unacknowledged. Whenever the head of a queue that the block picks from fits by that rule, and has been in the block for
+40 ``fab_clk`` and 4 ``host_clk`` cycles, some packet must start within 24 ``fab_clk`` cycles. The block takes 8 to 10
+from the ACK, and the rest allows for control flits of ours, which go first. The fabric lets ACKs go one flit at a
+time, or in larger steps, through a limit that the run moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it covers
+   * - Full window
+     - 120 requests back to back to nodes 1 to 3: writes of 4 and 1 beats, one of 16 beats in every ten, reads of 4
+       beats, and a configuration read after the sixtieth. The window stops at 505 with 75 flits waiting.
+   * - Reads behind the writes
+     - Six reads join the writes that wait, then ACKs go one flit at a time until all have left. With the read
+       compare on the old margin, a second read starts here before the first is in the window count.
+   * - One packet at a time
+     - A read, writes of 1, 4 and 16 beats, a 16-beat write with strobe flits (19 flits), a configuration read, then
+       five of these together, each let out one ACK flit at a time. Each leaves at exactly 504 - F.
+   * - Configuration response behind writes
+     - 20 rounds: ACKs for 25 flits, a stream of 4-beat writes into the edge, and a configuration read 0 to 19
+       cycles after the first start that leaves 490 or more. Each response moves the end of the next stream by two
+       flits, so every end point of the stream meets every offset of the read.
+   * - Mixed traffic
+     - 12 rounds of writes of 1, 4 and 16 beats, with and without strobe flits, and reads, after ACKs for 20 to 31
+       flits, with a configuration read in every other round. The rest then leaves eight flits at a time, the ACKs
+       resume, and every configuration read must return the ID register.
+
+``make window-run`` runs it on release 1.2 at the rated clocks and passes on ``BENCH PASS``. ``make window-old`` runs
+release 1.2's bench on release 1.1's RTL and passes only when the run fails with a start over 508. ``make
+test-window`` applies each ``tests/cases/window_*.patch`` to a copy of release 1.2 and passes only when every copy
+fails that way. ``make window-rates`` runs it on release 1.2 at the seven clock pairs. At the rated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verdict
+     - First failing line
+   * - Release 1.2
+     - pass, largest count 508
+     -
+   * - Release 1.1
+     - fail (error limit of 20 reached), largest 512
+     - ``window: SINGLE seq 508 of 1 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind the
+       writes)
+   * - Margin one short (``window_margin_short.patch``)
+     - fail, 10 errors, largest 509
+     - ``window: HEAD_REQ seq 528 of 5 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind
+       the writes)
+   * - Read compare on the old margin (``window_read_old_margin.patch``)
+     - fail, 2 errors, largest 510
+     - ``window: SINGLE seq 508 of 1 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind the
+       writes)
+   * - Configuration compare on the old margin (``window_config_old_margin.patch``)
+     - fail, 3 errors, largest 510
+     - ``window: HEAD_CFG seq 836 of 2 flits leaves 509 flits sent and not acknowledged, over 508`` (configuration
+       response behind writes)
+
+Release 1.1 and each patch also fail at the other six clock pairs. A first version of the run, which had neither the
+reads behind the writes nor the configuration sweep, missed the read and configuration patches. A start on the old
+margin leaves more than 508 only when it follows another start within the lag of the window count, and the mixed
+traffic met that case for the margin one short alone.
+
+Held packet
+~~~~~~~~~~~
+
+The last step of the link error run loses our ACK of a 4-beat read answer from node 11 twice, so the node replays
+the answer twice on its timer, the second time with its tail uncorrectable. The block holds the packet, drops both
+copies without a NACK and acknowledges after each REPLAY marker. The host must see the answer once, and the fabric
+keeps the packet as held, so the ACK that follows the second replay still covers it. With the model's held rule
+reverted (a damaged copy always marks its packet as not received), the run fails at that ACK::
+
+  ERROR at 169227.100 ns (fab cycle 14103): ACK(11, 27) covers packet seq 23 that the block never received intact
+
+Results
+~~~~~~~
+
+Every run of release 1.2's design description and the window run alone pass at all seven clock pairs (91 runs), with
+the window run's largest count at 508 at every pair.
+
 Deviations
 ----------
 
-The window of 508 unacknowledged flits is not held when ``fab_clk`` is slower than ``host_clk``. Write packets then
-start back to back, and the transaction tracker judges a start from a window count that lags the packetizer by more
-than the four flits it allows for (``WINDOW_MARGIN``), so the link_errors step with acknowledgements held back sends 512
-flits ahead. That still fits the 512-entry replay buffer, but it is four over the interface's figure, and the step
-fails. With seeds 1 to 12 it failed at 5 of 12 seeds at 16.0 ns, 3 at 14.0 ns and 5 with ``host_clk`` at 10.0 ns,
-always with 512, and never at the rated clocks or with ``fab_clk`` the faster by more. With seed 1, ``make rates``
-shows it at 16.0 ns on both releases. The RTL is frozen, so the run is left failing there.
+Releases 1.0 and 1.1 do not hold the window of 508 unacknowledged flits. When starts run back to back near a full
+window, the transaction tracker judges a start from a window count that lags the packetizer by up to four flits, and
+its margin of four (``WINDOW_MARGIN``) covers that lag against the 512 entries, not against 508. The link_errors step
+with acknowledgements held back sends 512 flits ahead when ``fab_clk`` is slower than ``host_clk``. With seeds 1 to 12
+it failed at 5 of 12 seeds at 16.0 ns, 3 at 14.0 ns and 5 with ``host_clk`` at 10.0 ns, always with 512. With seed 1,
+``make rates`` shows it at 16.0 ns on both releases. The window run of release 1.2's bench shows the same fault at
+the rated clocks on release 1.1's RTL (Release 1.2, above). That still fits the 512-entry replay buffer, but it is
+four over the interface's figure. The RTL of releases 1.0 and 1.1 is frozen, so their runs are left failing there,
+and release 1.2 holds the window.
 
 
 The last steps of the link_errors run hold the block to the interface's exact slots in three cases that it once

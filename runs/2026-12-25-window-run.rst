@@ -1,0 +1,77 @@
+Window run of release 1.2
+=========================
+
+Release 1.2 moves the transaction tracker's window margin from four flits to eight. Its bench needed a directed run
+that fails on release 1.1 at the rated clocks and on three deliberate test bugs of the new margin: the margin one
+short, and the read or the configuration-response compare left on the old margin. All runs here are in the
+simulator on the RTL, at 12.0 ns ``fab_clk`` and 13.333 ns ``host_clk`` unless a pair is named.
+
+First version
+-------------
+
+The first window run filled the window with ACKs withheld (writes of 1, 4 and 16 beats, reads and a configuration
+read), swept releases of 20 to 39 flits with mixed traffic, and let single packets out one ACK flit at a time. It
+failed on release 1.1 and on the margin one short, and passed on the other two patches::
+
+  ERROR at 8727.100 ns (fab cycle 728): window: HEAD_REQ seq 527 of 2 flits leaves 509 flits sent and not acknowledged, over 508
+  window_read_old_margin.log BENCH PASS
+  window_config_old_margin.log BENCH PASS
+
+Cause
+-----
+
+A start judges the window from a count that lags the packetizer by up to four flits. With the packetizer idle the
+count is exact, so a read on the old margin leaves at most 508 and a configuration response at most 508 as well. Both
+pass 508 only when they start right behind another packet. The reads of the first version were taken as soon as they
+arrived, while the window still had room, and a configuration response, which goes first whenever it fits, left at
+the first packet boundary after it arrived rather than behind the last write of a stream into the edge.
+
+Fix
+---
+
+Two steps were added to the run. Six reads now join the writes that wait at the full window, so that when ACKs go one
+flit at a time a second read starts before the first is in the count. A configuration read is sent in 20 rounds of
+a stream of 4-beat writes into the edge, 0 to 19 cycles after the first start that leaves 490 or more. Each response
+moves the end of the next stream by two flits, so each end point meets each offset. Sending the read when the window
+count reached a threshold, tried first, moved it in steps of a whole packet and missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - First version
+     - Final run
+   * - Release 1.2
+     - pass, largest 508
+     - pass, largest 508
+   * - Release 1.1
+     - fail
+     - fail, largest 512
+   * - Margin one short
+     - fail
+     - fail, 10 errors, largest 509
+   * - Read compare on the old margin
+     - pass
+     - fail, 2 errors, largest 510
+   * - Configuration compare on the old margin
+     - pass
+     - fail, 3 errors, largest 510
+
+``make test-window`` on the final run::
+
+  window_config_old_margin   BENCH FAIL  ERROR at 38391.100 ns (fab cycle 3200): window: HEAD_CFG seq 836 of 2 flits leaves 509 flits sent and not acknowledged, over 508
+  window_margin_short        BENCH FAIL  ERROR at 11343.100 ns (fab cycle 946): window: HEAD_REQ seq 528 of 5 flits leaves 509 flits sent and not acknowledged, over 508
+  window_read_old_margin     BENCH FAIL  ERROR at 8571.100 ns (fab cycle 715): window: SINGLE seq 508 of 1 flits leaves 509 flits sent and not acknowledged, over 508
+
+Release 1.1 and each patch also fail at the other six clock pairs. Release 1.2 passes every run of its design
+description and the window run alone at all seven pairs (91 runs). Releases 1.0 and 1.1 give the same log as before
+the model change in all 168 of their runs at the seven pairs, including the known failure of link_errors at 16.0 ns.
+
+What is left
+------------
+
+The configuration patch is caught by one step, at 2 to 4 starts a run depending on the pair, and the read patch by
+two starts of one step. Each rests on the timing of the block's lag, which a change elsewhere in the pipeline could
+move. The bench inside the sign-off command is built with Verilator, and there the link error run with the window
+run passes in 0.34 s and the twelve runs take 2.6 s together. Its host_reset and fab_reset runs fail there as they do
+for releases 1.0 and 1.1, from the kit-model cause that ``tools/README.rst`` gives.
