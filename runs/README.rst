@@ -171,3 +171,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Testbench at other clock rates
+   * - Window run of release 1.2 (392b140)
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Window run of release 1.2
