@@ -98,7 +98,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    endtask
  
    // two sources: one packet damaged, the other complete before the first is replayed
-@@ -2453,6 +2486,327 @@
+@@ -2453,6 +2486,328 @@
      end
    endtask
  
@@ -226,7 +226,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +  endtask
 +
 +  // until no packet of ours has started for a while
-+  task automatic window_settle(string what);
++  task automatic window_quiet(string what);
 +    longint starts;
 +    int quiet;
 +    int n;
@@ -314,7 +314,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +  task automatic window_backlog();
 +    while (window_flits_waiting() > 0) begin
 +      release_acks(8, "backlog");
-+      window_settle("backlog");
++      window_quiet("backlog");
 +    end
 +  endtask
 +
@@ -330,6 +330,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +    int first;
 +    longint starts;
 +
++    // ACKs withheld, no timeout replay
 +    cfg_write(REG_REPLAY_TIMEOUT, 32'd16000);
 +    window_serial = 0;
 +    window_start_wait_max = 0;
@@ -347,7 +348,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +      if (i == 60)
 +        void'(window_config_read());
 +    end
-+    window_settle("full window");
++    window_quiet("full window");
 +    $display("window: full at %0d flits, %0d waiting", window_unacked(), window_flits_waiting());
 +
 +    // six reads behind the writes that wait, then everything out one flit at a time
@@ -391,7 +392,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +      end
 +      fab_cycles(round);
 +      void'(window_config_read());
-+      window_settle("configuration response behind a write");
++      window_quiet("configuration response behind a write");
 +    end
 +
 +    // mixed traffic into the edge after releases of 20 to 31 flits, some with a configuration read on the way
@@ -409,7 +410,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +        fab_cycles(round);
 +        void'(window_config_read());
 +      end
-+      window_settle("mixed traffic");
++      window_quiet("mixed traffic");
 +    end
 +    window_backlog();
 +
@@ -426,7 +427,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    initial begin
      armed = 1'b0;
      finished = 1'b0;
-@@ -2470,7 +2824,14 @@
+@@ -2470,7 +2825,14 @@
        "workload":     run_workload();
        "idle":         run_idle();
        "bursts":       run_bursts();
@@ -442,7 +443,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
        "multi_source": run_multi_source();
        "host_reset":   run_host_reset();
        // the design description allows 12 runs, so the READY-fall cases also follow the fabric reset run
-@@ -2483,6 +2844,7 @@
+@@ -2483,6 +2845,7 @@
        end
        "both_resets":  run_both_resets();
        "ready_fall":   run_ready_fall();
