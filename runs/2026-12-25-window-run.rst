@@ -72,6 +72,8 @@ What is left
 
 The configuration patch is caught by one step, at 2 to 4 starts a run depending on the pair, and the read patch by
 two starts of one step. Each rests on the timing of the block's lag, which a change elsewhere in the pipeline could
-move. The bench inside the sign-off command is built with Verilator, and there the link error run with the window
-run passes in 0.34 s and the twelve runs take 2.6 s together. Its host_reset and fab_reset runs fail there as they do
-for releases 1.0 and 1.1, from the kit-model cause that ``tools/README.rst`` gives.
+move. The sign-off command's design and bench checks, run on release 1.2's design description alone, pass (12 runs,
+17 of 17 items), with the same figures as before since the window run prints none. Built with Verilator as in
+``make sim-bench-verilator``, the link error run with the window run passes in 0.34 s and the twelve runs take 2.6 s,
+and host_reset and fab_reset fail there as they do for releases 1.0 and 1.1, from the kit-model cause that
+``tools/README.rst`` gives.
