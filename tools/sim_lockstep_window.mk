@@ -14,12 +14,12 @@ WINDOW_LOCKSTEP_TIMEOUT ?= 900
 WINDOW_LOCKSTEP_RENAME  := $(PYTHON) tests/lockstep/rename_modules.py --keep niu_pkg.sv
 WINDOW_LOCKSTEP_COMMON  := $(SRAM_MODEL) rtl/niu_pkg.sv tests/lockstep/lockstep_port.sv tests/lockstep/frozen_clock_gate.sv
 # Runs that must reach a start that release 1.2 holds and release 1.1 takes
-WINDOW_LOCKSTEP_HELD    ?= window
+WINDOW_LOCKSTEP_HELD    ?= link_errors
 
 # Bad inputs. The first is a deliberate test bug outside the window rule, which must give a reported difference. The
 # second puts release 1.2's margin back to release 1.1's, so the held runs must reach no held start.
-WINDOW_LOCKSTEP_LATE_PATCH   := tests/cases/window_ack_late.patch
-WINDOW_LOCKSTEP_MARGIN_PATCH := tests/cases/window_margin_four.patch
+WINDOW_LOCKSTEP_LATE_PATCH   := tests/cases/lockstep_ack_late.patch
+WINDOW_LOCKSTEP_MARGIN_PATCH := tests/cases/lockstep_margin_four.patch
 
 window_lockstep_field = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join($(1)))'
 
