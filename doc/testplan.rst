@@ -805,10 +805,10 @@ list it.
    * - Copy
      - Runs
      - Must fail with
-   * - ``tests/cases/window_ack_late.patch``: the ACK coalescing deadline one cycle late
+   * - ``tests/cases/lockstep_ack_late.patch``: the ACK coalescing deadline one cycle late
      - all
      - a reported difference
-   * - ``tests/cases/window_margin_four.patch``: the window margin back at 4, as in release 1.1
+   * - ``tests/cases/lockstep_margin_four.patch``: the window margin back at 4, as in release 1.1
      - ``window``
      - no held start in the run
 

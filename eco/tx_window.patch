@@ -98,7 +98,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    endtask
  
    // two sources: one packet damaged, the other complete before the first is replayed
-@@ -2453,6 +2486,328 @@
+@@ -2453,6 +2486,345 @@
      end
    endtask
  
@@ -337,6 +337,23 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +    fabric.ack_hold = 1'b1;
 +    fabric.ack_limit = -1;
 +
++    // Streams of 4-beat writes into an empty window, behind 4 down to 0 reads so that each stream meets the window
++    // edge in another phase. Release 1.1 takes a write with 9 to 12 flits free that the margin of eight holds. The
++    // lockstep comparison stops at the first such start, which at the rated clocks leaves 511 in release 1.1 behind
++    // four reads (507 to 510 when a stream behind fewer reads comes first).
++    for (int phase = 4; phase >= 0; phase--) begin
++      for (int i = 0; i < phase; i++)
++        void'(window_request(1, 1'b0, 1'b0));
++      for (int i = 0; i < 110; i++)
++        void'(window_request(4, 1'b1, 1'b0));
++      window_quiet("short writes");
++      $display("window: short writes behind %0d reads stop at %0d flits, %0d waiting", phase, window_unacked(),
++               window_flits_waiting());
++      window_backlog();
++      release_acks(window_unacked(), "short writes");
++      window_quiet("short writes");
++    end
++
 +    // back-to-back writes of 1, 4 and 16 beats with reads between them and a configuration read on the way
 +    for (int i = 0; i < 120; i++) begin
 +      case (i % 10)
@@ -427,7 +444,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
    initial begin
      armed = 1'b0;
      finished = 1'b0;
-@@ -2470,7 +2825,14 @@
+@@ -2470,7 +2842,14 @@
        "workload":     run_workload();
        "idle":         run_idle();
        "bursts":       run_bursts();
@@ -443,7 +460,7 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
        "multi_source": run_multi_source();
        "host_reset":   run_host_reset();
        // the design description allows 12 runs, so the READY-fall cases also follow the fabric reset run
-@@ -2483,6 +2845,7 @@
+@@ -2483,6 +2862,7 @@
        end
        "both_resets":  run_both_resets();
        "ready_fall":   run_ready_fall();
