@@ -133,7 +133,8 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function lockstep test-lockstep test-ready-fall rates-ci test-rates test-rates-summary window-run \
+CI_STEPS := function ready-function lockstep test-lockstep lockstep-window test-lockstep-window test-ready-fall rates-ci test-rates \
+  test-rates-summary window-run \
   window-old test-window kit-flop-case units ci-flow test-checks test-check-floorplan equiv test-equiv early
 
 ci:
