@@ -28,7 +28,8 @@ $(READY_BUILD)/cones.tcl: $(READY_SYNTH) $(BUILD)/eco/$(TOP).odb scripts/eco_con
 	  --cells $(READY_SRAM_MODEL) --out $@ > $(READY_BUILD)/cones.log || { cat $(READY_BUILD)/cones.log; rm -f $@; exit 1; }
 	@cat $(READY_BUILD)/cones.log
 
-$(eval $(call backend_inputs,ready_eco,$(BUILD)/eco/$(TOP).odb $(READY_BUILD)/cones.tcl flow/ready_eco.tcl $(BACKEND_COMMON)))
+$(eval $(call backend_inputs,ready_eco,$(BUILD)/eco/$(TOP).odb $(READY_BUILD)/cones.tcl flow/ready_eco.tcl flow/eco_common.tcl \
+  $(BACKEND_COMMON)))
 $(eval $(call backend_stage,ready_eco))
 
 $(READY_BUILD)/gds/$(TOP).gds: $(READY_BUILD)/$(TOP).odb scripts/gds.py $(GDS_LIBRARIES)
