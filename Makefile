@@ -31,6 +31,8 @@ WINDOW_PATCH := eco/tx_window.patch
 WINDOW_BUILD := $(BUILD)/window_eco
 WINDOW_SRC := $(WINDOW_BUILD)/src
 WINDOW_DESIGN := $(WINDOW_SRC)/design.json
+# The eligibility registers, whose next state the new margin changes
+WINDOW_REGISTERS := u_fab/u_tracker/write_ok u_fab/u_tracker/read_ok u_fab/u_tracker/cfg_ok
 
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
@@ -73,6 +75,7 @@ include tools/equiv.mk
 include tools/backend.mk
 include tools/handoff.mk
 include tools/ready_eco.mk
+include tools/window_eco.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist
