@@ -280,6 +280,44 @@ compare-slack-reversed:
 ready-function: $(READY_DESIGN)
 	signoff run $(READY_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ready_function
 
+# Release 1.2's own checks: the checks of release 1.0 on its netlist, and the eligibility
+# registers' setup slack at ss beside release 1.1's. The table fails on a register that
+# either release lacks or a figure that can't be read, as it must with a register that
+# the design doesn't have.
+WINDOW_CONFIG := signoff/lonavala_niu_window.toml
+WINDOW_OWN := window-slack window-slack-bad
+WINDOW_ENV = FINAL=window_eco TESTS=$(WINDOW_SRC)/tests ACTIVITY_DESIGN=$(WINDOW_DESIGN)
+SLACK_TABLE = python3 scripts/slack_table.py --labels 1.1 1.2 --modes func capture \
+  --before $(WINDOW_BUILD)/slack_ready_eco.txt --after $(WINDOW_BUILD)/slack_window_eco.txt
+
+.PHONY: window-slack window-slack-bad window-checks window-signoff
+
+$(WINDOW_BUILD)/slack_%.txt: scripts/window_slack.tcl scripts/final_views.tcl $(BACKEND_COMMON) FORCE
+	@rm -f $@
+	for mode in func capture; do \
+	  MODE=$$mode DB=$(BUILD)/$*/$(TOP).odb SPEF=$(BUILD)/$*/slow.spef OUT=$(@:.txt=_$$mode.txt) \
+	    REGISTERS="$(WINDOW_REGISTERS)" $(BACKEND_ENV) $(BACKEND_RUN) scripts/window_slack.tcl \
+	    > $(@:.txt=_$$mode.log) 2>&1 || { tail -20 $(@:.txt=_$$mode.log); exit 1; }; \
+	  cat $(@:.txt=_$$mode.txt) >> $@; done
+
+window-slack: $(WINDOW_BUILD)/slack_ready_eco.txt $(WINDOW_BUILD)/slack_window_eco.txt
+	$(SLACK_TABLE) --registers $(WINDOW_REGISTERS) > $(WINDOW_BUILD)/eligibility_slack.txt; status=$$?; \
+	  cat $(WINDOW_BUILD)/eligibility_slack.txt; exit $$status
+
+window-slack-bad: $(WINDOW_BUILD)/slack_ready_eco.txt $(WINDOW_BUILD)/slack_window_eco.txt
+	@if $(SLACK_TABLE) --registers $(WINDOW_REGISTERS) u_fab/u_tracker/window_ok > $(WINDOW_BUILD)/eligibility_slack_bad.txt; then \
+	  echo "the table passes with a register that neither release has"; exit 1; \
+	else grep '^FAIL' $(WINDOW_BUILD)/eligibility_slack_bad.txt; echo "fails on a register that the design lacks, as it must"; fi
+
+window-checks:
+	$(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN)
+
+# The ECO on release 1.1's final database, its sign-off and its own checks, not yet part of
+# make signoff
+window-signoff: window-gds
+	signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window; status=$$?; \
+	  $(MAKE) --no-print-directory window-checks || status=1; exit $$status
+
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
 # then the ECO on its final database and release 1.1's sign-off and own checks, then the
 # top-level bench of both releases at other clock rates and its bad input.
