@@ -1,0 +1,86 @@
+# Release 1.2: the transmit window ECO on release 1.1's final database (flow/window_eco.tcl), with
+# the patched copy of the RTL and bench that make window-src writes
+include = ["signoff/lonavala_niu.limits.toml", "signoff/block.toml", "signoff/crossings.toml"]
+name = "lonavala_niu_window"
+design = "$build/window_eco/src/design.json"
+patience = 3
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/window_eco/synth/lonavala_niu.v"
+def = "$build/window_eco/lonavala_niu.def"
+gds = "$build/window_eco/gds/lonavala_niu.gds"
+
+# Outputs in shift, from the registers that drive them
+[[crossing]]
+scheme = "other"
+from = ["u_fab.u_replay.link_out_flit", "u_fab.u_config.fault", "u_host.u_slave.aw_ready_out", "u_host.u_slave.w_ready_out",
+        "u_host.u_slave.ar_ready_out", "u_host.u_slave.r_main_valid", "u_host.u_slave.r_main", "u_host.u_slave.b_main_valid",
+        "u_host.u_slave.b_main"]
+to = ["link_out_flit", "fault_link", "fault_shadow", "axi_awready", "axi_wready", "axi_bid", "axi_bresp", "axi_bvalid",
+      "axi_arready", "axi_rid", "axi_rdata", "axi_rresp", "axi_rlast", "axi_rvalid"]
+modes = ["shift"]
+reason = "these outputs follow the scan data in shift, and the host, the fabric and the safety manager ignore them through test"
+
+# The AW and AR READY flops' copy of the host root gate's enable, for the table-full flags. These controller registers sit in
+# front of the mux, which the search takes as another clock. The scan side of the mux is held
+# cleared while scan_mode or scan_en is low, so in func and capture both ends run on the same
+# host_clk edges and the paths are timed as ordinary paths of that clock.
+[[crossing]]
+scheme = "other"
+from = ["u_host_occ.fast_sel", "u_host_occ.u_fast_sync.g_bit[*].u_second", "u_host_occ.window"]
+to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.ar_ready_out"]
+modes = ["func", "capture"]
+reason = "controller registers into the READY flops, which the always-on branch clocks on the same host_clk edges while the scan side of the mux is held cleared"
+
+[[crossing]]
+scheme = "other"
+from = ["u_host_occ.fast_sel", "u_host_occ.u_fast_sync.g_bit[*].u_second", "u_host_occ.window"]
+to = ["u_host.u_slave.aw_ready_out", "u_host.u_slave.ar_ready_out"]
+modes = ["shift"]
+reason = "in shift the READY flops take their chains' data while scan_en is 1, so nothing that these paths carry is captured"
+
+# Root gate checks, on the patched copy
+[[extra_bench]]
+top = "tb_lonavala_niu_gating"
+files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_master.sv",
+         "$build/window_eco/src/tb/tb_lonavala_niu_gating.sv"]
+plusargs = ["+test=idle", "+test=resets", "+test=capture"]
+
+# Release 1.1's final layout is the start. The ECO hands the inputs of write_ok, read_ok and cfg_ok
+# to their new cones and removes what that leaves without loads: the old window compares, the
+# AND terms behind them and their repair buffers, all in the fabric core and the tracker. The
+# check counts neither the new cells nor the fill, which the ECO takes out of the window among
+# the tracker's cells and from under each repair buffer and puts back after routing.
+[frozen]
+start = "$build/ready_eco/lonavala_niu.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["u_fab/rebuffer9982", "u_fab/u_tracker/_2920_", "u_fab/u_tracker/_2921_", "u_fab/u_tracker/_2923_",
+          "u_fab/u_tracker/_2924_", "u_fab/u_tracker/_2925_", "u_fab/u_tracker/_2934_", "u_fab/u_tracker/_2935_",
+          "u_fab/u_tracker/_3035_", "u_fab/u_tracker/_5601_", "u_fab/u_tracker/_5602_", "u_fab/u_tracker/_5606_",
+          "u_fab/u_tracker/_5607_", "u_fab/u_tracker/_5608_", "u_fab/u_tracker/_5609_", "u_fab/u_tracker/_5610_",
+          "u_fab/u_tracker/_5611_", "u_fab/u_tracker/_5612_", "u_fab/u_tracker/_5700_", "u_fab/u_tracker/_5701_",
+          "u_fab/u_tracker/_5703_", "u_fab/u_tracker/_5704_", "u_fab/u_tracker/_5710_", "u_fab/u_tracker/_5712_",
+          "u_fab/u_tracker/_5713_", "u_fab/u_tracker/_5714_", "u_fab/u_tracker/_5715_", "u_fab/u_tracker/_5716_",
+          "u_fab/u_tracker/_5717_", "u_fab/u_tracker/_5718_", "u_fab/u_tracker/_5719_", "u_fab/u_tracker/_5720_",
+          "u_fab/u_tracker/_5721_", "u_fab/u_tracker/_5722_", "u_fab/u_tracker/_5723_", "u_fab/u_tracker/_5724_",
+          "u_fab/u_tracker/_5725_", "u_fab/u_tracker/_5726_", "u_fab/u_tracker/_5768_", "u_fab/u_tracker/_5769_",
+          "u_fab/u_tracker/_5770_", "u_fab/u_tracker/_5771_", "u_fab/u_tracker/rebuffer10095",
+          "u_fab/u_tracker/rebuffer3722", "u_fab/u_tracker/rebuffer3723", "u_fab/u_tracker/rebuffer3873",
+          "u_fab/u_tracker/rebuffer5800", "u_fab/u_tracker/rebuffer8122", "u_fab/u_tracker/rebuffer8123"]
+reason = "gates of release 1.1's cones of write_ok, read_ok and cfg_ok that the new cones leave without loads, removed by the ECO: the compares against tx_window_free on the old margin, the AND terms that joined them to the other start conditions, and the repair buffers on those paths"
+
+# No start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The ECO itself changes the pins of 144 nets: the cones' 53 new nets and 53 leaf nets, the
+# three old inputs of the eligibility registers, the nets of the 49 removed gates and the
+# repair's. In release 1.1 the router moved about one net in ten beside the ECO's own; the
+# bound leaves a quarter over the ECO's own count for that, rounded up.
+[[goal]]
+figure = "nets_rerouted"
+max = 200
