@@ -210,6 +210,18 @@ $(BUILD)/gds/floorplan.png: $(BUILD)/eco/$(TOP).odb scripts/floorplan_picture.py
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $@ > $(BUILD)/gds/floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/gds/floorplan.log; exit 1; }
 
+# The same picture of release 1.2, with the ECO's cells and window marked
+.PHONY: window-picture
+window-picture: $(WINDOW_BUILD)/gds/floorplan.png
+window-gds: window-picture
+
+$(WINDOW_BUILD)/gds/floorplan.png: $(WINDOW_BUILD)/$(TOP).odb scripts/floorplan_picture.py $(GDS_LEFS)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/floorplan_picture.py --def $(WINDOW_BUILD)/$(TOP).def \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --mark "ECO window, release 1.2" "window_cell_" --out $@ \
+	  > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep -h '^ECO window' $(@D)/floorplan.log
+
 # Sign-off: the whole layout from the sources, the sign-off command in every mode, and
 # the project's own checks on the final netlist
 SIGNOFF_OWN := clock-check activity power-ratio pulse-netlist xcheck-netlist scan-netlist

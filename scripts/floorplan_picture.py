@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=960)
+    parser.add_argument("--mark", nargs=2, metavar=("LABEL", "PATTERN"),
+                        help="draw the cells whose names match PATTERN on top, framed and labelled")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -161,6 +163,8 @@ def main():
     label_box_layer = picture.layer("#ffffff")
     clock_layer = picture.layer("#d62728")
     text_layer = picture.layer("#000000")
+    mark_layer = picture.layer("#00c000")
+    mark_frame_layer = picture.layer("#00c000", fill=False, width=3)
 
     # Core from the rows
     core = db.Box()
@@ -174,6 +178,7 @@ def main():
     patterns = [re.compile(pattern) for _, _, pattern in UNITS]
     counts = [0] * len(UNITS)
     macros = []
+    marked = []
     for name, cell, x, y, orient in design["components"]:
         if SKIPPED_CELLS.search(cell):
             continue
@@ -187,6 +192,8 @@ def main():
         unit = next(i for i, pattern in enumerate(patterns) if pattern.match(name))
         counts[unit] += 1
         picture.top.shapes(unit_layers[unit]).insert(box)
+        if args.mark and re.match(args.mark[1], name):
+            marked.append(box)
     for name, box in macros:
         picture.top.shapes(macro_layer).insert(box)
         picture.top.shapes(macro_frame_layer).insert(box)
@@ -194,6 +201,21 @@ def main():
         centre = box.center()
         picture.text(text_layer, parent, centre.x, centre.y + um(SMALL_TEXT * 0.8), SMALL_TEXT, "centre")
         picture.text(text_layer, instance, centre.x, centre.y - um(SMALL_TEXT * 0.8), SMALL_TEXT, "centre")
+
+    # Marked cells, enlarged so that a window of a few tens of microns shows, in a frame
+    # with its label above
+    if args.mark:
+        if not marked:
+            raise SystemExit("no cell matches %s" % args.mark[1])
+        bounds = db.Box()
+        for box in marked:
+            picture.top.shapes(mark_layer).insert(box.enlarged(um(4), um(4)))
+            bounds += box
+        frame_box = bounds.enlarged(um(15), um(15))
+        picture.top.shapes(mark_frame_layer).insert(frame_box)
+        label = picture.text(text_layer, args.mark[0], frame_box.center().x, frame_box.top + um(SMALL_TEXT), SMALL_TEXT,
+                             "centre")
+        picture.top.shapes(label_box_layer).insert(label.enlarged(um(10), um(10)))
 
     # Pins as ticks across the die edge, clock pins as triangles pointing in from it
     tick = um(30)
@@ -249,6 +271,8 @@ def main():
     top = die.bottom - um(260)
     entries = [(layer, name) for (name, _, _), layer in zip(UNITS, unit_layers)]
     entries += [(macro_layer, "SRAM macro"), (clock_layer, "clock pin")]
+    if args.mark:
+        entries.append((mark_layer, args.mark[0]))
     for index, (layer, label) in enumerate(entries):
         x = die.left - margin + um(40) + (index % columns) * pitch_x
         y = top - (index // columns) * pitch_y
@@ -262,6 +286,10 @@ def main():
     frame = db.Box(die.left - margin, bottom, die.right + margin, die.top + um(40))
     picture.save(args.out, frame, args.width)
     print(f"drew {sum(counts)} cells and {len(macros)} macros into {args.out}")
+    if args.mark:
+        scale = 1.0 / design["units"]
+        print(f"{args.mark[0]}: {len(marked)} cells in {bounds.left * scale:.1f} {bounds.bottom * scale:.1f} "
+              f"{bounds.right * scale:.1f} {bounds.top * scale:.1f} um")
     for (name, _, _), count in zip(UNITS, counts):
         print(f"{name:28} {count:7}")
 
