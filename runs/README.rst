@@ -171,3 +171,12 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Testbench at other clock rates
+   * - Window ECO, release 1.2 (0aaac60, on the clean build of 39c272f)
+     - ECO on release 1.1's final layout, GDS; SIGNOFF FAIL (mutants, goals, record); goals pass at the new bound
+     - +0.89
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1% (45.06)
+     - Window ECO, release 1.2
