@@ -31,6 +31,8 @@ WINDOW_PATCH := eco/tx_window.patch
 WINDOW_BUILD := $(BUILD)/window_eco
 WINDOW_SRC := $(WINDOW_BUILD)/src
 WINDOW_DESIGN := $(WINDOW_SRC)/design.json
+# The eligibility registers, whose next state the new margin changes
+WINDOW_REGISTERS := u_fab/u_tracker/write_ok u_fab/u_tracker/read_ok u_fab/u_tracker/cfg_ok
 
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
@@ -73,6 +75,7 @@ include tools/equiv.mk
 include tools/backend.mk
 include tools/handoff.mk
 include tools/ready_eco.mk
+include tools/window_eco.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist
@@ -233,6 +236,18 @@ $(BUILD)/gds/floorplan.png: $(BUILD)/eco/$(TOP).odb scripts/floorplan_picture.py
 	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --out $@ > $(BUILD)/gds/floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/gds/floorplan.log; exit 1; }
 
+# The same picture of release 1.2, with the ECO's cells and window marked
+.PHONY: window-picture
+window-picture: $(WINDOW_BUILD)/gds/floorplan.png
+window-gds: window-picture
+
+$(WINDOW_BUILD)/gds/floorplan.png: $(WINDOW_BUILD)/$(TOP).odb scripts/floorplan_picture.py $(GDS_LEFS)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/floorplan_picture.py --def $(WINDOW_BUILD)/$(TOP).def \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --mark "ECO window, release 1.2" "window_cell_" --out $@ \
+	  > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep -h '^ECO window' $(@D)/floorplan.log
+
 # Sign-off: the whole layout from the sources, the sign-off command in every mode, and
 # the project's own checks on the final netlist
 SIGNOFF_OWN := clock-check activity power-ratio pulse-netlist xcheck-netlist scan-netlist
@@ -302,6 +317,44 @@ compare-slack-reversed:
 # Lock, design and bench of the ECO's configuration, on the patched copy
 ready-function: $(READY_DESIGN)
 	signoff run $(READY_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ready_function
+
+# Release 1.2's own checks: the checks of release 1.0 on its netlist, and the eligibility
+# registers' setup slack at ss beside release 1.1's. The table fails on a register that
+# either release lacks or a figure that can't be read, as it must with a register that
+# the design doesn't have.
+WINDOW_CONFIG := signoff/lonavala_niu_window.toml
+WINDOW_OWN := window-slack window-slack-bad
+WINDOW_ENV = FINAL=window_eco TESTS=$(WINDOW_SRC)/tests ACTIVITY_DESIGN=$(WINDOW_DESIGN)
+SLACK_TABLE = python3 scripts/slack_table.py --labels 1.1 1.2 --modes func capture \
+  --before $(WINDOW_BUILD)/slack_ready_eco.txt --after $(WINDOW_BUILD)/slack_window_eco.txt
+
+.PHONY: window-slack window-slack-bad window-checks window-signoff
+
+$(WINDOW_BUILD)/slack_%.txt: scripts/window_slack.tcl scripts/final_views.tcl $(BACKEND_COMMON) FORCE
+	@rm -f $@
+	for mode in func capture; do \
+	  MODE=$$mode DB=$(BUILD)/$*/$(TOP).odb SPEF=$(BUILD)/$*/slow.spef OUT=$(@:.txt=_$$mode.txt) \
+	    REGISTERS="$(WINDOW_REGISTERS)" $(BACKEND_ENV) $(BACKEND_RUN) scripts/window_slack.tcl \
+	    > $(@:.txt=_$$mode.log) 2>&1 || { tail -20 $(@:.txt=_$$mode.log); exit 1; }; \
+	  cat $(@:.txt=_$$mode.txt) >> $@; done
+
+window-slack: $(WINDOW_BUILD)/slack_ready_eco.txt $(WINDOW_BUILD)/slack_window_eco.txt
+	$(SLACK_TABLE) --registers $(WINDOW_REGISTERS) > $(WINDOW_BUILD)/eligibility_slack.txt; status=$$?; \
+	  cat $(WINDOW_BUILD)/eligibility_slack.txt; exit $$status
+
+window-slack-bad: $(WINDOW_BUILD)/slack_ready_eco.txt $(WINDOW_BUILD)/slack_window_eco.txt
+	@if $(SLACK_TABLE) --registers $(WINDOW_REGISTERS) u_fab/u_tracker/window_ok > $(WINDOW_BUILD)/eligibility_slack_bad.txt; then \
+	  echo "the table passes with a register that neither release has"; exit 1; \
+	else grep '^FAIL' $(WINDOW_BUILD)/eligibility_slack_bad.txt; echo "fails on a register that the design lacks, as it must"; fi
+
+window-checks:
+	$(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN)
+
+# The ECO on release 1.1's final database, its sign-off and its own checks, not yet part of
+# make signoff
+window-signoff: window-gds
+	signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window; status=$$?; \
+	  $(MAKE) --no-print-directory window-checks || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
 # then the ECO on its final database and release 1.1's sign-off and own checks, then the
