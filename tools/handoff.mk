@@ -1,10 +1,11 @@
 # Hand-off views of the final layout: laypnr writes the LEF and one Liberty view per
 # corner, each in a session of its own, since a session with several corners loaded
-# gives every view the slow corner's clock-to-output. Release 1.1's views, from the ECO's
-# layout, go to build/handoff; HANDOFF_FINAL=eco gives release 1.0's in build/handoff_1.0.
+# gives every view the slow corner's clock-to-output. Release 1.2's views, from the window
+# ECO's layout, go to build/handoff; HANDOFF_FINAL=ready_eco gives release 1.1's in
+# build/handoff_1.1, and HANDOFF_FINAL=eco release 1.0's in build/handoff_1.0.
 
-HANDOFF_FINAL ?= ready_eco
-HANDOFF := $(BUILD)/handoff$(if $(filter eco,$(HANDOFF_FINAL)),_1.0)
+HANDOFF_FINAL ?= window_eco
+HANDOFF := $(BUILD)/handoff$(if $(filter eco,$(HANDOFF_FINAL)),_1.0)$(if $(filter ready_eco,$(HANDOFF_FINAL)),_1.1)
 HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_FINAL)
 HANDOFF_GDS := $(if $(filter eco,$(HANDOFF_FINAL)),$(BUILD)/gds,$(HANDOFF_LAYOUT)/gds)/$(TOP).gds
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
