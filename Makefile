@@ -318,12 +318,13 @@ compare-slack-reversed:
 ready-function: $(READY_DESIGN)
 	signoff run $(READY_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ready_function
 
-# Release 1.2's own checks: the checks of release 1.0 on its netlist, and the eligibility
-# registers' setup slack at ss beside release 1.1's. The table fails on a register that
-# either release lacks or a figure that can't be read, as it must with a register that
-# the design doesn't have.
+# Release 1.2's own checks: the checks of release 1.0 on its netlist, the eligibility
+# registers' setup slack at ss beside release 1.1's, the window run with its mutants and
+# the lockstep comparison with release 1.1. The table fails on a register that either
+# release lacks or a figure that can't be read, as it must with a register that the design
+# doesn't have.
 WINDOW_CONFIG := signoff/lonavala_niu_window.toml
-WINDOW_OWN := window-slack window-slack-bad
+WINDOW_OWN := window-slack window-slack-bad window-run window-old test-window lockstep-window test-lockstep-window
 WINDOW_ENV = FINAL=window_eco TESTS=$(WINDOW_SRC)/tests ACTIVITY_DESIGN=$(WINDOW_DESIGN)
 SLACK_TABLE = python3 scripts/slack_table.py --labels 1.1 1.2 --modes func capture \
   --before $(WINDOW_BUILD)/slack_ready_eco.txt --after $(WINDOW_BUILD)/slack_window_eco.txt
@@ -350,16 +351,17 @@ window-slack-bad: $(WINDOW_BUILD)/slack_ready_eco.txt $(WINDOW_BUILD)/slack_wind
 window-checks:
 	$(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN)
 
-# The ECO on release 1.1's final database, its sign-off and its own checks, not yet part of
-# make signoff
+# The ECO on release 1.1's final database, its sign-off and its own checks, as make signoff
+# runs them
 window-signoff: window-gds
 	signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window; status=$$?; \
 	  $(MAKE) --no-print-directory window-checks || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
 # then the ECO on its final database and release 1.1's sign-off and own checks, then the
-# top-level bench of both releases at other clock rates and its bad input.
-RATES_OWN := rates test-rates
+# window ECO on release 1.1's and release 1.2's, then the top-level bench of every release
+# at other clock rates and its bad inputs.
+RATES_OWN := rates test-rates test-rates-summary
 SIGNOFF_ARGS ?=
 
 signoff: gds
@@ -368,4 +370,7 @@ signoff: gds
 	  $(MAKE) --no-print-directory ready-gds || exit 1; \
 	  signoff run $(READY_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ready || status=1; \
 	  $(READY_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(READY_OWN) || status=1; \
+	  $(MAKE) --no-print-directory window-gds || exit 1; \
+	  signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window || status=1; \
+	  $(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN) || status=1; \
 	  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status

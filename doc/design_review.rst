@@ -255,3 +255,63 @@ and ``host_clk`` come from independent PLLs.
      - None yet: the RTL of both releases is frozen, and the fix is a later ECO. The interface (Clock ratio) and the
        test plan (Deviations) state the deviation.
      - ``test=link_errors`` in ``make rates``, failing at 16.0 ns on both releases (a listed miss)
+
+Release 1.2
+-----------
+
+These cases were worked through the plan's change for release 1.2, the transmit window of 508 flits, before the ECO
+was built. Replayed flits, the REPLAY marker, an ACK inside a packet, an accepted NACK and a fabric reset gave no
+fault, the rule costs no throughput and can't deadlock, and the fabric chains would have room for a new flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - The cause first given, a slower ``fab_clk``, was wrong. A start uses eligibility registered from the window
+       count of the cycle before, which counts the packetizer's output up to about four cycles earlier, and the
+       margin of four covers that lag against 512, not 508. At the rated clocks 4-beat writes start back to back,
+       and with ACKs held back the last start leaves 508 to 512 flits unacknowledged. The count never passes 512,
+       so no entry is overwritten.
+     - medium
+     - The plan derives the lag cycle by cycle (Release 1.2, Cause). The interface and the test plan state the
+       deviation of releases 1.0 and 1.1 at every ratio, and release 1.2 keeps 508.
+     - ``make window-old`` (release 1.1's RTL fails the window run at the rated clocks), ``make rates`` (it fails
+       at all seven pairs, listed)
+   * - W2
+     - A count of promised flits misses one. A read picked in cycle c is followed at c+1 by a write whose
+       eligibility was registered in c, before the read's header is counted: admitted at 491 + 17 = 508, the read's
+       header makes 509.
+     - medium
+     - The margin is derived with a start in the check's own cycle among the four flits it can't see, and is eight
+       output cycles against 512, with no flop, path, clock or scan change.
+     - window run, step Reads behind the writes; ``make test-window`` (read compare on the old margin)
+   * - W3
+     - The lockstep comparison can't be judged past the first held packet, since release 1.1 then takes W beats
+       that the master never sent, and in runs without an overshoot an exact rule is equal throughout and says
+       nothing of the fix.
+     - medium
+     - Compare up to the first start that release 1.2 holds and release 1.1 takes, print by how much release 1.1
+       passes 508 there and stop. Runs without such a start must be equal throughout, and the window run must reach
+       one.
+     - ``make lockstep-window``, ``make test-lockstep-window``
+   * - W4
+     - The sign-off mutant check need not touch the change. It draws 30 mutants over some 5,600 lines, about 0.2 of
+       them in the changed compares, and a margin one short shows only when a start meets one exact window value.
+     - medium
+     - Own mutant patches in ``tests/cases`` (the margin one short, the read and the configuration compares on the
+       old margin), each failing the window run. ACKs are let go one flit at a time across the boundary, with a
+       check that a packet that fits does leave.
+     - ``make test-window``; window run, steps One packet at a time and Configuration response behind writes
+   * - W5
+     - ``make signoff`` could never pass, because ``make rates`` failed on any failing run of any release, releases
+       1.0 and 1.1 keep their listed miss, and the window run must fail on release 1.1.
+     - medium
+     - ``make rates`` judges every run against ``tests/cases/rates_expected.txt``: the runs listed there must fail
+       with their text, and every other run must pass.
+     - ``make rates``, ``make test-rates-summary``

@@ -857,3 +857,83 @@ cycle before, and a write admitted at 491 + 17 = 508 then leaves 509 with the re
 Nothing else changes: the link format, the replay and ACK timing (a NACK to the first replayed flit in at most 7
 cycles), the throughput (a 16-beat write takes 17 cycles from header to last data flit), the window figure of 508 in
 the interface, and the 512-entry replay buffer.
+
+How the ECO is done
+~~~~~~~~~~~~~~~~~~~
+
+The RTL and bench changes are one patch, ``eco/tx_window.patch``, which make applies after ``eco/axi_ready.patch``
+to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` in ``build/window_eco/src``. The copy is synthesized
+with the frozen settings. No register is added or removed, so ``scripts/eco_cones.py --changed`` simulates every
+register input of both netlists on random values of the registers and ports behind it and stops unless exactly the
+three eligibility inputs differ. Copied whole, their cones would be 821 gates, because synthesis restructures the
+tracker's start logic around the changed compares. The script copies each cone only down to the nets that a SAT
+solver (z3) proves equal to nets of release 1.1's final netlist, and reads those nets instead. That leaves 53 gates.
+
+``flow/window_eco.tcl`` then works on release 1.1's final database, with the procedures that it shares with release
+1.1's ECO in ``flow/eco_common.tcl``:
+
+#. Fill is taken out of a 40 um window centred on the mean of the cones' leaves and the three registers, at x 1,116.4
+   to 1,156.4 um and y 1,171.7 to 1,211.7 um. It lies in the gap between the two packetizer regions, among the
+   tracker's cells, and holds 1,326 um² of fill for 312 um² of new cells.
+#. The 53 gates are added by name, each eligibility register's D input is handed to its new cone, and the 49 gates
+   left without loads are removed (the old compares, the AND terms behind them and their repair buffers).
+#. The new cells are legalized into the window with every other cell locked. The script grows the window and places
+   again if a cell lands outside it, and stops if a start cell moves.
+#. Only what the change breaks is repaired: 25 slew buffers on the leaf nets that now run to the window, and six
+   slew and capacitance misses in a second round. No setup or hold repair was needed.
+#. The changed nets are routed incrementally (144 nets), fill goes back, and extraction and GDS follow.
+
+No flop, clock or scan chain changes, so the scan chains and the controller sequence are release 1.1's.
+
+Checks
+~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/lonavala_niu_window.toml``, with the locked limits, the same
+modes and corners, and a ``[frozen]`` table started from release 1.1's final database that keeps the pins, pin
+order, outline and placement and lists the 49 removed gates with their reason. Its goals are that no start cell
+moves and that at most 300 nets are routed again. The ECO's own routing touches 144 nets and the check also counts
+the removed gates' nets and the neighbours that the router moves, 241 in all, and the bound leaves a quarter over
+that. The project's own checks run on release 1.2's netlist as on the others. Four more hold the ECO to its purpose,
+described in Lonavala-NIU top-level testbench, section Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it shows
+   * - ``make window-run``, ``window-old``
+     - The directed window run passes on release 1.2 and fails on release 1.1's RTL with a start over 508.
+   * - ``make test-window``
+     - The window run fails on each of three mutants of the change: the margin one short, and the read or the
+       configuration compare on the old margin.
+   * - ``make lockstep-window``
+     - Releases 1.1 and 1.2 are equal at every output in every run up to the first start that 1.2 holds, and the
+       window run reaches one. ``make test-lockstep-window`` fails as it must on two bad copies.
+   * - ``make window-slack``
+     - The eligibility registers' setup slack at ss in func and capture, beside release 1.1's, with each release's
+       worst path. ``make window-slack-bad`` fails as it must on a register that the design lacks.
+
+The change costs setup slack. The adder that counts the head write's flits sits at x = 898 um, and its sum now runs
+220 um east to the window and back 140 um to ``write_ok``. That path is the block's worst at ss, where release 1.1's
+was ``w_taken`` to ``w_ready_out``. The figures below come from our extraction (``make window-slack``). The sign-off
+command gives +0.887 ns for the worst path of release 1.2 and +1.402 ns for release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1 slack (ns)
+     - Release 1.2 slack (ns)
+   * - ``write_ok``
+     - +1.773
+     - +0.667
+   * - ``read_ok``
+     - +1.643
+     - +1.051
+   * - ``cfg_ok``
+     - +5.317
+     - +4.075
+   * - Worst path of the block
+     - +1.256 (``w_taken`` to ``w_ready_out``)
+     - +0.667 (``u_aw_fifo/rd_index[3]`` to ``write_ok``)
