@@ -659,7 +659,7 @@ The design description allows twelve runs, so the window run follows the link er
 +window``), and ``+test=window`` runs it alone. The fabric withholds its ACKs throughout and the replay timeout is
 16,000 cycles. With its packetizer idle, release 1.2 lets a packet of F flits start once at most 504 - F flits are
 unacknowledged. Whenever the head of a queue that the block picks from fits by that rule, and has been in the block for
-40 ``fab_clk`` and 4 ``host_clk`` cycles, some packet must start within 24 ``fab_clk`` cycles. The block takes 8 to 10
+40 ``fab_clk`` and 4 ``host_clk`` cycles, some packet must start within 24 ``fab_clk`` cycles. The block takes 8 to 11
 from the ACK, and the rest allows for control flits of ours, which go first. The fabric lets ACKs go one flit at a
 time, or in larger steps, through a limit that the run moves.
 
@@ -668,9 +668,14 @@ time, or in larger steps, through a limit that the run moves.
 
    * - Step
      - What it covers
+   * - Short writes
+     - Five streams of 110 4-beat writes into an empty window, behind four, three, two, one and no reads, so that
+       each stream meets the window edge in another phase. The rest then leaves eight flits at a time and every ACK
+       follows. Release 1.2 stops at 505 to 508 flits, and release 1.1 takes a write that leaves 509 to 512 in every
+       stream. The first stream gives the lockstep comparison's first held start.
    * - Full window
      - 120 requests back to back to nodes 1 to 3: writes of 4 and 1 beats, one of 16 beats in every ten, reads of 4
-       beats, and a configuration read after the sixtieth. The window stops at 505 with 75 flits waiting.
+       beats, and a configuration read after the sixtieth. The window stops at 503 with 75 flits waiting.
    * - Reads behind the writes
      - Six reads join the writes that wait, then ACKs go one flit at a time until all have left. With the read
        compare on the old margin, a second read starts here before the first is in the window count.
@@ -702,25 +707,25 @@ fails that way. ``make window-rates`` runs it on release 1.2 at the seven clock 
      -
    * - Release 1.1
      - fail (error limit of 20 reached), largest 512
-     - ``window: SINGLE seq 508 of 1 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind the
-       writes)
+     - ``window: HEAD_REQ seq 506 of 5 flits leaves 511 flits sent and not acknowledged, over 508`` (short writes)
    * - Margin one short (``window_margin_short.patch``)
-     - fail, 10 errors, largest 509
-     - ``window: HEAD_REQ seq 528 of 5 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind
-       the writes)
+     - fail, 12 errors, largest 509
+     - ``window: HEAD_REQ seq 536 of 5 flits leaves 509 flits sent and not acknowledged, over 508`` (short writes)
    * - Read compare on the old margin (``window_read_old_margin.patch``)
-     - fail, 2 errors, largest 510
-     - ``window: SINGLE seq 508 of 1 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind the
+     - fail, 1 error, largest 509
+     - ``window: SINGLE seq 198 of 1 flits leaves 509 flits sent and not acknowledged, over 508`` (reads behind the
        writes)
    * - Configuration compare on the old margin (``window_config_old_margin.patch``)
-     - fail, 3 errors, largest 510
-     - ``window: HEAD_CFG seq 836 of 2 flits leaves 509 flits sent and not acknowledged, over 508`` (configuration
+     - fail, 2 errors, largest 510
+     - ``window: HEAD_CFG seq 600 of 2 flits leaves 510 flits sent and not acknowledged, over 508`` (configuration
        response behind writes)
 
 Release 1.1 and each patch also fail at the other six clock pairs. A first version of the run, which had neither the
 reads behind the writes nor the configuration sweep, missed the read and configuration patches. A start on the old
 margin leaves more than 508 only when it follows another start within the lag of the window count, and the mixed
-traffic met that case for the margin one short alone.
+traffic met that case for the margin one short alone. The read and configuration patches are still caught by one
+and two starts, each of which rests on the block's lag of four cycles, so a pipeline change elsewhere could hide
+them.
 
 Held packet
 ~~~~~~~~~~~
@@ -764,15 +769,19 @@ holds when F + 8 > f. Any other hold fails the run, and so does a start that rel
 not, since the larger margin can only remove starts.
 
 After an explained hold, release 1.1 is followed until the held packet's last flit is in its replay unit's ``sent``,
-and the wrapper prints ``sent - base`` there against 508, as it is, zero and negative figures included. For example,
-with the writes of the full-window step in ``link_errors`` cut to 4 beats (a local change, not a listed run), the
-first held start is a write of 5 flits with 9 free, and release 1.1 then has 512 flits sent and not acknowledged:
+and the wrapper prints ``sent - base`` there against 508, as it is, zero and negative figures included. The window
+steps follow the link error run (``+test=link_errors +window``), and that run must reach a held start. Its first
+step, the streams of short writes, gives it at the rated clocks:
 
 .. code-block:: text
 
-   LOCKSTEP WINDOW at 51081.100 ns: release 1.1 starts a write of 5 flits that release 1.2 holds, with 9 free a
-   cycle before; once its last flit is counted at 51165.100 ns release 1.1 has 512 flits sent and not acknowledged,
-   and passes 508 by 4 flits
+   LOCKSTEP WINDOW at 176097.100 ns: release 1.1 starts a write of 5 flits that release 1.2 holds, with 10 free a
+   cycle before; once its last flit is counted at 176181.100 ns release 1.1 has 511 flits sent and not acknowledged,
+   and passes 508 by 3 flits
+
+The figure depends on the phase in which the writes meet the window edge. When the stream behind no reads came first,
+the first held start left release 1.1 at 507 (by -1), so the streams run from four reads down to none, and the first
+one gives the overshoot.
 
 The run then goes on to its end, because the bench still judges release 1.2 alone, its check of the 508 bound after
 every start included, and its verdict counts. Release 1.1 keeps running with its assertions turned off, since its
@@ -812,10 +821,11 @@ list it.
      - ``window``
      - no held start in the run
 
-On release 1.2 every listed run passes with ``LOCKSTEP PASS``, and none reaches a held start. The full-window step of
-``link_errors`` uses 16-beat writes of 17 flits, at which both margins stop at the same start. The target still
-fails, because the directed ``window`` run is not listed yet. Until it is, the HELD verdict and the figure are covered
-by no listed run, and the second bad input cannot run, so ``make test-lockstep-window`` fails there too.
+On release 1.2 the link error run ends ``LOCKSTEP HELD`` with the figure above, and every other run of the two
+benches and the five four-state runs end ``LOCKSTEP PASS``: no other run reaches a held start. The full-window step of
+the link error run itself uses 16-beat writes of 17 flits, at which both margins stop at the same start. On the copy
+with the margin back at 4, the link error run passes its port comparison throughout, fails for want of a held start,
+and its bench fails on the 508 bound (``HEAD_REQ seq 787 of 5 flits leaves 511``).
 
 On the late ACK copy all 14 runs of the two benches fail. Thirteen report differences on ``link_out_flit``, an ACK
 flit one cycle late (the earliest at 969.100 ns in ``config``), and ``bursts`` fails on a start of release 1.2 alone,
@@ -826,16 +836,17 @@ before.
 Deviations
 ----------
 
-Releases 1.0 and 1.1 do not hold the window of 508 unacknowledged flits. When starts run back to back near a full
-window, the transaction tracker judges a start from a window count that lags the packetizer by up to four flits, and
-its margin of four (``WINDOW_MARGIN``) covers that lag against the 512 entries, not against 508. The link_errors step
-with acknowledgements held back sends 512 flits ahead when ``fab_clk`` is slower than ``host_clk``. With seeds 1 to 12
-it failed at 5 of 12 seeds at 16.0 ns, 3 at 14.0 ns and 5 with ``host_clk`` at 10.0 ns, always with 512. With seed 1,
-``make rates`` shows it at 16.0 ns on both releases. The window run of release 1.2's bench shows the same fault at
-the rated clocks on release 1.1's RTL (Release 1.2, above). That still fits the 512-entry replay buffer, but it is
-four over the interface's figure. The RTL of releases 1.0 and 1.1 is frozen, so their runs are left failing there,
-and release 1.2 holds the window.
+Releases 1.0 and 1.1 do not hold the window of 508 unacknowledged flits at any clock ratio. When starts run back to
+back near a full window, the transaction tracker judges a start from a window count that lags the packetizer by up to
+four flits, and their margin of four (``WINDOW_MARGIN``) covers that lag against the 512 entries, not against 508
+(Lonavala-NIU plan, Release 1.2). That still fits the 512-entry replay buffer, but it is four over the interface's
+figure. In their own benches the link_errors step with acknowledgements held back sends 512 flits ahead at a 16.0 ns
+``fab_clk``. With seeds 1 to 12 it failed at 5 of 12 seeds at 16.0 ns, 3 at 14.0 ns and 5 with ``host_clk`` at 10.0
+ns, always with 512. Its 16-beat writes don't meet the edge that way at the rated clocks, but release 1.2's window
+run, whose short writes do, fails on release 1.1's RTL at all seven clock pairs. The RTL of releases 1.0 and 1.1 is
+frozen, so these runs are listed to fail in ``make rates`` (``tests/cases/rates_expected.txt``).
 
+Release 1.2 closes the deviation: no start leaves more than 508 in any run at any of the seven pairs.
 
 The last steps of the link_errors run hold the block to the interface's exact slots in three cases that it once
 missed: a NACK inside our 16-beat write while ACKs of ours wait for its end (first replayed flit at edge
