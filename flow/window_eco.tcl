@@ -314,76 +314,7 @@ foreach inst $added {
   touch [[$inst getFirstOutput] getNet]
 }
 
-global_connect
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL"} {
-      if {[$iterm getSigType] in {POWER GROUND}} {
-        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
-      }
-      if {[$iterm isInputSignal]} {
-        error "input [$inst getName]/[[$iterm getMTerm] getName] is on no net"
-      }
-    }
-  }
-}
-
-# Repair of what the change broke, with every start cell kept as it is: the leaves' nets
-# now also run to the window, and the changed registers' inputs come from it. Release
-# 1.1 met every limit, so only these are repaired. Nets are then routed incrementally,
-# and routed again once where violations are left.
-set rerouted [dict create]
-repair_round
-puts "ECO: [llength $added] cells added, [llength $removed] removed, $window_fill fill cells taken from the window"
-route_touched "ECO"
-extract_corners $report_dir/round0
-report_corners "Routed"
-
-# Repair rounds on the extracted wires, until timing and the limits are met
-set max_rounds 3
-for {set round 1} {$round <= $max_rounds} {incr round} {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  set limits [limit_violations]
-  puts [format "ECO round %d: setup %.3f, hold %.3f, %d slew and capacitance violations" $round $setup $hold $limits]
-  if {$setup >= 0 && $hold >= 0 && $limits == 0} {
-    break
-  }
-  if {$round > 1 && $setup <= $last_setup + 0.001 && $hold <= $last_hold + 0.001 && $limits >= $last_limits} {
-    puts "ECO round [expr {$round - 1}] gained nothing; stopping"
-    break
-  }
-  set last_setup $setup
-  set last_hold $hold
-  set last_limits $limits
-  global_route -start_incremental
-  repair_round
-  route_touched "ECO round $round"
-  extract_corners $report_dir/round$round
-  report_corners "ECO round $round"
-}
-
-# Fill put back, and the supplies of every cell
-filler_placement $fill_cells
-check_placement
-global_connect
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
-    }
-  }
-}
-check_antennas -report_file $report_dir/antennas.txt
-
-write_stage window_eco
-write_verilog $build_dir/window_eco/$top.v
-extract_corners $report_dir
-report_corners "Final"
-puts "ECO: [dict size $rerouted] nets routed again"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.txt
-report_checks -path_delay max -group_path_count 5 -format end > $report_dir/setup.txt
-report_checks -path_delay min -group_path_count 5 -format end > $report_dir/hold.txt
+finish_eco window_eco
 file delete $report_dir/changed_registers.txt
 foreach inst $changed {
   report_checks -path_delay max -to [$inst getName]/D -format end >> $report_dir/changed_registers.txt
