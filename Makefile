@@ -136,9 +136,9 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function lockstep test-lockstep lockstep-window test-lockstep-window test-ready-fall rates-ci test-rates \
-  test-rates-summary window-run \
-  window-old test-window kit-flop-case units ci-flow test-checks test-check-floorplan equiv test-equiv early
+CI_STEPS := function ready-function window-function lockstep test-lockstep lockstep-window test-lockstep-window \
+  test-ready-fall rates-ci test-rates test-rates-summary window-run window-old test-window kit-flop-case units ci-flow \
+  test-checks test-check-floorplan equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -314,9 +314,13 @@ ready-slack-bad: $(READY_BUILD)/slack_eco.txt $(READY_BUILD)/slack_ready_eco.txt
 compare-slack-reversed:
 	$(call compare_slack,ready_eco,eco)
 
-# Lock, design and bench of the ECO's configuration, on the patched copy
+# Lock, design and bench of the ECOs' configurations, on the patched copies
+.PHONY: window-function
 ready-function: $(READY_DESIGN)
 	signoff run $(READY_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ready_function
+
+window-function: $(WINDOW_DESIGN)
+	signoff run $(WINDOW_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/window_function
 
 # Release 1.2's own checks: the checks of release 1.0 on its netlist, the eligibility
 # registers' setup slack at ss beside release 1.1's, the window run with its mutants and
