@@ -9,11 +9,12 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1 from the ECO's final routed database into ``build/handoff/``.
-``make handoff HANDOFF_FINAL=eco`` writes release 1.0's views from its own final database into ``build/handoff_1.0/``,
-with the same file names. The views of release 1.1 come from the clean rebuild at commit d6d2a8a (run record READY ECO and release 1.1), and those of release 1.0
-from the clean rebuild of its release run (run record Release 1.0, commit e4d1cd8). The block's timing in these views
-assumes the port budgets of Port timing below.
+``make handoff`` writes every view of release 1.2 from the window ECO's final routed database into
+``build/handoff/``. ``make handoff HANDOFF_FINAL=ready_eco`` writes release 1.1's views into ``build/handoff_1.1/``,
+and ``HANDOFF_FINAL=eco`` release 1.0's into ``build/handoff_1.0/``, with the same file names. The views of release
+1.2 come from the clean rebuild at commit 5211268 (run record Window ECO, release 1.2), those of release 1.1 from the
+clean rebuild at d6d2a8a (run record READY ECO and release 1.1), and those of release 1.0 from the clean rebuild of
+its release run (run record Release 1.0, commit e4d1cd8). The block's timing in these views assumes the port budgets of Port timing below.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ assumes the port budgets of Port timing below.
      - the controller sequence in SoC test controller below
 
 SoC-level LVS takes the macros' netlist from the same PDK. The figures that the SoC balances or budgets against are
-these, from release 1.0's run. Release 1.1 moved no cell of release 1.0 and changed no pin.
+these, from release 1.0's run. Releases 1.1 and 1.2 moved no cell of the release before and changed no pin.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +140,25 @@ Every other AXI output moved by 0.05 ns or less at ss.
 After a fabric reset alone READY falls at the same ``host_clk`` edge as in release 1.0, and a transfer accepted
 before it falls is answered with SLVERR. Lonavala-NIU interface, section Clocks and resets, gives that edge. After a
 host reset READY falls with ``host_rst_n``, as before.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes nothing at the ports but the transmit window. Releases 1.0 and 1.1 can leave up to 512 flits of
+our stream unacknowledged after a start, four over the 508 that Lonavala-NIU interface gives (Link protocol, Our
+stream), at any clock ratio. Release 1.2 keeps 508. A fabric that sizes its buffers or its ACK timing from the
+interface needs no change for release 1.2, and with releases 1.0 and 1.1 it must allow for 512.
+
+The cost is four flits of window after an idle packetizer: a packet of F flits then starts once at most 504 - F
+flits are unacknowledged. The link format, the replay and ACK timing, the throughput and the reset behaviour are
+release 1.1's. The pins, the pin order, the abstract and the scan chains are unchanged, so the controller sequence
+below holds as it is.
+
+The ECO added and removed cells only among the transaction tracker's, in the middle of the die, so the hand-off
+views hardly move. Against release 1.1's views, every arc of the three Liberty views changed by 0.007 ns or less
+(``link_out_flit[28]`` at ss), and the LEF and the pin order are the same files. The hand-off SDCs name another
+reference register for the AXI outputs' delays, since a different register now stands at the mean clock arrival;
+the delays themselves are unchanged.
 
 Clocks
 ------
