@@ -7,6 +7,24 @@ Release 1.2 raises the tracker's window margin from four to eight flits, as an E
 ``signoff/lonavala_niu_window.toml`` signs it off. These runs were made in a copy of the clean build of releases 1.0
 and 1.1 at 39c272f, on the branch's commits up to 0aaac60.
 
+Cause
+-----
+
+Releases 1.0 and 1.1 can leave 512 flits of our stream unacknowledged after a start, four over the interface's 508.
+A start uses eligibility registered from the window count of the cycle before, and that count misses the flits that
+the packetizer formed in the start's own cycle and the three before it, so up to four. The margin of four covered
+those against 512 and left nothing for the four flits between 508 and 512. Lonavala-NIU plan, Release 1.2, gives the
+derivation cycle by cycle: the flits after a start are at most 516 minus the margin, so a margin of eight keeps 508,
+and a margin of four gives 512, never 513.
+
+The directed window run (run record Window run of release 1.2) fails on release 1.1's RTL at the rated clocks and
+passes on release 1.2::
+
+  window run on release 1.1: BENCH FAIL
+  ERROR at 7371.100 ns (fab cycle 615): window: HEAD_REQ seq 506 of 5 flits leaves 511 flits sent and not acknowledged, over 508
+  window run on release 1.2: BENCH PASS
+  876 packets of ours, at most 508 flits sent and not acknowledged after a start
+
 Cones
 -----
 
@@ -188,5 +206,42 @@ Own checks
 The scan chains are release 1.1's (fabric 746 to 754, host 868 to 870 flops). The latest ``scan_en`` arrival at the
 scan flops is 9.751 ns.
 
-Not run: ``make signoff`` does not yet run release 1.2. The rate runs, the directed window run and the lockstep
-comparison of release 1.2 were not run here. Release 1.2's figures are not recorded in ``runs/signoff.csv``.
+After these runs the window run gained its short-write streams, ``make signoff`` came to run release 1.2 after
+release 1.1, and the ends of both ECO scripts became one procedure. Rerun, both ECOs gave the same DEF, netlist and
+parasitics byte for byte. A ``--record`` run of the configuration on this layout (SIGNOFF PASS, 30 checks) wrote
+release 1.2's row of ``runs/signoff.csv``.
+
+Sign-off of the three releases
+------------------------------
+
+From a clean checkout of 5211268 with an empty build folder, ``make signoff`` ran from 03:14 to 04:54 and exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS lonavala_niu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lonavala_niu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lonavala_niu_window: 31 passed; not applicable: rebuilt, levels, faults
+   259 runs: 250 pass, 9 fail as listed, 0 fail
+
+Releases 1.0 and 1.1 came out with final DEF and netlist byte-identical to those of the d6d2a8a build, and release
+1.2's DEF, netlist and slow SPEF equal those of the development build above. Each release's own checks passed: 6 for
+release 1.0, 13 for release 1.1 and 13 for release 1.2 (the six of release 1.0 on its netlist, the slack table and
+its bad input, ``window-run``, ``window-old``, ``test-window``, ``lockstep-window`` and ``test-lockstep-window``),
+then ``rates``, ``test-rates`` and ``test-rates-summary``. In release 1.2's run the frozen check counted 241 nets
+routed again (at most 300) and no start cell moved, and the record check passed 31 of 31 against the row written
+above. The mutant check passed with both benches (26 of 30, 18 of 20), and the top-level testbench alone caught 24 of
+30 and 17 of 20.
+
+The lockstep comparison's link error run stopped at its held start::
+
+  LOCKSTEP WINDOW at 176097.100 ns: release 1.1 starts a write of 5 flits that release 1.2 holds, with 10 free a cycle before; once its last flit is counted at 176181.100 ns release 1.1 has 511 flits sent and not acknowledged, and passes 508 by 3 flits
+
+The nine listed failures of the rate runs are ``test=link_errors`` of releases 1.0 and 1.1 at a 16.0 ns ``fab_clk``
+(512 flits ahead) and release 1.2's window run on release 1.1's RTL at all seven pairs (510 to 511 at the first
+error). Every run of release 1.2 passed at every pair.
+
+RELEASE_SECTION
+
+Not run: the rate runs and the lockstep comparison simulate the RTL only. The window run, the lockstep comparison and
+the mutant patches were not run on a netlist. The hand-off views of release 1.2 were compared with release 1.1's
+(integration notes, Changes in release 1.2), and not checked in an SoC.

@@ -77,3 +77,38 @@ move. The sign-off command's design and bench checks, run on release 1.2's desig
 ``make sim-bench-verilator``, the link error run with the window run passes in 0.34 s and the twelve runs take 2.6 s,
 and host_reset and fab_reset fail there as they do for releases 1.0 and 1.1, from the kit-model cause that
 ``tools/README.rst`` gives.
+
+Short writes first (a09d588)
+----------------------------
+
+The lockstep comparison of releases 1.1 and 1.2 stops at the first start that release 1.2 holds. In the run above
+that was a read with 7 free, after which release 1.1 had 506 flits unacknowledged, so the comparison's figure was -2
+and showed no overshoot. Five streams of 110 4-beat writes into an empty window now come first, behind four down to
+no reads. Tried alone as the first stream at the rated clocks, the phases gave release 1.1 507 (no reads), 508, 509,
+510 and 511 (four reads) at the first held start, so the four-read stream goes first. The figures of the run as it
+stands (``make window-run``, ``make window-old``, ``make test-window``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verdict
+     - First failing line
+   * - Release 1.2
+     - pass, largest 508 (the three-read stream stops at 508)
+     -
+   * - Release 1.1
+     - fail, error limit of 20, largest 512
+     - ``HEAD_REQ seq 506 of 5 flits leaves 511 ...`` (short writes)
+   * - Margin one short
+     - fail, 12 errors, largest 509
+     - ``HEAD_REQ seq 536 of 5 flits leaves 509 ...`` (short writes)
+   * - Read compare on the old margin
+     - fail, 1 error, largest 509
+     - ``SINGLE seq 198 of 1 flits leaves 509 ...`` (reads behind the writes)
+   * - Configuration compare on the old margin
+     - fail, 2 errors, largest 510
+     - ``HEAD_CFG seq 600 of 2 flits leaves 510 ...`` (configuration response behind writes)
+
+The read patch is now caught by one start, one fewer than before, since the streams ahead of it move its timing.
+Release 1.1's RTL still fails the run at all seven pairs, and release 1.2 passes every run at all seven pairs.

@@ -189,3 +189,13 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1% (45.06)
      - Window ECO, release 1.2
+   * - Window ECO, all three releases rebuilt (5211268, clean rebuild)
+     - releases 1.0 and 1.1 equal to d6d2a8a's, release 1.2 equal to the dev build; SIGNOFF PASS three times;
+       rate runs 250 of 259 pass and 9 fail as listed; release FAIL (mutants)
+     - +0.89
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1% (45.06)
+     - Window ECO, release 1.2
