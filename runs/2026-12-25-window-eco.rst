@@ -240,7 +240,20 @@ The nine listed failures of the rate runs are ``test=link_errors`` of releases 1
 (512 flits ahead) and release 1.2's window run on release 1.1's RTL at all seven pairs (510 to 511 at the first
 error). Every run of release 1.2 passed at every pair.
 
-RELEASE_SECTION
+``signoff run signoff/lonavala_niu_window.toml --release`` on the same build then gave SIGNOFF FAIL on the mutant bar
+alone, as the release runs of releases 1.0 and 1.1 did::
+
+  FAIL  mutants      1 of 2 items passed, 560 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  PASS  record       31 of 31 items passed, 0 s
+  SIGNOFF FAIL lonavala_niu_window (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The six survivors of the top-level testbench are ``u_host_occ.fast_open`` and ``u_fab.u_config.cfg_req`` without
+reset, ``!fab_ack`` stuck at 1 in the flush request, the host wake hold inverted, the host wake term of the root gate
+enable stuck at 0, and the replay unit's busy flag stuck at 1, of the kinds that the test plan (Mutants) argues
+change no output. ``make handoff`` then wrote release 1.2's views, and ``HANDOFF_FINAL=ready_eco`` and ``eco`` those
+of releases 1.1 and 1.0. Release 1.2's LEF, netlist, slow Liberty view and functional SDC equal those of the
+development build, and release 1.1's those of the acbb651 build.
 
 Not run: the rate runs and the lockstep comparison simulate the RTL only. The window run, the lockstep comparison and
 the mutant patches were not run on a netlist. The hand-off views of release 1.2 were compared with release 1.1's
