@@ -4,7 +4,16 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-create_clock -name fab_clk -period 12.0 [get_ports fab_clk]
+# The fabric period, its setup uncertainty and the longest bound of any set_max_delay. A
+# grade's settings file sets them before its mode constraints source these; otherwise they
+# are the 83.3 MHz part's.
+foreach {setting value} {fab_period_ns 12.0 fab_setup_uncertainty_ns 0.36 max_delay_ns 12.0} {
+  if {![info exists $setting]} {
+    set $setting $value
+  }
+}
+
+create_clock -name fab_clk -period $fab_period_ns [get_ports fab_clk]
 create_clock -name host_clk -period 13.33 [get_ports host_clk]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
@@ -57,7 +66,7 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Setup uncertainty 3% of each period
-set_clock_uncertainty -setup 0.36 [get_clocks $fab_clocks]
+set_clock_uncertainty -setup $fab_setup_uncertainty_ns [get_clocks $fab_clocks]
 set_clock_uncertainty -setup 0.40 [get_clocks $host_clocks]
 set_clock_uncertainty -setup 1.2 [get_clocks $scan_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -18,8 +18,8 @@ if {$sdc_mode ne "shift"} {
   # ones and have no hold check, and their delays only name the clock
   set_input_delay 0.0 -clock fab_clk $link_inputs
   set_output_delay 0.0 -clock fab_clk $link_outputs
-  set_max_delay 12.0 -from $link_inputs
-  set_max_delay 12.0 -to $link_outputs
+  set_max_delay $max_delay_ns -from $link_inputs
+  set_max_delay $max_delay_ns -to $link_outputs
   set_false_path -hold -from $link_inputs
   set_false_path -hold -to $link_outputs
 }

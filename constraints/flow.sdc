@@ -11,7 +11,7 @@ source constraints/crossings.sdc
 
 # scan_mode is static in every mode, so it is bounded like the other asynchronous inputs
 set_input_delay 0.0 -clock scan_clk [get_ports scan_mode]
-set_max_delay 12.0 -from [get_ports scan_mode]
+set_max_delay $max_delay_ns -from [get_ports scan_mode]
 set_false_path -hold -from [get_ports scan_mode]
 
 # scan_en moves only while the controllers pass scan_clk, and falls several fast cycles

@@ -22,8 +22,8 @@ if {$sdc_mode ne "shift"} {
   set axi_outputs [concat $axi_ready $axi_responses]
   set_input_delay 0.0 -clock host_clk $axi_inputs
   set_output_delay 0.0 -clock host_clk $axi_outputs
-  set_max_delay 12.0 -from $axi_inputs
-  set_max_delay 12.0 -to $axi_outputs
+  set_max_delay $max_delay_ns -from $axi_inputs
+  set_max_delay $max_delay_ns -to $axi_outputs
   set_false_path -hold -from $axi_inputs
   set_false_path -hold -to $axi_outputs
 }

@@ -31,7 +31,7 @@ if {$sdc_mode in {shift flow}} {
   # at 0 the outputs' gates hold them at 0, so no path reaches them.
   set_input_delay 0.0 -clock scan_clk $scan_inputs
   set_output_delay 0.0 -clock scan_clk $scan_outputs
-  set_max_delay 12.0 -from $scan_inputs
+  set_max_delay $max_delay_ns -from $scan_inputs
   set_false_path -hold -from $scan_inputs
 }
 
@@ -39,5 +39,5 @@ if {$sdc_mode in {shift flow}} {
 # fabric period, tighter than the 16 ns that the SoC allows; their output delay only
 # names the clock of the flag registers.
 set_output_delay 0.0 -clock fab_clk [get_ports {fault_shadow fault_link}]
-set_max_delay 12.0 -to [get_ports {fault_shadow fault_link}]
+set_max_delay $max_delay_ns -to [get_ports {fault_shadow fault_link}]
 set_false_path -hold -to [get_ports {fault_shadow fault_link}]

@@ -8,7 +8,7 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 set failures {}
 
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$mode.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$sdc_dir/$mode.sdc"}]
 read_stage $stage $sdc
 set block [ord::get_db_block]
 

@@ -20,12 +20,12 @@ read_spef $final_dir/slow.spef
 # names the register that stands at that mean as the reference pin, so it needs none of
 # the procedures that found it.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out.body
 
 set channel [open $out w]
-puts $channel "# Constraints of the $mode mode, written from constraints/$mode.sdc on the final layout."
+puts $channel "# Constraints of the $mode mode, written from $sdc_dir/$mode.sdc on the final layout."
 puts $channel "# Each exception's reason stands beside it in the constraint files."
 set body [open $out.body]
 puts -nonewline $channel [read $body]

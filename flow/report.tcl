@@ -13,7 +13,7 @@ read_liberty [expr {$corner eq "slow" ? $slow_lib : $fast_lib}]
 read_liberty $sram_lib
 read_db $build_dir/$stage/$top.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 read_spef $build_dir/$stage/$corner.spef

@@ -15,7 +15,9 @@ set sram_lef $kit_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_lib $kit_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set flow_sdc constraints/flow.sdc
+# Constraints: the 83.3 MHz part's, or a grade's folder of mode constraints (SDC_DIR)
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set flow_sdc $sdc_dir/flow.sdc
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*

@@ -5,7 +5,7 @@ source flow/common.tcl
 
 set stage $::env(STAGE)
 set mode $::env(MODE)
-read_stage $stage constraints/$mode.sdc
+read_stage $stage $sdc_dir/$mode.sdc
 estimate_parasitics -placement
 
 set report $build_dir/$stage/timing_$mode.txt

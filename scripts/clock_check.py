@@ -32,10 +32,10 @@ def sdc_files(path, seen=None):
     return seen
 
 
-def clock_slew_limit(mode):
+def clock_slew_limit(mode, sdc_dir):
     """The tightest set_max_transition -clock_path of the mode's constraints, or None."""
     limits = []
-    for path in sdc_files(f"constraints/{mode}.sdc"):
+    for path in sdc_files(f"{sdc_dir}/{mode}.sdc"):
         for line in open(path):
             line = line.split("#")[0]
             if "set_max_transition" in line and "-clock_path" in line:
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--spef-dir", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--limits", help="TOML file with insertion_ns and skew_ns")
+    parser.add_argument("--sdc-dir", default="constraints", help="folder of the mode constraints")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -77,7 +78,7 @@ def main():
     failures = []
     rows = []
     for mode in args.modes:
-        slew_limit = clock_slew_limit(mode)
+        slew_limit = clock_slew_limit(mode, args.sdc_dir)
         corners = ["slow", "fast"] if slew_limit is not None else ["slow"]
         for corner in corners:
             lines = run_session(args, mode, corner, os.path.join(args.out, f"{mode}_{corner}.txt"))

@@ -1,0 +1,10 @@
+# The 100 MHz fabric grade of release 1.2: the fabric period, its setup uncertainty (3% of
+# the period) and the longest bound of any set_max_delay (crossings, asynchronous inputs,
+# fault outputs, scan_mode and the idle ports' bounds), which no bound may exceed. The
+# grade's mode constraints source this file first, and the make rules of the grade hash
+# it into every stage and generate the grade's design description from it. host_clk,
+# scan_clk and the port budgets are the 83.3 MHz part's: the link keeps 5.4 ns in and out.
+
+set fab_period_ns 10.0
+set fab_setup_uncertainty_ns 0.30
+set max_delay_ns 10.0

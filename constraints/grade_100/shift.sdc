@@ -1,0 +1,4 @@
+# Scan shift of the 100 MHz fabric grade: the grade's settings, then the part's constraints
+
+source constraints/grade_100/settings.tcl
+source constraints/shift.sdc
