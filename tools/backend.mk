@@ -19,9 +19,9 @@ BACKEND_TOOL := laypnr
 BACKEND_RUN := $(BACKEND_TOOL) -exit
 BACKEND_THREADS ?= 8
 BACKEND_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(BACKEND_THREADS) CLOCK_HOOKS=tools/clock_hooks.tcl \
-  $(if $(SIGNOFF_SPEF_DIR),SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR))
+  $(if $(SIGNOFF_SPEF_DIR),SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)) $(if $(SDC_DIR),SDC_DIR=$(SDC_DIR))
 BACKEND_COMMON := flow/settings.tcl flow/common.tcl flow/corners.tcl tools/clock_hooks.tcl \
-  $(wildcard constraints/*.sdc) $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+  $(wildcard constraints/*.sdc) $(GRADE_INPUTS) $(KIT)/$(SRAM).lef $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_VIEWS_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -85,7 +85,7 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/eco/$(TOP).odb scripts/gds.py $(GDS_LIBRARIES)
 
 # Insertion and skew of every domain in every mode, on the final database
 CLOCK_CHECK = python3 scripts/clock_check.py --run "$(BACKEND_ENV) $(BACKEND_RUN)" \
-  --db $(FINAL_DIR)/$(TOP).odb --spef-dir $(FINAL_DIR) --modes func shift capture
+  --db $(FINAL_DIR)/$(TOP).odb --spef-dir $(FINAL_DIR) --modes func shift capture $(if $(SDC_DIR),--sdc-dir $(SDC_DIR))
 
 clock-check: $(FINAL_DIR)/$(TOP).odb
 	$(CLOCK_CHECK) --out $(CHECK_DIR)/clock_check

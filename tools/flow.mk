@@ -4,7 +4,7 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 SYNTH_THREADS ?= 4
 THREADS ?= 8
-LAYOUT_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(THREADS)
+LAYOUT_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(THREADS) $(if $(SDC_DIR),SDC_DIR=$(SDC_DIR))
 
 # A run that fails shows the end of its log
 define show_failure
@@ -12,7 +12,7 @@ define show_failure
 endef
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
-	$(SYNTH_TOOL) tools/synth.tcl $(DESIGN) $(BUILD)/synth $(SRAM_LIB) $(SYNTH_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl $(DESIGN) $(BUILD)/synth $(SRAM_LIB) $(SYNTH_THREADS) $(if $(SDC_DIR),$(SDC_DIR)/flow.sdc) \
 	  > $(BUILD)/synth/synth.log 2>&1 || $(call show_failure,$(BUILD)/synth/synth.log)
 	@grep -h '^logic cells' $(BUILD)/synth/synth.log
 

@@ -1,6 +1,10 @@
-# Synthesis of the block: gatesyn tools/synth.tcl DESIGN_JSON OUT_DIR SRAM_LIB THREADS
+# Synthesis of the block: gatesyn tools/synth.tcl DESIGN_JSON OUT_DIR SRAM_LIB THREADS [SDC]
+# SDC is the placement constraints, constraints/flow.sdc unless a grade gives its own
 
-lassign $argv design_json out_dir sram_lib threads
+lassign $argv design_json out_dir sram_lib threads sdc
+if {$sdc eq ""} {
+  set sdc constraints/flow.sdc
+}
 
 # RTL of the design description
 set text [read [open $design_json]]
@@ -48,7 +52,8 @@ foreach dir $includes {
 }
 read_rtl {*}$rtl_options {*}$files
 
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+# A grade's constraints source the part's from constraints/
+read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 
 # The controllers' branch nets keep their names, by which the constraints find the
 # mux outputs once the tree is built
