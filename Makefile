@@ -13,7 +13,9 @@ SRAM_LIB := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(KIT)/$(SRAM).lef
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# A grade's settings file and mode constraints, which every stage of the grade hashes
+GRADE_INPUTS ?=
+CONSTRAINTS := $(wildcard constraints/*.sdc) $(GRADE_INPUTS)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LEF)
 MODES := func shift capture flow
 
@@ -378,3 +380,40 @@ signoff: gds
 	  signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window || status=1; \
 	  $(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN) || status=1; \
 	  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
+
+# The 100 MHz fabric grade of release 1.2: a new layout of release 1.2's patched sources by
+# release 1.0's stages, in its own folder, with the grade's settings file and mode
+# constraints hashed into every stage. It reads release 1.2's sources and final DEF; no
+# release reads anything of the grade's.
+GRADE_DIR := constraints/grade_100
+GRADE_SETTINGS := $(GRADE_DIR)/settings.tcl
+GRADE_FILES := $(GRADE_SETTINGS) $(wildcard $(GRADE_DIR)/*.sdc)
+GRADE_BUILD := $(BUILD)/grade_100
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_STAGES := synth floorplan pdn scan place timing checks check-floorplan cts route eco gds routed-timing
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SDC_DIR=$(GRADE_DIR) \
+  GRADE_INPUTS="$(GRADE_FILES)"
+
+.PHONY: grade-design grade-start $(addprefix grade-,$(GRADE_STAGES))
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(WINDOW_DESIGN) $(GRADE_SETTINGS) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --release $(WINDOW_DESIGN) --settings $(GRADE_SETTINGS) --out $@
+
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN)
+	$(GRADE_MAKE) $*
+
+# The starting point: release 1.2's routed database under the grade's constraints at ss, in
+# func and capture, with the failing endpoints counted by class
+GRADE_START := $(GRADE_BUILD)/start
+
+grade-start: $(WINDOW_BUILD)/$(TOP).odb scripts/failing_endpoints.tcl scripts/endpoint_classes.py $(GRADE_FILES)
+	@mkdir -p $(GRADE_START)
+	for mode in func capture; do \
+	  MODE=$$mode DB=$(WINDOW_BUILD)/$(TOP).odb SPEF=$(WINDOW_BUILD)/slow.spef OUT=$(GRADE_START)/failing_$$mode.txt \
+	    $(BACKEND_ENV) SDC_DIR=$(GRADE_DIR) $(BACKEND_RUN) scripts/failing_endpoints.tcl \
+	    > $(GRADE_START)/failing_$$mode.log 2>&1 || { tail -20 $(GRADE_START)/failing_$$mode.log; exit 1; }; done
+	python3 scripts/endpoint_classes.py $(GRADE_START)/failing_func.txt $(GRADE_START)/failing_capture.txt \
+	  | tee $(GRADE_START)/classes.txt
