@@ -1,16 +1,4 @@
-# Modes, macros, scan, clocks and power of the block, shared by release 1.0's configuration and the ECO's
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Macros, scan, exceptions and power of the block, shared by the releases and the grade
 
 # The run-time copy of the LEF carries antenna gate areas on the inputs, which the kit's lacks
 [[macro]]
@@ -30,12 +18,8 @@ name = ["u_fab/u_replay_ram/u_macro*/addr0*", "u_fab/u_replay_ram/u_macro*/addr1
         "u_fab/u_rx_ram/u_macro*/addr0*", "u_fab/u_rx_ram/u_macro*/addr1*", "u_fab/u_rx_ram/u_macro*/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, the edge of its tables"
 
-# Clocks generated on the controllers' outputs, one for each source behind the glitch-free mux
-[[timing.clock]]
-name = "fab_clk_*"
-period_ns = 12.0
-uncertainty_ns = [0.05, 0.36]
-
+# Clocks generated on the host controller's outputs and scan_clk's behind both, one for each
+# source behind the glitch-free mux; fab_clk's follow the part's or the grade's period
 [[timing.clock]]
 name = "host_clk_*"
 period_ns = 13.33

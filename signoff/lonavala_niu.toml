@@ -1,4 +1,4 @@
-include = ["signoff/lonavala_niu.limits.toml", "signoff/block.toml", "signoff/crossings.toml"]
+include = ["signoff/lonavala_niu.limits.toml", "signoff/block.toml", "signoff/modes.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 3
 
