@@ -47,12 +47,42 @@ proc clear_of_macros {block x y} {
   return [list $x $y]
 }
 
+# A grade keeps its release's pins, which face the controllers: its controllers go to the
+# centres of the release's controller regions
+proc reference_controllers {def} {
+  set centres [dict create]
+  set channel [open $def]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      continue
+    }
+    if {[regexp {^\s*- (\w+)_controller \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> domain x0 y0 x1 y1]} {
+      dict set centres $domain [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+    }
+    if {[string match "END REGIONS*" $line]} {
+      break
+    }
+  }
+  close $channel
+  return $centres
+}
+if {[info exists controller_reference]} {
+  set reference [reference_controllers $controller_reference]
+}
+
 set core [$block getCoreArea]
 set places [dict create]
 foreach {domain prefix} $controllers {
   set points $sinks($domain)
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {[info exists reference]} {
+    if {![dict exists $reference $domain]} {
+      error "$controller_reference has no region ${domain}_controller"
+    }
+    puts [format "Controller %s: load centre (%.0f, %.0f), placed as in %s" $prefix $x $y $controller_reference]
+    lassign [dict get $reference $domain] x y
+  }
   lassign [clear_of_macros $block $x $y] x y
   set insts [instances_under $block $prefix]
   set area 0.0

@@ -107,3 +107,8 @@ set clock_tree_skew 0.3
 # limit of 64 pins the gated trees came 0.4 ns later.
 set clock_leaf_size 24
 set clock_leaf_span 150.0
+
+# A grade's own settings, after the part's
+if {[file exists $sdc_dir/settings.tcl]} {
+  source $sdc_dir/settings.tcl
+}

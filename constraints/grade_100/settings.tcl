@@ -8,3 +8,10 @@
 set fab_period_ns 10.0
 set fab_setup_uncertainty_ns 0.30
 set max_delay_ns 10.0
+
+# Layout: the drop-in keeps release 1.2's pins, and the clock and reset pins face the clock
+# controllers, so the controllers go where release 1.2's final layout, beside the grade's
+# build folder, has them
+if {[info exists build_dir]} {
+  set controller_reference [file dirname $build_dir]/window_eco/lonavala_niu.def
+}
