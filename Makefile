@@ -13,8 +13,10 @@ SRAM_LIB := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(KIT)/$(SRAM).lef
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
-# A grade's settings file and mode constraints, which every stage of the grade hashes
+# A grade's settings file and mode constraints, which every stage of the grade hashes, and
+# the release's final DEF, whose controller places the grade's placement takes
 GRADE_INPUTS ?=
+GRADE_PLACE_INPUTS ?=
 CONSTRAINTS := $(wildcard constraints/*.sdc) $(GRADE_INPUTS)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SRAM_LIB) $(SRAM_LEF)
 MODES := func shift capture flow
@@ -69,7 +71,7 @@ $(eval $(call inputs_of,floorplan,$(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/fl
 $(eval $(call inputs_of,pdn,$(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON) flow/pdn.tcl $(CONSTRAINTS)))
 $(eval $(call inputs_of,scan,$(BUILD)/pdn/$(TOP).odb $(FLOW_COMMON) flow/scan.tcl $(CONSTRAINTS)))
 $(eval $(call inputs_of,place,$(BUILD)/scan/$(TOP).odb $(FLOW_COMMON) flow/place.tcl flow/pins.tcl \
-  constraints/pin_order.cfg $(CONSTRAINTS)))
+  constraints/pin_order.cfg $(CONSTRAINTS) $(GRADE_PLACE_INPUTS)))
 $(eval $(call inputs_of,place/timing,$(BUILD)/place/$(TOP).odb $(FLOW_COMMON) flow/timing.tcl $(CONSTRAINTS)))
 
 include tools/flow.mk
@@ -365,8 +367,9 @@ window-signoff: window-gds
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
 # then the ECO on its final database and release 1.1's sign-off and own checks, then the
-# window ECO on release 1.1's and release 1.2's, then the top-level bench of every release
-# at other clock rates and its bad inputs.
+# window ECO on release 1.1's and release 1.2's, then the 100 MHz grade's layout, sign-off
+# and own checks, then the top-level bench of every release at other clock rates and its
+# bad inputs.
 RATES_OWN := rates test-rates test-rates-summary
 SIGNOFF_ARGS ?=
 
@@ -379,7 +382,10 @@ signoff: gds
 	  $(MAKE) --no-print-directory window-gds || exit 1; \
 	  signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window || status=1; \
 	  $(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN) || status=1; \
-	  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
+	  $(MAKE) --no-print-directory grade-gds || exit 1; \
+  signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=1; \
+  $(MAKE) --no-print-directory grade-checks || status=1; \
+  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
 
 # The 100 MHz fabric grade of release 1.2: a new layout of release 1.2's patched sources by
 # release 1.0's stages, in its own folder, with the grade's settings file and mode
@@ -392,7 +398,7 @@ GRADE_BUILD := $(BUILD)/grade_100
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_STAGES := synth floorplan pdn scan place timing checks check-floorplan cts route eco gds routed-timing
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SDC_DIR=$(GRADE_DIR) \
-  GRADE_INPUTS="$(GRADE_FILES)"
+  GRADE_INPUTS="$(GRADE_FILES)" GRADE_PLACE_INPUTS=$(WINDOW_BUILD)/$(TOP).def
 
 .PHONY: grade-design grade-start $(addprefix grade-,$(GRADE_STAGES))
 
@@ -402,8 +408,31 @@ $(GRADE_DESIGN): $(WINDOW_DESIGN) $(GRADE_SETTINGS) scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py --release $(WINDOW_DESIGN) --settings $(GRADE_SETTINGS) --out $@
 
-$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN)
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN) $(WINDOW_BUILD)/$(TOP).odb
 	$(GRADE_MAKE) $*
+
+# Lock, design and bench of the grade's configuration at 10.0 ns, and the equivalence of its
+# final netlist with release 1.2's RTL
+GRADE_CONFIG := signoff/lonavala_niu_100.toml
+
+.PHONY: grade-function grade-equiv grade-budgets
+
+grade-function: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/grade_function
+
+grade-equiv: $(GRADE_DESIGN) $(WINDOW_BUILD)/$(TOP).odb
+	$(GRADE_MAKE) EQUIV_NETLIST=$(GRADE_BUILD)/eco/$(TOP).v equiv
+
+# The worst path of each of the plan's budgets at 10.0 ns, at ss in func and capture, on the
+# grade's final layout
+grade-budgets: $(GRADE_BUILD)/eco/$(TOP).odb scripts/path_budgets.tcl
+	@rm -f $(GRADE_BUILD)/budgets.txt
+	for mode in func capture; do \
+	  MODE=$$mode DB=$(GRADE_BUILD)/eco/$(TOP).odb SPEF=$(GRADE_BUILD)/eco/slow.spef OUT=$(GRADE_BUILD)/budgets_$$mode.txt \
+	    $(BACKEND_ENV) BUILD_DIR=$(GRADE_BUILD) KIT_DIR=$(GRADE_BUILD)/kit SDC_DIR=$(GRADE_DIR) $(BACKEND_RUN) \
+	    scripts/path_budgets.tcl > $(GRADE_BUILD)/budgets_$$mode.log 2>&1 || { tail -20 $(GRADE_BUILD)/budgets_$$mode.log; exit 1; }; \
+	  cat $(GRADE_BUILD)/budgets_$$mode.txt >> $(GRADE_BUILD)/budgets.txt; done
+	@cat $(GRADE_BUILD)/budgets.txt
 
 # The starting point: release 1.2's routed database under the grade's constraints at ss, in
 # func and capture, with the failing endpoints counted by class
