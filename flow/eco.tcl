@@ -130,6 +130,52 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   report_corners "ECO round $round"
 }
 
+# A diode beside each macro pin that a grade's settings name (antenna_diode_pins), where the
+# sign-off antenna check reads a ratio over its limit that the router's own check passes
+if {[info exists antenna_diode_pins] && [llength $antenna_diode_pins]} {
+  remove_fillers
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set diode_nets {}
+  set index 0
+  foreach name $antenna_diode_pins {
+    set separator [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$separator + 1}] end]]] eq "NULL"} {
+      error "antenna_diode_pins names $name, which is no pin"
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] - x y
+    set diode [odb::dbInst_create $block $diode_master antenna_pin_diode_$index]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diode_nets $net
+    incr index
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_pin_diode_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  foreach net $diode_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc_diodes.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  set spef_dir $report_dir/diodes
+  extract_corners $spef_dir
+  report_corners "ECO diodes ($index)"
+}
+
 check_placement
 check_antennas -report_file $report_dir/antennas.txt
 foreach inst [$block getInsts] {

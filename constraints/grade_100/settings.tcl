@@ -15,3 +15,8 @@ set max_delay_ns 10.0
 if {[info exists build_dir]} {
   set controller_reference [file dirname $build_dir]/window_eco/lonavala_niu.def
 }
+
+# ECO: the sign-off antenna check reads a met4 side-area ratio of 470.8 (limit 400) at this
+# SRAM address pin of the grade's routed layout, which the router's own check passes, as it
+# counts the driver's diffusion; the ECO stage puts a diode beside the pin
+set antenna_diode_pins {u_fab/u_rx_ram/u_macro2/addr1[1]}
