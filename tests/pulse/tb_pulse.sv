@@ -3,7 +3,7 @@
 
 module tb_pulse;
 
-  localparam realtime FAB_PERIOD  = 12.0;
+  localparam realtime NOMINAL_FAB_PERIOD = 12.0;
   localparam realtime HOST_PERIOD = 13.333;
   localparam realtime SCAN_PERIOD = 40.0;
   localparam realtime TESTER_WINDOW = 16.0;
@@ -176,6 +176,7 @@ module tb_pulse;
   end
 
   // Run settings
+  realtime fab_period = NOMINAL_FAB_PERIOD;
   int      sessions;
   int      patterns;
   int      seed;
@@ -213,7 +214,7 @@ module tb_pulse;
     switch_t entry;
     entry.kind = kind;
     entry.at = $realtime;
-    entry.phase[0] = fraction(($realtime - sources[0].last_rise()) / FAB_PERIOD);
+    entry.phase[0] = fraction(($realtime - sources[0].last_rise()) / fab_period);
     entry.phase[1] = fraction(($realtime - sources[1].last_rise()) / HOST_PERIOD);
     entry.phase[2] = scan_running ? fraction(($realtime - sources[2].last_rise()) / SCAN_PERIOD) : -1.0;
     switches.push_back(entry);
@@ -225,9 +226,9 @@ module tb_pulse;
     #1.3;
     forever begin
       fab_clk = 1'b1;
-      #(FAB_PERIOD / 2);
+      #(fab_period / 2);
       fab_clk = 1'b0;
-      #(FAB_PERIOD / 2);
+      #(fab_period / 2);
     end
   end
 
@@ -317,7 +318,7 @@ module tb_pulse;
     case (which)
       0: begin
         @(posedge fab_clk);
-        period = FAB_PERIOD;
+        period = fab_period;
       end
       1: begin
         @(posedge host_clk);
@@ -344,9 +345,9 @@ module tb_pulse;
     fork
       begin
         repeat ($urandom_range(0, 2)) @(posedge fab_clk);
-        #($urandom_range(100, 11900) / 1000.0);
+        #($urandom_range(100, int'(fab_period * 1000) - 100) / 1000.0);
         fab_rst_n = 1'b0;
-        #(4 * FAB_PERIOD);
+        #(4 * fab_period);
         fab_rst_n = 1'b1;
       end
       begin
@@ -472,7 +473,7 @@ module tb_pulse;
 
   function automatic realtime source_period(int source);
     case (source)
-      0: return FAB_PERIOD;
+      0: return fab_period;
       1: return HOST_PERIOD;
       default: return SCAN_PERIOD;
     endcase
@@ -887,6 +888,8 @@ module tb_pulse;
     void'($value$plusargs("latency_ns=%f", latency));
     void'($value$plusargs("tolerance_ns=%f", tolerance));
     void'($value$plusargs("enable_settle_ns=%f", enable_settle));
+    if ($value$plusargs("fab_period_ns=%f", fab_period))
+      $display("fab_clk period %.3f ns", fab_period);
     void'($urandom(seed));
 
     foreach (sources[s])
