@@ -39,6 +39,8 @@ ACTIVITY_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.ar
 IDLE_ACTIVITY ?= $(CHECK_DIR)/power/idle.vcd
 WORKLOAD_ACTIVITY ?= $(CHECK_DIR)/power/workload.vcd
 ACTIVITY_SCOPE ?= $(ACTIVITY_TOP)/dut
+# Bench options of both runs, such as a grade's fabric period (+period_ns=10.0)
+ACTIVITY_PLUSARGS ?=
 
 .PHONY: cts route eco gds routed-timing clock-check clock-check-bad scan-enable activity power-ratio power-ratio-bad \
   backend FORCE
@@ -117,7 +119,7 @@ routed-timing: $(FINAL_DIR)/$(TOP).odb
 $(CHECK_DIR)/power/%.vcd: $(FINAL_DIR)/$(TOP).odb $(ACTIVITY_BENCH)
 	@mkdir -p $(@D)
 	$(ACTIVITY_SIM) -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
-	  $(SRAM_MODEL) $(FINAL_DIR)/$(TOP).v $(ACTIVITY_BENCH) -nospecify +test=$* -vcd $@ --top $(ACTIVITY_TOP) \
+	  $(SRAM_MODEL) $(FINAL_DIR)/$(TOP).v $(ACTIVITY_BENCH) -nospecify +test=$* $(ACTIVITY_PLUSARGS) -vcd $@ --top $(ACTIVITY_TOP) \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 	@grep -q '^run $* ' $(@D)/$*.log || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 	@grep -E '^BENCH (PASS|FAIL)' $(@D)/$*.log

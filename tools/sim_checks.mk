@@ -15,6 +15,12 @@ SRAM_MODEL     ?= model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v
 RTL_FILES      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 PULSE_SEED     ?= 1
+# fab_clk period of the pulse runs in ns, a grade's own or the 83.3 MHz part's
+PULSE_PERIOD   ?= 12.0
+# Design whose RTL the pulse runs take when they run no netlist
+PULSE_DESIGN   ?= design.json
+PULSE_RTL      := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PULSE_DESIGN))
+OCC_FILE       := $(filter %/niu_occ.sv,$(PULSE_RTL))
 # Latest arrival of scan_en at the scan flops in ns; empty takes the bench's figure
 PULSE_SETTLE   ?=
 # A settling time longer than the gap before the first capture pulse, which must fail
@@ -24,6 +30,9 @@ PULSE_SETTLE_BAD := 80
 PULSE_NETLIST  ?=
 XCHECK_NETLIST ?=
 SCAN_NETLIST   ?= build/flow/scan/scan.v
+# The four-state bench fixes fab_clk at 12.0 ns, so a grade runs a copy at its own period
+XCHECK_PERIOD  ?=
+XCHECK_BENCH   := $(if $(XCHECK_PERIOD),$(CHECKS_BUILD)/xcheck/tb_xcheck.sv,tests/xcheck/tb_xcheck.sv)
 
 # Bad inputs, each of which must make its check fail
 OCC_BAD_PATCH    := tests/cases/occ_three_pulses.patch
@@ -44,28 +53,29 @@ pulse:
 	@mkdir -p $(CHECKS_BUILD)/pulse
 	$(PYTHON) scripts/clock_probes.py $(if $(PULSE_NETLIST),--netlist $(PULSE_NETLIST) --cells $(SRAM_MODEL)) \
 	  -o $(CHECKS_BUILD)/pulse/pulse_probes.svh || { echo "PULSE CHECK FAIL"; exit 1; }
-	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(if $(PULSE_NETLIST),$(PULSE_NETLIST),$(RTL_FILES)) \
-	  $(TESTS)/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse --top tb_pulse +seed=$(PULSE_SEED) \
+	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(if $(PULSE_NETLIST),$(PULSE_NETLIST),$(PULSE_RTL)) \
+	  $(TESTS)/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse --top tb_pulse +seed=$(PULSE_SEED) +fab_period_ns=$(PULSE_PERIOD) \
 	  $(if $(PULSE_SETTLE),+enable_settle_ns=$(PULSE_SETTLE)) > $(CHECKS_BUILD)/pulse/pulse.log 2>&1 || true
 	@grep -v 'warning' $(CHECKS_BUILD)/pulse/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse/pulse.log,PULSE CHECK PASS)
 
 pulse-bad:
 	@mkdir -p $(CHECKS_BUILD)/pulse_bad
-	patch -s -o - rtl/niu_occ.sv $(OCC_BAD_PATCH) > $(CHECKS_BUILD)/pulse_bad/niu_occ.sv
+	patch -s -o - $(OCC_FILE) $(OCC_BAD_PATCH) > $(CHECKS_BUILD)/pulse_bad/niu_occ.sv
 	$(PYTHON) scripts/clock_probes.py -o $(CHECKS_BUILD)/pulse_bad/pulse_probes.svh
 	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) \
-	  $(patsubst rtl/niu_occ.sv,$(CHECKS_BUILD)/pulse_bad/niu_occ.sv,$(RTL_FILES)) \
-	  $(TESTS)/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse_bad --top tb_pulse > $(CHECKS_BUILD)/pulse_bad/pulse.log 2>&1 || true
+	  $(patsubst $(OCC_FILE),$(CHECKS_BUILD)/pulse_bad/niu_occ.sv,$(PULSE_RTL)) \
+	  $(TESTS)/pulse/tb_pulse.sv -I $(CHECKS_BUILD)/pulse_bad --top tb_pulse +fab_period_ns=$(PULSE_PERIOD) \
+	  > $(CHECKS_BUILD)/pulse_bad/pulse.log 2>&1 || true
 	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/pulse_bad/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse_bad/pulse.log,PULSE CHECK FAIL)
-	@echo "pulse check fails on $(OCC_BAD_PATCH), as it must"
+	@echo "pulse check fails on $(OCC_BAD_PATCH) at $(PULSE_PERIOD) ns, as it must"
 
 pulse-settle-bad:
 	@mkdir -p $(CHECKS_BUILD)/pulse_settle_bad
 	$(PYTHON) scripts/clock_probes.py -o $(CHECKS_BUILD)/pulse_settle_bad/pulse_probes.svh
-	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(RTL_FILES) $(TESTS)/pulse/tb_pulse.sv \
-	  -I $(CHECKS_BUILD)/pulse_settle_bad --top tb_pulse +enable_settle_ns=$(PULSE_SETTLE_BAD) \
+	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(PULSE_RTL) $(TESTS)/pulse/tb_pulse.sv \
+	  -I $(CHECKS_BUILD)/pulse_settle_bad --top tb_pulse +enable_settle_ns=$(PULSE_SETTLE_BAD) +fab_period_ns=$(PULSE_PERIOD) \
 	  > $(CHECKS_BUILD)/pulse_settle_bad/pulse.log 2>&1 || true
 	@grep '^FAIL\|CHECK' $(CHECKS_BUILD)/pulse_settle_bad/pulse.log
 	@$(call verdict,$(CHECKS_BUILD)/pulse_settle_bad/pulse.log,PULSE CHECK FAIL)
@@ -104,15 +114,21 @@ scan-bad:
 # Four-state reset check, with payloads at zero and then unknown while VALID is low
 define xcheck_run
 	@mkdir -p $(2)
-	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(1) tests/xcheck/tb_xcheck.sv --top tb_xcheck \
+	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(1) $(XCHECK_BENCH) --top tb_xcheck \
 	  > $(2)/xcheck.log 2>&1 || true
 	@grep -v 'warning' $(2)/xcheck.log
-	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(1) tests/xcheck/tb_xcheck.sv --top tb_xcheck +x_payload \
+	$(SIM) $(SIM_OPTIONS) $(KIT_MODELS) $(SRAM_MODEL) $(1) $(XCHECK_BENCH) --top tb_xcheck +x_payload \
 	  > $(2)/xcheck_payload.log 2>&1 || true
 	@grep -v 'warning' $(2)/xcheck_payload.log
 endef
 
 xcheck:
+ifneq ($(XCHECK_PERIOD),)
+	@mkdir -p $(dir $(XCHECK_BENCH))
+	sed -E 's/^(  localparam realtime FAB_PERIOD  = )12\.0;$$/\1$(XCHECK_PERIOD);/' tests/xcheck/tb_xcheck.sv > $(XCHECK_BENCH)
+	@grep -qx '  localparam realtime FAB_PERIOD  = $(XCHECK_PERIOD);' $(XCHECK_BENCH) \
+	  || { echo "no fab_clk period of 12.0 ns to replace in tests/xcheck/tb_xcheck.sv"; echo "XCHECK FAIL"; exit 1; }
+endif
 	$(call xcheck_run,$(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(RTL_FILES)),$(CHECKS_BUILD)/xcheck)
 	@$(call verdict,$(CHECKS_BUILD)/xcheck/xcheck.log,XCHECK PASS)
 	@$(call verdict,$(CHECKS_BUILD)/xcheck/xcheck_payload.log,XCHECK PASS)
