@@ -2,15 +2,18 @@
 # corner, each in a session of its own, since a session with several corners loaded
 # gives every view the slow corner's clock-to-output. Release 1.2's views, from the window
 # ECO's layout, go to build/handoff; HANDOFF_FINAL=ready_eco gives release 1.1's in
-# build/handoff_1.1, and HANDOFF_FINAL=eco release 1.0's in build/handoff_1.0.
+# build/handoff_1.1, and HANDOFF_FINAL=eco release 1.0's in build/handoff_1.0. A grade names
+# its own folder (HANDOFF) and mode constraints (SDC_DIR).
 
 HANDOFF_FINAL ?= window_eco
-HANDOFF := $(BUILD)/handoff$(if $(filter eco,$(HANDOFF_FINAL)),_1.0)$(if $(filter ready_eco,$(HANDOFF_FINAL)),_1.1)
+HANDOFF ?= $(BUILD)/handoff$(if $(filter eco,$(HANDOFF_FINAL)),_1.0)$(if $(filter ready_eco,$(HANDOFF_FINAL)),_1.1)
 HANDOFF_LAYOUT := $(BUILD)/$(HANDOFF_FINAL)
 HANDOFF_GDS := $(if $(filter eco,$(HANDOFF_FINAL)),$(BUILD)/gds,$(HANDOFF_LAYOUT)/gds)/$(TOP).gds
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_THREADS ?= 4
-HANDOFF_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(HANDOFF_THREADS) HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_ENV = BUILD_DIR=$(BUILD) KIT_DIR=$(KIT) THREADS=$(HANDOFF_THREADS) HANDOFF_FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF) \
+  $(if $(SDC_DIR),SDC_DIR=$(SDC_DIR))
+HANDOFF_SDC_DIR = $(or $(SDC_DIR),constraints)
 HANDOFF_MODES := func shift capture
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(TOP).v \
@@ -24,7 +27,8 @@ handoff: $(HANDOFF_FILES)
 
 # Constraints of each mode, resolved on the final layout, so that they need no procedure
 # of the sign-off command
-$(HANDOFF)/%.sdc: $(HANDOFF_LAYOUT)/$(TOP).odb constraints/%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
+$(HANDOFF)/%.sdc: $(HANDOFF_LAYOUT)/$(TOP).odb $(HANDOFF_SDC_DIR)/%.sdc $(wildcard constraints/*.sdc) $(GRADE_INPUTS) \
+  flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/work
 	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_ENV) $(BACKEND_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/work/$*_sdc.log 2>&1 \
 	  || $(call show_failure,$(HANDOFF)/work/$*_sdc.log)
