@@ -417,3 +417,77 @@ grade-start: $(WINDOW_BUILD)/$(TOP).odb scripts/failing_endpoints.tcl scripts/en
 	    > $(GRADE_START)/failing_$$mode.log 2>&1 || { tail -20 $(GRADE_START)/failing_$$mode.log; exit 1; }; done
 	python3 scripts/endpoint_classes.py $(GRADE_START)/failing_func.txt $(GRADE_START)/failing_capture.txt \
 	  | tee $(GRADE_START)/classes.txt
+
+# The grade's own checks, run as release 1.2's are, on the grade's final layout (its eco
+# stage, so they write beside the stages): release 1.2's tests, every bench at the grade's
+# fabric period, the pulse check with the layout's own settling time of scan_en and with its
+# bad input, then the drop-in check of the grade's hand-off LEF against release 1.2's.
+# grade-checks runs them before the placement checks of the grade in every mode.
+GRADE_PERIOD := $(shell awk '$$1 == "set" && $$2 == "fab_period_ns" {print $$3}' $(GRADE_SETTINGS))
+GRADE_ENV = BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SDC_DIR=$(GRADE_DIR) GRADE_INPUTS="$(GRADE_FILES)" \
+  TESTS=$(WINDOW_SRC)/tests ACTIVITY_DESIGN=$(GRADE_DESIGN) ACTIVITY_PLUSARGS=+period_ns=$(GRADE_PERIOD) \
+  PULSE_DESIGN=$(GRADE_DESIGN) PULSE_PERIOD=$(GRADE_PERIOD) XCHECK_PERIOD=$(GRADE_PERIOD) CHECKS_BUILD=$(GRADE_BUILD)/pulse
+GRADE_OWN := $(SIGNOFF_OWN) pulse-bad
+GRADE_HANDOFF := $(GRADE_BUILD)/handoff
+GRADE_HANDOFF_MAKE = $(GRADE_MAKE) HANDOFF_FINAL=eco HANDOFF=$(GRADE_HANDOFF)
+RELEASE_LEF := $(BUILD)/handoff/$(TOP).lef
+DROPIN_CHECK := python3 scripts/dropin_check.py
+MOVED_STRAP := python3 tests/cases/dropin_moved_strap.py
+
+.PHONY: grade-own-checks grade-periods grade-handoff grade-dropin grade-dropin-bad test-dropin
+
+grade-checks: grade-own-checks
+
+grade-own-checks: $(GRADE_DESIGN)
+	@test -n "$(GRADE_PERIOD)" || { echo "$(GRADE_SETTINGS) sets no fab_period_ns"; exit 1; }
+	$(GRADE_ENV) scripts/run_steps.sh $(GRADE_OWN); status=$$?; \
+	  scripts/run_steps.sh grade-periods grade-dropin grade-dropin-bad || status=1; exit $$status
+
+# Every bench log of the grade's checks names the grade's period, and the four-state copy has it
+GRADE_PERIOD_LOGS := $(addprefix $(GRADE_BUILD)/,power/idle.log power/workload.log pulse/pulse/pulse.log \
+  pulse/pulse_bad/pulse.log)
+
+grade-periods:
+	@period=$$(printf '%.3f' $(GRADE_PERIOD)); \
+	  for log in $(GRADE_PERIOD_LOGS); do \
+	    grep -qx "fab_clk period $$period ns" $$log || { echo "$$log: no run at $$period ns"; exit 1; }; done; \
+	  grep -qx '  localparam realtime FAB_PERIOD  = $(GRADE_PERIOD);' $(GRADE_BUILD)/pulse/xcheck/tb_xcheck.sv \
+	    || { echo "the four-state bench of the grade is not at $(GRADE_PERIOD) ns"; exit 1; }; \
+	  echo "activity, pulse and four-state runs at fab_clk $$period ns"
+
+# Hand-off views of the grade: its final layout, and constraints written from its own
+grade-handoff: $(GRADE_DESIGN)
+	$(GRADE_HANDOFF_MAKE) handoff
+
+# dropin_bad REFERENCE MOVED REPORT: the check must find the moved VDD strap and nothing else
+define dropin_bad
+	@$(DROPIN_CHECK) $(1) $(2) > $(3); status=$$?; grep '^DIFFERENCE\|CHECK\|cannot' $(3); \
+	  if [ $$status -eq 0 ]; then echo "the drop-in check passes $(2), but must fail"; exit 1; fi; \
+	  if [ $$status -ne 1 ] || ! grep -q '^DIFFERENCE VDD: ' $(3) || grep '^DIFFERENCE' $(3) | grep -qv '^DIFFERENCE VDD: '; then \
+	    echo "the drop-in check failed on $(2), but not on the moved VDD strap alone"; exit 1; fi; \
+	  echo "the drop-in check fails on $(2), as it must"
+endef
+
+grade-dropin: $(RELEASE_LEF) $(GRADE_DESIGN) scripts/dropin_check.py
+	$(GRADE_HANDOFF_MAKE) $(GRADE_HANDOFF)/$(TOP).lef
+	@mkdir -p $(GRADE_BUILD)/dropin
+	$(DROPIN_CHECK) --names 1.2 grade $(RELEASE_LEF) $(GRADE_HANDOFF)/$(TOP).lef > $(GRADE_BUILD)/dropin/dropin.txt; \
+	  status=$$?; cat $(GRADE_BUILD)/dropin/dropin.txt; exit $$status
+
+grade-dropin-bad: $(RELEASE_LEF) scripts/dropin_check.py tests/cases/dropin_moved_strap.py
+	@mkdir -p $(GRADE_BUILD)/dropin
+	$(MOVED_STRAP) $(RELEASE_LEF) $(GRADE_BUILD)/dropin/moved_strap.lef
+	$(call dropin_bad,$(RELEASE_LEF),$(GRADE_BUILD)/dropin/moved_strap.lef,$(GRADE_BUILD)/dropin/moved_strap.txt)
+
+# The drop-in check and its bad input on release 1.0's placed database, which CI builds:
+# the placed abstract must pass against itself and fail with one VDD strap moved
+DROPIN_TEST := $(BUILD)/place/dropin
+
+test-dropin: $(BUILD)/place/$(TOP).odb flow/abstract.tcl scripts/dropin_check.py tests/cases/dropin_moved_strap.py
+	@mkdir -p $(DROPIN_TEST)
+	STAGE=place ABSTRACT_LEF=$(DROPIN_TEST)/$(TOP).lef $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/abstract.tcl \
+	  > $(DROPIN_TEST)/abstract.log 2>&1 || $(call show_failure,$(DROPIN_TEST)/abstract.log)
+	$(DROPIN_CHECK) $(DROPIN_TEST)/$(TOP).lef $(DROPIN_TEST)/$(TOP).lef > $(DROPIN_TEST)/itself.txt; status=$$?; \
+	  cat $(DROPIN_TEST)/itself.txt; test $$status -eq 0 || { echo "the drop-in check fails a LEF against itself"; exit 1; }
+	$(MOVED_STRAP) $(DROPIN_TEST)/$(TOP).lef $(DROPIN_TEST)/moved_strap.lef
+	$(call dropin_bad,$(DROPIN_TEST)/$(TOP).lef,$(DROPIN_TEST)/moved_strap.lef,$(DROPIN_TEST)/moved_strap.txt)
