@@ -45,11 +45,15 @@ def enable_nets(netlist):
     return nets
 
 
-def is_enable_gate(netlist, cell, pin):
-    """An AND gate on a scan output that scan_en opens, entered on its other input."""
-    if not re.search(r"__and2_", cell.kind):
-        return False
-    return any(other != pin and cell.pins[other] in netlist.scan_enable_nets for other in cell.inputs())
+def enable_gate(netlist, cell, pin):
+    """The parity of a gate on a scan output that scan_en opens, entered on its other input:
+    0 for an AND, 1 for the NAND that repair may make of it, None for any other cell."""
+    match = re.search(r"__(n?)and2_", cell.kind)
+    if not match:
+        return None
+    if not any(other != pin and cell.pins[other] in netlist.scan_enable_nets for other in cell.inputs()):
+        return None
+    return 1 if match.group(1) else 0
 
 
 def stages(netlist, net, parity):
@@ -76,8 +80,8 @@ def stages(netlist, net, parity):
                 pending.append((load.pins[load.outputs()[0]], parity ^ inverts, latches))
             elif is_latch(load) and pin == "D":
                 pending.append((load.pins["Q"], parity, latches + 1))
-            elif is_enable_gate(netlist, load, pin):
-                pending.append((load.pins[load.outputs()[0]], parity, latches))
+            elif enable_gate(netlist, load, pin) is not None:
+                pending.append((load.pins[load.outputs()[0]], parity ^ enable_gate(netlist, load, pin), latches))
     return found
 
 

@@ -21,6 +21,32 @@ proc is_repeater {inst} {
   return [regexp {__(clk)?(buf|inv|dlygate|dlybuf|bufinv|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# A scan output gate drives its scan_out net, directly or through one repeater, whatever
+# repair made of it (an AND, or a NAND and an inverter)
+proc drives_scan_output {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[string match scan_out_*_gated_* [$net getName]]} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      set next [$load getInst]
+      if {[$load isInputSignal] && [is_repeater $next]} {
+        foreach next_output [$next getITerms] {
+          if {[$next_output isOutputSignal] && [$next_output getNet] ne "NULL" &&
+              [string match scan_out_*_gated_* [[$next_output getNet] getName]]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Group of a load pin of the scan_en tree
 proc pin_group {iterm} {
   set inst_name [[$iterm getInst] getName]
@@ -31,7 +57,7 @@ proc pin_group {iterm} {
     return "host controller"
   } elseif {$pin_name eq "SCE"} {
     return "scan flops"
-  } elseif {[string match scan_out_*_gate_* $inst_name]} {
+  } elseif {[drives_scan_output [$iterm getInst]]} {
     return "scan output gates"
   }
   return ""
