@@ -140,9 +140,9 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function window-function lockstep test-lockstep lockstep-window test-lockstep-window \
+CI_STEPS := function ready-function window-function grade-function lockstep test-lockstep lockstep-window test-lockstep-window \
   test-ready-fall rates-ci test-rates test-rates-summary window-run window-old test-window kit-flop-case units ci-flow \
-  test-checks test-check-floorplan equiv test-equiv early
+  test-checks test-check-floorplan test-dropin equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -384,7 +384,7 @@ signoff: gds
 	  $(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN) || status=1; \
 	  $(MAKE) --no-print-directory grade-gds || exit 1; \
   signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=1; \
-  $(MAKE) --no-print-directory grade-checks || status=1; \
+  $(MAKE) --no-print-directory grade-own-checks || status=1; \
   scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
 
 # The 100 MHz fabric grade of release 1.2: a new layout of release 1.2's patched sources by
@@ -451,7 +451,6 @@ grade-start: $(WINDOW_BUILD)/$(TOP).odb scripts/failing_endpoints.tcl scripts/en
 # stage, so they write beside the stages): release 1.2's tests, every bench at the grade's
 # fabric period, the pulse check with the layout's own settling time of scan_en and with its
 # bad input, then the drop-in check of the grade's hand-off LEF against release 1.2's.
-# grade-checks runs them before the placement checks of the grade in every mode.
 GRADE_PERIOD := $(shell awk '$$1 == "set" && $$2 == "fab_period_ns" {print $$3}' $(GRADE_SETTINGS))
 GRADE_ENV = BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SDC_DIR=$(GRADE_DIR) GRADE_INPUTS="$(GRADE_FILES)" \
   TESTS=$(WINDOW_SRC)/tests ACTIVITY_DESIGN=$(GRADE_DESIGN) ACTIVITY_PLUSARGS=+period_ns=$(GRADE_PERIOD) \
@@ -464,8 +463,6 @@ DROPIN_CHECK := python3 scripts/dropin_check.py
 MOVED_STRAP := python3 tests/cases/dropin_moved_strap.py
 
 .PHONY: grade-own-checks grade-periods grade-handoff grade-dropin grade-dropin-bad test-dropin
-
-grade-checks: grade-own-checks
 
 grade-own-checks: $(GRADE_DESIGN)
 	@test -n "$(GRADE_PERIOD)" || { echo "$(GRADE_SETTINGS) sets no fab_period_ns"; exit 1; }
