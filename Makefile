@@ -453,6 +453,7 @@ grade-start: $(WINDOW_BUILD)/$(TOP).odb scripts/failing_endpoints.tcl scripts/en
 # bad input, then the drop-in check of the grade's hand-off LEF against release 1.2's.
 GRADE_PERIOD := $(shell awk '$$1 == "set" && $$2 == "fab_period_ns" {print $$3}' $(GRADE_SETTINGS))
 GRADE_ENV = BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SDC_DIR=$(GRADE_DIR) GRADE_INPUTS="$(GRADE_FILES)" \
+  GRADE_PLACE_INPUTS=$(WINDOW_BUILD)/$(TOP).def \
   TESTS=$(WINDOW_SRC)/tests ACTIVITY_DESIGN=$(GRADE_DESIGN) ACTIVITY_PLUSARGS=+period_ns=$(GRADE_PERIOD) \
   PULSE_DESIGN=$(GRADE_DESIGN) PULSE_PERIOD=$(GRADE_PERIOD) XCHECK_PERIOD=$(GRADE_PERIOD) CHECKS_BUILD=$(GRADE_BUILD)/pulse
 GRADE_OWN := $(SIGNOFF_OWN) pulse-bad
