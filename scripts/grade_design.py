@@ -1,10 +1,11 @@
 """Writes a grade's design description: the release's, with the fabric period of the grade's
 settings file (set fab_period_ns N), since the sign-off command runs the bench at the period
-that the description states. Exits 1 when the settings file has no such line or the release's
+that the description states, and the grade's placement constraints. Exits 1 when the settings file has no such line or the release's
 description has no fab_clk."""
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -27,6 +28,12 @@ def main():
         sys.exit(f"{args.release}: {len(clocks)} entries for fab_clk, where one must be")
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
+
+    # The placement constraints are the grade's, beside its settings file
+    flow_sdc = os.path.join(os.path.dirname(args.settings), "flow.sdc")
+    if not os.path.exists(flow_sdc):
+        sys.exit(f"{flow_sdc}: no placement constraints beside the grade's settings")
+    design["flow"]["sdc"] = [flow_sdc]
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
