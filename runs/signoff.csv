@@ -28,6 +28,35 @@ lonavala_niu,setup_slack_ns,1.75854
 lonavala_niu,synth_cells,37735
 lonavala_niu,timed_endpoints,92697
 lonavala_niu,wire_length_um,2.71096e+06
+lonavala_niu_100,bench_ack_wait_max,24
+lonavala_niu_100,bench_idle_control_flits,0
+lonavala_niu_100,bench_idle_end_ns,29433.1
+lonavala_niu_100,bench_idle_start_ns,4433.1
+lonavala_niu_100,bench_in_flits_per_cycle,0.802
+lonavala_niu_100,bench_mixed_read_beats_per_host_cycle,0.941
+lonavala_niu_100,bench_mixed_write_beats_per_host_cycle,0.954
+lonavala_niu_100,bench_nack_to_replay_cycles,6
+lonavala_niu_100,bench_out_flits_per_cycle,0.802
+lonavala_niu_100,bench_replay_latency_max,7
+lonavala_niu_100,bench_unacknowledged_max,495
+lonavala_niu_100,bench_workload_end_ns,60533.1
+lonavala_niu_100,bench_workload_start_ns,24333.1
+lonavala_niu_100,bench_write16_cycles,17
+lonavala_niu_100,bench_write16_strobe_cycles,19
+lonavala_niu_100,bench_write_beats_per_host_cycle,0.989
+lonavala_niu_100,cell_area_um2,573623
+lonavala_niu_100,core_area_um2,5.1815e+06
+lonavala_niu_100,die_area_um2,5.33355e+06
+lonavala_niu_100,excepted_endpoints,292201
+lonavala_niu_100,exceptions,34
+lonavala_niu_100,hold_slack_ns,0.114416
+lonavala_niu_100,max_delays_ns,10
+lonavala_niu_100,period_ns,10
+lonavala_niu_100,power_mw,144.237
+lonavala_niu_100,setup_slack_ns,0.612672
+lonavala_niu_100,synth_cells,38285
+lonavala_niu_100,timed_endpoints,92705
+lonavala_niu_100,wire_length_um,2.76101e+06
 lonavala_niu_eco,bench_ack_wait_max,24
 lonavala_niu_eco,bench_idle_control_flits,0
 lonavala_niu_eco,bench_idle_end_ns,35295.1
