@@ -160,6 +160,35 @@ views hardly move. Against release 1.1's views, every arc of the three Liberty v
 reference register for the AXI outputs' delays, since a different register now stands at the mean clock arrival;
 the delays themselves are unchanged.
 
+The 100 MHz grade
+-----------------
+
+The grade ``lonavala_niu_100`` is release 1.2 for a fabric whose link runs at 100 MHz, with ``fab_clk`` at 10.0 ns
+(Lonavala-NIU plan, The 100 MHz fabric grade of release 1.2). It drops into release 1.2's slot. The drop-in check
+found its LEF equal to release 1.2's in size, in all 462 signal pins (direction, use and every shape) and in the 438
+met5 shapes of VDD and VSS, so the SoC's straps and routes meet it as they meet release 1.2. The top module, the
+ports, the pin order, the register map and the behaviour at the ports are release 1.2's. ``host_clk`` stays at
+13.33 ns and ``scan_clk`` at 40 ns.
+
+Its hand-off views are in ``build/grade_100/handoff`` (``make grade-handoff``), the same set as a release's. The SDCs
+give ``fab_clk`` at 10.0 ns with 0.30 ns of setup uncertainty, and every crossing, asynchronous input, fault output
+and idle-port bound at 10.0 ns. The SoC keeps its budgets at the ports: the link has 5.4 ns outside in and out, and
+the AXI ports 4.7 ns, as for the 83.3 MHz part, so an SoC route that meets release 1.2 meets the grade.
+
+What differs is timing inside the block. The grade is a new layout, so its trees, its port registers' places and its
+Liberty arcs are its own. At ss with the smallest load and input slew, the link outputs' clock-to-output is 5.25 ns
+from the ``fab_clk`` pin (5.27 ns in release 1.2) and the link inputs' setup 2.52 ns (2.29 ns). At the tables'
+largest load, far above the 20 fF of the limits, the grade's link outputs are slower than release 1.2's (14.0 ns
+against 9.2 ns), since their buffers were sized for the limits' load. The AXI arcs are within 0.3 ns of release
+1.2's.
+
+For the SoC test controller the sequence below holds with the grade's figures. The chains are stitched anew: 8 fabric
+chains of 745 to 754 flops and 6 host chains of 865 to 870, so the longest is 870 as in release 1.2 and a pattern
+still takes (4 + 870) x 40 ns + 213 ns. The capture gap of 16 fabric cycles is 160 ns at 10.0 ns. ``scan_en``
+reaches the scan flops 8.04 ns after the pin at ss (9.74 ns in release 1.0), and the pulse check at 10.0 ns saw every
+controller edge at least 33.95 ns after a change of ``scan_en``. No phase out of the controllers is shorter than
+5.0 ns.
+
 Clocks
 ------
 

@@ -937,3 +937,133 @@ command gives +0.887 ns for the worst path of release 1.2 and +1.402 ns for rele
    * - Worst path of the block
      - +1.256 (``w_taken`` to ``w_ready_out``)
      - +0.667 (``u_aw_fifo/rd_index[3]`` to ``write_ok``)
+
+The 100 MHz fabric grade of release 1.2
+---------------------------------------
+
+Some fabrics run their link at 100 MHz. For them we build a grade of release 1.2, ``lonavala_niu_100``, that drops
+into the same slot: release 1.2's RTL and function, its outline, pins and pin order, with ``fab_clk`` at 10.0 ns.
+``host_clk`` (13.33 ns) and ``scan_clk`` (40 ns) don't change, and the top module, clock, mode and port names are
+release 1.2's. The grade is a new layout, not an ECO. Release 1.2's worst path, ``write_ok``, which its ECO
+lengthened, misses 10.0 ns by 1.27 ns as routed (run record Starting point of the 100 MHz grade), and repairing 66
+endpoints in a fixed placement would do worse than placing and sizing for the new clock.
+
+What changes against the 83.3 MHz part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 83.3 MHz part
+     - 100 MHz grade
+     - Reason
+   * - ``fab_clk`` period, setup uncertainty
+     - 12.0, 0.36 ns
+     - 10.0, 0.30 ns
+     - 3% of the period
+   * - Longest ``set_max_delay`` (crossings, asynchronous inputs, fault outputs, ``scan_mode``, idle ports)
+     - 12.0 ns
+     - 10.0 ns
+     - a crossing is bounded by the faster clock's period
+   * - SRAM power for IR drop
+     - 6.0 mW
+     - 7.2 mW
+     - 6 mW at full rate, scaled to 100 MHz
+   * - Pulse check
+     - 12.0 ns pulses
+     - 10.0 ns pulses, none shorter than 5.0 ns
+     -
+
+The link keeps its input and output delays of 5.4 ns, because the SoC's route to the neighbouring register does not
+shorten with the clock, and the AXI ports keep 4.7 ns. Every other target holds as for the 83.3 MHz part, in all
+three modes: setup and hold at ss and ff with 5% OCV, insertion at most 3.5 ns and skew at most 0.6 ns per domain,
+idle power at most 15% of full load on the grade's own workload at 10.0 ns, IR drop at most 3% per rail, chains of
+at most 1,000 flops in one domain, a 16-beat write in 17 cycles, replay within seven cycles of a NACK and at most 508
+flits unacknowledged after a start. At the same clock periods the ports behave cycle for cycle as release 1.2's.
+
+Budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~
+
+A fabric path has 9.70 ns after the uncertainty, less the capturing flop's setup (about 0.67 ns for a scan flop with
+reset at ss) and the 5% OCV on the data path. Release 1.0's worst path took 9.88 ns at 12.0 ns, so the grade has to
+be synthesized and placed for 10.0 ns. The table gives each budget's worst path on the grade's final layout at ss in
+func (capture gives the same paths), from ``make grade-budgets``; times count from the clock edge at the port, so
+they include the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - How it is met
+     - Worst slack
+   * - Internal fabric paths
+     - 9.70 ns between flops, after synthesis and placement for 10.0 ns. Release 1.2's ``write_ok`` path, 1.27 ns
+       short on release 1.2's layout, is no longer the worst.
+     - +0.40 ns (``u_config`` ACK timeout into ``u_ack_gen``)
+   * - SRAM read data
+     - The macro gives read data after the falling edge, half a cycle (5.0 ns) after it samples the address, plus
+       about 0.5 ns of output delay on the typical-only view. That leaves about 4 ns of wire and logic to the read
+       register beside the macro.
+     - +2.08 ns (``u_rx_ram`` port 1 into its data register)
+   * - SRAM inputs
+     - Address, data and mask registers sit beside the macros, launched a full cycle ahead.
+     - +6.51 ns
+   * - ECC correction and sequence compare
+     - The correction and compare took 7.33 ns at ss in unit synthesis, which leaves about 2 ns for wire and clock
+       in the receive checker.
+     - +0.69 ns (``in_flit`` into ``dec_match``)
+   * - Root gate enables
+     - Launched from leaves of the always-on tree about 3.2 ns late, they reach the latch of the root gate, which
+       sits before the tree, with about 5.5 ns of logic and wire left.
+     - +0.56 ns (the receive checker's input register into the fabric gated root gate)
+   * - Link inputs and outputs
+     - 5.4 ns outside leaves 10.0 - 5.4 - 0.30 = 4.3 ns inside, to the input register beside the east pins and
+       from the output register to the pins.
+     - +2.20 ns in, +1.54 ns out
+   * - AXI inputs and outputs
+     - 4.7 ns outside at 13.33 ns, as in the 83.3 MHz part.
+     - +4.06 ns in, +3.05 ns out
+   * - Crossings
+     - Gray pointers and synchronized flags stay inside the FIFOs and the bridge at the west edge, bounded by 10.0 ns
+       without the trees' latency.
+     - +1.98 ns (host to fabric), +3.20 ns (fabric to host)
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+One settings file, ``constraints/grade_100/settings.tcl``, gives the fabric period, its setup uncertainty and the
+bound of every ``set_max_delay``. The part's constraints take these three from it when a grade's mode constraints
+(``constraints/grade_100/*.sdc``) source it first, and use the 83.3 MHz values otherwise. ``scripts/grade_design.py``
+writes the grade's design description from release 1.2's with the settings file's period, so the sign-off command
+runs the benches at 10.0 ns. The sign-off configuration's shared block settings no longer hold ``fab_clk``'s
+generated clocks: the releases take them and their modes from ``signoff/modes.toml``, and the grade from
+``signoff/modes_100.toml``.
+
+The grade runs release 1.0's stages on release 1.2's patched sources, in ``build/grade_100``, with the settings file
+and the grade's mode constraints among the hashed inputs of every stage: synthesis at 10.0 ns, the floorplan scripts
+(outline, macro rows, pins from the same pin order, power grid, controllers), placement, scan, clock trees, routing,
+the ECO stage, fill and GDS. The releases read nothing of the grade's, so they rebuild byte-identical.
+
+The floorplan changed in one place, for a reason the grade's first sign-off showed. The clock and reset pins face
+the clock controllers, which placement puts at their domains' load centres. The grade's own synthesis moved those
+centres by 13 to 30 um, and with them seven pins, which the frozen check failed. The grade's placement therefore puts
+each controller at the centre of release 1.2's controller region, read from release 1.2's final DEF, which its
+placement stage hashes. All 464 pins then equal release 1.2's. The power grid's settings are release 1.2's
+unchanged, so the SoC's met5 straps still meet the block's supply pins, and a drop-in check compares the grade's LEF
+with release 1.2's.
+
+The RTL is release 1.2's. The grade needed no RTL patch: placement met 10.0 ns at ss with scan flops, clock gates,
+OCV and uncertainty in, and no path needed a change of logic. A patch would go in ``eco/`` on release 1.2's copy,
+with the failing path's report as its reason and no change of latency, checked by a lockstep comparison with release
+1.2 at every output in every cycle.
+
+Checks
+~~~~~~
+
+``signoff/lonavala_niu_100.toml`` includes the grade's locked limits, its own modes and ``fab_clk`` branches at
+10.0 ns, the crossings, the root-gate bench and a ``[frozen]`` table that keeps release 1.2's pins, pin order and
+outline. The own checks run on the grade's final netlist at 10.0 ns: clock insertion and skew, the power ratio on the
+grade's own idle and workload runs, the pulse check and its three-pulse bad input, the four-state check, scan shift
+through every chain and the drop-in check with its moved-strap bad input. The testbench is release 1.2's and fixed
+from here on. Its root-gate run ``test=resets`` fails at 10.0 ns on a sampling race of the bench, not of the design,
+and stays in as a listed miss (``signoff/pending``).
