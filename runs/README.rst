@@ -199,3 +199,48 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1% (45.06)
      - Window ECO, release 1.2
+   * - Starting point of the 100 MHz grade (52f56b5)
+     - release 1.2's routed database under the grade's constraints, ss, func and capture; 66 failing endpoints
+     - -1.27
+     - -18.28
+     - -
+     - -
+     - -
+     - 45.1% (release 1.2's)
+     - Starting point of the 100 MHz grade
+   * - Grade, first synthesis (52f56b5)
+     - placement; synthesis had read no clock
+     - -1.14
+     - -5.55
+     - +0.00 (ss)
+     - -
+     - -
+     - 45.1%
+     - Layout of the 100 MHz grade
+   * - Grade, synthesis at 10.0 ns (93c944b)
+     - GDS; SIGNOFF FAIL: frozen pins (7 moved), coverage and mutants (bench race), record
+     - +0.27
+     - 0
+     - +0.10 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Layout of the 100 MHz grade
+   * - Grade, release 1.2's controller places (a9b7ba8)
+     - GDS; all pins equal release 1.2's; sign-off antenna check fails one SRAM pin
+     - +0.40
+     - 0
+     - +0.09 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Layout of the 100 MHz grade
+   * - Grade, diode at the SRAM pin (41061db)
+     - GDS; SIGNOFF OPEN, 28 passed, coverage and mutants open; own checks pass
+     - +0.61 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Layout of the 100 MHz grade
