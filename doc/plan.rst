@@ -987,7 +987,7 @@ Budgets at 10.0 ns
 A fabric path has 9.70 ns after the uncertainty, less the capturing flop's setup (about 0.67 ns for a scan flop with
 reset at ss) and the 5% OCV on the data path. Release 1.0's worst path took 9.88 ns at 12.0 ns, so the grade has to
 be synthesized and placed for 10.0 ns. The table gives each budget's worst path on the grade's final layout at ss in
-func (capture gives the same paths), from ``make grade-budgets``; times count from the clock edge at the port, so
+func (capture gives the same paths), from ``make grade-budgets`` at 0ea8238; times count from the clock edge at the port, so
 they include the tree.
 
 .. list-table::
@@ -1004,7 +1004,7 @@ they include the tree.
      - The macro gives read data after the falling edge, half a cycle (5.0 ns) after it samples the address, plus
        about 0.5 ns of output delay on the typical-only view. That leaves about 4 ns of wire and logic to the read
        register beside the macro.
-     - +2.08 ns (``u_rx_ram`` port 1 into its data register)
+     - +2.07 ns (``u_rx_ram`` port 1 into its data register)
    * - SRAM inputs
      - Address, data and mask registers sit beside the macros, launched a full cycle ahead.
      - +6.51 ns

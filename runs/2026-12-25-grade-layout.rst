@@ -90,3 +90,37 @@ falls 1.4 ns before a falling edge and the bench counts it first. The design ope
 must, and the bench is fixed from release 1.2 on, so the run stays in and the sign-off coverage and mutant checks,
 which need every run to pass, are listed as open in ``signoff/pending``. The sign-off bench check ran the same run
 and passed it.
+
+Clean rebuild and sign-off
+--------------------------
+
+From a clean checkout of 0ea8238 with an empty build folder, ``make signoff`` took 1 h 47 min and exited 0. Releases
+1.0 to 1.2 came out byte-identical to the 5211268 build (final DEF and netlist of each, release 1.2's synthesis and
+slow extraction), and the grade's synthesis, final DEF and netlist equal to the development build's above::
+
+  SIGNOFF PASS lonavala_niu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS lonavala_niu_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS lonavala_niu_window: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF OPEN lonavala_niu_100 (not signed off): 29 passed; open: coverage, mutants; not applicable: rebuilt, levels, faults
+  259 runs: 250 pass, 9 fail as listed, 0 fail
+
+The grade's own checks passed (7 and 3): clock insertion at most 3.364 ns (fabric, shift) and skew at most 0.263 ns,
+power ratio 7.5% (5.174 of 68.7 mW at 10.0 ns), the pulse check at 10.0 ns and its three-pulse bad input, four-state,
+scan shift through 14 chains and the drop-in check::
+
+  pins: 464 in 1.2, 464 in grade
+  0 differences
+  DROP-IN CHECK PASS
+
+The release run of the grade failed on coverage and mutants. It counts the top-level testbench alone, so the race of
+the root-gate bench does not arise, and the open coverage row has nothing under it::
+
+  fail pending/*: nothing fails under the pending row lonavala_niu_100:coverage: remove the row
+  fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  SIGNOFF FAIL lonavala_niu_100 (not signed off): 29 passed; failed: coverage, mutants; not applicable: rebuilt, levels, faults
+
+The coverage of that run was 98.6% of lines and 97.4% of branches, and control-logic mutants 17 of 20. The four
+survivors that it names are release 1.2's kinds (``u_host_occ.fast_open`` without reset, the flush acknowledge term,
+the host wake hold inverted, the host wake term of the root gate enable stuck at 0). ``make grade-equiv`` proved the
+grade's final netlist equal to release 1.2's RTL (``Verdict: EQUIVALENT (exit 0)``), and ``make grade-handoff``,
+``grade-start`` and ``grade-budgets`` gave the figures of the plan and the other run record again.

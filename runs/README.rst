@@ -244,3 +244,13 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Layout of the 100 MHz grade
+   * - The 100 MHz grade, all releases rebuilt (0ea8238, clean rebuild)
+     - releases 1.0 to 1.2 equal to 5211268's, SIGNOFF PASS three times; grade SIGNOFF OPEN (29 passed, coverage and
+       mutants open), own checks pass; rate runs 250 of 259 and 9 as listed; grade release FAIL (coverage row, mutants)
+     - +0.61 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - Layout of the 100 MHz grade
