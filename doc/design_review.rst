@@ -348,7 +348,7 @@ RTL pass at 10.0 / 13.333 ns.
      - Kept at twice the planned size, as in the 83.3 MHz part's limits, since synthesis settings alone move the
        count by half. The README reports the grade's logic cells beside release 1.2's, and a run record explains
        growth of more than a tenth.
-     - the sign-off size check; README, Status
+     - the sign-off size check (38,285 cells, release 1.2 37,549); README, table of targets
    * - G3
      - A grade setting outside the hashed stage inputs breaks the releases. Stages run again only when their input
        files' checksums change, and release 1.1's ECO starts from release 1.0's final database in ``build/eco``: a
