@@ -28,4 +28,4 @@ reason = "these outputs follow the scan data in shift, and the host, the fabric 
 [[extra_bench]]
 top = "tb_lonavala_niu_gating"
 files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_master.sv", "tb/tb_lonavala_niu_gating.sv"]
-plusargs = ["+test=idle", "+test=resets", "+test=capture"]
+plusargs = ["+test=idle", "+test=resets", "+test=capture", "+test=reset_phases"]

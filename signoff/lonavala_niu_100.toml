@@ -19,7 +19,7 @@ gds = "$build/grade_100/gds/lonavala_niu.gds"
 top = "tb_lonavala_niu_gating"
 files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_master.sv",
          "$build/window_eco/src/tb/tb_lonavala_niu_gating.sv"]
-plusargs = ["+test=idle", "+test=resets", "+test=capture"]
+plusargs = ["+test=idle", "+test=resets", "+test=capture", "+test=reset_phases"]
 
 # A drop-in for release 1.2: its final layout's pins, pin order and outline. The grade is
 # placed anew, so placement is not kept.

@@ -19,7 +19,7 @@ gds = "$build/ready_eco/gds/lonavala_niu.gds"
 top = "tb_lonavala_niu_gating"
 files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_master.sv",
          "$build/ready_eco/src/tb/tb_lonavala_niu_gating.sv"]
-plusargs = ["+test=idle", "+test=resets", "+test=capture"]
+plusargs = ["+test=idle", "+test=resets", "+test=capture", "+test=reset_phases"]
 
 # Release 1.0's final layout is the start. The ECO removes the gates that drove the READY
 # outputs (_6177_, _6189_, _6193_), the W credit decode and its buffers (_6192_, rebuffer3576,

@@ -19,7 +19,7 @@ gds = "$build/window_eco/gds/lonavala_niu.gds"
 top = "tb_lonavala_niu_gating"
 files = ["model/niu_ref_pkg.sv", "model/niu_ref_fabric.sv", "model/niu_ref_axi_master.sv",
          "$build/window_eco/src/tb/tb_lonavala_niu_gating.sv"]
-plusargs = ["+test=idle", "+test=resets", "+test=capture"]
+plusargs = ["+test=idle", "+test=resets", "+test=capture", "+test=reset_phases"]
 
 # Release 1.1's final layout is the start. The ECO hands the inputs of write_ok, read_ok and cfg_ok
 # to their new cones and removes what that leaves without loads: the old window compares, the

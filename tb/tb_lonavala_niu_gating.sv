@@ -145,6 +145,7 @@ module tb_lonavala_niu_gating;
     fab_period = 12.0;
     void'($value$plusargs("period_ns=%f", fab_period));
     host_period = 13.333;
+    void'($value$plusargs("host_period_ns=%f", host_period));
     fab_period_ns = fab_period;
     host_period_ns = host_period;
     fab_clk = 1'b0;
@@ -208,6 +209,17 @@ module tb_lonavala_niu_gating;
   int     open_max [2];
   bit     request_seen [2];
   int     gated_quiet [2];
+  bit     reset_seen [2];
+  longint reset_edges [2];
+
+  // A reset of either domain is activity from the moment it asserts, whatever the phase of the clocks. The watches run
+  // at falling edges, so each domain keeps the assertion and its gate's edge count at that moment for its next watch.
+  always @(negedge fab_rst_n or negedge host_rst_n)
+    for (int d = 0; d < 2; d++)
+      if (!reset_seen[d]) begin
+        reset_seen[d] = 1'b1;
+        reset_edges[d] = gate_edges[d];
+      end
 
   function automatic string domain_name(int d);
     return d == FAB_GATED ? "fabric" : "host";
@@ -221,10 +233,30 @@ module tb_lonavala_niu_gating;
     return {domain_name(role % 2), " scan"};
   endfunction
 
+  // Activity in domain d ends its quiet count; a count that outlasted the close limit was a closed period
+  function automatic void activity(int d);
+    if (quiet[d] > CLOSE_LIMIT && last_edge_quiet[d] >= 0) begin
+      if (last_edge_quiet[d] > close_max[d])
+        close_max[d] = last_edge_quiet[d];
+      closed_periods[d]++;
+    end
+    quiet[d] = 0;
+    last_edge_quiet[d] = -1;
+  endfunction
+
   // One cycle of domain d. busy is any activity in the cycle, and request an incoming request that must open the gate.
   function automatic void watch(int d, bit busy, bit request);
     bit ticked;
     ticked = gate_edges[d] != edges_seen[d];
+
+    // A reset since the last watch: edges before it are judged against the quiet count, then the reset ends the count,
+    // so that the edges it opens are not judged as running without activity
+    if (armed && reset_seen[d]) begin
+      if (reset_edges[d] != edges_seen[d] && quiet[d] > CLOSE_LIMIT)
+        fail($sformatf("%s gated branch still running %0d cycles after the last activity", domain_name(d), quiet[d]));
+      activity(d);
+    end
+    reset_seen[d] = 1'b0;
     edges_seen[d] = gate_edges[d];
     if (!armed)
       return;
@@ -238,17 +270,10 @@ module tb_lonavala_niu_gating;
     end else begin
       gated_quiet[d]++;
     end
-    if (busy) begin
-      if (quiet[d] > CLOSE_LIMIT && last_edge_quiet[d] >= 0) begin
-        if (last_edge_quiet[d] > close_max[d])
-          close_max[d] = last_edge_quiet[d];
-        closed_periods[d]++;
-      end
-      quiet[d] = 0;
-      last_edge_quiet[d] = -1;
-    end else begin
+    if (busy)
+      activity(d);
+    else
       quiet[d]++;
-    end
 
     // opening, after the branch has been stopped for a while
     if (request && !request_seen[d] && gated_quiet[d] > CLOSE_LIMIT) begin
@@ -539,6 +564,47 @@ module tb_lonavala_niu_gating;
     idle_period("access after the resets with stopped clocks");
   endtask
 
+  // Each reset asserted at eight phases across its own clock's period, timed from a falling edge, every time after an
+  // idle period that leaves both gated branches stopped: the host reset against host_clk, the fabric reset against
+  // fab_clk, and both together against each clock
+  localparam int PHASES = 8;
+
+  task automatic reset_phase(string what, bit host_clock, int phase);
+    real period;
+    period = host_clock ? host_period : fab_period;
+    if (host_clock)
+      @(negedge host_clk);
+    else
+      @(negedge fab_clk);
+    #(period * (real'(phase) + 0.5) / real'(PHASES));
+    $display("%0.3f ns: %s at phase %0d of %0d of %s, %0.3f ns after its falling edge", $realtime, what, phase, PHASES,
+             host_clock ? "host_clk" : "fab_clk", period * (real'(phase) + 0.5) / real'(PHASES));
+  endtask
+
+  task automatic run_reset_phases();
+    idle_period("after link init");
+    for (int p = 0; p < PHASES; p++) begin
+      reset_phase("host reset", 1'b1, p);
+      pulse_host_reset(4.0 * host_period, 1'b0);
+      idle_period($sformatf("host reset at phase %0d of %0d", p, PHASES));
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      reset_phase("fabric reset", 1'b0, p);
+      pulse_fab_reset(4.0 * fab_period);
+      wait_link_up(2000);
+      idle_period($sformatf("fabric reset at phase %0d of %0d", p, PHASES));
+    end
+    for (int p = 0; p < 2 * PHASES; p++) begin
+      reset_phase("both resets", p < PHASES, p % PHASES);
+      reset_both();
+      idle_period($sformatf("both resets at phase %0d of %0d of %s", p % PHASES, PHASES,
+                            p < PHASES ? "host_clk" : "fab_clk"));
+    end
+    issue(make_read(4'd7, node_addr(7, 'h700), 8'd3, 3'd3, 2'd1));
+    issue(make_write(4'd8, node_addr(7, 'h800), 8'd3, 3'd3, 2'd1, 0));
+    idle_period("access after the phased resets");
+  endtask
+
   // Scan patterns as the SoC test controller runs them. The scan gates pass every scan_clk edge after the first
   // four, and capture passes exactly two pulses of the named domain on both of its branches and none elsewhere.
   task automatic scan_cycles(int n);
@@ -636,6 +702,7 @@ module tb_lonavala_niu_gating;
       "idle":    run_idle();
       "resets":  run_resets();
       "capture": run_capture();
+      "reset_phases": run_reset_phases();
       default:   fail($sformatf("no run named %s", test_name));
     endcase
     drain(8000, "end of run");
