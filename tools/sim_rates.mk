@@ -1,5 +1,5 @@
-# Top-level bench at other clock rates in Poppy, on every release, and release 1.2's directed window run on release
-# 1.1's RTL. Included by the Makefile after tools/sim_bench.mk.
+# Top-level bench at other clock rates in Poppy, on every release, release 1.2's directed window run on release
+# 1.1's RTL, and the root-gate bench's runs on releases 1.0 to 1.2. Included by the Makefile after tools/sim_bench.mk.
 
 RATES_BUILD     ?= $(BUILD)/rates
 RATES_CI_BUILD  ?= $(BUILD)/rates-ci
@@ -16,6 +16,11 @@ RATES_CI_TESTS  := host_reset fab_reset both_resets
 RATES_BAD_PATCH := tests/cases/link_init_half_timer.patch
 RATES_EXPECTED  := tests/cases/rates_expected.txt
 RATES_RELEASES   = 1.0:$(DESIGN) 1.1:$(READY_DESIGN) 1.2:$(WINDOW_DESIGN) 1.1-window:$(WINDOW_OLD_DESIGN)
+# The root-gate bench's runs, as the sign-off configurations list them, logged as gating,test=<run>.log; the bench
+# stands beside each release's design.json
+RATES_GATING_RELEASES := 1.0 1.1 1.2
+RATES_GATING_RUNS     := idle resets capture reset_phases
+RATES_GATING_MODEL    := model/niu_ref_pkg.sv model/niu_ref_fabric.sv model/niu_ref_axi_master.sv
 
 rates_field = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))'
 rates_runs  = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
@@ -26,6 +31,7 @@ define rates_commands
 	for pair in $(1); do \
 	  release=$${pair%%:*}; design=$${pair#*:}; \
 	  files="$$($(call rates_field,d["files"] + d["bench"]["files"]) $$design)"; \
+	  rtl="$$($(call rates_field,d["files"]) $$design)"; \
 	  top="$$($(call rates_field,[d["bench"]["top"]]) $$design)"; \
 	  for point in $(2); do \
 	    fab=$${point%/*}; host=$${point#*/}; \
@@ -36,6 +42,13 @@ define rates_commands
 	      log=$(4)/$$release/f$${fab}_h$${host}/$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
 	      echo "$(BENCH_SIM) $(RATES_SIM_OPTIONS) $(BENCH_KIT) $(BENCH_LIBRARY) $(BENCH_MACROS) $$files --top $$top $$args +host_period_ns=$$host +period_ns=$$fab > $$log 2>&1 < /dev/null"; \
 	    done; \
+	    if echo " $(RATES_GATING_RELEASES) " | grep -q " $$release "; then \
+	      for test in $(RATES_GATING_RUNS); do \
+	        if [ -n "$(3)" ] && ! echo " $(3) " | grep -q " $$test "; then continue; fi; \
+	        log=$(4)/$$release/f$${fab}_h$${host}/gating,test=$$test.log; \
+	        echo "$(BENCH_SIM) $(RATES_SIM_OPTIONS) $(BENCH_KIT) $(BENCH_LIBRARY) $(BENCH_MACROS) $$rtl $(RATES_GATING_MODEL) $$(dirname $$design)/tb/tb_lonavala_niu_gating.sv --top tb_lonavala_niu_gating +test=$$test +host_period_ns=$$host +period_ns=$$fab > $$log 2>&1 < /dev/null"; \
+	      done; \
+	    fi; \
 	  done; \
 	done
 endef
