@@ -142,7 +142,7 @@ units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad
 # Continuous integration, the test command of the README
 CI_STEPS := function ready-function window-function grade-function lockstep test-lockstep lockstep-window test-lockstep-window \
   test-ready-fall rates-ci test-rates test-rates-summary window-run window-old test-window kit-flop-case units ci-flow \
-  test-checks test-check-floorplan test-dropin equiv test-equiv early
+  test-checks test-check-floorplan test-dropin gating-phases equiv test-equiv early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -228,6 +228,7 @@ model:
 include tools/sim_bench.mk
 include tools/sim_rates.mk
 include tools/sim_window.mk
+include tools/sim_gating.mk
 
 # Floorplan picture of the final layout for the README, drawn with every GDS
 .PHONY: picture
@@ -425,7 +426,7 @@ grade-equiv: $(GRADE_DESIGN) $(WINDOW_BUILD)/$(TOP).odb
 
 # The worst path of each of the plan's budgets at 10.0 ns, at ss in func and capture, on the
 # grade's final layout
-grade-budgets: $(GRADE_BUILD)/eco/$(TOP).odb scripts/path_budgets.tcl
+grade-budgets: $(GRADE_BUILD)/eco/$(TOP).odb scripts/path_budgets.tcl scripts/slow_session.tcl
 	@rm -f $(GRADE_BUILD)/budgets.txt
 	for mode in func capture; do \
 	  MODE=$$mode DB=$(GRADE_BUILD)/eco/$(TOP).odb SPEF=$(GRADE_BUILD)/eco/slow.spef OUT=$(GRADE_BUILD)/budgets_$$mode.txt \
@@ -438,7 +439,7 @@ grade-budgets: $(GRADE_BUILD)/eco/$(TOP).odb scripts/path_budgets.tcl
 # func and capture, with the failing endpoints counted by class
 GRADE_START := $(GRADE_BUILD)/start
 
-grade-start: $(WINDOW_BUILD)/$(TOP).odb scripts/failing_endpoints.tcl scripts/endpoint_classes.py $(GRADE_FILES)
+grade-start: $(WINDOW_BUILD)/$(TOP).odb scripts/failing_endpoints.tcl scripts/endpoint_classes.py $(GRADE_FILES) scripts/slow_session.tcl
 	@mkdir -p $(GRADE_START)
 	for mode in func capture; do \
 	  MODE=$$mode DB=$(WINDOW_BUILD)/$(TOP).odb SPEF=$(WINDOW_BUILD)/slow.spef OUT=$(GRADE_START)/failing_$$mode.txt \
