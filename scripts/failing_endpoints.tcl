@@ -4,13 +4,7 @@
 # (scripts/endpoint_classes.py counts them by class). The last line gives the count and the
 # worst slack, so that a file cut short can be told from one with nothing failing.
 
-source flow/settings.tcl
-source flow/common.tcl
-source flow/corners.tcl
-source scripts/final_views.tcl
-
-set mode $::env(MODE)
-read_final_views slow $mode $::env(SPEF)
+source scripts/slow_session.tcl
 
 proc clock_name {clock} {
   if {$clock eq "NULL" || $clock eq ""} {

@@ -3,13 +3,7 @@
 # the data arrival and the required time, and the path's ends. A budget with no timed path
 # stops the run.
 
-source flow/settings.tcl
-source flow/common.tcl
-source flow/corners.tcl
-source scripts/final_views.tcl
-
-set mode $::env(MODE)
-read_final_views slow $mode $::env(SPEF)
+source scripts/slow_session.tcl
 
 set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
 set root_gates [get_pins -hierarchical u_*_occ/u_fast_*_gate/g_plain.u_gate/GATE]
