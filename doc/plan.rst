@@ -2,7 +2,7 @@ Lonavala-NIU plan
 =================
 
 Lonavala-NIU connects the lockstep MCU cluster to the SoC's safety fabric, as one of the fabric's twelve network
-interfaces. The cluster sends AXI4 reads and writes on ``host_clk`` (75 MHz). We carry them across to ``fab_clk``
+interfaces. The cluster sends AXI4 reads and writes on ``host_clk`` (75 MHz). The block carries them across to ``fab_clk``
 (83.3 MHz), turn each transaction into a packet of 80-bit flits, and send the flits over a point-to-point link with
 flit-level replay. Answers come back on the same link from up to 16 fabric nodes, are corrected and checked for order,
 wait in a store-and-forward buffer and return on the AXI4 R and B channels. The block is built flat as one level,
@@ -117,7 +117,7 @@ responses on the transmit path.
 
 ``niu_host_core`` holds the front and the outstanding table, and ``niu_fab_core`` holds the fabric units. The
 estimates in the table add up to about 29,000 cells at ``FIFO_DEPTH`` 16. The first synthesis counted 35,166 logic
-cells at that depth and 37,558 at the depth we chose, 20 (see Sizing). It gave no count for each unit, so the column
+cells at that depth and 37,558 at the depth chosen, 20 (see Sizing). It gave no count for each unit, so the column
 stays an estimate.
 
 Link format and protocol
@@ -136,7 +136,7 @@ Each stream numbers its sequenced flits modulo 1024. Our stream is held in the r
 fabric acknowledges it. The window is 508 flits, four short of the buffer, and section Release 1.2 derives the
 tracker's margin that keeps it. At full rate the window lasts about 6.1 us, and
 our stream stalls only if the fabric's acknowledgement takes longer than that. The fabric acknowledges our flits one by
-one, so our replay may start inside a packet. We accept and acknowledge the 16 response streams a whole packet at a time
+one, so our replay may start inside a packet. The block accepts and acknowledges the 16 response streams a whole packet at a time
 (see Decisions made during design).
 
 Recovery is go-back-N, and one error gives one replay. The receiver sends one NACK naming the sequence it expects,
@@ -147,7 +147,7 @@ unacknowledged. Control flits (ACK, NACK, REPLAY, LINK_INIT, LINK_READY) carry n
 stored. Field layouts, the packet kinds and the rules are in Lonavala-NIU interface, sections Link format and Link
 protocol.
 
-We checked these rules with two Murphi models before the RTL was written (``make model``, outside CI). The message
+These rules were checked with two Murphi models before the RTL was written (``make model``, outside CI). The message
 model has one sender and one receiver with loss, corruption and resets, and the pipeline model follows the replay
 path edge by edge with the replay buffer's single port. All seven checks pass, and each of eleven copies with one
 rule broken fails. They needed the following rules, which the interface document now states.
@@ -339,7 +339,7 @@ untimed, and the pulse check holds the controller sequence's gaps against the tr
 one flow constraint file (``constraints/flow.sdc``) with ``scan_mode`` and ``scan_en`` left free, so that shift paths
 between the two trees get hold repair.
 
-There are 8 fabric chains and 6 host chains, each under the 900 flops we plan for (the specification's limit is
+There are 8 fabric chains and 6 host chains, each under the 900 flops planned for (the specification's limit is
 1,000, and Sizing gives the lengths). No chain mixes domains, and none ends on a synchronizer's first stage.
 
 Floorplan
@@ -445,8 +445,8 @@ edge, on met5 at the east and west edges. The met4 straps stop at the macros, an
 rows and connect to the met4 supply straps inside the macros (``vccd1``, ``vssd1``).
 
 Power and IR drop are judged at ss (1.60 V, 100 C) with the sustained workload and 6 mW for each SRAM at full rate. The
-limit is 3% per rail, 48 mV at 1.60 V. Each SRAM draws 6 / 1.60 = 3.75 mA, so the six draw 22.5 mA. We use the slow
-corner because at the same power the current is higher and the 3% limit lower there than at 1.80 V (3.33 mA and 54 mV).
+limit is 3% per rail, 48 mV at 1.60 V. Each SRAM draws 6 / 1.60 = 3.75 mA, so the six draw 22.5 mA. The slow
+corner is used because at the same power the current is higher and the 3% limit lower there than at 1.80 V (3.33 mA and 54 mV).
 With feeds on both edges the farthest point is the vertical centre line, about 1,300 um from either edge. A met5 strap
 fed at both ends and loaded evenly drops I x R / 8 at its centre. For example, straps 1.6 um wide (46 ohm over 2,595 um
 at 0.0285 ohm per square) at a 27.2 um pitch give about 73 straps a rail, and a total of 45 mA (the SRAMs and as much
@@ -495,7 +495,7 @@ ECC correction, the framing check and the sequence compare share one cycle in th
 other the stage takes about 11 ns at ss (clock-to-output 0.8, syndrome 1.9, decode and fanout 1.3, correction 0.4, 16:1
 read of the table 2.9, compare 1.9, decision 1.8), which does not fit. So the raw sequence is compared with all 16 table
 entries while the syndrome is computed, and the correction mask then adjusts the 16 results. A corrected sequence bit
-turns a hit into a miss, and a miss in exactly that bit into a hit. We first let the corrected node select one of the
+turns a hit into a miss, and a miss in exactly that bit into a hit. A first version let the corrected node select one of the
 16 results, but synthesis folded that select back into a select of the table entry followed by a single compare, and
 the stage took 10.98 ns. The raw node now selects the result, so the select no longer waits for the correction. A
 header whose node bit was corrected is rare, and the next stage compares it again using the corrected node. Unit
@@ -516,7 +516,7 @@ beside the macro captures at 12.0 - 0.36 ns less its setup, which leaves about 5
 This is an estimate, because it rests on the typical-only model.
 
 The NACK-to-replay loop is fixed at no more than seven fabric cycles, from the link input register to the first
-replayed flit in the link output register. We use five.
+replayed flit in the link output register. The design uses five.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +598,7 @@ W FIFO of 24 entries
     packet's start for three link slots. With all three removed the run measures 0.966 beats per host cycle. What is
     left is the loop above: beats 9 to 16 of a burst still wait for the previous burst's first pops to come back,
     which costs about 7 ns a burst (16.6 host cycles for 16 beats). A 25-entry W FIFO measured 0.984, but the requirements allow
-    24 at most, so we keep 24 and list the gap.
+    24 at most, so the FIFO keeps 24 and the gap is listed.
 
 Whole-packet acceptance on the receive side
     The receive side accepts and acknowledges response packets whole. Beats are written as they arrive but become
@@ -611,13 +611,13 @@ LINK_INIT and LINK_READY
     Each domain keeps a copy of the 2-bit reset epoch. A fabric reset alone advances it, because the fabric side takes
     the host's copy plus one in the flush handshake. A host reset alone leaves it as it was, because the host side
     takes the fabric's copy back. Both resets together start it at 0, which can be the epoch that earlier requests
-    carried, and a late answer would then complete a new read with the same ID. After a fabric reset we therefore
+    carried, and a late answer would then complete a new read with the same ID. After a fabric reset the block therefore
     send LINK_INIT carrying the epoch, repeated on the NACK timer, and no request until the fabric answers LINK_READY
     with the same epoch. The fabric carries out a link init, discarding every answer to earlier requests and
     restarting the sequences, only when the epoch differs from the last one it acted on, and answers a repeat with
     LINK_READY alone. The
     message model showed why. Without the epoch, a LINK_INIT resent while LINK_READY is on its way resets the
-    fabric's nodes a second time, after we have accepted and acknowledged a packet of theirs. Since both resets
+    fabric's nodes a second time, after the block has accepted and acknowledged a packet of theirs. Since both resets
     together restart the epoch at 0, a fabric that last saw epoch 0 would take the new LINK_INIT for a repeat, so the
     SoC must reset the fabric's port of this block whenever it resets both domains together.
 
@@ -684,10 +684,10 @@ release 1.0's AND will have after the edge, so the port is the same as release 1
      - ``(w_credit_next > 1) | (w_credit_next == 1 & !w_accept)``
 
 Two of these need care. The table's valid bits are on the gated branch, which passes the next edge only while the
-root gate is open, so their next value is ``D`` only when the gate opens. We rebuild the gate's enable from the
+root gate is open, so their next value is ``D`` only when the gate opens. The ECO rebuilds the gate's enable from the
 controller's registers (``host_gate_open = fast_sel & ((!fast_scan_mode & wake) | window)``, with ``fast_sel``,
 ``fast_scan_mode`` and ``window`` brought out of ``niu_occ``) instead of tapping the enable net, which is the host
-domain's tightest path. Taking ``D`` alone would give the same values in every case we know of. In capture both
+domain's tightest path. Taking ``D`` alone would give the same values in every case known. In capture both
 branches of the controller take the same pulses, and in functional mode the gate stays open 8 cycles after any
 activity, so no entry is allocated or freed behind a closed gate. The term is kept so that the flop's equation is the
 register's next state in every state. An enable that is wrong the other way, closed while the gate is open, is a real
@@ -852,7 +852,8 @@ and the fabric's ACKs arrive long before it matters.
 
 A count of flits promised to started packets would save those four flits but needs a new register and path, and it
 must count a start in the check's own cycle too. Taken from the eligibility register alone, it misses the read of the
-cycle before, and a write admitted at 491 + 17 = 508 then leaves 509 with the read's header. We chose the margin.
+cycle before, and a write admitted at 491 + 17 = 508 then leaves 509 with the read's header. Release 1.2 therefore
+takes the margin.
 
 Nothing else changes: the link format, the replay and ACK timing (a NACK to the first replayed flit in at most 7
 cycles), the throughput (a 16-beat write takes 17 cycles from header to last data flit), the window figure of 508 in
@@ -941,7 +942,7 @@ command gives +0.887 ns for the worst path of release 1.2 and +1.402 ns for rele
 The 100 MHz fabric grade of release 1.2
 ---------------------------------------
 
-Some fabrics run their link at 100 MHz. For them we build a grade of release 1.2, ``lonavala_niu_100``, that drops
+Some fabrics run their link at 100 MHz. For them a grade of release 1.2 is built, ``lonavala_niu_100``, that drops
 into the same slot: release 1.2's RTL and function, its outline, pins and pin order, with ``fab_clk`` at 10.0 ns.
 ``host_clk`` (13.33 ns) and ``scan_clk`` (40 ns) don't change, and the top module, clock, mode and port names are
 release 1.2's. The grade is a new layout, not an ECO. Release 1.2's worst path, ``write_ok``, which its ECO

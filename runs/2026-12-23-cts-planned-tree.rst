@@ -32,7 +32,7 @@ Tree
 
 The stock tree built six to eight levels of buffers over the fabric domain, whose
 sinks cover the whole 2.5 x 1.9 mm core, and spread its gated branch by up to 390 ps.
-We now build the tree ourselves, from the sinks up: the sinks (flops and SRAM clock pins
+The flow now builds the tree itself, from the sinks up: the sinks (flops and SRAM clock pins
 alike) are cut into leaves of at most 32 by halving the wider side, the leaf buffers
 into groups of at most 8, and so on up to a root beside the controller. Every buffer is
 a ``clkbuf_16`` at the centre of what it drives, and both branches of a domain get the

@@ -22,7 +22,7 @@ Run: ``make synth`` on commit a2ace7d's RTL (then 35,166 logic cells) and on cop
 
 Each step of four entries moves the count by about 2,200 cells, about 4,400 for eight, inside the architecture's
 estimate of 2,700 to 4,700 for eight and above the plan's first estimate.
-We set ``FIFO_DEPTH`` to 20, the nearest to the planned 37,000, so the planned size needs no correction. The W FIFO
+``FIFO_DEPTH`` is set to 20, the nearest to the planned 37,000, so the planned size needs no correction. The W FIFO
 stays at 24 entries at every depth.
 
 At 20 the host domain holds about 5,170 flops (the AW, W and AR storage is written on ``host_clk``). Five chains would

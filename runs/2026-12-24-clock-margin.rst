@@ -8,7 +8,7 @@ at commit e570765, on the placement of run record Frozen RTL on the fixed outlin
 placement were not redone: the change reruns the clock tree stage and everything after it (routing, ECO, GDS).
 
 The fabric domain reached 3.377 ns at ss in func and capture and 3.456 ns in shift, against the specification's
-3.5 ns, so one ECO buffer on the tree could break the limit. We wanted at least 0.15 ns back in every mode.
+3.5 ns, so one ECO buffer on the tree could break the limit. The aim was at least 0.15 ns back in every mode.
 
 Where the time went
 -------------------
@@ -85,7 +85,7 @@ router DRC violations                  0                     0
 =====================================  ====================  ====================
 
 The latest fabric sink is now ``u_fab/u_rx_check/expected[11][7]`` in every mode, and the gated tree's sinks spread
-from 3.00 to 3.22 ns in func, with no subtree standing out. Func and capture keep 0.006 ns to the 3.227 ns that we
+from 3.00 to 3.22 ns in func, with no subtree standing out. Func and capture keep 0.006 ns to the 3.227 ns
 aimed at, shift 0.035 ns to 3.306 ns. Both keep more than 0.2 ns to the specification's limit::
 
   func     fab    fab_clk    6029    2.999   3.221  0.222 2.999-3.156      u_fab/u_rx_check/expected\[11\]\[7\]$_DFFE_PN0P_/CLK

@@ -42,7 +42,7 @@ mixed writes            0.789   0.833   0.833   0.834   0.789
 The last columns are the W FIFO's depth with all three fixes (the 64-entry column without them). The link allows about
 0.985 in this workload (17 flits and an ACK for 16 beats). At 24 entries, the most the requirements allow, beats 9 to
 16 of a burst still wait for the previous burst's first pops to come back through the synchronizers, which costs about
-7 ns a burst; we keep 24 and list the gap. The mixed phase (a read between writes) reaches 0.833 against about 0.889
+7 ns a burst; the FIFO keeps 24 and the gap is listed. The mixed phase (a read between writes) reaches 0.833 against about 0.889
 that its link traffic allows; the rest is a queue of control flits holding back starts, and was not traced further.
 All 12 bench runs pass before and after. The FIFO's unit test now allows the full flag to lead the free count by a
 cycle, and still fails on its broken copy in ``tests/cases``. A scratch copy of the RTL with the full flag one entry

@@ -1,7 +1,7 @@
 Starting point of the 100 MHz grade
 ===================================
 
-Before the grade's own layout we timed release 1.2's routed database under the grade's constraints, to see how far
+Before the grade's own layout, release 1.2's routed database was timed under the grade's constraints, to see how far
 a faster fabric clock is from the 83.3 MHz layout and where the misses lie (Lonavala-NIU plan, The 100 MHz fabric
 grade of release 1.2). ``make grade-start`` reads release 1.2's final database and slow extraction, the grade's mode
 constraints (``fab_clk`` at 10.0 ns, 0.30 ns setup uncertainty, every bound at 10.0 ns) and the 5% OCV derate, and
@@ -39,5 +39,5 @@ the 4.3 ns inside. The one gate enable (``u_fab_occ`` gated root gate, from the 
 misses by 0.05 ns, and the one crossing is the AW FIFO's storage into ``write_ok``, 0.05 ns over its bound of 10.0 ns.
 
 A post-route repair of 66 endpoints in a fixed placement would have to shorten a 10 ns path by 1.3 ns with the
-cells where they stand. We therefore build the grade anew from synthesis at 10.0 ns, as the plan says (run record
+cells where they stand. The grade is therefore built anew from synthesis at 10.0 ns, as the plan says (run record
 Layout of the 100 MHz grade).

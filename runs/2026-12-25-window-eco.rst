@@ -28,8 +28,8 @@ passes on release 1.2::
 Cones
 -----
 
-Synthesis of the patched copy keeps all 11,290 registers under their names, so no register is added or removed. We
-simulate every register input of both netlists on 131,072 random values of the registers and ports behind it, with a
+Synthesis of the patched copy keeps all 11,290 registers under their names, so no register is added or removed. The
+check simulates every register input of both netlists on 131,072 random values of the registers and ports behind it, with a
 bias toward 1 or 0 in four rounds of five. Exactly the three eligibility inputs differ::
 
   register inputs compared: 15805, on 131072 random values each
@@ -56,7 +56,7 @@ spot lies in the 100 um gap between the two packetizer regions, among the tracke
 fill cells (1,326 um2 for 312 um2 of new cells), and every new cell was legalized inside it on the first try, at most
 15 um from its start.
 
-We then tried the coordinate median, at (1,064, 1,200) um, to shorten the write path, whose leaves lie near the
+The next attempt took the coordinate median, at (1,064, 1,200) um, to shorten the write path, whose leaves lie near the
 adder at x = 898 um. The fill there comes in short runs between cells. With three times the area free, the
 legalizer still put 38 cells outside the window, up to 466 um away. The script now grows the window by 10 um and
 places again until every cell is inside. That took a 110 um window of 1,013 fill cells, the cells spread through it,
