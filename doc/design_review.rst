@@ -340,7 +340,8 @@ RTL pass at 10.0 / 13.333 ns.
        registers leave most of their side unused.
      - high
      - The link keeps 5.4 ns in and out in func and capture, which leaves the block 4.3 ns to its port registers.
-     - the locked limits and the sign-off sdc check; ``make grade-budgets`` (link inputs and outputs)
+     - the locked limits and the sign-off sdc check (SIGNOFF PASS at 1efde5a); ``make grade-budgets`` (link inputs
+       and outputs)
    * - G2
      - ``cells = 74000`` lets the netlist hold 111,000 logic cells, since the sign-off command allows 1.5 times the
        setting, and a grade synthesized for a tighter clock is where growth shows.
@@ -348,7 +349,7 @@ RTL pass at 10.0 / 13.333 ns.
      - Kept at twice the planned size, as in the 83.3 MHz part's limits, since synthesis settings alone move the
        count by half. The README reports the grade's logic cells beside release 1.2's, and a run record explains
        growth of more than a tenth.
-     - the sign-off size check (38,285 cells, release 1.2 37,549); README, table of targets
+     - the sign-off size check (38,285 cells at 0ea8238 and 1efde5a, release 1.2 37,549); README, table of targets
    * - G3
      - A grade setting outside the hashed stage inputs breaks the releases. Stages run again only when their input
        files' checksums change, and release 1.1's ECO starts from release 1.0's final database in ``build/eco``: a
@@ -357,18 +358,21 @@ RTL pass at 10.0 / 13.333 ns.
      - high
      - The grade is built in ``build/grade_100`` from one settings file that every grade stage hashes. It reads
        release 1.2's sources and final DEF, and no release reads anything of the grade's.
-     - ``make signoff``: releases 1.0 to 1.2 byte-identical to the 5211268 build after the grade is built
+     - ``make signoff`` from a clean checkout: releases 1.0 to 1.2 byte-identical to the 5211268 build after the grade
+       is built (runs at 0ea8238 and 1efde5a)
    * - G4
      - The ``[frozen]`` pins compare signal pins only, not the VDD and VSS pins. A grade whose met5 strap pitch or
        offset moved would pass sign-off while the SoC's straps miss the block's strap ends.
      - medium
      - The power grid settings stay release 1.2's, and a drop-in check compares the grade's LEF with release 1.2's
        and fails on any difference in size, signal pins or supply pins.
-     - ``make grade-dropin``; its bad input, a moved strap (``make grade-dropin-bad``, ``make test-dropin``)
+     - ``make grade-dropin`` (passed at 0ea8238 and 1efde5a); its bad input, a moved strap (``make
+       grade-dropin-bad``, ``make test-dropin``)
    * - G5
      - The plan put the starting miss at about 0.2 ns, release 1.0's. Release 1.2's routed database misses 10.0 ns
        by about 1.05 ns on ``write_ok``, which its ECO lengthened.
      - low
      - The plan is corrected, and the starting point is timed on release 1.2's routed database with the grade's
        constraints.
-     - ``make grade-start`` (run record Starting point of the 100 MHz grade: -1.273 ns with OCV)
+     - ``make grade-start`` (run record Starting point of the 100 MHz grade: -1.273 ns with OCV; the same files at
+       1efde5a)

@@ -1065,6 +1065,7 @@ Checks
 10.0 ns, the crossings, the root-gate bench and a ``[frozen]`` table that keeps release 1.2's pins, pin order and
 outline. The own checks run on the grade's final netlist at 10.0 ns: clock insertion and skew, the power ratio on the
 grade's own idle and workload runs, the pulse check and its three-pulse bad input, the four-state check, scan shift
-through every chain and the drop-in check with its moved-strap bad input. The testbench is release 1.2's and fixed
-from here on. Its root-gate run ``test=resets`` fails at 10.0 ns on a sampling race of the bench, not of the design,
-and stays in as a listed miss (``signoff/pending``).
+through every chain and the drop-in check with its moved-strap bad input. The top-level testbench is release 1.2's
+and fixed from here on. The root-gate testbench's watch once faulted a gate that a reset opened, a sampling race of
+the bench and not of the design, at 10.0 and 11.0 ns; it now counts a reset from the moment it asserts, and its run
+``test=reset_phases`` tries eight phases of each clock (test plan, Root gate testbench).

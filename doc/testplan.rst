@@ -211,8 +211,8 @@ Clock rates
 ``fab_clk`` and ``host_clk`` come from independent PLLs, so ``make rates`` runs every run of each release's design
 description (releases 1.0, 1.1 and 1.2, each with its own bench) at seven pairs of periods: ``fab_clk`` at 9.0, 10.0,
 12.0, 14.0 and 16.0 ns against ``host_clk`` at 13.333 ns, and ``host_clk`` at 10.0 and 20.0 ns against ``fab_clk`` at
-12.0 ns. It also runs release 1.2's directed window run on release 1.1's RTL at the same pairs. A run passes with
-``BENCH PASS``. The runs listed in ``tests/cases/rates_expected.txt`` must instead fail, each with the text that the
+12.0 ns. It also runs release 1.2's directed window run on release 1.1's RTL at the same pairs, and the root-gate
+testbench's four runs on releases 1.0, 1.1 and 1.2 (343 runs in all). A run passes with ``BENCH PASS``. The runs listed in ``tests/cases/rates_expected.txt`` must instead fail, each with the text that the
 list gives in its error line, because releases 1.0 and 1.1 keep their window deviation (see Deviations).
 ``scripts/rates_summary.py`` judges every run against the list, fails on a listed run that is missing, and counts the
 ``SKIPPED:`` lines of each run. ``make test-rates-summary`` shows it failing on a listed run that passed and on one
@@ -364,6 +364,13 @@ configuration access is waiting, a reset is asserted or ``scan_mode`` is 1. The 
 flit other than idle is on ``link_in_flit`` or ``link_out_flit``. The interface document gives no bound on when the
 gates close, so the limits below are the bench's own, with a margin over what the RTL needs.
 
+The bench samples each domain at the falling edges of its clock. A reset of either domain counts as activity of both
+from the moment it asserts, whatever the phase of the clocks: the bench keeps each assertion, with the gate's edge
+count at that moment, until the domain's next sample. Edges before the reset are then judged against the quiet count
+as any edge is, and the reset ends the count, so the edges it opens are not judged as running without activity. (The
+bench first read the resets only at its samples, and a reset that asserted after a falling edge and opened the gate at
+the next rising edge was faulted; run record The root-gate bench's reset race.)
+
 .. list-table::
    :header-rows: 1
 
@@ -405,9 +412,21 @@ gates close, so the limits below are the bench's own, with a margin over what th
    * - ``capture``
      - Four scan patterns as the SoC test controller runs them, with capture in the fabric, host, host and fabric
        domain and 24 or 8 shift cycles. Test is then left with both resets, and reads and writes must complete.
+   * - ``reset_phases``
+     - Each reset asserted at eight phases of its own clock's period, (k + 0.5)/8 of a period after a falling edge,
+       each time after an idle period that leaves both gated branches stopped: ``host_rst_n`` against ``host_clk``,
+       ``fab_rst_n`` against ``fab_clk``, and both together (as after test) against each clock, 32 resets in all,
+       then a read and a write.
 
 Every run prints, for each domain, how often its gated branch closed, the longest time from the last activity to
-its last edge, and the longest time from a request to its first edge.
+its last edge, and the longest time from a request to its first edge; ``reset_phases`` also prints each reset with
+its phase. The bench takes ``+period_ns`` and ``+host_period_ns``, and its four runs are part of ``make rates`` on
+releases 1.0 to 1.2.
+
+``make gating-phases`` runs ``reset_phases`` on release 1.2's sources three ways and judges each: with the watch
+as it was before the fix (``tests/cases/gating_old_watch.patch``) it must fail at 12.0 ns, with the bench as it
+stands it must pass at 12.0, 11.0 and 10.0 ns, and with the host controller's wake input held at 1
+(``tests/cases/gating_host_wake_held.patch``) it must fail on the host gated branch. It is part of CI.
 
 Protocol model counterexamples
 ------------------------------
@@ -455,6 +474,9 @@ catches 27 of the 30 (the bar is 26) and 18 of the 20 (the bar is 14). A release
 which catches 24 of the 30 and 17 of the 20, so it meets the control bar and misses the bar over all modules by two.
 The second pair of figures comes from the same check on a copy of the sign-off configuration without the root gate
 testbench. The draw follows the text of the RTL, so it moved slightly with the last change of the AXI slave.
+Releases 1.1 and 1.2 reach 27 and 26 of 30 with both testbenches, and the 100 MHz grade, which draws from release
+1.2's sources, 26 of 30 and 18 of 20 at 10.0 ns. In each, the root-gate testbench catches the host wake's hold
+register inverted, which holds the host gate open through every idle period (mutant 16 of the draw).
 
 The survivors of the top-level testbench in the current draw are these.
 
