@@ -254,3 +254,24 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.1%
      - Layout of the 100 MHz grade
+   * - Reset phases of the root-gate bench (868e374, make gating-phases)
+     - bench: old watch fails at 12.0 ns (19 errors), fixed watch passes at 12.0, 11.0 and 10.0 ns, host wake held
+       at 1 fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - The root-gate bench's reset race
+   * - The root-gate bench's reset race, all rebuilt (1efde5a, clean rebuild)
+     - releases 1.0 to 1.2 equal to 5211268's and the grade to 0ea8238's; SIGNOFF PASS four times, the grade with
+       coverage and mutants judged; own checks pass; rate runs 334 of 343 and 9 as listed; grade release FAIL
+       (mutants 24 of 30)
+     - +0.61 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.1%
+     - The root-gate bench's reset race
