@@ -38,6 +38,16 @@ WINDOW_DESIGN := $(WINDOW_SRC)/design.json
 # The eligibility registers, whose next state the new margin changes
 WINDOW_REGISTERS := u_fab/u_tracker/write_ok u_fab/u_tracker/read_ok u_fab/u_tracker/cfg_ok
 
+# Release 1.3: spare modules added to release 1.2's final database, with release 1.2's sources
+SPARES_BUILD := $(BUILD)/spares_eco
+
+# Release 1.4: the timer floor and the new ID, a metal-only revision of release 1.3. Its RTL
+# and test changes are one patch on top of release 1.2's.
+METAL_PATCH := eco/timer_floor.patch
+METAL_BUILD := $(BUILD)/metal_eco
+METAL_SRC := $(METAL_BUILD)/src
+METAL_DESIGN := $(METAL_SRC)/design.json
+
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -180,6 +190,39 @@ $(WINDOW_DESIGN): $(WINDOW_BUILD)/copy/inputs.sha256
 	patch -p1 -s -d $(WINDOW_SRC) < $(WINDOW_PATCH)
 	sed -i -e 's|"rtl/|"$(WINDOW_SRC)/rtl/|' -e 's|"tb/|"$(WINDOW_SRC)/tb/|' $@
 	@! grep -E '"(rtl|tb)/' $@
+
+# The patched copy of release 1.4, built from the sources and three patches. Changes to it are
+# made in METAL_BUILD/edit, which metal-edit writes once from the patch, and metal-patch turns
+# back into the patch against release 1.2's sources.
+.PHONY: metal-src metal-edit metal-patch
+metal-src: $(METAL_DESIGN)
+
+$(eval $(call inputs_of,metal_eco/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) tests/pulse/tb_pulse.sv $(READY_PATCH) \
+  $(WINDOW_PATCH) $(METAL_PATCH)))
+
+define window_copy
+	$(call release_copy,$(1))
+	patch -p1 -s -d $(1) < $(WINDOW_PATCH)
+endef
+
+$(METAL_DESIGN): $(METAL_BUILD)/copy/inputs.sha256
+	$(call window_copy,$(METAL_SRC))
+	patch -p1 -s -d $(METAL_SRC) < $(METAL_PATCH)
+	sed -i -e 's|"rtl/|"$(METAL_SRC)/rtl/|' -e 's|"tb/|"$(METAL_SRC)/tb/|' $@
+	@! grep -E '"(rtl|tb)/' $@
+
+metal-edit:
+	@test ! -e $(METAL_BUILD)/edit || { echo "$(METAL_BUILD)/edit exists; remove it to start again"; exit 1; }
+	$(call window_copy,$(METAL_BUILD)/edit)
+	patch -p1 -s -d $(METAL_BUILD)/edit < $(METAL_PATCH)
+
+metal-patch:
+	$(call window_copy,$(METAL_BUILD)/base)
+	cd $(METAL_BUILD) && rm -rf a b && mv base a && cp -r edit b && find a b -name '*.orig' -delete && \
+	  { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > patch.new
+	mv $(METAL_BUILD)/patch.new $(METAL_PATCH)
+	rm -rf $(METAL_BUILD)/a $(METAL_BUILD)/b
+	@grep -c '^+++ ' $(METAL_PATCH) | sed 's/$$/ files changed/'
 
 # Release 1.2's directed window run on release 1.1's RTL, which must fail there
 WINDOW_OLD_DESIGN := $(WINDOW_BUILD)/old/design.json

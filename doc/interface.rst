@@ -518,7 +518,7 @@ write is acknowledged by a configuration response with data 0. An unused index a
    * - 0x00
      - ID
      - RO
-     - 0x4E490001
+     - 0x4E490001, 0x4E490002 in release 1.4
      - identification and version
    * - 0x01
      - SELFTEST
@@ -531,12 +531,12 @@ write is acknowledged by a configuration response with data 0. An unused index a
      - RW
      - 512
      - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay; at least 64 (the timer
-       does not run during a replay)
+       does not run during a replay); release 1.4 stores 64 for a write below 64
    * - 0x03
      - NACK_TIMEOUT
      - RW
      - 256
-     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated
+     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated; release 1.4 stores 64 for a write below 64
    * - 0x04
      - ACK_COALESCE
      - RW
@@ -563,6 +563,14 @@ write is acknowledged by a configuration response with data 0. An unused index a
 
 A flit with a corrected error counts once as corrected, and an uncorrectable flit once as uncorrectable, in the cycle
 it is checked.
+
+In release 1.4 the two timers have a floor. A write to REPLAY_TIMEOUT or NACK_TIMEOUT whose bits 15:0 are below 64
+stores 64, a write of 64 or more is stored as written, and a read returns the stored value. Writes of 0, 1, 63, 64 and
+65 therefore read back 64, 64, 64, 64 and 65. NACK_TIMEOUT also paces the LINK_INIT repeats, so with the floor a
+wrong write costs at most one timeout replay, one repeated NACK or one repeated LINK_INIT in 64 fabric cycles, where a
+write of 0 or 1 in earlier releases gave one every few cycles. The floor does not fit a timer to the fabric: each
+timer must still exceed the round trip plus 20 cycles, and a value of 64 on a link with a longer round trip replays
+early, as it does in releases 1.0 to 1.3. Releases 1.0 to 1.3 read ID 0x4E490001 and store what is written.
 
 Safety mechanisms
 -----------------
