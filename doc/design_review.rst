@@ -463,3 +463,57 @@ build folder gave no fault. C5 to C7 came from the derivative's own runs.
      - The trace passes delay buffers and NAND output gates opened by ``scan_en``, and counts a region's group
        members rather than the cells of its module's name on a routed layout.
      - ``make compact-floorplan-check`` (14 chains traced); ``make scan-netlist`` (shift through every chain)
+
+Releases 1.3 and 1.4: spare cells and a metal-only revision
+-----------------------------------------------------------
+
+These cases were worked through the plan's section on releases 1.3 and 1.4 against the configuration, replay and
+ACK generator RTL, release 1.2's sign-off configuration and layout, and the sign-off command's frozen comparison. The
+module count (37,549 logic cells over 600, about 63), the module area (about 1% of the routed cells, utilization
+from 44.96% to about 45.07%), the gate count of the change, the tied-clock spare flop against the constrained, clock
+and equivalence checks, the frozen items as the command compares them (placement ignores fill, and the clock tree
+lists every cell with a clock pin, so the spare flops must be named in the exception), the write semantics at 0, 63,
+64 and 65, and the lockstep exceptions (no bench run writes a timeout below 64) gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - With the floor placed at each timer's use, a write of 0 to REPLAY_TIMEOUT would stay 0 in the register and
+       read back 0 while the timer acts at 64, against "stores 64", and the planned read-back run would fail on
+       release 1.4. For NACK_TIMEOUT the gates would land on the deadline adder, ``u_config/nack_timeout[7]`` to
+       ``u_ack_gen/nack_deadline[15]``, release 1.0's worst path (+1.759 ns at ss) and the grade's first start
+       (-0.322 ns at 10 ns).
+     - medium
+     - The floor is made at the registers' write data: one zero detect of bits 15:6 and one forced copy of bits 6:0
+       feeding only the two registers' load muxes.
+     - the directed run's read-back of 0, 1, 63, 64 and 65; the slack of every changed path at ss and ff beside
+       release 1.3's (``make metal-slack``)
+   * - S2
+     - The 200 um rule can't hold with modules kept out of the channels. A channel between macros is 416.54 um tall
+       under a soft blockage, receive cells at mid-height of the channel between ``u_rx_ram`` macros 1 and 2 lie
+       about 205 to 210 um from either end, and the replay row's channels are open at one end only. A correct
+       release 1.3 would fail its own check.
+     - medium
+     - Modules may stand in the channels, since a scripted, locked placement is not bound by a soft blockage. The
+       rule is measured from every placed standard cell, buffers included, to the nearest module centre.
+     - the spare module check on release 1.3 (``make spares-check``) and its bad inputs, one module removed and one
+       tie cell missing (``make spares-check-bad``)
+   * - S3
+     - The plan said the interface asks for at least 64 in both timers. It does so for REPLAY_TIMEOUT alone and lets
+       NACK_TIMEOUT go lower (shorter timers stay correct but cost more replays), and NACK_TIMEOUT also paces the
+       LINK_INIT repeats, which the plan left out. Nor does the floor stop early replays: with a round trip of 100
+       cycles a stored 64 still replays before any ACK can arrive.
+     - low
+     - The change is a floor on both timers that bounds one wrong write to one timeout replay, repeated NACK or
+       repeated LINK_INIT per 64 cycles, with its effect on LINK_INIT stated. The integration notes keep the rule
+       that each timer exceed the round trip plus 20 cycles.
+     - the directed run's timing of the first timeout replay, repeated NACK and LINK_INIT repeats (``make
+       metal-run``, ``metal-old``); the interface specification, Configuration registers; the integration notes,
+       Changes in releases 1.3 and 1.4

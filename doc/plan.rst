@@ -1296,3 +1296,131 @@ settling time of ``scan_en`` and its three-pulse bad input, the four-state check
 the floorplan check at 70% and 1.3 with its bad inputs (settings the layout breaks, and the layout with a receive
 macro turned to R0 and a replay macro moved off the grid), and the equivalence of the final netlist with release
 1.2's RTL (``make compact-own-checks``).
+
+Releases 1.3 and 1.4: spare cells and a metal-only revision
+-----------------------------------------------------------
+
+Releases 1.0 to 1.2 hold no spare cells, so every fix to them has needed new base masks. Release 1.3
+(``lonavala_niu_spares``) is release 1.2 with spare modules added to its final database and no change of function.
+It is the base whose masks later revisions keep. Release 1.4 (``lonavala_niu_metal``) is the first metal-only
+revision of it: a change made by rewiring spare cells alone, with every base layer unchanged. Both are drop-ins for
+release 1.2's slot, with its outline, pins, pin order, supply pins, clocks (12.0, 13.33 and 40.0 ns), modes,
+constraints and locked limits.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A module holds the cells that a small fix needs, each input held by the module's own tie cell and each output left
+open. Instances are named ``spare_<module>_<cell>`` at the top level (``spare_m07_nand2``), so that the frozen
+comparison can name them by pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell (sky130_fd_sc_hd)
+     - Count
+     - Use in a fix
+   * - ``inv_4``
+     - 2
+     - polarity, and a second stage for a long ECO net
+   * - ``buf_4``
+     - 1
+     - slew and capacitance on a long ECO net, or hold delay
+   * - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - two-input terms, and AND or OR with an inverter
+   * - ``nand4_1``, ``nor4_1``
+     - 1 each
+     - wide terms such as a zero detect; unused inputs go to the module's HI or LO
+   * - ``a21oi_1``
+     - 1
+     - an AND-OR-invert for a gated term
+   * - ``mux2_1``
+     - 1
+     - a forced value or a select in one cell
+   * - ``xor2_1``
+     - 1
+     - a compare or an inverted bit
+   * - ``dfrtp_1``
+     - 1
+     - a register with asynchronous reset, of the design's kind
+   * - ``diode_2``
+     - 1
+     - antenna repair on an ECO net
+   * - ``conb_1``
+     - 1
+     - HI and LO for every input of the module
+
+The spare flop's clock and reset are tied low, so it holds 0, no clock tree changes, and it is on no scan chain. A
+fix that uses it moves its clock pin onto the nearest leaf net of its domain. Should a sign-off check count a
+tied-clock flop as an unconstrained endpoint, the module's flop is taken from that leaf instead, at a stated cost in
+clock power, and no exception is written for it.
+
+A metal-only fix can change any connection and use the spares' gates, buffers, inverters, mux, flop and diode. It
+can't add a gate of another kind, resize a cell, move one, or add a flop beyond one a module, and a fix must reach
+its spares within their wiring. A change of more than a few dozen gates, or of a clock gate, a macro or a scan
+chain, needs base masks again.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Modules stand where fixes happen, at the logic's density rather than on a grid over the empty core. Release 1.2 has
+37,549 logic cells, so one module for every 600 logic cells gives about 63 modules and about 800 cells, about 1% of
+the routed cell area, and utilization stays at about 45%. Every placed standard cell of the block, buffers included,
+must have a module centre within 200 um (Manhattan), and each unit's own cells get at least one module beside them:
+configuration, tracker, packetizer, shadow check, replay, checker, ACK generator, receive buffer control, the host
+bridge and its FIFOs, and both clock controllers. Modules keep out of the macro keep-outs and the packetizer regions,
+and may stand in the channels between macros, since release 1.2 has logic there (receive cells at mid-height of a
+416.54 um channel are about 208 um from either end), and a scripted, locked placement is not bound by the channels'
+soft blockages.
+
+How release 1.3 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares_eco.tcl`` works on release 1.2's final database in ``build/spares_eco``. The fill (fillers and decaps,
+never taps) is taken out under each module, the module is placed and locked with every start cell locked, its tie
+nets are routed incrementally, and the fill is put back. Extraction and the GDS follow. No cell of release 1.2 moves
+or is resized, and no repair runs.
+
+Release 1.4: the timer floor and the ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 reads ID 0x4E490002, so that software can tell it from releases 1.0 to 1.3, and a write below 64 to
+REPLAY_TIMEOUT or NACK_TIMEOUT stores 64 (Lonavala-NIU interface, Configuration registers). The interface asks for
+at least 64 in REPLAY_TIMEOUT alone and lets NACK_TIMEOUT go lower, since shorter timers stay correct and only cost
+replays. NACK_TIMEOUT also paces the LINK_INIT repeats. The floor bounds what one wrong configuration write can do:
+at most one timeout replay, one repeated NACK or one repeated LINK_INIT in 64 cycles, where a write of 0 or 1 gives
+one every few cycles. It is a floor, not a fit to the fabric. The integration notes' rule that each timer exceed the
+round trip plus 20 cycles stays.
+
+The floor is made at the registers' write data. One zero detect of bits 15:6 of the configuration write data and
+one forced copy of bits 6:0 (64 when the detect is true) feed only the two registers' load muxes, and the ID's two
+changed bits are rewired in the read data. A floor at each timer's use would leave the registers reading back what
+was written, against the function above, and would put gates on the NACK deadline adder (``nack_timeout`` into
+``nack_deadline``), the tightest path of release 1.0 and of the 100 MHz grade's first start.
+
+The RTL and bench changes are one patch, ``eco/timer_floor.patch``, which make applies after release 1.2's two
+patches to a copy in ``build/metal_eco/src``. ``flow/metal_eco.tcl`` works on release 1.3's final database and
+changes connections only: spare inputs are taken off their tie and put on functional nets, functional pins are moved
+to spare outputs, and the changed nets are routed on metal and via layers, with neighbours rerouted as the router
+needs. No cell is added, removed, moved or resized, and the fill stays. Antenna repair uses a layer change or a spare
+diode, and slew and hold repair use spare buffers and inverters only. The changed netlist is proved equal to the
+patched RTL before routing and again on the final netlist.
+
+Checks
+~~~~~~
+
+``signoff/lonavala_niu_spares.toml`` includes the locked limits and release 1.2's modes and crossings, runs both
+testbenches as release 1.2 does, and has a ``[frozen]`` table from release 1.2's final DEF that keeps the ports,
+pins, pin order, outline, placement and clock tree, with the ``spare_*`` cells as the only difference. Its goals are
+that no start cell moves and that the rerouted nets stay under a stated bound. ``signoff/lonavala_niu_metal.toml``
+does the same for release 1.4 on the patched copy, with a ``[frozen]`` table from release 1.3's final DEF that keeps
+the ports, pins, pin order, outline and base layers (the same cells in the same places, fill too), and goals of no
+cell added, removed, moved or resized.
+
+The project's own checks run on both final netlists: clock insertion and skew, the power ratio, the pulse check and
+its bad input, four-state, scan shift through all 14 chains, the drop-in check against release 1.2's LEF, and
+equivalence (release 1.3 with release 1.2's RTL, release 1.4 with its patched RTL). The spare module check holds
+release 1.3 to the contents and places above and fails on its bad inputs. Release 1.4's directed run, its lockstep
+comparison with release 1.2 and its rate runs are described in Lonavala-NIU top-level testbench, section Release 1.4.
