@@ -429,8 +429,8 @@ signoff: gds
 	  $(MAKE) --no-print-directory grade-gds || exit 1; \
   signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=1; \
   $(MAKE) --no-print-directory grade-own-checks || status=1; \
-  scripts/run_steps.sh layout-sums layout-sums-bad || status=1; \
   $(MAKE) --no-print-directory compact-signoff || status=1; \
+  scripts/run_steps.sh layout-sums layout-sums-bad || status=1; \
   scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
 
 # The 100 MHz fabric grade of release 1.2: a new layout of release 1.2's patched sources by
@@ -651,11 +651,11 @@ compact-signoff:
 	  signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/compact; status=$$?; \
 	  $(MAKE) --no-print-directory compact-own-checks || status=1; exit $$status
 
-# The final DEF and netlist of releases 1.0 to 1.2 and of the grade against their sums in
-# the clean build that LAYOUT_SUMS names: the derivative's flow changes none of them.
-# make layout-sums-record writes the file from the build folder.
+# The final DEF and netlist of releases 1.0 to 1.2, the grade and the compact derivative
+# against their sums in the clean build that LAYOUT_SUMS names: the later releases' flows
+# change none of them. make layout-sums-record writes the file from the build folder.
 LAYOUT_SUMS := runs/layout_sums.txt
-LAYOUT_FILES := $(foreach level,eco ready_eco window_eco grade_100/eco,$(level)/$(TOP).def $(level)/$(TOP).v)
+LAYOUT_FILES := $(foreach level,eco ready_eco window_eco grade_100/eco compact/eco,$(level)/$(TOP).def $(level)/$(TOP).v)
 
 .PHONY: layout-sums layout-sums-bad layout-sums-record
 
@@ -673,8 +673,8 @@ layout-sums-bad:
 
 layout-sums-record:
 	@test -n "$(LAYOUT_SUMS_FROM)" || { echo "LAYOUT_SUMS_FROM must name the build's commit"; exit 1; }
-	{ echo "# sha256 of the final DEF and netlist of releases 1.0 to 1.2 and the 100 MHz grade, written by"; \
-	  echo "# make layout-sums-record from a clean build of commit $(LAYOUT_SUMS_FROM)"; \
+	{ echo "# sha256 of the final DEF and netlist of releases 1.0 to 1.2, the 100 MHz grade and the compact"; \
+	  echo "# derivative, written by make layout-sums-record from a clean build of commit $(LAYOUT_SUMS_FROM)"; \
 	  cd $(BUILD) && sha256sum $(LAYOUT_FILES); } > $(LAYOUT_SUMS).new
 	mv $(LAYOUT_SUMS).new $(LAYOUT_SUMS)
 
