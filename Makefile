@@ -272,6 +272,7 @@ include tools/sim_bench.mk
 include tools/sim_rates.mk
 include tools/sim_window.mk
 include tools/sim_gating.mk
+include tools/sim_metal.mk
 
 # Floorplan picture of the final layout for the README, drawn with every GDS
 .PHONY: picture

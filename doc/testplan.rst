@@ -856,6 +856,223 @@ because a control flit waiting to go out holds back a start. The bench itself fa
 runs are too short for an ACK timer and pass. The comparison of releases 1.0 and 1.1 gives the same results as
 before.
 
+Release 1.4
+-----------
+
+Release 1.4 reads ID 0x4E490002, and a write below 64 to REPLAY_TIMEOUT or NACK_TIMEOUT stores 64 (Lonavala-NIU
+interface, Configuration registers, and Lonavala-NIU plan, section Releases 1.3 and 1.4: spare cells and a metal-only
+revision). Its bench is release 1.2's with three changes. Every ID read expects 0x4E490002. The bench's copy of the
+registers records what release 1.4 stores, so after a write of 0 the fabric model's NACK check and the timeout windows
+of the link error run work with 64. The timer floor run is added.
+
+Timer floor run
+~~~~~~~~~~~~~~~
+
+The design description allows twelve runs, so the timer floor run follows the configuration run (``+test=config
++timer_floor``), and ``+test=timer_floor`` runs it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it covers
+   * - ID
+     - One read, which must return 0x4E490002.
+   * - Read-back
+     - Each timer written with 0, 1, 63, 64, 65, 0xFFFF0000 and 0x00010041 and read back after each write. The
+       expected values are 64, 64, 64, 64, 65, 64 and 65, since bits 31:16 are not stored.
+   * - Timeout replay
+     - For each write of 0, 1, 63, 64 and 65 to REPLAY_TIMEOUT, a 16-beat write (17 flits) of which the fabric
+       acknowledges the first 9 and then withholds its ACKs. The first timeout replay is timed from the last ACK, and
+       the second from the last replayed flit of the first.
+   * - Repeated NACK
+     - For each of the same writes to NACK_TIMEOUT, an uncorrectable data flit in a 16-beat read answer from node 2,
+       whose replay the fabric holds back for three NACK periods and 100 cycles. The first two repeats are each timed
+       from the NACK before.
+   * - LINK_INIT
+     - NACK_TIMEOUT written with 0, then a fabric reset in which the fabric ignores two LINK_INITs. Both repeats are
+       timed from the LINK_INIT before, and NACK_TIMEOUT must read 256 afterwards.
+
+A monitor samples the link registers a quarter period after each ``fab_clk`` rising edge and counts edges as the
+interface document does. An ACK counts at the edge that loads it into the link input register, and our REPLAY
+markers, NACKs and LINK_INITs at the edge that loads them into ``link_out_flit``. For a stored value T, each figure
+must lie in the window below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counted from
+     - Window
+     - Reason
+     - Release 1.4, T = 64 and 65
+   * - First timeout replay
+     - the last ACK
+     - T + 1 to T + 7
+     - T cycles without acknowledgement progress after the ACK is taken, and the marker leaves within the 7 cycles that
+       the interface gives from the link input register to a replay
+     - 68, 69
+   * - Next timeout replay
+     - the last replayed flit
+     - T to T + 7
+     - the timer does not run during a replay and starts again with it
+     - 65, 66
+   * - Repeated NACK
+     - the NACK before
+     - T + 1 to T + 20
+     - the NACK timer runs from the NACK that went out, and a control flit of ours waits at most 20 cycles
+     - 67, 68
+   * - LINK_INIT repeat
+     - the LINK_INIT before
+     - 257 to 276
+     - the same timer at its reset value of 256
+     - 259
+
+The interface does not give the fixed part of each figure, so the windows alone would pass a timer that is a few
+cycles off for one stored value. The run therefore also holds each kind of figure to one offset over T for every
+stored value, with the repeated NACK and the LINK_INIT repeat sharing one, because the timers count fabric cycles and
+nothing else on the link moves during the steps. Writes of 0, 1, 63 and 64 must give the same figures, and 65 must
+give one cycle more. A timer that is off by the same cycle or two at every value still passes. At T = 64 no two
+timeout replays, repeated NACKs or LINK_INITs come closer than 65 cycles.
+
+LINK_INIT is only sent after a fabric reset, which sets NACK_TIMEOUT back to 256, and the block ignores configuration
+packets until LINK_READY. No written value can pace LINK_INIT in any release, so the step shows that the write of 0
+does not outlast the reset and that the repeats follow 256. The floor's effect on LINK_INIT can't be seen at the
+ports.
+
+``make metal-run`` runs the timer floor run on release 1.4 at the rated clocks and passes on ``BENCH PASS`` once the
+run has printed its offsets. ``make metal-old`` runs release 1.4's bench on release 1.2's RTL and passes only when
+the run fails with a timer floor error. ``make test-metal`` applies each ``tests/cases/metal_*.patch`` to a copy of
+release 1.4 and passes only when every copy fails the run with a timer floor or ID error. At the rated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verdict
+     - First failing line
+   * - Release 1.4
+     - pass, offsets 4, 1 and 3
+     -
+   * - Release 1.2
+     - fail (error limit of 20 reached)
+     - ``ID reads 4e490001, expected 4e490002 for release 1.4``, then ``timer floor: REPLAY_TIMEOUT written 00000000
+       reads 0, expected 64``
+   * - Floor compare at 63 (``metal_floor_at_63.patch``)
+     - fail, 6 errors
+     - ``timer floor: REPLAY_TIMEOUT written 0000003f reads 63, expected 64``
+   * - Floor on REPLAY_TIMEOUT only (``metal_floor_replay_only.patch``)
+     - fail (error limit of 20 reached)
+     - ``timer floor: NACK_TIMEOUT written 00000000 reads 0, expected 64``
+   * - Floor on NACK_TIMEOUT only (``metal_floor_nack_only.patch``)
+     - fail, 12 errors
+     - ``timer floor: REPLAY_TIMEOUT written 00000000 reads 0, expected 64``
+   * - Value 63 stored below the floor (``metal_forced_63.patch``)
+     - fail, 18 errors
+     - ``timer floor: REPLAY_TIMEOUT written 00000000 reads 63, expected 64``
+   * - Value 128 stored below the floor (``metal_forced_128.patch``)
+     - fail, 20 errors
+     - ``timer floor: REPLAY_TIMEOUT written 00000000 reads 128, expected 64``
+   * - Zero detect over bits 31:6 (``metal_detect_wide.patch``)
+     - fail, 2 errors
+     - ``timer floor: REPLAY_TIMEOUT written ffff0000 reads 0, expected 64``
+   * - ID left at 0x4E490001 (``metal_id_0001.patch``)
+     - fail, 1 error
+     - ``ID reads 4e490001, expected 4e490002 for release 1.4``
+   * - Floor at each timer's use (``metal_floor_at_use.patch``)
+     - fail, 8 errors
+     - ``timer floor: REPLAY_TIMEOUT written 00000000 reads 0, expected 64``
+   * - Replay timer 8 cycles early (``metal_replay_timer_early.patch``)
+     - fail, 10 errors
+     - ``timer floor: REPLAY_TIMEOUT written 0: timeout replay after 60 cycles, outside 65 to 71 for a stored 64``
+   * - NACK and LINK_INIT timer at half the value (``metal_nack_timer_half.patch``)
+     - fail (error limit of 20 reached)
+     - ``timer floor: NACK_TIMEOUT written 0: repeated NACK after 35 cycles, outside 65 to 84 for a stored 64``
+
+The first seven patches change the ECO itself. The floor at each timer's use is the design that the plan first
+had, and the read-back alone catches it, since its timers act at 64. The last two leave the registers alone and show
+that the timing steps fail on their own. On release 1.2 a write of 0 gives a timeout replay before the fabric has
+acknowledged any flit of the write, the next one a cycle after each replay, and a repeated NACK every 4 cycles. The
+floor compare at 63 also fails the timing steps, because a write of 63 then replays a cycle earlier than a write
+of 0.
+
+``make metal-rates`` runs every run of release 1.4's design description and the root-gate bench's four runs at the
+seven clock pairs (112 runs). All pass, and the timer floor figures are the same at every pair. No run of release 1.4
+is listed in ``tests/cases/rates_expected.txt``. ``make metal-function`` runs the sign-off command's lock, design and
+bench checks on release 1.4's copy, which give ``SIGNOFF PARTIAL`` with the twelve runs passing.
+
+Lockstep comparison with release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes the ID and the values that the two timers store, and nothing else. ``make lockstep-metal`` puts
+release 1.2 and release 1.4 side by side under ``tests/lockstep/lonavala_niu_metal.sv``, built as the comparison of
+releases 1.1 and 1.2 is. Release 1.2 takes the ``frozen_`` names and the renamed clock gate, release 1.4 takes the
+``patched_`` names and drives the ports, and every output port is compared continuously. The runs are read from
+release 1.4's ``design.json``: every bench run at the rated clocks, the root gate testbench's ``idle`` and ``resets``
+runs, and the four-state check from unknown flops, with payloads at 0 and unknown, and from three random start
+states. Two exceptions apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Signal and cycle
+     - How it is decided
+   * - ID read data
+     - ``link_out_flit``, in any cycle after release 1.4's configuration unit has executed a read of index 0
+     - Release 1.2's flit is exactly the TAIL with payload 0x00000000_4E490001 and its check byte, and release 1.4's is
+       exactly the TAIL with 0x00000000_4E490002 and its own check byte. The pair then counts as equal, and the run
+       reports how many such flits it met. Any other difference is reported.
+   * - A timer written below 64
+     - every output, from the first ``fab_clk`` edge at which release 1.4's configuration unit executes a write of
+       index 2 or 3 with bits 15:0 below 64
+     - The comparison ends at that edge. Release 1.2 must execute the same write in the same cycle, and at the next
+       edge release 1.2 must hold the value written and release 1.4 must hold 64. The run is found by the write
+       itself, not by its name. Runs of the tests listed in ``METAL_LOCKSTEP_FLOOR`` (``config``, which carries the
+       timer floor run) get ``+lockstep_floor`` and must reach such a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Meaning
+   * - ``LOCKSTEP PASS``
+     - Every output equal throughout, ID read flits aside, and no timer written below 64
+   * - ``LOCKSTEP FLOOR``
+     - Every output equal up to the first timer write below 64, ID read flits aside, and both releases storing what
+       the floor gives
+   * - ``LOCKSTEP FAIL``
+     - A difference before that write, stored values that the floor does not explain, ``scan_mode`` not 0, or a run
+       that must write a timer below 64 without one
+
+On release 1.4 the configuration run ends ``LOCKSTEP FLOOR`` at its first write of 0 (104529.100 ns, REPLAY_TIMEOUT,
+release 1.2 storing 0 and release 1.4 storing 64), after 3 ID read flits. Every other run ends ``LOCKSTEP PASS``,
+with 29 ID read flits in the link error run, 98 in the wake run, 5 in the random run and 1 in the root gate
+testbench's idle run. No other bench run writes a timer below 64.
+
+``make test-lockstep-metal`` runs three bad copies of release 1.4 and passes only when each fails as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs
+     - Must fail with
+   * - ``tests/cases/lockstep_metal_ack_late.patch``: the ACK coalescing deadline one cycle late
+     - all
+     - a reported difference in every bench run
+   * - ``tests/cases/lockstep_metal_id_other.patch``: ID 0x4E490003
+     - ``config``
+     - a reported difference on ``link_out_flit``
+   * - ``tests/cases/lockstep_metal_forced_128.patch``: a write below 64 stores 128
+     - ``config``
+     - the first write of 0 not explained by the floor
+
+On the late ACK copy all twelve bench runs and both root gate runs report differences on ``link_out_flit`` (the
+earliest at 969.100 ns in the configuration run), and the five four-state runs, too short for an ACK timer, pass. With ID 0x4E490003 the configuration run reports the ID read
+flit at 597.100 ns. With 128 stored, it fails at the write of 0 with release 1.2 storing 0 and release 1.4 storing
+128.
+
 Deviations
 ----------
 
