@@ -90,6 +90,7 @@ include tools/backend.mk
 include tools/handoff.mk
 include tools/ready_eco.mk
 include tools/window_eco.mk
+include tools/spares_eco.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist
@@ -150,7 +151,8 @@ early: $(BUILD)/place/$(TOP).odb
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
 # Continuous integration, the test command of the README
-CI_STEPS := function ready-function window-function grade-function compact-function lockstep test-lockstep lockstep-window test-lockstep-window \
+CI_STEPS := function ready-function window-function grade-function compact-function metal-function metal-run metal-old test-metal \
+  lockstep test-lockstep lockstep-window test-lockstep-window lockstep-metal test-lockstep-metal \
   test-ready-fall rates-ci test-rates test-rates-summary window-run window-old test-window kit-flop-case units ci-flow \
   test-checks test-check-floorplan test-dropin gating-phases equiv test-equiv early
 

@@ -144,3 +144,32 @@ lonavala_niu_window,setup_slack_ns,0.887097
 lonavala_niu_window,synth_cells,37549
 lonavala_niu_window,timed_endpoints,92707
 lonavala_niu_window,wire_length_um,2.78319e+06
+lonavala_niu_spares,bench_ack_wait_max,24
+lonavala_niu_spares,bench_idle_control_flits,0
+lonavala_niu_spares,bench_idle_end_ns,35295.1
+lonavala_niu_spares,bench_idle_start_ns,5295.1
+lonavala_niu_spares,bench_in_flits_per_cycle,0.853
+lonavala_niu_spares,bench_mixed_read_beats_per_host_cycle,0.852
+lonavala_niu_spares,bench_mixed_write_beats_per_host_cycle,0.833
+lonavala_niu_spares,bench_nack_to_replay_cycles,6
+lonavala_niu_spares,bench_out_flits_per_cycle,0.842
+lonavala_niu_spares,bench_replay_latency_max,7
+lonavala_niu_spares,bench_unacknowledged_max,495
+lonavala_niu_spares,bench_workload_end_ns,67143.1
+lonavala_niu_spares,bench_workload_start_ns,25071.1
+lonavala_niu_spares,bench_write16_cycles,17
+lonavala_niu_spares,bench_write16_strobe_cycles,19
+lonavala_niu_spares,bench_write_beats_per_host_cycle,0.966
+lonavala_niu_spares,cell_area_um2,577792
+lonavala_niu_spares,core_area_um2,5.1815e+06
+lonavala_niu_spares,die_area_um2,5.33355e+06
+lonavala_niu_spares,excepted_endpoints,292205
+lonavala_niu_spares,exceptions,34
+lonavala_niu_spares,hold_slack_ns,0.114413
+lonavala_niu_spares,max_delays_ns,12
+lonavala_niu_spares,period_ns,12
+lonavala_niu_spares,power_mw,123.945
+lonavala_niu_spares,setup_slack_ns,0.887149
+lonavala_niu_spares,synth_cells,37549
+lonavala_niu_spares,timed_endpoints,92707
+lonavala_niu_spares,wire_length_um,2.78729e+06

@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--width", type=int, default=960)
     parser.add_argument("--mark", nargs=2, metavar=("LABEL", "PATTERN"),
                         help="draw the cells whose names match PATTERN on top, framed and labelled")
+    parser.add_argument("--no-frame", action="store_true",
+                        help="leave out the frame and label of the marked cells, which the legend names")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -211,11 +213,12 @@ def main():
         for box in marked:
             picture.top.shapes(mark_layer).insert(box.enlarged(um(4), um(4)))
             bounds += box
-        frame_box = bounds.enlarged(um(15), um(15))
-        picture.top.shapes(mark_frame_layer).insert(frame_box)
-        label = picture.text(text_layer, args.mark[0], frame_box.center().x, frame_box.top + um(SMALL_TEXT), SMALL_TEXT,
-                             "centre")
-        picture.top.shapes(label_box_layer).insert(label.enlarged(um(10), um(10)))
+        if not args.no_frame:
+            frame_box = bounds.enlarged(um(15), um(15))
+            picture.top.shapes(mark_frame_layer).insert(frame_box)
+            label = picture.text(text_layer, args.mark[0], frame_box.center().x, frame_box.top + um(SMALL_TEXT),
+                                 SMALL_TEXT, "centre")
+            picture.top.shapes(label_box_layer).insert(label.enlarged(um(10), um(10)))
 
     # Pins as ticks across the die edge, clock pins as triangles pointing in from it
     tick = um(30)
