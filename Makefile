@@ -91,6 +91,7 @@ include tools/handoff.mk
 include tools/ready_eco.mk
 include tools/window_eco.mk
 include tools/spares_eco.mk
+include tools/metal_eco.mk
 
 # Netlist of the placed design, without supply pins, for the equivalence check
 .PHONY: netlist
@@ -414,9 +415,11 @@ window-signoff: window-gds
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
 # then the ECO on its final database and release 1.1's sign-off and own checks, then the
-# window ECO on release 1.1's and release 1.2's, then the 100 MHz grade's layout, sign-off
-# and own checks, then the top-level bench of every release at other clock rates and its
-# bad inputs.
+# window ECO on release 1.1's and release 1.2's, then the spare modules on release 1.2's
+# and release 1.3's, then the metal-only revision on release 1.3's and release 1.4's, then
+# the 100 MHz grade's and the compact derivative's layouts, sign-off and own checks, the
+# layout sums, and the top-level bench of every release at other clock rates and its bad
+# inputs.
 RATES_OWN := rates test-rates test-rates-summary
 SIGNOFF_ARGS ?=
 
@@ -429,6 +432,8 @@ signoff: gds
 	  $(MAKE) --no-print-directory window-gds || exit 1; \
 	  signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window || status=1; \
 	  $(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN) || status=1; \
+	  $(MAKE) --no-print-directory spares-signoff || status=1; \
+	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  $(MAKE) --no-print-directory grade-gds || exit 1; \
   signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=1; \
   $(MAKE) --no-print-directory grade-own-checks || status=1; \

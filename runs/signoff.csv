@@ -115,35 +115,35 @@ lonavala_niu_eco,setup_slack_ns,1.40209
 lonavala_niu_eco,synth_cells,39494
 lonavala_niu_eco,timed_endpoints,92707
 lonavala_niu_eco,wire_length_um,2.77078e+06
-lonavala_niu_window,bench_ack_wait_max,24
-lonavala_niu_window,bench_idle_control_flits,0
-lonavala_niu_window,bench_idle_end_ns,35295.1
-lonavala_niu_window,bench_idle_start_ns,5295.1
-lonavala_niu_window,bench_in_flits_per_cycle,0.853
-lonavala_niu_window,bench_mixed_read_beats_per_host_cycle,0.852
-lonavala_niu_window,bench_mixed_write_beats_per_host_cycle,0.833
-lonavala_niu_window,bench_nack_to_replay_cycles,6
-lonavala_niu_window,bench_out_flits_per_cycle,0.842
-lonavala_niu_window,bench_replay_latency_max,7
-lonavala_niu_window,bench_unacknowledged_max,495
-lonavala_niu_window,bench_workload_end_ns,67143.1
-lonavala_niu_window,bench_workload_start_ns,25071.1
-lonavala_niu_window,bench_write16_cycles,17
-lonavala_niu_window,bench_write16_strobe_cycles,19
-lonavala_niu_window,bench_write_beats_per_host_cycle,0.966
-lonavala_niu_window,cell_area_um2,570662
-lonavala_niu_window,core_area_um2,5.1815e+06
-lonavala_niu_window,die_area_um2,5.33355e+06
-lonavala_niu_window,excepted_endpoints,292205
-lonavala_niu_window,exceptions,34
-lonavala_niu_window,hold_slack_ns,0.114414
-lonavala_niu_window,max_delays_ns,12
-lonavala_niu_window,period_ns,12
-lonavala_niu_window,power_mw,123.937
-lonavala_niu_window,setup_slack_ns,0.887097
-lonavala_niu_window,synth_cells,37549
-lonavala_niu_window,timed_endpoints,92707
-lonavala_niu_window,wire_length_um,2.78319e+06
+lonavala_niu_metal,bench_ack_wait_max,24
+lonavala_niu_metal,bench_idle_control_flits,0
+lonavala_niu_metal,bench_idle_end_ns,35295.1
+lonavala_niu_metal,bench_idle_start_ns,5295.1
+lonavala_niu_metal,bench_in_flits_per_cycle,0.853
+lonavala_niu_metal,bench_mixed_read_beats_per_host_cycle,0.852
+lonavala_niu_metal,bench_mixed_write_beats_per_host_cycle,0.833
+lonavala_niu_metal,bench_nack_to_replay_cycles,6
+lonavala_niu_metal,bench_out_flits_per_cycle,0.842
+lonavala_niu_metal,bench_replay_latency_max,7
+lonavala_niu_metal,bench_unacknowledged_max,495
+lonavala_niu_metal,bench_workload_end_ns,67143.1
+lonavala_niu_metal,bench_workload_start_ns,25071.1
+lonavala_niu_metal,bench_write16_cycles,17
+lonavala_niu_metal,bench_write16_strobe_cycles,19
+lonavala_niu_metal,bench_write_beats_per_host_cycle,0.966
+lonavala_niu_metal,cell_area_um2,577792
+lonavala_niu_metal,core_area_um2,5.1815e+06
+lonavala_niu_metal,die_area_um2,5.33355e+06
+lonavala_niu_metal,excepted_endpoints,292205
+lonavala_niu_metal,exceptions,34
+lonavala_niu_metal,hold_slack_ns,0.114413
+lonavala_niu_metal,max_delays_ns,12
+lonavala_niu_metal,period_ns,12
+lonavala_niu_metal,power_mw,123.953
+lonavala_niu_metal,setup_slack_ns,0.887149
+lonavala_niu_metal,synth_cells,37779
+lonavala_niu_metal,timed_endpoints,92707
+lonavala_niu_metal,wire_length_um,2.79072e+06
 lonavala_niu_spares,bench_ack_wait_max,24
 lonavala_niu_spares,bench_idle_control_flits,0
 lonavala_niu_spares,bench_idle_end_ns,35295.1
@@ -173,3 +173,32 @@ lonavala_niu_spares,setup_slack_ns,0.887149
 lonavala_niu_spares,synth_cells,37549
 lonavala_niu_spares,timed_endpoints,92707
 lonavala_niu_spares,wire_length_um,2.78729e+06
+lonavala_niu_window,bench_ack_wait_max,24
+lonavala_niu_window,bench_idle_control_flits,0
+lonavala_niu_window,bench_idle_end_ns,35295.1
+lonavala_niu_window,bench_idle_start_ns,5295.1
+lonavala_niu_window,bench_in_flits_per_cycle,0.853
+lonavala_niu_window,bench_mixed_read_beats_per_host_cycle,0.852
+lonavala_niu_window,bench_mixed_write_beats_per_host_cycle,0.833
+lonavala_niu_window,bench_nack_to_replay_cycles,6
+lonavala_niu_window,bench_out_flits_per_cycle,0.842
+lonavala_niu_window,bench_replay_latency_max,7
+lonavala_niu_window,bench_unacknowledged_max,495
+lonavala_niu_window,bench_workload_end_ns,67143.1
+lonavala_niu_window,bench_workload_start_ns,25071.1
+lonavala_niu_window,bench_write16_cycles,17
+lonavala_niu_window,bench_write16_strobe_cycles,19
+lonavala_niu_window,bench_write_beats_per_host_cycle,0.966
+lonavala_niu_window,cell_area_um2,570662
+lonavala_niu_window,core_area_um2,5.1815e+06
+lonavala_niu_window,die_area_um2,5.33355e+06
+lonavala_niu_window,excepted_endpoints,292205
+lonavala_niu_window,exceptions,34
+lonavala_niu_window,hold_slack_ns,0.114414
+lonavala_niu_window,max_delays_ns,12
+lonavala_niu_window,period_ns,12
+lonavala_niu_window,power_mw,123.937
+lonavala_niu_window,setup_slack_ns,0.887097
+lonavala_niu_window,synth_cells,37549
+lonavala_niu_window,timed_endpoints,92707
+lonavala_niu_window,wire_length_um,2.78319e+06
