@@ -49,6 +49,8 @@ $(METAL_EQUIV)/rewired/status: $(METAL_BUILD)/$(TOP).odb $(METAL_EQUIV_REF) tool
 $(METAL_EQUIV)/final/status: $(METAL_BUILD)/$(TOP).odb $(METAL_EQUIV_REF) tools/equiv.yaml FORCE
 	$(call run_equiv,$(METAL_BUILD)/$(TOP).v,$(@D))
 
+# Under load the search for release 1.3's difference outlasted 300 s and ended undecided (exit 2)
+$(METAL_EQUIV)/release_1.3/status: EQUIV_WALL_S := 1200
 $(METAL_EQUIV)/release_1.3/status: $(SPARES_DB) $(METAL_EQUIV_REF) tools/equiv.yaml FORCE
 	$(call run_equiv,$(SPARES_BUILD)/$(TOP).v,$(@D))
 
