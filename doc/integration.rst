@@ -9,8 +9,10 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.2 from the window ECO's final routed database into
-``build/handoff/``. ``make handoff HANDOFF_FINAL=ready_eco`` writes release 1.1's views into ``build/handoff_1.1/``,
+``make metal-handoff`` writes every view of release 1.4, the current release, from its final routed database into
+``build/metal_eco/handoff/``, and ``make spares-handoff`` release 1.3's into ``build/spares_eco/handoff/``, with the
+same file names as below (Changes in releases 1.3 and 1.4). ``make handoff`` writes every view of release 1.2 from
+the window ECO's final routed database into ``build/handoff/``. ``make handoff HANDOFF_FINAL=ready_eco`` writes release 1.1's views into ``build/handoff_1.1/``,
 and ``HANDOFF_FINAL=eco`` release 1.0's into ``build/handoff_1.0/``, with the same file names. The views of release
 1.2 come from the clean rebuild at commit 5211268 (run record Window ECO, release 1.2), those of release 1.1 from the
 clean rebuild at d6d2a8a (run record READY ECO and release 1.1), and those of release 1.0 from the clean rebuild of
@@ -159,6 +161,31 @@ views hardly move. Against release 1.1's views, every arc of the three Liberty v
 (``link_out_flit[28]`` at ss), and the LEF and the pin order are the same files. The hand-off SDCs name another
 reference register for the AXI outputs' delays, since a different register now stands at the mean clock arrival;
 the delays themselves are unchanged.
+
+Changes in releases 1.3 and 1.4
+-------------------------------
+
+Release 1.4 is the current release. It reads ID 0x4E490002, and a write below 64 to REPLAY_TIMEOUT or NACK_TIMEOUT
+stores 64 (Lonavala-NIU interface, Configuration registers). Software tells it from releases 1.0 to 1.3, which read
+0x4E490001 and store what is written, by the ID. The floor bounds what one wrong configuration write can do. It
+does not fit the timers to the fabric: each timer must still exceed the round trip plus 20 cycles (What the fabric
+must do, below), and a value of 64 on a link with a longer round trip replays early. The reset values, 512 and 256,
+are unchanged, and so is every other behaviour at the ports. LINK_INIT is only sent after a fabric reset, which also
+returns NACK_TIMEOUT to 256, so in practice the floor never paces it.
+
+Release 1.3 holds the same function as release 1.2 and adds 74 spare modules to its final layout, 13 cells each: two
+inverters and a buffer of drive 4, two- and four-input NAND and NOR, an AND-OR-invert, a 2:1 mux, an XOR, a flop
+with asynchronous reset, an antenna diode and a tie cell that holds every input. Every placed standard cell has a
+module centre within 200 um, and each unit has at least one beside its cells. A later revision can use them by
+rewiring alone, on metal and via layers, with the base masks of release 1.3 kept. Release 1.4 is the first such
+revision: 22 spare cells of three modules beside the configuration unit, no cell added, moved or resized. The plan
+(Releases 1.3 and 1.4: spare cells and a metal-only revision) says what a fix can and can't do with them.
+
+Both releases are drop-ins for release 1.2's slot. The drop-in check found each LEF equal to release 1.2's in size,
+signal pins and supply pins, and the pin order file is the same. No flop, clock tree or scan chain changed, so the
+controller sequence below holds as it is. The spare flops are on no chain. ``make spares-handoff`` writes release
+1.3's views into ``build/spares_eco/handoff`` and ``make metal-handoff`` release 1.4's into
+``build/metal_eco/handoff``, the same set as release 1.2's.
 
 The 100 MHz grade
 -----------------
@@ -495,7 +522,8 @@ Our stream can have at most 508 flits unacknowledged, about 6.1 us at full rate,
 than that stall it. After reset the block repeats a NACK or LINK_INIT every 256 cycles and replays after 512 cycles
 without acknowledgement progress. For one fault to cost one replay both must exceed the round trip plus 20 cycles,
 which the reset values allow for a round trip of up to 235 cycles. The safety manager can change both timers and the
-ACK coalescing through the configuration registers.
+ACK coalescing through the configuration registers. Release 1.4 stores 64 for a write below 64 to either timer, which
+keeps this rule: the floor only limits the damage of a wrong write.
 
 Power
 -----
