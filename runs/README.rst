@@ -315,3 +315,24 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 70.3%
      - Sign-off of the compact derivative
+   * - Release 1.3, spare modules (development build of dff5ec9)
+     - GDS; SIGNOFF FAIL, 30 of 31 checks passed, the record failing for want of a row; with --record SIGNOFF PASS;
+       own checks pass
+     - +0.89 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.2%
+     - Spare modules of release 1.3
+   * - Release 1.4, metal-only revision (development build of 5efbeef)
+     - GDS; SIGNOFF PASS with --record (no cell added, removed, moved or resized, 47 nets routed again); own checks
+       pass, release 1.3's netlist against release 1.4's RTL undecided at 300 s under load and found different at
+       1,200 s
+     - +0.89 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.2%
+     - Metal-only revision, release 1.4
