@@ -1375,6 +1375,14 @@ and may stand in the channels between macros, since release 1.2 has logic there 
 416.54 um channel are about 208 um from either end), and a scripted, locked placement is not bound by the channels'
 soft blockages.
 
+As built, the reach decides the count rather than the density. Release 1.2's 47,932 placed cells include repair and
+clock buffers in the sparse south strip, in the channels and along the east edge, and covering them takes about 73
+modules on their own. ``scripts/spare_sites.py`` places modules at the logic's density first, adds modules where a
+cell is out of reach, and drops those that no cell needs: 74 modules of 13 cells, 962 cells and 7,129 um² (1.25% of
+release 1.2's routed cells), with the worst cell 199.7 um from a module centre and utilization from 45.06% to 45.20%.
+A module stands beside a unit when its centre lies within 50 um of at least ten of the unit's cells, and every unit
+has one (the FIFOs counted apart).
+
 How release 1.3 is built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1389,7 +1397,9 @@ Release 1.4: the timer floor and the ID
 Release 1.4 reads ID 0x4E490002, so that software can tell it from releases 1.0 to 1.3, and a write below 64 to
 REPLAY_TIMEOUT or NACK_TIMEOUT stores 64 (Lonavala-NIU interface, Configuration registers). The interface asks for
 at least 64 in REPLAY_TIMEOUT alone and lets NACK_TIMEOUT go lower, since shorter timers stay correct and only cost
-replays. NACK_TIMEOUT also paces the LINK_INIT repeats. The floor bounds what one wrong configuration write can do:
+replays. NACK_TIMEOUT also paces the LINK_INIT repeats, although only a fabric reset sends LINK_INIT, and that reset
+returns NACK_TIMEOUT to 256 before any configuration packet can arrive, so in practice the floor never paces them.
+The floor bounds what one wrong configuration write can do:
 at most one timeout replay, one repeated NACK or one repeated LINK_INIT in 64 cycles, where a write of 0 or 1 gives
 one every few cycles. It is a floor, not a fit to the fabric. The integration notes' rule that each timer exceed the
 round trip plus 20 cycles stays.
