@@ -568,7 +568,8 @@ In release 1.4 the two timers have a floor. A write to REPLAY_TIMEOUT or NACK_TI
 stores 64, a write of 64 or more is stored as written, and a read returns the stored value. Writes of 0, 1, 63, 64 and
 65 therefore read back 64, 64, 64, 64 and 65. NACK_TIMEOUT also paces the LINK_INIT repeats, so with the floor a
 wrong write costs at most one timeout replay, one repeated NACK or one repeated LINK_INIT in 64 fabric cycles, where a
-write of 0 or 1 in earlier releases gave one every few cycles. The floor does not fit a timer to the fabric: each
+write of 0 or 1 in earlier releases gave one every few cycles. Only a fabric reset sends LINK_INIT, and it also
+returns NACK_TIMEOUT to 256, so the LINK_INIT repeats follow the reset value in every release. The floor does not fit a timer to the fabric: each
 timer must still exceed the round trip plus 20 cycles, and a value of 64 on a link with a longer round trip replays
 early, as it does in releases 1.0 to 1.3. Releases 1.0 to 1.3 read ID 0x4E490001 and store what is written.
 
