@@ -221,11 +221,7 @@ metal-edit:
 
 metal-patch:
 	$(call window_copy,$(METAL_BUILD)/base)
-	cd $(METAL_BUILD) && rm -rf a b && mv base a && cp -r edit b && find a b -name '*.orig' -delete && \
-	  { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > patch.new
-	mv $(METAL_BUILD)/patch.new $(METAL_PATCH)
-	rm -rf $(METAL_BUILD)/a $(METAL_BUILD)/b
-	@grep -c '^+++ ' $(METAL_PATCH) | sed 's/$$/ files changed/'
+	$(call patch_of_edit,$(METAL_BUILD),$(METAL_PATCH))
 
 # Release 1.2's directed window run on release 1.1's RTL, which must fail there
 WINDOW_OLD_DESIGN := $(WINDOW_BUILD)/old/design.json
@@ -244,11 +240,16 @@ window-edit:
 
 window-patch:
 	$(call release_copy,$(WINDOW_BUILD)/base)
-	cd $(WINDOW_BUILD) && rm -rf a b && mv base a && cp -r edit b && find a b -name '*.orig' -delete && \
+	$(call patch_of_edit,$(WINDOW_BUILD),$(WINDOW_PATCH))
+
+# patch_of_edit FOLDER PATCH: PATCH from the differences of FOLDER/edit against the copy in FOLDER/base
+define patch_of_edit
+	cd $(1) && rm -rf a b && mv base a && cp -r edit b && find a b -name '*.orig' -delete && \
 	  { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > patch.new
-	mv $(WINDOW_BUILD)/patch.new $(WINDOW_PATCH)
-	rm -rf $(WINDOW_BUILD)/a $(WINDOW_BUILD)/b
-	@grep -c '^+++ ' $(WINDOW_PATCH) | sed 's/$$/ files changed/'
+	mv $(1)/patch.new $(2)
+	rm -rf $(1)/a $(1)/b
+	@grep -c '^+++ ' $(2) | sed 's/$$/ files changed/'
+endef
 
 # The judge of the rate runs must fail on a run listed to fail that passed, and on one that failed otherwise
 .PHONY: test-rates-summary
