@@ -185,7 +185,9 @@ Both releases are drop-ins for release 1.2's slot. The drop-in check found each 
 signal pins and supply pins, and the pin order file is the same. No flop, clock tree or scan chain changed, so the
 controller sequence below holds as it is. The spare flops are on no chain. ``make spares-handoff`` writes release
 1.3's views into ``build/spares_eco/handoff`` and ``make metal-handoff`` release 1.4's into
-``build/metal_eco/handoff``, the same set as release 1.2's.
+``build/metal_eco/handoff``, the same set as release 1.2's. Against release 1.2's views, release 1.4's LEF and pin
+order are the same files, and every arc of its three Liberty views moved by 0.017 ns or less (the setup of
+``axi_wdata[25]`` at ss), since the router moved some neighbours of the new nets.
 
 The 100 MHz grade
 -----------------
