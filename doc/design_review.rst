@@ -473,7 +473,8 @@ module count (37,549 logic cells over 600, about 63), the module area (about 1% 
 from 44.96% to about 45.07%), the gate count of the change, the tied-clock spare flop against the constrained, clock
 and equivalence checks, the frozen items as the command compares them (placement ignores fill, and the clock tree
 lists every cell with a clock pin, so the spare flops must be named in the exception), the write semantics at 0, 63,
-64 and 65, and the lockstep exceptions (no bench run writes a timeout below 64) gave no fault.
+64 and 65, and the lockstep exceptions (no bench run writes a timeout below 64) gave no fault. S4 and S5 came from
+the releases' own runs.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +518,20 @@ lists every cell with a clock pin, so the spare flops must be named in the excep
      - the directed run's timing of the first timeout replay, repeated NACK and LINK_INIT repeats (``make
        metal-run``, ``metal-old``); the interface specification, Configuration registers; the integration notes,
        Changes in releases 1.3 and 1.4
+   * - S4
+     - The plan counts about 63 modules from the density, but the 200 um reach is measured from every placed cell,
+       and release 1.2's repair and clock buffers stand in the sparse south strip, in the channels and along the
+       east edge, far from the logic. A placement of 63 modules at the density leaves some of them out of reach.
+     - low
+     - The placement script adds modules where a cell is out of reach and drops those that no cell needs: 74 modules
+       (run record Spare modules of release 1.3). Area stays at 1.25% of the routed cells.
+     - ``make spares-check`` (worst cell 199.7 um from a module centre)
+   * - S5
+     - The plan holds that NACK_TIMEOUT paces the LINK_INIT repeats, so the floor keeps them 64 cycles apart. Only a
+       fabric reset sends LINK_INIT, that reset returns NACK_TIMEOUT to 256, and configuration packets are ignored
+       until LINK_READY, so no written value reaches the LINK_INIT repeats in any release, and the directed run can't
+       time a floored LINK_INIT.
+     - low
+     - Plan, interface and integration notes say so. The directed run times the LINK_INIT repeats after a write of 0
+       and a fabric reset, and they follow 256.
+     - ``make metal-run`` (LINK_INIT repeated 259 cycles apart); test plan, Release 1.4
