@@ -31,9 +31,11 @@ moves on 22 spare cells of three modules:
 Each forced bit feeds only the two registers' load muxes for bits 6:0. A first estimate before routing gave the
 detect's net 1.20 ns of slew against the 1.0 ns limit with the mux of m28 driving 400 um alone, so m28's ``buf_4``
 drives it. The rewired netlist and the final netlist were both proved equal to the patched RTL (exit 0), and release
-1.3's netlist against the same RTL fails with 16 differing points in the ID and timer cones (exit 1). That last run
-ended undecided (exit 2) within 300 s at eight and again at four threads while a full build ran beside it, and
-found the difference with 1,200 s.
+1.3's netlist against the same RTL fails with 16 differing points in the ID and timer cones (exit 1). On the same inputs
+that last run has also ended without a trace to a port (exit 2) in about 100 s, twice on the development build and
+once in the clean build of ddce767, each time naming the same 16 points. A first reading took it for a time-out
+under load, but with a budget of 1,200 s it ended in the same 100 s. ``make metal-equiv-bad`` now takes either exit
+when the diagnosis names the configuration unit's response registers.
 
 Routing
 -------

@@ -327,8 +327,7 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - Spare modules of release 1.3
    * - Release 1.4, metal-only revision (development build of 5efbeef)
      - GDS; SIGNOFF PASS with --record (no cell added, removed, moved or resized, 47 nets routed again); own checks
-       pass, release 1.3's netlist against release 1.4's RTL undecided at 300 s under load and found different at
-       1,200 s
+       pass but the equivalence bad input, which ended without a trace (exit 2) as often as with one
      - +0.89 (sign-off)
      - 0
      - +0.11 (ff)
