@@ -187,7 +187,8 @@ controller sequence below holds as it is. The spare flops are on no chain. ``mak
 1.3's views into ``build/spares_eco/handoff`` and ``make metal-handoff`` release 1.4's into
 ``build/metal_eco/handoff``, the same set as release 1.2's. Against release 1.2's views, release 1.4's LEF and pin
 order are the same files, and every arc of its three Liberty views moved by 0.017 ns or less (the setup of
-``axi_wdata[25]`` at ss), since the router moved some neighbours of the new nets.
+``axi_wdata[25]`` at ss), since the router moved some neighbours of the new nets (views of the development build of
+5efbeef, whose release 1.3 and 1.4 layouts equal the clean build's).
 
 The 100 MHz grade
 -----------------
