@@ -335,3 +335,13 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.2%
      - Metal-only revision, release 1.4
+   * - Releases 1.3 and 1.4 (clean build of ddce767, release 1.4 again at c359c3d)
+     - releases 1.0 to 1.2 equal to the layout sums; SIGNOFF PASS for both, 31 checks each; own checks pass;
+       release runs FAIL on mutants alone (24 of 30); the whole make signoff of 5efbeef stopped (out of memory, time)
+     - +0.89 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.2%
+     - Sign-off of releases 1.3 and 1.4
