@@ -1,11 +1,12 @@
-# Release 1.3: spare modules on release 1.2's final database, at the sites that
-# scripts/spare_sites.py takes from its DEF. No start cell moves and nothing is repaired.
+# Spare modules on a final database (release 1.2's for release 1.3, release 1.5's own), at the
+# sites that scripts/spare_sites.py takes from its DEF. No start cell moves and nothing is repaired.
 
 source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 source flow/eco_common.tcl
-read_stage_corners window_eco
+set start_stage [expr {[info exists ::env(SPARES_START_STAGE)] ? $::env(SPARES_START_STAGE) : "window_eco"}]
+read_stage_corners $start_stage
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,10 +14,32 @@ set report_dir $build_dir/spares_eco
 file mkdir $report_dir
 source $report_dir/sites.tcl
 
-foreach {corner name} {slow slow fast fast} {
-  read_spef -corner $corner $build_dir/window_eco/$name.spef
+# A module that the site finder placed over logic cells: those cells, and the others within
+# a margin of the module, may move aside, and their nets are routed again
+set displace_boxes {}
+if {[info exists spare_displace]} {
+  foreach item $spare_displace {
+    lassign $item - x0 y0 x1 y1
+    set margin [dbu 10]
+    lappend displace_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
 }
-report_corners "Release 1.2"
+proc in_displace_box {inst} {
+  global displace_boxes
+  set box [$inst getBBox]
+  foreach area $displace_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {corner name} {slow slow fast fast} {
+  read_spef -corner $corner $build_dir/$start_stage/$name.spef
+}
+report_corners "Start ($start_stage)"
 
 # Cell area over the core, taps and macros included, fill left out
 set fill_masters $fill_cells
@@ -60,10 +83,15 @@ foreach module $spare_modules {
   }
 }
 
-# Fill out from under the spare cells
+# Fill out from under the spare cells, and from the margins where cells move aside
 set taken 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_masters} {
+    continue
+  }
+  if {[in_displace_box $inst]} {
+    odb::dbInst_destroy $inst
+    incr taken
     continue
   }
   lassign [$inst getLocation] x y
@@ -126,12 +154,25 @@ foreach module $spare_modules {
 }
 puts [format "Spares: %d modules, %d cells, %d fill cells taken out" [llength $spare_modules] [llength $added] $taken]
 
-# Legalization moves only what is placed and unlocked: here no cell, unless a spare site
-# is taken, which is an error
+# Legalization moves only what is placed and unlocked: logic cells beside a module placed
+# over logic, and no other cell, unless a spare site is taken, which is an error
 set_placement_padding -instances [lmap inst $ties {$inst getName}] -left 1 -right 1
 set locked {}
+set free_to_move {}
+foreach item [expr {[info exists spare_displace] ? $spare_displace : {}}] {
+  foreach inst $added {
+    if {[string match "spare_[lindex $item 0]_*" [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    set master [$inst getMaster]
+    if {[in_displace_box $inst] && [$master getType] eq "CORE" && ![string match *clk* [$master getName]]} {
+      lappend free_to_move [$inst getName]
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -140,12 +181,32 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set moved 0
+set largest_move 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+  if {![dict exists $places $name]} {
+    continue
+  }
+  lassign [dict get $places $name] location orient
+  if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+    continue
+  }
+  if {$name ni $free_to_move} {
     error "$name moved in legalization"
   }
+  incr moved
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  set largest_move [expr {max($largest_move, [um [expr {abs($new_x - $x) + abs($new_y - $y)}]])}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
 }
+puts [format "Spares: %d cells free to move beside modules over logic, %d moved, largest move %.1f um" \
+  [llength $free_to_move] $moved $largest_move]
 foreach module $spare_modules {
   foreach cell [lrange $module 2 end] {
     lassign $cell name - x y orient

@@ -1,4 +1,5 @@
-"""Places of the spare modules on release 1.2's final DEF, for flow/spares_eco.tcl."""
+"""Places of the spare modules on a final DEF (release 1.2's, or release 1.5's own), for
+flow/spares_eco.tcl."""
 
 import argparse
 import json
@@ -74,6 +75,11 @@ KIT_CELL = re.compile(r"^sky130_fd_sc_hd__")
 # Module shapes tried at each place: rows and sites of the window
 SHAPES = [(2, 48), (3, 32), (1, 96)]
 SEARCH_UM = 120.0
+# A module beside a unit that finds no free window may take one over logic cells, which
+# legalization then moves aside: the window over the fewest such sites within this distance
+DISPLACE_UM = 60.0
+# Tree cells stay where the tree builder put them
+CLOCK_CELL = re.compile(r"__(clkbuf|clkinv|clkinvlp|clkdlybuf\w*)_\d+$")
 # Planning grid, and the free sites in a window of three rows around a square that let a
 # module of 79 sites land near its centre
 BIN_UM = 5.0
@@ -109,6 +115,7 @@ class Layout:
 
     def __init__(self, path):
         self.rows, self.components, self.regions, self.blockages = [], [], {}, []
+        self.fixed = set()
         section, statement = None, []
         for line in open(path):
             words = line.split()
@@ -141,6 +148,8 @@ class Layout:
                 if key in words:
                     at = words.index(key)
                     self.components.append((words[1], words[2], int(words[at + 2]), int(words[at + 3]), words[at + 5]))
+                    if key == "FIXED":
+                        self.fixed.add(words[1])
         elif section == "REGIONS":
             numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
             self.regions[words[1]] = [tuple(numbers[i:i + 4]) for i in range(0, len(numbers) - 3, 4)]
@@ -192,6 +201,8 @@ class Grid:
         if any(row[4] != self.step or site_width.get("unithd") != self.step for row in layout.rows):
             sys.exit("rows of several site widths")
         self.free = np.zeros((self.levels, self.count), dtype=bool)
+        # Sites under placed logic cells that legalization may move
+        self.movable = np.zeros((self.levels, self.count), dtype=bool)
         self.orient = [None] * self.levels
         for x, y, orient, count, step in layout.rows:
             level = (y - self.y0) // self.height
@@ -204,9 +215,16 @@ class Grid:
             width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            self.block((x, y, x + int(round(width * layout.scale)), y + int(round(height * layout.scale))))
+            box = (x, y, x + int(round(width * layout.scale)), y + int(round(height * layout.scale)))
+            self.block(box)
+            if (KIT_CELL.match(master) and not PHYSICAL.search(master) and not CLOCK_CELL.search(master)
+                    and name not in layout.fixed):
+                levels, sites_range = self.span(box)
+                self.movable[levels, sites_range] = True
         for box in layout.blockages:
             self.block(box)
+            levels, sites_range = self.span(box)
+            self.movable[levels, sites_range] = False
         # Region of each site: 0 outside every region, else its place in the list plus one
         self.region_names = sorted(layout.regions)
         self.region = np.zeros((self.levels, self.count), dtype=np.int8)
@@ -231,9 +249,10 @@ class Grid:
         self.free[levels, sites] = False
 
 
-def pack(grid, level, site, shape, widths):
-    """Cells packed first-fit, widest first, into the free sites of a window; None where
-    they don't fit. A window lies in one region, or in none."""
+def pack(grid, level, site, shape, widths, displace=False):
+    """Cells packed first-fit, widest first, into the free sites of a window, or also over
+    movable logic with displace; None where they don't fit. A window lies in one region, or
+    in none."""
     rows, width = shape
     if level + rows > grid.levels or site + width > grid.count:
         return None
@@ -242,6 +261,8 @@ def pack(grid, level, site, shape, widths):
     if region not in grid.joinable or (regions != region).any():
         return None
     free = grid.free[level:level + rows, site:site + width].copy()
+    if displace:
+        free |= grid.movable[level:level + rows, site:site + width]
     places = {}
     for name, cell_width, pad in widths:
         span = cell_width + 2 * pad
@@ -265,9 +286,10 @@ def centre_of(grid, places, widths, scale):
     return [(grid.x0 + (x0 + x1) / 2 * grid.step) / scale, (grid.y0 + (level0 + level1) / 2 * grid.height) / scale]
 
 
-def legalize(grid, target, widths, scale, accept=None):
+def legalize(grid, target, widths, scale, accept=None, displace=False):
     """The nearest window to a target (um) that holds every cell of a module, with a centre
-    that accept takes where it is given, and the cells' sites in it, which are then taken."""
+    that accept takes where it is given, and the cells' sites in it, which are then taken.
+    With displace, the window within DISPLACE_UM over the fewest sites of movable logic."""
     tx, ty = target
     step_um = grid.step / scale
     height_um = grid.height / scale
@@ -284,21 +306,34 @@ def legalize(grid, target, widths, scale, accept=None):
                 cx = (grid.x0 + (site + width / 2) * grid.step) / scale
                 cy = (grid.y0 + (level + rows / 2) * grid.height) / scale
                 distance = abs(cx - tx) + abs(cy - ty)
-                if distance <= SEARCH_UM:
+                if distance <= (DISPLACE_UM if displace else SEARCH_UM):
                     candidates.append((distance, SHAPES.index(shape), level, site))
     candidates.sort()
+    best = None
     for distance, shape_index, level, site in candidates:
-        found = pack(grid, level, site, SHAPES[shape_index], widths)
+        found = pack(grid, level, site, SHAPES[shape_index], widths, displace)
         if found is None:
             continue
         region, places = found
         if accept and not accept(centre_of(grid, places, widths, scale)):
             continue
-        for name, cell_width, pad in widths:
-            at_level, at_site = places[name]
-            grid.free[at_level, at_site - pad:at_site + cell_width + pad] = False
-        return region, places
-    return None
+        covered = 0
+        if displace:
+            covered = sum(int(grid.movable[at_level, at_site - pad:at_site + cell_width + pad].sum())
+                          for (name, cell_width, pad), (at_level, at_site) in
+                          ((item, places[item[0]]) for item in widths))
+        if best is None or covered < best[0]:
+            best = (covered, region, places)
+        if covered == 0:
+            break
+    if best is None:
+        return None
+    covered, region, places = best
+    for name, cell_width, pad in widths:
+        at_level, at_site = places[name]
+        grid.free[at_level, at_site - pad:at_site + cell_width + pad] = False
+        grid.movable[at_level, at_site - pad:at_site + cell_width + pad] = False
+    return region, places, covered
 
 
 def manhattan(points, centres):
@@ -561,10 +596,12 @@ def main():
         for target, unit in pending:
             accept = (lambda centre, members=unit_points[unit]: beside(centre, members)) if unit else None
             found = legalize(grid, target, widths, scale, accept)
+            if found is None and unit:
+                found = legalize(grid, target, widths, scale, accept, displace=True)
             if found is None:
                 sys.exit(f"no room for a module within {SEARCH_UM:.0f} um of {target[0]:.1f} {target[1]:.1f} um"
                          + (f" beside the {unit}" if unit else ""))
-            region, places = found
+            region, places, covered = found
             cells = {}
             for suffix, cell_width, _ in widths:
                 level, site = places[suffix]
@@ -575,6 +612,8 @@ def main():
                 "centre": centre_of(grid, places, widths, scale),
                 "region": grid.region_names[region - 1] if region else "",
                 "cells": cells,
+                "displaced_sites": covered,
+                "beside": unit,
             })
         centres = [module["centre"] for module in modules]
         distance, _ = manhattan(points, centres)
@@ -602,7 +641,7 @@ def main():
                                              for members in unit_points.values()):
             for suffix, cell_width, pad in widths:
                 level, site = modules[index]["places"][suffix]
-                grid.free[level, site - pad:site + cell_width + pad] = True
+                grid.free[level, site - pad:site + cell_width + pad] = modules[index]["displaced_sites"] == 0
             modules = rest
         index -= 1
 
@@ -628,6 +667,9 @@ def main():
     for module in modules:
         if module["region"]:
             print(f"{module['name']} joins region {module['region']}")
+        if module["displaced_sites"]:
+            print(f"{module['name']} takes {module['displaced_sites']} sites of logic beside the {module['beside']}, "
+                  f"which legalization moves")
     for unit, members in unit_points.items():
         near = [module["name"] for module in modules if beside(module["centre"], members)]
         print(f"{unit}: {' '.join(near)}")
@@ -646,12 +688,25 @@ def main():
                 out.write(f"    {{spare_{module['name']}_{suffix} {masters[suffix]} {x} {y} {orient} {{{pins}}}}}\n")
             out.write("  }\n")
         out.write("}\n")
+        displaced = [module for module in modules if module["displaced_sites"]]
+        if displaced:
+            out.write("# modules over logic that legalization moves aside: module x0 y0 x1 y1\n")
+            out.write("set spare_displace {\n")
+            for module in displaced:
+                xs = [module["cells"][suffix][0] for suffix, _, _ in MODULE_CELLS]
+                ys = [module["cells"][suffix][1] for suffix, _, _ in MODULE_CELLS]
+                right = max(module["cells"][suffix][0] + int(round(sizes[masters[suffix]][0] * scale))
+                            for suffix, _, _ in MODULE_CELLS)
+                top = max(ys) + grid.height
+                out.write(f"  {{{module['name']} {min(xs)} {min(ys)} {right} {top}}}\n")
+            out.write("}\n")
     plan = {
         "generator": "scripts/spare_sites.py",
         "start": args.def_file,
         "logic_cells": logic_cells,
         "modules": [{"name": module["name"], "centre": module["centre"], "target": module["target"],
                      "region": module["region"],
+                     **({"displaced_sites": module["displaced_sites"]} if module["displaced_sites"] else {}),
                      "cells": {f"spare_{module['name']}_{suffix}": masters[suffix] for suffix, _, _ in MODULE_CELLS}}
                     for module in modules],
     }
