@@ -2,6 +2,14 @@
 # them from release 1.2's DEF, and laypnr runs flow/spares_eco.tcl on build/window_eco.
 # Included by the Makefile after tools/window_eco.mk.
 
+# The start: release 1.2's final database, or another final layout's folder (TOP.odb, TOP.def and
+# each corner's SPEF), named with its stage and synthesized netlist, as release 1.5 does
+SPARES_START ?= $(WINDOW_BUILD)
+SPARES_START_STAGE ?= window_eco
+SPARES_START_SYNTH ?= $(WINDOW_SYNTH)
+SPARES_LABEL ?= release 1.3
+export SPARES_START_STAGE
+
 SPARES_SITES := $(SPARES_BUILD)/sites.tcl
 SPARES_PLAN := $(SPARES_BUILD)/spares.json
 
@@ -11,15 +19,15 @@ spares-sites: $(SPARES_SITES)
 spares-eco: $(SPARES_BUILD)/$(TOP).odb
 spares-gds: $(SPARES_BUILD)/gds/$(TOP).gds $(SPARES_BUILD)/gds/floorplan.png
 
-$(SPARES_SITES): $(WINDOW_BUILD)/$(TOP).odb $(WINDOW_SYNTH) scripts/spare_sites.py $(GDS_LEFS)
+$(SPARES_SITES): $(SPARES_START)/$(TOP).odb $(SPARES_START_SYNTH) scripts/spare_sites.py $(GDS_LEFS)
 	@mkdir -p $(@D)
-	python3 scripts/spare_sites.py --def $(WINDOW_BUILD)/$(TOP).def $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
-	  --synth $(WINDOW_SYNTH) --top $(TOP) --tcl $@.new --json $(SPARES_PLAN) > $(@D)/sites.log \
+	python3 scripts/spare_sites.py --def $(SPARES_START)/$(TOP).def $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  --synth $(SPARES_START_SYNTH) --top $(TOP) --tcl $@.new --json $(SPARES_PLAN) > $(@D)/sites.log \
 	  || { cat $(@D)/sites.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@grep -E '^(modules|worst|largest)' $(@D)/sites.log
 
-$(eval $(call backend_inputs,spares_eco,$(WINDOW_BUILD)/$(TOP).odb $(WINDOW_BUILD)/slow.spef $(WINDOW_BUILD)/fast.spef \
+$(eval $(call backend_inputs,spares_eco,$(SPARES_START)/$(TOP).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef \
   $(SPARES_SITES) flow/spares_eco.tcl flow/eco_common.tcl $(BACKEND_COMMON)))
 $(eval $(call backend_stage,spares_eco))
 
@@ -30,7 +38,7 @@ $(SPARES_BUILD)/gds/$(TOP).gds: $(SPARES_BUILD)/$(TOP).odb scripts/gds.py $(GDS_
 $(SPARES_BUILD)/gds/floorplan.png: $(SPARES_BUILD)/$(TOP).odb scripts/floorplan_picture.py $(GDS_LEFS)
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/floorplan_picture.py --def $(SPARES_BUILD)/$(TOP).def \
-	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --mark "spare modules, release 1.3" "spare_" --no-frame --out $@ \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) --mark "spare modules, $(SPARES_LABEL)" "spare_" --no-frame --out $@ \
 	  > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	@grep -h '^spare modules' $(@D)/floorplan.log
 
