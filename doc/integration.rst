@@ -349,7 +349,8 @@ Resets
 ------
 
 Both resets are active low. They may be asserted and released at any time relative to the clocks, because each is
-asserted asynchronously and released through a synchronizer in its own domain. The minimum assertion is counted in
+asserted asynchronously and released through a synchronizer in its own domain. How close together they may come is
+given below the table. The minimum assertion is counted in
 cycles of the running clock.
 
 .. list-table::
@@ -373,7 +374,12 @@ After a fabric reset the block sends LINK_INIT carrying its 2-bit reset epoch, a
 answers LINK_READY with the same epoch (see What the fabric must do). A fabric reset alone advances the epoch, a host
 reset alone leaves it, and both together start it at 0. The fabric can't tell the LINK_INIT after both resets from a
 repeat of an earlier one of epoch 0, so the SoC must reset the fabric's port of this block whenever it resets both
-domains together. A power-on reset does this.
+domains together. A power-on reset does this. A host reset that begins before LINK_READY after a fabric reset, or a
+fabric reset that begins before READY has returned after a host reset, counts as both resets together: the epoch may
+restart at 0, so the SoC must reset the fabric's port of this block as for both resets. After a fabric reset, assert
+``fab_rst_n`` again only once the fabric has answered LINK_READY, or reset the fabric's port of this block with it.
+Four fabric resets that each end a few cycles before the next begins, with no LINK_INIT between them, bring the epoch
+back to the value that the fabric last acted on, and the link then stays out of sequence until another fabric reset.
 
 ``scan_mode`` must be 0 in functional operation, and both domains must be reset after it returns to 0. In test modes
 the reset synchronizers are bypassed, so both resets then act directly on the flops.

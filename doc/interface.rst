@@ -146,7 +146,9 @@ handshake has finished.
      - 4 ``host_clk`` cycles
      - The host side forgets every outstanding transaction. The fabric side finishes the packet it is sending (all its
        beats are already in the W FIFO, which the host reset does not touch), then drops every queued request and every
-       response to a transaction issued before the reset. The fabric link and its sequence numbers are not affected.
+       response to a transaction issued before the reset. A packet that the fabric side has started, also one whose
+       header a replay still holds back, is the packet it is sending. It leaves after that replay and after any replay
+       that restarts before it leaves. The fabric link and its sequence numbers are not affected.
    * - ``fab_rst_n`` alone
      - 4 ``fab_clk`` cycles
      - The link state is cleared and the reset epoch advances. The host side answers every outstanding transaction with
@@ -155,7 +157,9 @@ handshake has finished.
        request until the fabric answers LINK_READY.
    * - Both
      - 4 cycles of each clock, in any overlap
-     - As a fabric reset, with the host side starting empty.
+     - As a fabric reset, with the host side starting empty. A host reset that begins before LINK_READY after a
+       fabric reset, or a fabric reset that begins before READY has returned after a host reset, also counts as both
+       (Link init and the epoch).
 
 While a reset or the handshake is in progress, ``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat
 already offered before a fabric reset stays offered until taken, as AXI requires), and ``link_out_flit`` is idle from
@@ -217,11 +221,14 @@ Bursts that the block answers itself with SLVERR, without sending anything on th
 The data beats of such a write are accepted and dropped, and a read answers AxLEN+1 beats with RRESP SLVERR and data 0.
 
 Write beats are accepted only for a write whose AW has been accepted, and the beat count follows AWLEN (WLAST is carried
-but not used to count). A write packet leaves on the link only when all its beats are in the W FIFO, so a master that
+but not used to count). A W beat is accepted at the earliest in the cycle after its AW. A write packet leaves on the
+link only when all its beats are in the W FIFO, so a master that
 pauses its W beats never holds up reads or other traffic.
 
-The block holds at most 16 outstanding reads and 16 outstanding writes. AWREADY or ARREADY stays 0 while the channel is
-full. Responses with the same ID return in the order their requests were accepted. Requests with the same ID to two
+The outstanding table holds 16 reads and 16 writes, and up to two more of each wait in the input registers, so a
+master can have at most 18 reads and 18 writes accepted and not yet answered. AWREADY or ARREADY is 0 while that
+channel's table is full. Responses with the same ID return in the order their requests were accepted. Requests with
+the same ID to two
 different nodes are serialized: the second leaves only after the first has been answered. There is no ordering between
 reads and writes, nor between different IDs.
 
@@ -351,7 +358,7 @@ Packets
      - SINGLE (opcode 0)
    * - Write request
      - HEAD_REQ (opcode 1), STROBE flits if the header's strobes bit is 1, then len DATA flits and one TAIL carrying the
-       beats in order
+       beats in order. DATA and TAIL flits carry WDATA as written, also in byte lanes whose WSTRB bit is 0.
    * - Read response
      - HEAD_RSP (opcode 4), len DATA flits and one TAIL
    * - Write response
@@ -417,7 +424,8 @@ A packet waits until it fits in the window, which the block keeps at 508 unackno
 512-entry buffer (releases 1.0 and 1.1 reach 512, see Clock ratio). The fabric acknowledges per flit, so an ACK
 may fall inside a packet. A NACK(E) is taken only for E from the oldest unacknowledged flit up to the next one to be sent,
 and it also acknowledges every flit before E. A NACK naming the next flit to be sent gives a REPLAY marker alone, which
-lets the fabric leave its drop mode.
+lets the fabric leave its drop mode. A NACK that repeats the E of a replay of no flits before its marker has left gives
+a second REPLAY marker.
 
 On NACK(E), or when the replay timer expires with flits unacknowledged (E is then the oldest), the block sends a
 REPLAY control flit carrying E and then every stored flit from E on, in order, then continues with new flits. After a
@@ -449,15 +457,19 @@ header sequence equals E is accepted. Then:
   packet's node.
 - On an error of node S, the partial packet is discarded (the receive buffer returns to the packet's start), the block
   sends one NACK(S, E) naming the packet's header, and drops every flit of S until a REPLAY(S, R) with R at or below E
-  (within 512) arrives. It repeats NACK(S, E) each time the NACK timer expires without such a marker.
+  (within 512) arrives. It repeats NACK(S, E) each time the NACK timer expires without such a marker. A NACK already
+  chosen for sending when the node's marker arrives still leaves, and one not yet chosen is withdrawn.
 - An uncorrectable header, or a framing error outside a packet, names no node: the flits up to the next header are
   dropped and counted, and no NACK is sent. The node's next header then shows a gap, or its replay timer recovers it.
 - A DATA, TAIL or STROBE flit outside a packet is dropped and counted.
 - A REPLAY(S, R) ends S's open packet, if there is one: the partial packet is discarded without a NACK, since the
   replay brings it again. A REPLAY(S, R) with R below E (within 512) also schedules an ACK of E-1 to S, so that a fabric
-  whose last ACK was lost stops replaying.
+  whose last ACK was lost stops replaying. A marker that ends the node's drop mode schedules no ACK itself, and the
+  duplicate header after it does. An ACK to that node chosen in the cycle in which the marker is taken serves as its
+  ACK.
 - ACKs are coalesced per node: ACK(S, last flit of the last accepted packet) is sent once ``ack_count`` flits of S have
-  been accepted since the last ACK to S, or ``ack_timeout`` cycles after the first of them.
+  been accepted since the last ACK to S, or ``ack_timeout`` cycles after the first of them. An ACK can also leave
+  earlier, for example right behind a NACK, and the same ACK can be sent twice.
 - A response whose epoch is not the current one, a configuration packet from a node other than 15, and a response that
   matches no outstanding request are accepted on the link (and acknowledged) but dropped, and counted as dropped.
 
@@ -477,7 +489,11 @@ response to a request received before, and then send LINK_READY with that epoch.
 epoch is answered with LINK_READY alone, so a resend that crosses LINK_READY on the link resets nothing. After
 LINK_READY the fabric must send no flit of an earlier stream. Both resets together start the epoch at 0 again, which a
 fabric that last saw epoch 0 takes for a repeat, so the SoC must reset the fabric's port of this block whenever it
-resets both domains together (its power-on reset does).
+resets both domains together (its power-on reset does). A host reset that begins before LINK_READY after a fabric
+reset, or a fabric reset that begins before READY has returned after a host reset, counts as both resets together: the
+epoch may restart at 0, so the SoC must reset the fabric's port of this block as for both resets. After a fabric reset,
+assert ``fab_rst_n`` again only once the fabric has answered LINK_READY, or reset the fabric's port of this block with
+it, because fabric resets closer together can bring the epoch back to the value that the fabric last acted on.
 
 The epoch is a 2-bit count advanced by every fabric reset. Requests carry it and responses echo it. A response with
 another epoch is dropped without answering any request, which guards against a fabric that answers late across a fabric
@@ -530,18 +546,26 @@ write is acknowledged by a configuration response with data 0. An unused index a
      - REPLAY_TIMEOUT
      - RW
      - 512
-     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay; at least 64 (the timer
-       does not run during a replay); release 1.4 stores 64 for a write below 64
+     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay; at least 64; release 1.4
+       stores 64 for a write below 64. The timer runs while flits wait for their ACK and no replay is running, and
+       starts again at every ACK that acknowledges something and at the end of every replay. The REPLAY marker is in
+       ``link_out_flit`` REPLAY_TIMEOUT + 4 cycles after that ACK is in the link input register, or
+       REPLAY_TIMEOUT + 1 cycles after the last replayed flit is in ``link_out_flit``. A write applies at once to the
+       running timer.
    * - 0x03
      - NACK_TIMEOUT
      - RW
      - 256
-     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated; release 1.4 stores 64 for a write below 64
+     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated; release 1.4 stores 64 for a write below 64.
+       The timer starts with each NACK or LINK_INIT sent, and the repeat is in ``link_out_flit`` NACK_TIMEOUT + 3
+       cycles after the one before. A write applies from the timer's next start.
    * - 0x04
      - ACK_COALESCE
      - RW
      - 0x0020_0010
-     - bits 4:0 flit count (0 means 1), bits 31:16 timeout in fabric cycles
+     - bits 4:0 flit count (0 means 1), bits 31:16 timeout in fabric cycles. The timeout counts from the first
+       packet that the next ACK to its node covers, and the ACK is in ``link_out_flit`` at most timeout + 7 cycles
+       after that packet's tail is in the link input register. A write applies from the timer's next start.
    * - 0x05
      - FAULT
      - RW1C
@@ -562,7 +586,14 @@ write is acknowledged by a configuration response with data 0. An unused index a
        9 receive-buffer fault, 10 shadow mismatch
 
 A flit with a corrected error counts once as corrected, and an uncorrectable flit once as uncorrectable, in the cycle
-it is checked.
+it is checked. Each of the three timed flits can also wait behind a packet of ours (Link protocol, Our stream).
+COUNT_3 counts the first NACK of each error, not its repeats. COUNT_4 counts one for each packet dropped
+whole (another epoch, no matching request, a configuration packet from a node other than 15 or while a response waits,
+no room) and one for each flit dropped outside a packet (DATA, TAIL or STROBE, a damaged flit or header and the flits
+skipped after it, a header inside an open packet, LINK_INIT). Duplicates, flits of a node in drop mode and a partial
+packet ended by REPLAY are not counted.
+
+Bits that the table does not list read 0, and writes to them are ignored.
 
 In release 1.4 the two timers have a floor. A write to REPLAY_TIMEOUT or NACK_TIMEOUT whose bits 15:0 are below 64
 stores 64, a write of 64 or more is stored as written, and a read returns the stored value. Writes of 0, 1, 63, 64 and
@@ -609,7 +640,8 @@ Where requests meet
    * - A control flit and a new packet ready in one cycle
      - The control flit goes first.
    * - LINK_INIT, NACK and ACK ready in one cycle
-     - LINK_INIT, then NACK, then ACK; among nodes, the lowest node first.
+     - LINK_INIT, then NACK, then ACK; among nodes, the lowest node first. Control flits that become ready in different
+       cycles may leave in any order.
    * - NACK and replay timeout in one cycle
      - One replay, from the NACK's E.
    * - NACK during a replay

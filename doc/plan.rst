@@ -44,8 +44,8 @@ responses on the transmit path.
    * - Host outstanding table
      - ``niu_host_tracker``
      - host
-     - 16 reads and 16 writes, answers in order per ID, local SLVERR answers, SLVERR for everything outstanding at a
-       fabric reset
+     - 16 reads and 16 writes (two more of each in the input registers), answers in order per ID, local SLVERR
+       answers, SLVERR for everything outstanding at a fabric reset
      - 800
    * - Asynchronous FIFOs (AW, W, AR, R, B)
      - ``niu_async_fifo``
@@ -619,7 +619,12 @@ LINK_INIT and LINK_READY
     message model showed why. Without the epoch, a LINK_INIT resent while LINK_READY is on its way resets the
     fabric's nodes a second time, after the block has accepted and acknowledged a packet of theirs. Since both resets
     together restart the epoch at 0, a fabric that last saw epoch 0 would take the new LINK_INIT for a repeat, so the
-    SoC must reset the fabric's port of this block whenever it resets both domains together.
+    SoC must reset the fabric's port of this block whenever it resets both domains together. Resets that follow
+    closely count as both. A host reset that begins before LINK_READY after a fabric reset clears the host's copy
+    while the fabric side is still loading it, and a fabric reset early in a host reset's handshake does the same, so
+    the epoch may restart at 0. Fabric resets closer together than one LINK_INIT and LINK_READY exchange each advance
+    the epoch without the fabric seeing it, and four of them bring it back to the value that the fabric last acted
+    on. The interface gives the rules that the SoC must keep.
 
 Host flush between packets
     The fabric side applies a host flush only between packets, and a host reset leaves the W storage and pointers
@@ -644,8 +649,10 @@ Burst checks answered locally
     same ID.
 
 16 outstanding per channel
-    The host side holds at most 16 reads and 16 writes. This sizes the outstanding table, and with the reservation
-    above it keeps at most 272 receive-buffer words reserved.
+    The outstanding table holds 16 reads and 16 writes, and up to two more of each wait in the input registers, so a
+    master can have at most 18 reads and 18 writes accepted and not yet answered. The table's size, with the
+    reservation above, keeps at most 272 receive-buffer words reserved, because a request reserves its words only
+    when it leaves.
 
 Release 1.1: READY outputs from registers
 -----------------------------------------
