@@ -225,12 +225,16 @@ class Grid:
             self.block(box)
             levels, sites_range = self.span(box)
             self.movable[levels, sites_range] = False
-        # Region of each site: 0 outside every region, else its place in the list plus one
+        # Region of each site: 0 outside every region, else its place in the list plus one, and -1
+        # in a row that a region's lower or upper edge cuts, where no cell can stand
         self.region_names = sorted(layout.regions)
         self.region = np.zeros((self.levels, self.count), dtype=np.int8)
         for index, name in enumerate(self.region_names, 1):
             for box in layout.regions[name]:
                 levels, sites_range = self.span(box)
+                self.region[levels, sites_range] = -1
+            for box in layout.regions[name]:
+                levels, sites_range = self.inside(box)
                 self.region[levels, sites_range] = index
         self.joinable = {0} | {self.region_names.index(name) + 1 for name in JOINABLE_REGIONS
                                if name in self.region_names}
@@ -243,6 +247,13 @@ class Grid:
         site0 = max(0, (x0 - self.x0) // self.step)
         site1 = min(self.count, -(-(x1 - self.x0) // self.step))
         return slice(level0, level1), slice(site0, site1)
+
+    def inside(self, box):
+        """Rows that lie wholly within a box, and the sites that it overlaps."""
+        x0, y0, x1, y1 = box
+        level0 = max(0, -(-(y0 - self.y0) // self.height))
+        level1 = min(self.levels, (y1 - self.y0) // self.height)
+        return slice(level0, max(level0, level1)), self.span(box)[1]
 
     def block(self, box):
         levels, sites = self.span(box)
