@@ -1,0 +1,979 @@
+diff -ruN a/rtl/lonavala_niu.sv b/rtl/lonavala_niu.sv
+--- a/rtl/lonavala_niu.sv
++++ b/rtl/lonavala_niu.sv
+@@ -68,10 +68,16 @@
+   // pointer synchronizers, which holds back-to-back writes to about 0.97 beats a
+   // host cycle at 24 entries.
+   localparam int W_DEPTH = (FIFO_DEPTH > 24) ? FIFO_DEPTH : 24;
+-  localparam int CW      = $clog2(FIFO_DEPTH + 1);
+   localparam int WCW     = $clog2(W_DEPTH + 1);
+   localparam int WIW     = $clog2(W_DEPTH);
+ 
++  // The R and B FIFOs hold 24 entries at every FIFO_DEPTH. An entry returns to
++  // the readout's count about 10 fabric and 5 host cycles after the read of its
++  // word is issued (both pointer crossings and the rd_limit and wr_free
++  // registers), so reads at the host rate need about 15 at the worst clock ratio.
++  localparam int RESPONSE_DEPTH = 24;
++  localparam int CW             = $clog2(RESPONSE_DEPTH + 1);
++
+   // Scan chains are stitched after placement
+   assign scan_out_fab  = '0;
+   assign scan_out_host = '0;
+@@ -207,6 +213,8 @@
+   logic [CW-1:0]         r_free;
+   logic                  r_valid;
+   r_entry_t              r_data;
++  logic                  r_next_valid;
++  r_entry_t              r_next_data;
+   logic                  r_pop;
+ 
+   logic                  b_push;
+@@ -232,7 +240,9 @@
+     .rd_data   (aw_data),
+     .rd_count  (),
+     .rd_entries(),
+-    .rd_index  ()
++    .rd_index  (),
++    .rd_next_valid(),
++    .rd_next_data ()
+   );
+ 
+   niu_async_fifo #(.WIDTH(W_W), .DEPTH(W_DEPTH)) u_w_fifo (
+@@ -251,7 +261,9 @@
+     .rd_data   (w_data),
+     .rd_count  (w_count),
+     .rd_entries(w_entries),
+-    .rd_index  (w_index)
++    .rd_index  (w_index),
++    .rd_next_valid(),
++    .rd_next_data ()
+   );
+ 
+   niu_async_fifo #(.WIDTH(AR_W), .DEPTH(FIFO_DEPTH)) u_ar_fifo (
+@@ -270,10 +282,12 @@
+     .rd_data   (ar_data),
+     .rd_count  (),
+     .rd_entries(),
+-    .rd_index  ()
++    .rd_index  (),
++    .rd_next_valid(),
++    .rd_next_data ()
+   );
+ 
+-  niu_async_fifo #(.WIDTH(R_W), .DEPTH(FIFO_DEPTH)) u_r_fifo (
++  niu_async_fifo #(.WIDTH(R_W), .DEPTH(RESPONSE_DEPTH)) u_r_fifo (
+     .wr_clk    (fab_clk_gated),
+     .wr_clk_on (fab_clk_on),
+     .wr_clear  (fab_clear),
+@@ -289,10 +303,12 @@
+     .rd_data   (r_data),
+     .rd_count  (),
+     .rd_entries(),
+-    .rd_index  ()
++    .rd_index  (),
++    .rd_next_valid(r_next_valid),
++    .rd_next_data (r_next_data)
+   );
+ 
+-  niu_async_fifo #(.WIDTH(B_W), .DEPTH(FIFO_DEPTH)) u_b_fifo (
++  niu_async_fifo #(.WIDTH(B_W), .DEPTH(RESPONSE_DEPTH)) u_b_fifo (
+     .wr_clk    (fab_clk_gated),
+     .wr_clk_on (fab_clk_on),
+     .wr_clear  (fab_clear),
+@@ -308,7 +324,9 @@
+     .rd_data   (b_data),
+     .rd_count  (),
+     .rd_entries(),
+-    .rd_index  ()
++    .rd_index  (),
++    .rd_next_valid(),
++    .rd_next_data ()
+   );
+ 
+   // Host domain
+@@ -361,6 +379,8 @@
+     .ar_full       (ar_full),
+     .r_valid       (r_valid),
+     .r_data        (r_data),
++    .r_next_valid  (r_next_valid),
++    .r_next_id     (r_next_data.id),
+     .r_pop         (r_pop),
+     .b_valid       (b_valid),
+     .b_data        (b_data),
+@@ -377,7 +397,7 @@
+   logic fab_busy;
+   logic fab_link_active;
+ 
+-  niu_fab_core #(.W_DEPTH(W_DEPTH), .FIFO_DEPTH(FIFO_DEPTH)) u_fab (
++  niu_fab_core #(.W_DEPTH(W_DEPTH), .RESPONSE_DEPTH(RESPONSE_DEPTH)) u_fab (
+     .clk           (fab_clk_gated),
+     .clk_on        (fab_clk_on),
+     .rst_n         (fab_rst_sync_n),
+diff -ruN a/rtl/niu_async_fifo.sv b/rtl/niu_async_fifo.sv
+--- a/rtl/niu_async_fifo.sv
++++ b/rtl/niu_async_fifo.sv
+@@ -26,7 +26,9 @@
+   output logic [WIDTH-1:0]       rd_data,
+   output logic [CW-1:0]          rd_count,
+   output logic [DEPTH*WIDTH-1:0] rd_entries,
+-  output logic [IW-1:0]          rd_index
++  output logic [IW-1:0]          rd_index,
++  output logic                   rd_next_valid,
++  output logic [WIDTH-1:0]       rd_next_data
+ );
+ 
+   // Pointer codes run from FIRST to LAST and wrap back to FIRST
+@@ -197,8 +199,10 @@
+     end
+   end
+ 
+-  // Head entry and the whole store
+-  assign rd_data = storage[rd_index];
++  // Head entry, the entry behind it and the whole store
++  assign rd_data       = storage[rd_index];
++  assign rd_next_valid = rd_valid && (next_code(rd_code) != wr_seen);
++  assign rd_next_data  = storage[next_index(rd_index)];
+ 
+   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+     assign rd_entries[i*WIDTH +: WIDTH] = storage[i];
+diff -ruN a/rtl/niu_fab_core.sv b/rtl/niu_fab_core.sv
+--- a/rtl/niu_fab_core.sv
++++ b/rtl/niu_fab_core.sv
+@@ -2,11 +2,11 @@
+ module niu_fab_core
+   import niu_pkg::*;
+ #(
+-  parameter int W_DEPTH    = 24,
+-  parameter int FIFO_DEPTH = 16,
+-  localparam int CW        = $clog2(FIFO_DEPTH + 1),
+-  localparam int WCW       = $clog2(W_DEPTH + 1),
+-  localparam int WIW       = $clog2(W_DEPTH)
++  parameter int W_DEPTH        = 24,
++  parameter int RESPONSE_DEPTH = 24,
++  localparam int CW            = $clog2(RESPONSE_DEPTH + 1),
++  localparam int WCW           = $clog2(W_DEPTH + 1),
++  localparam int WIW           = $clog2(W_DEPTH)
+ ) (
+   input  logic                   clk,
+   input  logic                   clk_on,
+@@ -362,7 +362,7 @@
+     .busy           (ack_busy)
+   );
+ 
+-  niu_rx_buffer #(.FIFO_DEPTH(FIFO_DEPTH)) u_rx_buffer (
++  niu_rx_buffer #(.FIFO_DEPTH(RESPONSE_DEPTH)) u_rx_buffer (
+     .clk             (clk),
+     .rst_n           (rst_n),
+     .host_reset      (host_reset),
+diff -ruN a/rtl/niu_host_core.sv b/rtl/niu_host_core.sv
+--- a/rtl/niu_host_core.sv
++++ b/rtl/niu_host_core.sv
+@@ -49,6 +49,8 @@
+   input  logic        ar_full,
+   input  logic        r_valid,
+   input  r_entry_t    r_data,
++  input  logic        r_next_valid,
++  input  logic [3:0]  r_next_id,
+   output logic        r_pop,
+   input  logic        b_valid,
+   input  b_entry_t    b_data,
+@@ -182,6 +184,8 @@
+     .wr_table_full_next(wr_table_full_next),
+     .r_valid       (r_valid),
+     .r_data        (r_data),
++    .r_next_valid  (r_next_valid),
++    .r_next_id     (r_next_id),
+     .r_pop         (r_pop),
+     .b_valid       (b_valid),
+     .b_data        (b_data),
+diff -ruN a/rtl/niu_host_tracker.sv b/rtl/niu_host_tracker.sv
+--- a/rtl/niu_host_tracker.sv
++++ b/rtl/niu_host_tracker.sv
+@@ -26,6 +26,8 @@
+ 
+   input  logic       r_valid,
+   input  r_entry_t   r_data,
++  input  logic       r_next_valid,
++  input  logic [3:0] r_next_id,
+   output logic       r_pop,
+   input  logic       b_valid,
+   input  b_entry_t   b_data,
+@@ -265,9 +267,12 @@
+   end
+ 
+   // Registered lookups: the head entry of the FIFO head's id, and a failed
+-  // head to answer locally. A lookup is used only if the FIFO did not pop in
+-  // between, and one that names the entry just finished is left out.
++  // head to answer locally, which leaves out the read that finishes. In a cycle
++  // that pops the R FIFO, the R lookup is made for the entry behind its head
++  // and leaves that read out too, so that the next burst can start right after
++  // the last beat.
+   logic [ENTRIES-1:0] r_match;
++  logic [ENTRIES-1:0] r_next_match;
+   logic [ENTRIES-1:0] r_failed_heads;
+   logic               r_look_valid;
+   logic               r_look_hit;
+@@ -289,6 +294,7 @@
+   always_comb begin
+     for (int i = 0; i < ENTRIES; i++) begin
+       r_match[i]        = rd_valid[i] & rd_head[i] & !rd_sent[i] & (rd_id[i] == r_data.id);
++      r_next_match[i]   = rd_valid[i] & rd_head[i] & !rd_sent[i] & !rd_finish[i] & (rd_id[i] == r_next_id);
+       r_failed_heads[i] = rd_valid[i] & rd_head[i] & rd_error[i] & !rd_sent[i] & !rd_finish[i];
+       b_match[i]        = wr_valid[i] & wr_head[i] & !wr_sent[i] & (wr_id[i] == b_data.id);
+       b_failed_heads[i] = wr_valid[i] & wr_head[i] & wr_error[i] & !wr_sent[i] & !wr_finish[i];
+@@ -302,7 +308,7 @@
+       b_look_valid <= 1'b0;
+       b_fail_valid <= 1'b0;
+     end else begin
+-      r_look_valid <= r_valid & !r_pop & ready;
++      r_look_valid <= ready & (r_pop ? r_next_valid : r_valid);
+       r_fail_valid <= |r_failed_heads;
+       b_look_valid <= b_valid & !b_pop & ready;
+       b_fail_valid <= |b_failed_heads;
+@@ -310,10 +316,17 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    r_look_hit    <= |r_match;
+-    r_look_error  <= |(r_match & rd_error);
+-    r_look_single <= |(r_match & rd_single);
+-    r_look_entry  <= onehot_index(r_match);
++    if (r_pop) begin
++      r_look_hit    <= |r_next_match;
++      r_look_error  <= |(r_next_match & rd_error);
++      r_look_single <= |(r_next_match & rd_single);
++      r_look_entry  <= onehot_index(r_next_match);
++    end else begin
++      r_look_hit    <= |r_match;
++      r_look_error  <= |(r_match & rd_error);
++      r_look_single <= |(r_match & rd_single);
++      r_look_entry  <= onehot_index(r_match);
++    end
+     r_fail_entry  <= lowest(r_failed_heads);
+     b_look_hit    <= |b_match;
+     b_look_error  <= |(b_match & wr_error);
+@@ -321,7 +334,11 @@
+     b_fail_entry  <= lowest(b_failed_heads);
+   end
+ 
+-  // R responses, one at a time; the first beat leaves in the cycle we choose
++  // R responses, one at a time; the first beat leaves in the cycle we choose.
++  // A beat is taken from the FIFO only once r_look_valid shows that it was
++  // there a cycle before. A word written as the fabric reset asserts then finds
++  // ready low, also when the bridge sees the reset one edge after the FIFO's
++  // write pointer.
+   logic       r_busy;
+   logic       r_local;
+   logic [3:0] r_entry;
+@@ -340,7 +357,7 @@
+ 
+   always_comb begin
+     if (r_busy) begin
+-      r_beat_valid = r_local | (r_valid & ready);
++      r_beat_valid = r_local | (r_valid & r_look_valid & ready);
+       r_beat_entry = r_entry;
+       r_beat.id    = r_id;
+       r_beat.last  = (r_count == r_len);
+diff -ruN a/rtl/niu_rx_buffer.sv b/rtl/niu_rx_buffer.sv
+--- a/rtl/niu_rx_buffer.sv
++++ b/rtl/niu_rx_buffer.sv
+@@ -269,28 +269,32 @@
+     if (!rst_n) begin
+       out_valid    <= 1'b0;
+       r_push_q     <= 1'b0;
+-      r_data       <= '0;
+       b_push_q     <= 1'b0;
+-      b_data       <= '0;
+       ev_corrected <= 1'b0;
+       ev_fault     <= 1'b0;
+       ev_dropped   <= 1'b0;
+     end else begin
+       out_valid     <= check_valid;
+       r_push_q      <= deliver && !rsp_write;
+-      r_data.last   <= check_last;
+-      r_data.resp   <= word_fault ? RESP_SLVERR : check_resp;
+-      r_data.data   <= check_data;
+-      r_data.id     <= rsp_id;
+       b_push_q      <= deliver && rsp_write;
+-      b_data.resp   <= word_fault ? RESP_SLVERR : check_resp;
+-      b_data.id     <= rsp_id;
+       ev_corrected  <= check_valid && check_corrected;
+       ev_fault      <= check_valid && word_fault;
+       ev_dropped    <= check_valid && !rsp_expected && check_last;
+     end
+   end
+ 
++  // The pushed words have no reset, since they are used only under their push
++  // flags. A reset that cleared part of a word before an edge and its push flag
++  // only after it would store that partly cleared word.
++  always_ff @(posedge clk) begin
++    r_data.last <= check_last;
++    r_data.resp <= word_fault ? RESP_SLVERR : check_resp;
++    r_data.data <= check_data;
++    r_data.id   <= rsp_id;
++    b_data.resp <= word_fault ? RESP_SLVERR : check_resp;
++    b_data.id   <= rsp_id;
++  end
++
+   assign r_push = r_push_q && !host_reset;
+   assign b_push = b_push_q && !host_reset;
+ 
+diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
+--- a/tb/tb_lonavala_niu.sv
++++ b/tb/tb_lonavala_niu.sv
+@@ -325,6 +325,14 @@
+     return nominal_ns * stretch;
+   endfunction
+ 
++  // A stream runs at the slower of its AXI channel, one beat per host_clk cycle, and its share of the link, given in
++  // beats per fab_clk cycle (interface, Clock ratio). The result is in beats per host_clk cycle.
++  function automatic real stream_limit(real link_beats);
++    real link;
++    link = link_beats * host_period / fab_period;
++    return link < 1.0 ? link : 1.0;
++  endfunction
++
+   // a check that the interface does not promise at this clock ratio
+   function automatic void skipped(string check, string reason);
+     $display("SKIPPED: %s at fab_clk %0.3f ns and host_clk %0.3f ns: %s", check, fab_period, host_period, reason);
+@@ -756,6 +764,9 @@
+     real mixed_time0;
+     real write_fab_rate;
+     int target;
++    real alone_rate;
++    real alone_bound;
++    real mixed_bound;
+ 
+     for (int n = 0; n < 16; n++) begin
+       fabric.latency_min[n] = 2;
+@@ -832,6 +843,9 @@
+     $display("FIGURE workload_end_ns %0.1f", $realtime);
+     drain(20000, "mixed phase");
+ 
++    // reads alone, after the power window
++    sustained_reads(alone_rate);
++
+     $display("FIGURE write16_cycles %0d", fabric.write16_max);
+     $display("FIGURE write16_strobe_cycles %0d", fabric.write16_strobe_max);
+     $display("FIGURE write_beats_per_host_cycle %0.3f", write_rate);
+@@ -840,6 +854,22 @@
+     $display("FIGURE mixed_read_beats_per_host_cycle %0.3f", read_rate);
+     $display("FIGURE out_flits_per_cycle %0.3f", out_rate);
+     $display("FIGURE in_flits_per_cycle %0.3f", in_rate);
++    $display("FIGURE read_beats_per_host_cycle %0.3f", alone_rate);
++
++    // Reads alone: a 16-beat answer is 17 flits toward the block, and the fabric's ACKs of our requests take at most
++    // one slot in ack_interval. Half a host_clk cycle a burst is allowed for the crossing, a whole one is a fault.
++    alone_bound = (32.0 / 33.0) * stream_limit((16.0 / 17.0) * (1.0 - 1.0 / real'(fabric.ack_interval)));
++    // Mixed: a write and a read take 20 slots from the block (17 write flits, the read request and our two ACKs) and
++    // fewer toward it. 10% covers slots left idle while control flits wait for a packet to end.
++    mixed_bound = 0.9 * stream_limit(16.0 / 20.0);
++    $display("read_beats_per_host_cycle bound %0.3f", alone_bound);
++    $display("mixed_write_beats_per_host_cycle bound %0.3f", mixed_bound);
++    $display("mixed_read_beats_per_host_cycle bound %0.3f", mixed_bound);
++    if (alone_rate < alone_bound)
++      fail($sformatf("reads alone at %0.3f beats per host cycle, below %0.3f", alone_rate, alone_bound));
++    if (mixed_write_rate < mixed_bound || read_rate < mixed_bound)
++      fail($sformatf("mixed phase at %0.3f write and %0.3f read beats per host cycle, below %0.3f", mixed_write_rate,
++                     read_rate, mixed_bound));
+     if (fabric.write16_max != 17 || fabric.write16_count < 60)
+       fail($sformatf("16-beat writes took up to %0d cycles on the link (%0d measured)", fabric.write16_max,
+                      fabric.write16_count));
+@@ -863,6 +893,41 @@
+     end
+   endtask
+ 
++  // Sustained reads: four 16-beat INCR reads always waiting at the master, to eight nodes with an ID each. The
++  // rate is taken over 32 bursts once 8 have finished, while the master still has reads to offer.
++  task automatic sustained_reads(output real rate);
++    int issued;
++    int first;
++    bit started;
++    bit starved;
++    longint beats0;
++    real time0;
++    issued = 0;
++    first = reads_done;
++    started = 1'b0;
++    starved = 1'b0;
++    beats0 = 0;
++    time0 = 0.0;
++    while (reads_done < first + 40) begin
++      while (issued < 64 && host_ar_queue.size() < 4) begin
++        issue(make_read(issued % 8, node_addr(issued % 8, 'h7_0000 + 128 * issued), 8'd15, 3'd3, 2'd1));
++        issued++;
++      end
++      @(negedge host_clk);
++      if (started && host_ar_queue.size() == 0)
++        starved = 1'b1;
++      if (!started && reads_done >= first + 8) begin
++        started = 1'b1;
++        beats0 = host.r_beats;
++        time0 = $realtime;
++      end
++    end
++    rate = real'(host.r_beats - beats0) / (($realtime - time0) / host_period);
++    if (starved)
++      fail("read phase: the master ran out of reads inside the window");
++    drain(20000, "read phase");
++  endtask
++
+   // idle: clocks running, nothing to do
+ 
+   task automatic run_idle();
+diff -ruN a/tests/unit/rx_config_tb.sv b/tests/unit/rx_config_tb.sv
+--- a/tests/unit/rx_config_tb.sv
++++ b/tests/unit/rx_config_tb.sv
+@@ -152,7 +152,7 @@
+     if (selftest_shadow || selftest_code || fault_shadow || fault_link || busy) begin
+       fail("flags set after reset");
+     end
+-    check_read(ID, 32'h4E49_0001);
++    check_read(ID, 32'h4E49_0002);
+     check_read(SELFTEST, 32'd0);
+     check_read(REPLAY_TIMEOUT, 32'd512);
+     check_read(NACK_TIMEOUT, 32'd256);
+@@ -183,7 +183,7 @@
+ 
+     // Read-only ID ignores a write
+     check_write(ID, 32'h1234_5678);
+-    check_read(ID, 32'h4E49_0001);
++    check_read(ID, 32'h4E49_0002);
+ 
+     // Self-test: bit 0 stays, bit 1 reads 1 until applied
+     check_write(SELFTEST, 32'hFFFF_FFFF);
+@@ -319,7 +319,7 @@
+     @(negedge clk);
+     cfg_req_valid = 1'b0;
+     cfg_rsp_taken = 1'b0;
+-    if (!cfg_rsp_valid || cfg_rsp !== {4'd15, 4'd2, OKAY, 32'h4E49_0001}) begin
++    if (!cfg_rsp_valid || cfg_rsp !== {4'd15, 4'd2, OKAY, 32'h4E49_0002}) begin
+       fail("request behind a taken response not executed");
+     end
+     cfg_rsp_taken = 1'b1;
+diff -ruN a/tests/unit/tb_niu_host_core.sv b/tests/unit/tb_niu_host_core.sv
+--- a/tests/unit/tb_niu_host_core.sv
++++ b/tests/unit/tb_niu_host_core.sv
+@@ -75,6 +75,9 @@
+   b_entry_t  b_data = '0;
+   logic      b_pop;
+   logic      ready     = 1'b0;
++  logic      ready_next = 1'b0;
++  logic      r_next_valid = 1'b0;
++  logic [3:0] r_next_id = '0;
+   logic      fab_reset = 1'b0;
+   logic      busy;
+   logic      axi_active;
+@@ -93,7 +96,8 @@
+     .ar_push(ar_push), .ar_data(ar_data), .ar_full(ar_full),
+     .r_valid(r_valid), .r_data(r_data), .r_pop(r_pop),
+     .b_valid(b_valid), .b_data(b_data), .b_pop(b_pop),
+-    .ready(ready), .fab_reset(fab_reset), .busy(busy), .axi_active(axi_active)
++    .ready(ready), .ready_next(ready_next), .clock_open(1'b1), .r_next_valid(r_next_valid), .r_next_id(r_next_id),
++    .fab_reset(fab_reset), .busy(busy), .axi_active(axi_active)
+   );
+ 
+   niu_wake #(.INPUTS(4)) u_wake (
+@@ -105,6 +109,8 @@
+ 
+   int errors = 0;
+ 
++  always @(posedge clk_on) ready <= ready_next;
++
+   task automatic fail(input string message);
+     errors++;
+     if (errors <= 15) begin
+@@ -400,6 +406,8 @@
+     ar_full <= ar_q.size() >= 16;
+     r_valid <= r_q.size() > 0;
+     r_data  <= r_q.size() > 0 ? r_q[0] : '0;
++    r_next_valid <= r_q.size() > 1;
++    r_next_id <= r_q.size() > 1 ? r_q[1].id : '0;
+     b_valid <= b_q.size() > 0;
+     b_data  <= b_q.size() > 0 ? b_q[0] : '0;
+   end
+@@ -486,6 +494,8 @@
+     end
+     r_valid <= r_q.size() > 0;
+     r_data  <= r_q.size() > 0 ? r_q[0] : '0;
++    r_next_valid <= r_q.size() > 1;
++    r_next_id <= r_q.size() > 1 ? r_q[1].id : '0;
+     b_valid <= b_q.size() > 0;
+     b_data  <= b_q.size() > 0 ? b_q[0] : '0;
+     aw_full <= aw_q.size() >= 16;
+@@ -498,7 +508,8 @@
+   // after fab_reset falls.
+   task automatic fabric_reset();
+     @(posedge clk_on);
+-    ready <= 1'b0;
++    ready_next <= 1'b0;
++    @(posedge clk_on);
+     fab_reset <= 1'b1;
+     @(negedge clk_on);
+     for (int i = 0; i < IDS; i++) begin
+@@ -509,7 +520,7 @@
+     repeat ($urandom_range(6, 20)) @(posedge clk_on);
+     fab_reset <= 1'b0;
+     repeat (2) @(posedge clk_on);
+-    ready <= 1'b1;
++    ready_next <= 1'b1;
+     resets++;
+   endtask
+ 
+@@ -518,7 +529,7 @@
+     repeat (4) @(posedge clk_on);
+     rst_n_pin = 1'b1;
+     repeat (4) @(posedge clk_on);
+-    ready <= 1'b1;
++    ready_next <= 1'b1;
+     traffic = 1'b1;
+     while (issued < TRANSACTIONS) begin
+       repeat ($urandom_range(100, 600)) @(posedge clk_on);
+diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_race.sv
+--- a/tests/unit/tb_niu_host_reset_race.sv
++++ b/tests/unit/tb_niu_host_reset_race.sv
+@@ -0,0 +1,444 @@
++// Unit test of the host side, R and B FIFOs and reset bridge at a fabric reset that reaches the bridge late
++`timescale 1ns / 1ps
++
++module tb_niu_host_reset_race
++  import niu_pkg::*;
++#(
++  parameter int  DEPTH       = 20,
++  parameter real HOST_PERIOD = 13.333,
++  parameter real FAB_PERIOD  = 12.0,
++  parameter int  ROUNDS      = 3
++);
++
++  // Free-running clocks at unrelated phases, no gating
++  logic host_clk = 1'b0;
++  logic fab_clk = 1'b0;
++
++  initial begin
++    #2.9;
++    forever #(HOST_PERIOD / 2.0) host_clk = !host_clk;
++  end
++
++  initial begin
++    #1.3;
++    forever #(FAB_PERIOD / 2.0) fab_clk = !fab_clk;
++  end
++
++  real host_edge = 0.0;
++
++  always @(posedge host_clk)
++    host_edge = $realtime;
++
++  // The bridge's fabric reset stands for the synchronized one of the top, asserted at once
++  logic host_rst_n = 1'b0;
++  logic fab_rst_n = 1'b0;
++
++  logic [3:0]  awid = '0;
++  logic [31:0] awaddr = '0;
++  logic [7:0]  awlen = '0;
++  logic [2:0]  awsize = '0;
++  logic [1:0]  awburst = '0;
++  logic [2:0]  awprot = '0;
++  logic        awvalid = 1'b0;
++  logic        awready;
++  logic [63:0] wdata = '0;
++  logic [7:0]  wstrb = '0;
++  logic        wlast = 1'b0;
++  logic        wvalid = 1'b0;
++  logic        wready;
++  logic [3:0]  bid;
++  logic [1:0]  bresp;
++  logic        bvalid;
++  logic        bready = 1'b1;
++  logic [3:0]  arid = '0;
++  logic [31:0] araddr = '0;
++  logic [7:0]  arlen = '0;
++  logic [2:0]  arsize = '0;
++  logic [1:0]  arburst = '0;
++  logic [2:0]  arprot = '0;
++  logic        arvalid = 1'b0;
++  logic        arready;
++  logic [3:0]  rid;
++  logic [63:0] rdata;
++  logic [1:0]  rresp;
++  logic        rlast;
++  logic        rvalid;
++  logic        rready = 1'b1;
++
++  logic      aw_push;
++  aw_entry_t aw_data;
++  logic      w_push;
++  w_entry_t  w_data;
++  logic      ar_push;
++  ar_entry_t ar_data;
++  logic      r_valid;
++  r_entry_t  r_data;
++  logic      r_pop;
++  logic      b_valid;
++  b_entry_t  b_data;
++  logic      b_pop;
++  logic      busy;
++  logic      axi_active;
++
++  logic       host_clear;
++  logic       ready;
++  logic       ready_next;
++  logic       fab_reset;
++  logic       fab_clear;
++
++  // Fabric side of the R and B FIFOs, driven at falling edges of fab_clk
++  logic     r_push = 1'b0;
++  r_entry_t r_word = '0;
++  logic     b_push = 1'b0;
++  b_entry_t b_word = '0;
++
++  // From release 1.5 the host core also takes the R FIFO's next entry. Those ports are left to .* (the four signals
++  // below), which finds nothing more to connect on the units of earlier releases.
++  logic       r_next_valid;
++  logic [3:0] r_next_id;
++  logic       rd_next_valid;
++  r_entry_t   rd_next_data;
++
++  assign r_next_valid = rd_next_valid;
++  assign r_next_id = rd_next_data.id;
++
++  niu_host_core u_host (
++    .*,
++    .clk(host_clk), .clk_on(host_clk), .rst_n(host_rst_n),
++    .axi_awid(awid), .axi_awaddr(awaddr), .axi_awlen(awlen), .axi_awsize(awsize), .axi_awburst(awburst),
++    .axi_awprot(awprot), .axi_awvalid(awvalid), .axi_awready(awready),
++    .axi_wdata(wdata), .axi_wstrb(wstrb), .axi_wlast(wlast), .axi_wvalid(wvalid), .axi_wready(wready),
++    .axi_bid(bid), .axi_bresp(bresp), .axi_bvalid(bvalid), .axi_bready(bready),
++    .axi_arid(arid), .axi_araddr(araddr), .axi_arlen(arlen), .axi_arsize(arsize), .axi_arburst(arburst),
++    .axi_arprot(arprot), .axi_arvalid(arvalid), .axi_arready(arready),
++    .axi_rid(rid), .axi_rdata(rdata), .axi_rresp(rresp), .axi_rlast(rlast), .axi_rvalid(rvalid), .axi_rready(rready),
++    .aw_push(aw_push), .aw_data(aw_data), .aw_full(1'b0),
++    .w_push(w_push), .w_data(w_data), .w_full(1'b0),
++    .ar_push(ar_push), .ar_data(ar_data), .ar_full(1'b0),
++    .r_valid(r_valid), .r_data(r_data), .r_pop(r_pop),
++    .b_valid(b_valid), .b_data(b_data), .b_pop(b_pop),
++    .ready(ready), .ready_next(ready_next), .clock_open(1'b1), .fab_reset(fab_reset),
++    .busy(busy), .axi_active(axi_active)
++  );
++
++  niu_reset_bridge u_bridge (
++    .host_clk(host_clk), .host_rst_n(host_rst_n), .host_clear(host_clear), .host_ready(ready),
++    .host_ready_next(ready_next), .host_fab_reset(fab_reset), .host_busy(), .host_epoch(),
++    .fab_clk(fab_clk), .fab_rst_n(fab_rst_n), .fab_flush_ok(1'b1), .fab_flush_req(), .fab_clear(fab_clear),
++    .fab_ready(), .fab_host_reset(), .fab_busy(), .fab_epoch()
++  );
++
++  niu_async_fifo #(.WIDTH(R_W), .DEPTH(DEPTH)) u_r_fifo (
++    .*,
++    .wr_clk(fab_clk), .wr_clk_on(fab_clk), .wr_clear(fab_clear), .wr_push(r_push), .wr_data(r_word),
++    .wr_full(), .wr_free(),
++    .rd_clk(host_clk), .rd_clk_on(host_clk), .rd_clear(host_clear), .rd_pop(r_pop), .rd_valid(r_valid),
++    .rd_data(r_data), .rd_count(), .rd_entries(), .rd_index()
++  );
++
++  niu_async_fifo #(.WIDTH(B_W), .DEPTH(DEPTH)) u_b_fifo (
++    .wr_clk(fab_clk), .wr_clk_on(fab_clk), .wr_clear(fab_clear), .wr_push(b_push), .wr_data(b_word),
++    .wr_full(), .wr_free(),
++    .rd_clk(host_clk), .rd_clk_on(host_clk), .rd_clear(host_clear), .rd_pop(b_pop), .rd_valid(b_valid),
++    .rd_data(b_data), .rd_count(), .rd_entries(), .rd_index()
++  );
++
++  int errors = 0;
++
++  function automatic void fail(input string message);
++    errors++;
++    if (errors <= 20)
++      $display("%t: error: %s", $realtime, message);
++  endfunction
++
++  // What the master takes, booked at the falling edge before the handshake
++  int         r_taken;
++  logic [1:0] r_resp_seen [$];
++  logic [63:0] r_data_seen [$];
++  logic       r_last_seen [$];
++  logic [3:0] r_id_seen [$];
++  real        r_time_seen [$];
++  int         b_taken;
++  logic [1:0] b_resp_seen [$];
++  logic [3:0] b_id_seen [$];
++  real        b_time_seen [$];
++  int         requests_pushed;
++  bit         zero_at_head;
++
++  always @(negedge host_clk) begin
++    if (rvalid === 1'b1 && rready) begin
++      r_taken++;
++      r_resp_seen.push_back(rresp);
++      r_data_seen.push_back(rdata);
++      r_last_seen.push_back(rlast);
++      r_id_seen.push_back(rid);
++      r_time_seen.push_back($realtime);
++    end
++    if (bvalid === 1'b1 && bready) begin
++      b_taken++;
++      b_resp_seen.push_back(bresp);
++      b_id_seen.push_back(bid);
++      b_time_seen.push_back($realtime);
++    end
++    if ((r_valid === 1'b1 && r_data === '0) || (b_valid === 1'b1 && b_data === '0))
++      zero_at_head = 1'b1;
++  end
++
++  always @(posedge host_clk)
++    if (aw_push === 1'b1 || ar_push === 1'b1)
++      requests_pushed++;
++
++  function automatic logic [63:0] beat_word(int round, int beat);
++    return {32'hA5C3_0000 | 32'(round), 32'(beat) + 32'h100};
++  endfunction
++
++  // master
++
++  task automatic send_read(input logic [3:0] id, input logic [31:0] addr);
++    int pushed;
++    pushed = requests_pushed;
++    @(negedge host_clk);
++    arid = id;
++    araddr = addr;
++    arlen = 8'd15;
++    arsize = 3'd3;
++    arburst = 2'd1;
++    arprot = 3'd0;
++    arvalid = 1'b1;
++    while (arready !== 1'b1)
++      @(negedge host_clk);
++    @(negedge host_clk);
++    arvalid = 1'b0;
++    for (int i = 0; i < 40 && requests_pushed == pushed; i++)
++      @(negedge host_clk);
++    if (requests_pushed == pushed)
++      fail("the read was not passed on toward the fabric");
++  endtask
++
++  task automatic send_write(input logic [3:0] id, input logic [31:0] addr);
++    int pushed;
++    bit aw_taken;
++    bit w_taken;
++    pushed = requests_pushed;
++    @(negedge host_clk);
++    awid = id;
++    awaddr = addr;
++    awlen = 8'd0;
++    awsize = 3'd3;
++    awburst = 2'd1;
++    awprot = 3'd0;
++    awvalid = 1'b1;
++    wdata = 64'h0123_4567_89AB_CDEF;
++    wstrb = 8'hFF;
++    wlast = 1'b1;
++    wvalid = 1'b1;
++    while (awvalid || wvalid) begin
++      aw_taken = awvalid && awready === 1'b1;
++      w_taken = wvalid && wready === 1'b1;
++      @(negedge host_clk);
++      if (aw_taken)
++        awvalid = 1'b0;
++      if (w_taken)
++        wvalid = 1'b0;
++    end
++    for (int i = 0; i < 40 && requests_pushed == pushed; i++)
++      @(negedge host_clk);
++    if (requests_pushed == pushed)
++      fail("the write was not passed on toward the fabric");
++  endtask
++
++  // fabric
++
++  task automatic push_beats(input int round, input int count);
++    for (int beat = 0; beat < count; beat++) begin
++      @(negedge fab_clk);
++      r_push = 1'b1;
++      r_word = '{last: 1'b0, resp: RESP_OKAY, data: beat_word(round, beat), id: 4'd0};
++    end
++    @(negedge fab_clk);
++    r_push = 1'b0;
++  endtask
++
++  // The all-zero word is written at a fab_clk edge at least 2 ns ahead of a host_clk edge, which is the first to see
++  // the new write pointer. The bridge's reset falls a quarter period after that edge, so its request is first
++  // sampled one host_clk edge later. This stands for a fabric reset that clears the receive buffer's data registers
++  // ahead of its push flag and reaches the bridge last.
++  task automatic zero_word_ahead_of_reset(input bit b_side, output real written);
++    real write_edge;
++    real pointer_edge;
++    real request_edge;
++    forever begin
++      @(negedge fab_clk);
++      write_edge = $realtime + FAB_PERIOD / 2.0;
++      pointer_edge = host_edge;
++      while (pointer_edge < write_edge)
++        pointer_edge += HOST_PERIOD;
++      if (pointer_edge - write_edge >= 2.0)
++        break;
++    end
++    if (b_side) begin
++      b_push = 1'b1;
++      b_word = '0;
++    end else begin
++      r_push = 1'b1;
++      r_word = '0;
++    end
++    @(posedge fab_clk);
++    #0.5;
++    r_push = 1'b0;
++    b_push = 1'b0;
++    written = write_edge;
++    #(pointer_edge + HOST_PERIOD / 4.0 - $realtime);
++    fab_rst_n = 1'b0;
++    request_edge = pointer_edge + HOST_PERIOD;
++    $display("%t: zero word written at %0.3f ns, its pointer first sampled at %0.3f ns, the request at %0.3f ns",
++             $realtime, write_edge, pointer_edge, request_edge);
++    repeat (6)
++      @(negedge fab_clk);
++    fab_rst_n = 1'b1;
++  endtask
++
++  task automatic settle(input string what);
++    int cycles;
++    cycles = 0;
++    while (!(ready === 1'b1 && !rvalid && !bvalid) && cycles < 400) begin
++      @(negedge host_clk);
++      cycles++;
++    end
++    if (cycles >= 400)
++      fail($sformatf("%s: the host side did not return to ready", what));
++    repeat (4)
++      @(negedge host_clk);
++  endtask
++
++  function automatic void clear_seen();
++    r_taken = 0;
++    r_resp_seen.delete();
++    r_data_seen.delete();
++    r_last_seen.delete();
++    r_id_seen.delete();
++    r_time_seen.delete();
++    b_taken = 0;
++    b_resp_seen.delete();
++    b_id_seen.delete();
++    b_time_seen.delete();
++    zero_at_head = 1'b0;
++  endfunction
++
++  // Beats before the first pushed in this case are the good ones, and every beat after the zero word must be
++  // SLVERR with data 0, RLAST on the sixteenth
++  function automatic void check_read(string what, int round, int good, real written);
++    if (!zero_at_head)
++      fail($sformatf("%s: the zero word never reached the FIFO head, so the case shows nothing", what));
++    if (r_taken != 16)
++      fail($sformatf("%s: %0d R beats for a 16-beat read", what, r_taken));
++    for (int beat = 0; beat < r_taken; beat++) begin
++      if (r_id_seen[beat] != 4'd0)
++        fail($sformatf("%s: beat %0d has ID %0d", what, beat, r_id_seen[beat]));
++      if (r_last_seen[beat] != (beat == 15))
++        fail($sformatf("%s: beat %0d has RLAST %0d", what, beat, r_last_seen[beat]));
++      if (beat < good) begin
++        if (r_resp_seen[beat] != RESP_OKAY || r_data_seen[beat] != beat_word(round, beat))
++          fail($sformatf("%s: good beat %0d arrived as resp %0d data %h", what, beat, r_resp_seen[beat],
++                         r_data_seen[beat]));
++      end else begin
++        if (r_resp_seen[beat] == RESP_OKAY && r_time_seen[beat] > written)
++          fail($sformatf("%s: beat %0d offered OKAY with data %h at %0.3f ns, after the zero word was written", what,
++                         beat, r_data_seen[beat], r_time_seen[beat]));
++        else if (r_resp_seen[beat] != RESP_SLVERR || r_data_seen[beat] != 64'd0)
++          fail($sformatf("%s: beat %0d after the fabric reset has resp %0d data %h", what, beat, r_resp_seen[beat],
++                         r_data_seen[beat]));
++      end
++    end
++    if (b_taken != 0)
++      fail($sformatf("%s: %0d B beats without a write", what, b_taken));
++  endfunction
++
++  // burst under way: six beats taken, the FIFO empty, then the zero word as beat 6
++  task automatic burst_case(input int round);
++    string what;
++    real written;
++    what = $sformatf("round %0d, inside a burst", round);
++    clear_seen();
++    send_read(4'd0, 32'h1000_0000 + 32'(round) * 32'h100);
++    push_beats(round, 6);
++    for (int i = 0; i < 60 && r_taken < 6; i++)
++      @(negedge host_clk);
++    if (r_taken != 6)
++      fail($sformatf("%s: %0d of 6 good beats taken", what, r_taken));
++    repeat (8)
++      @(negedge host_clk);
++    zero_word_ahead_of_reset(1'b0, written);
++    settle(what);
++    check_read(what, round, 6, written);
++  endtask
++
++  // the zero word as the first beat of a burst with ID 0
++  task automatic first_beat_case(input int round);
++    string what;
++    real written;
++    what = $sformatf("round %0d, first beat", round);
++    clear_seen();
++    send_read(4'd0, 32'h2000_0000 + 32'(round) * 32'h100);
++    repeat (8)
++      @(negedge host_clk);
++    zero_word_ahead_of_reset(1'b0, written);
++    settle(what);
++    check_read(what, round, 0, written);
++  endtask
++
++  // the zero B entry for a write with ID 0 whose beat has been taken
++  task automatic write_case(input int round);
++    string what;
++    real written;
++    what = $sformatf("round %0d, write response", round);
++    clear_seen();
++    send_write(4'd0, 32'h3000_0000 + 32'(round) * 32'h100);
++    repeat (8)
++      @(negedge host_clk);
++    zero_word_ahead_of_reset(1'b1, written);
++    settle(what);
++    if (!zero_at_head)
++      fail($sformatf("%s: the zero entry never reached the FIFO head, so the case shows nothing", what));
++    if (b_taken != 1)
++      fail($sformatf("%s: %0d B beats for one write", what, b_taken));
++    else if (b_resp_seen[0] != RESP_SLVERR || b_id_seen[0] != 4'd0)
++      fail($sformatf("%s: B with ID %0d resp %0d at %0.3f ns, expected SLVERR", what, b_id_seen[0], b_resp_seen[0],
++                     b_time_seen[0]));
++    if (r_taken != 0)
++      fail($sformatf("%s: %0d R beats without a read", what, r_taken));
++  endtask
++
++  initial begin
++    $timeformat(-9, 3, " ns", 0);
++    requests_pushed = 0;
++    clear_seen();
++    repeat (6)
++      @(negedge host_clk);
++    host_rst_n = 1'b1;
++    @(negedge fab_clk);
++    fab_rst_n = 1'b1;
++    settle("after reset");
++    for (int round = 0; round < ROUNDS; round++) begin
++      burst_case(round);
++      first_beat_case(round);
++      write_case(round);
++    end
++    $display("tb_niu_host_reset_race: %0d rounds of three cases, FIFO depth %0d", ROUNDS, DEPTH);
++    if (errors == 0) begin
++      $display("PASS tb_niu_host_reset_race");
++    end else begin
++      $display("FAIL tb_niu_host_reset_race: %0d errors", errors);
++      $error("unit test failed");
++    end
++    $finish;
++  end
++
++  initial begin
++    #200us;
++    $display("FAIL tb_niu_host_reset_race: still running at %t", $realtime);
++    $error("unit test timed out");
++    $finish;
++  end
++
++endmodule
