@@ -1,5 +1,5 @@
-# The root-gate testbench's reset phases in Poppy, on release 1.2's patched sources. Included by the Makefile after
-# tools/sim_bench.mk (for the kit's models) and the window ECO's rules (for release 1.2's sources).
+# The root-gate testbench's reset phases in Poppy, on the current release's patched sources (1.5). Included by the
+# Makefile after tools/sim_bench.mk (for the kit's models).
 #   gating-phases  test=reset_phases, in which each reset asserts at eight phases of its own clock's period:
 #                  with the watch as it was before the reset fix (tests/cases/gating_old_watch.patch) it must fail
 #                  at 12.0 ns on a gated branch judged as running without activity; with the bench as it stands it
@@ -13,6 +13,9 @@ GATING_BENCH      := tb/tb_lonavala_niu_gating.sv
 GATING_OLD_PATCH  := tests/cases/gating_old_watch.patch
 GATING_HELD_PATCH := tests/cases/gating_host_wake_held.patch
 GATING_PERIODS    := 12.0 11.0 10.0
+# The current release's patched copy
+GATING_SRC        ?= $(READOUT_SRC)
+GATING_DESIGN     ?= $(READOUT_DESIGN)
 
 gating_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
 
@@ -23,17 +26,17 @@ gating_run = $(BENCH_SIM) $(GATING_SIM_OPTIONS) $(BENCH_KIT) $(BENCH_LIBRARY) $(
 
 .PHONY: gating-phases
 
-gating-phases: $(WINDOW_DESIGN) $(GATING_BENCH) $(GATING_OLD_PATCH) $(GATING_HELD_PATCH)
+gating-phases: $(GATING_DESIGN) $(GATING_BENCH) $(GATING_OLD_PATCH) $(GATING_HELD_PATCH)
 	@rm -rf $(GATING_BUILD)
 	@mkdir -p $(GATING_BUILD)/old/tb $(GATING_BUILD)/held
 	@cp $(GATING_BENCH) $(GATING_BUILD)/old/tb/
 	@patch -p1 -s -d $(GATING_BUILD)/old < $(GATING_OLD_PATCH)
-	@cp -r $(WINDOW_SRC)/rtl $(WINDOW_SRC)/design.json $(GATING_BUILD)/held/
+	@cp -r $(GATING_SRC)/rtl $(GATING_SRC)/design.json $(GATING_BUILD)/held/
 	@patch -p1 -s -d $(GATING_BUILD)/held < $(GATING_HELD_PATCH)
-	@sed -i 's|"$(WINDOW_SRC)/rtl/|"$(GATING_BUILD)/held/rtl/|' $(GATING_BUILD)/held/design.json
-	@! grep -q '"$(WINDOW_SRC)/rtl/' $(GATING_BUILD)/held/design.json
-	@( $(call gating_run,old_watch_12.0,$(WINDOW_DESIGN),$(GATING_BUILD)/old/$(GATING_BENCH),12.0) ) & \
-	$(foreach period,$(GATING_PERIODS),( $(call gating_run,bench_$(period),$(WINDOW_DESIGN),$(GATING_BENCH),$(period)) ) & ) \
+	@sed -i 's|"$(GATING_SRC)/rtl/|"$(GATING_BUILD)/held/rtl/|' $(GATING_BUILD)/held/design.json
+	@! grep -q '"$(GATING_SRC)/rtl/' $(GATING_BUILD)/held/design.json
+	@( $(call gating_run,old_watch_12.0,$(GATING_DESIGN),$(GATING_BUILD)/old/$(GATING_BENCH),12.0) ) & \
+	$(foreach period,$(GATING_PERIODS),( $(call gating_run,bench_$(period),$(GATING_DESIGN),$(GATING_BENCH),$(period)) ) & ) \
 	( $(call gating_run,host_wake_held_12.0,$(GATING_BUILD)/held/design.json,$(GATING_BENCH),12.0) ) & \
 	wait
 	@python3 scripts/gating_phases.py $(GATING_BUILD) $(GATING_PERIODS)
