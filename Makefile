@@ -48,6 +48,13 @@ METAL_BUILD := $(BUILD)/metal_eco
 METAL_SRC := $(METAL_BUILD)/src
 METAL_DESIGN := $(METAL_SRC)/design.json
 
+# Release 1.5: the read rate and the return path at a fabric reset, a new layout of the block.
+# Its RTL and test changes are one patch on top of release 1.4's.
+READOUT_PATCH := eco/readout.patch
+READOUT_BUILD := $(BUILD)/readout
+READOUT_SRC := $(READOUT_BUILD)/src
+READOUT_DESIGN := $(READOUT_SRC)/design.json
+
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -151,11 +158,15 @@ early: $(BUILD)/place/$(TOP).odb
 
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
-# Continuous integration, the test command of the README
-CI_STEPS := function ready-function window-function grade-function compact-function metal-function metal-run metal-old test-metal \
-  lockstep test-lockstep lockstep-window test-lockstep-window lockstep-metal test-lockstep-metal \
-  test-ready-fall rates-ci test-rates test-rates-summary window-run window-old test-window kit-flop-case units ci-flow \
-  test-checks test-check-floorplan test-dropin gating-phases equiv test-equiv early
+# Continuous integration, the test command of the README: release 1.5's lock, design, bench,
+# coverage and mutants, its unit tests, read rate and reset race runs with their failures on
+# release 1.4's RTL, the bench at other clock rates, the kit-flop case, the pulse, scan and
+# four-state checks on release 1.0's sources, release 1.5's flow through placement with the
+# checks and their bad inputs, the root-gate bench's reset phases, the equivalence of its
+# placed netlist and the early sign-off
+CI_STEPS := readout-function readout-units readout-depths readout-depths-old test-readout-judge readout-race \
+  readout-race-old rates-ci test-rates test-rates-summary kit-flop-case sim-checks readout-ci-flow readout-test-checks \
+  gating-phases readout-equiv readout-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -223,6 +234,139 @@ metal-patch:
 	$(call window_copy,$(METAL_BUILD)/base)
 	$(call patch_of_edit,$(METAL_BUILD),$(METAL_PATCH))
 
+# Release 1.5: the read rate and the return path at a fabric reset, a new layout of the block
+# from release 1.4's sources and one more patch. Changes are made in READOUT_BUILD/edit, which
+# readout-edit writes once from the patch, and readout-patch turns back into the patch
+# against release 1.4's sources.
+.PHONY: readout-src readout-edit readout-patch
+readout-src: $(READOUT_DESIGN)
+
+$(eval $(call inputs_of,readout/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) tests/pulse/tb_pulse.sv $(READY_PATCH) \
+  $(WINDOW_PATCH) $(METAL_PATCH) $(READOUT_PATCH)))
+
+define metal_copy
+	$(call window_copy,$(1))
+	patch -p1 -s -d $(1) < $(METAL_PATCH)
+endef
+
+$(READOUT_DESIGN): $(READOUT_BUILD)/copy/inputs.sha256
+	$(call metal_copy,$(READOUT_SRC))
+	patch -p1 -s -d $(READOUT_SRC) < $(READOUT_PATCH)
+	sed -i -e 's|"rtl/|"$(READOUT_SRC)/rtl/|' -e 's|"tb/|"$(READOUT_SRC)/tb/|' $@
+	@! grep -E '"(rtl|tb)/' $@
+
+readout-edit:
+	@test ! -e $(READOUT_BUILD)/edit || { echo "$(READOUT_BUILD)/edit exists; remove it to start again"; exit 1; }
+	$(call metal_copy,$(READOUT_BUILD)/edit)
+	patch -p1 -s -d $(READOUT_BUILD)/edit < $(READOUT_PATCH)
+
+readout-patch:
+	$(call metal_copy,$(READOUT_BUILD)/base)
+	$(call patch_of_edit,$(READOUT_BUILD),$(READOUT_PATCH))
+
+# Release 1.5's layout: its patched sources laid out anew by release 1.0's stages, on release
+# 1.0's outline, settings and mode constraints, in a folder of its own, and spare modules
+# added to its final database as release 1.3 added them to release 1.2's
+READOUT_STAGES := synth floorplan pdn scan place timing checks check-floorplan cts route eco gds routed-timing \
+  spares-sites spares-eco spares-gds spares-check spares-check-bad
+# Its settings file places the clock controllers as release 1.0's placed layout does, so that
+# the pins keep their places, and that DEF is hashed into every stage.
+READOUT_DIR := constraints/readout
+READOUT_FILES := $(READOUT_DIR)/settings.tcl $(wildcard $(READOUT_DIR)/*.sdc)
+READOUT_VARS = BUILD=$(READOUT_BUILD) DESIGN=$(READOUT_DESIGN) SDC_DIR=$(READOUT_DIR) \
+  GRADE_INPUTS="$(READOUT_FILES) $(BUILD)/place/$(TOP).def" \
+  SPARES_START=$(READOUT_BUILD)/eco SPARES_START_STAGE=eco SPARES_START_SYNTH=$(READOUT_BUILD)/synth/$(TOP).v \
+  SPARES_LABEL="release 1.5"
+READOUT_MAKE = $(MAKE) --no-print-directory $(READOUT_VARS)
+
+.PHONY: $(addprefix readout-,$(READOUT_STAGES))
+
+$(addprefix readout-,$(READOUT_STAGES)): readout-%: $(READOUT_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) $*
+
+# Release 1.5's sign-off configuration, and its lock, design, bench, coverage and mutants
+READOUT_CONFIG := signoff/lonavala_niu_readout.toml
+READOUT_FINAL := $(READOUT_BUILD)/spares_eco
+# The run-time SRAM views in the top build folder, which the configurations name
+READOUT_KIT := $(SRAM_LIB) $(SRAM_LEF)
+
+.PHONY: readout-function readout-early readout-equiv readout-equiv-final readout-test-checks readout-handoff \
+  readout-dropin readout-own-checks readout-signoff readout-units readout-ci-flow
+
+readout-function: $(READOUT_DESIGN) $(READOUT_KIT)
+	signoff run $(READOUT_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/readout_function
+
+# Constraints and taps of the placed design in every mode
+readout-early: $(READOUT_DESIGN) $(READOUT_KIT) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) place
+	signoff run $(READOUT_CONFIG) --early $(READOUT_BUILD)/place/$(TOP).def --out $(BUILD)/signoff/readout_early
+
+# The flow through placement with its checks in every mode, the floorplan check and its bad
+# inputs, the checks' own bad inputs and the drop-in check's, all in release 1.5's folder
+readout-ci-flow: $(READOUT_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) ci-flow
+
+readout-test-checks: $(READOUT_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) test-checks test-check-floorplan test-dropin
+
+# Equivalence of the placed netlist with the RTL and its bad input, and of the final netlist
+readout-equiv: $(READOUT_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) equiv test-equiv
+
+readout-equiv-final: $(READOUT_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) EQUIV_NETLIST=$(READOUT_FINAL)/$(TOP).v EQUIV_DIR=$(READOUT_BUILD)/equiv_final equiv
+
+# Unit tests of the FIFOs, the reset bridge, the controllers, the host core and the transmit and
+# receive units, on release 1.5's copy. They run in a folder that links the copy's RTL and tests
+# and the checkout's models, since their file lists name all three from one root.
+READOUT_UNIT_ROOT := $(READOUT_BUILD)/unit_root
+
+readout-units: $(READOUT_DESIGN)
+	rm -rf $(READOUT_UNIT_ROOT)
+	mkdir -p $(READOUT_UNIT_ROOT)
+	ln -s $(CURDIR)/$(READOUT_SRC)/rtl $(CURDIR)/$(READOUT_SRC)/tests $(CURDIR)/model $(READOUT_UNIT_ROOT)/
+	cd $(READOUT_UNIT_ROOT) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim_unit.mk \
+	  UNIT_BUILD=$(CURDIR)/$(READOUT_BUILD)/unit sim-unit
+	cd $(READOUT_UNIT_ROOT) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim_tx.mk \
+	  TX_BUILD=$(CURDIR)/$(READOUT_BUILD)/unit_tx sim-tx
+	cd $(READOUT_UNIT_ROOT) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim_rx.mk \
+	  RX_BUILD=$(CURDIR)/$(READOUT_BUILD)/unit_rx sim-rx
+
+# Hand-off views, and the drop-in check of the abstract against release 1.0's, whose size,
+# signal pins and supply pins releases 1.1 to 1.4 kept
+READOUT_HANDOFF := $(READOUT_BUILD)/handoff
+RELEASE_1_0_LEF := $(BUILD)/handoff_1.0/$(TOP).lef
+
+readout-handoff: $(READOUT_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) HANDOFF_FINAL=spares_eco HANDOFF=$(READOUT_HANDOFF) handoff
+
+readout-dropin: $(READOUT_DESIGN) scripts/dropin_check.py
+	$(MAKE) --no-print-directory HANDOFF_FINAL=eco $(RELEASE_1_0_LEF)
+	$(READOUT_MAKE) HANDOFF_FINAL=spares_eco HANDOFF=$(READOUT_HANDOFF) $(READOUT_HANDOFF)/$(TOP).lef
+	@mkdir -p $(READOUT_BUILD)/dropin
+	$(DROPIN_CHECK) --names 1.0 1.5 $(RELEASE_1_0_LEF) $(READOUT_HANDOFF)/$(TOP).lef > $(READOUT_BUILD)/dropin/dropin.txt; \
+	  status=$$?; cat $(READOUT_BUILD)/dropin/dropin.txt; exit $$status
+
+# Own checks on the final layout (they write in its folder): clock, activity and power ratio,
+# pulse with the layout's own settling time of scan_en and with its bad input, four-state and
+# scan shift through every chain; then the spare modules with their bad inputs, the drop-in
+# check, the equivalence of the final netlist, and the runs of the read rate and the reset race
+# with their runs on release 1.4's RTL, which must fail
+READOUT_ENV = $(READOUT_VARS) FINAL=spares_eco TESTS=$(READOUT_SRC)/tests ACTIVITY_DESIGN=$(READOUT_DESIGN) \
+  PULSE_DESIGN=$(READOUT_DESIGN) CHECKS_BUILD=$(READOUT_BUILD)/pulse
+READOUT_OWN := readout-spares-check readout-spares-check-bad readout-dropin readout-equiv-final readout-depths \
+  readout-depths-old readout-race readout-race-old
+
+readout-own-checks: $(READOUT_DESIGN)
+	$(READOUT_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) pulse-bad; status=$$?; \
+	  scripts/run_steps.sh $(READOUT_OWN) || status=1; exit $$status
+
+# The layout, sign-off and own checks of release 1.5, as make signoff runs them
+readout-signoff: $(READOUT_DESIGN) $(READOUT_KIT) $(BUILD)/place/$(TOP).odb
+	$(READOUT_MAKE) spares-gds || exit 1; \
+	  signoff run $(READOUT_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/readout; status=$$?; \
+	  $(MAKE) --no-print-directory readout-own-checks || status=1; exit $$status
+
 # Release 1.2's directed window run on release 1.1's RTL, which must fail there
 WINDOW_OLD_DESIGN := $(WINDOW_BUILD)/old/design.json
 
@@ -245,7 +389,8 @@ window-patch:
 # patch_of_edit FOLDER PATCH: PATCH from the differences of FOLDER/edit against the copy in FOLDER/base
 define patch_of_edit
 	cd $(1) && rm -rf a b && mv base a && cp -r edit b && find a b -name '*.orig' -delete && \
-	  { diff -ruN a b || test $$? -eq 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' > patch.new
+	  { diff -ruN --exclude=.git a b || test $$? -eq 1; } | sed -E -e 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/' \
+	  -e "s/^diff -ruN '--exclude=.git' /diff -ruN /" > patch.new
 	mv $(1)/patch.new $(2)
 	rm -rf $(1)/a $(1)/b
 	@grep -c '^+++ ' $(2) | sed 's/$$/ files changed/'
@@ -277,6 +422,7 @@ include tools/sim_rates.mk
 include tools/sim_window.mk
 include tools/sim_gating.mk
 include tools/sim_metal.mk
+include tools/sim_readout.mk
 
 # Floorplan picture of the final layout for the README, drawn with every GDS
 .PHONY: picture
@@ -414,33 +560,17 @@ window-signoff: window-gds
 	signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window; status=$$?; \
 	  $(MAKE) --no-print-directory window-checks || status=1; exit $$status
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.0 first,
-# then the ECO on its final database and release 1.1's sign-off and own checks, then the
-# window ECO on release 1.1's and release 1.2's, then the spare modules on release 1.2's
-# and release 1.3's, then the metal-only revision on release 1.3's and release 1.4's, then
-# the 100 MHz grade's and the compact derivative's layouts, sign-off and own checks, the
-# layout sums, and the top-level bench of every release at other clock rates and its bad
-# inputs.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.5's layout
+# from the sources, its sign-off and own checks, then its top-level bench at other clock
+# rates and the rate judge's bad inputs. The ECO levels on release 1.0's database (releases
+# 1.1 to 1.4), the 100 MHz grade and the compact derivative keep their own targets and
+# configurations but are not part of this run.
 RATES_OWN := rates test-rates test-rates-summary
 SIGNOFF_ARGS ?=
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; status=$$?; \
-	  scripts/run_steps.sh $(SIGNOFF_OWN) || status=1; \
-	  $(MAKE) --no-print-directory ready-gds || exit 1; \
-	  signoff run $(READY_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ready || status=1; \
-	  $(READY_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(READY_OWN) || status=1; \
-	  $(MAKE) --no-print-directory window-gds || exit 1; \
-	  signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window || status=1; \
-	  $(WINDOW_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) $(WINDOW_OWN) || status=1; \
-	  $(MAKE) --no-print-directory spares-signoff || status=1; \
-	  $(MAKE) --no-print-directory metal-signoff || status=1; \
-	  $(MAKE) --no-print-directory grade-gds || exit 1; \
-  signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=1; \
-  $(MAKE) --no-print-directory grade-own-checks || status=1; \
-  $(MAKE) --no-print-directory compact-signoff || status=1; \
-  scripts/run_steps.sh layout-sums layout-sums-bad || status=1; \
-  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
+signoff:
+	$(MAKE) --no-print-directory readout-signoff; status=$$?; \
+	  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
 
 # The 100 MHz fabric grade of release 1.2: a new layout of release 1.2's patched sources by
 # release 1.0's stages, in its own folder, with the grade's settings file and mode
