@@ -151,9 +151,11 @@ handshake has finished.
        that restarts before it leaves. The fabric link and its sequence numbers are not affected.
    * - ``fab_rst_n`` alone
      - 4 ``fab_clk`` cycles
-     - The link state is cleared and the reset epoch advances. The host side answers every outstanding transaction with
-       SLVERR (a read with all its remaining beats, data 0, RLAST on the last). A write whose beats were still arriving
-       is answered with SLVERR once its beats have been taken. After the reset the block sends LINK_INIT and sends no
+     - The link state is cleared and the reset epoch advances. The host side takes the reset at a ``host_clk`` edge
+       given below the table. The R beat and the B response on offer then, and the one held behind each, keep the
+       node's answer. Every later beat of a failed read is SLVERR with data 0 (RLAST on the last), and every later
+       write response SLVERR. A write whose beats were still arriving is answered with SLVERR once its beats have
+       been taken. After the reset the block sends LINK_INIT and sends no
        request until the fabric answers LINK_READY.
    * - Both
      - 4 cycles of each clock, in any overlap
@@ -161,9 +163,11 @@ handshake has finished.
        fabric reset, or a fabric reset that begins before READY has returned after a host reset, also counts as both
        (Link init and the epoch).
 
-While a reset or the handshake is in progress, ``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (a beat
-already offered before a fabric reset stays offered until taken, as AXI requires), and ``link_out_flit`` is idle from
-the first ``fab_clk`` edge after ``fab_rst_n`` falls until the reset ends. ``axi_awready``, ``axi_wready`` and
+While a reset or the handshake is in progress, ``axi_bvalid`` and ``axi_rvalid`` are 0 after a host reset (after a
+fabric reset, a beat on offer stays offered until taken, as AXI requires), and ``link_out_flit`` is idle from the
+first ``fab_clk`` edge after ``fab_rst_n`` falls until the reset ends. The host side takes a fabric reset at the fourth
+rising edge of ``host_clk`` after ``fab_rst_n`` falls, or the fifth when ``fab_rst_n`` falls less than about 1 ns
+before a ``host_clk`` edge, so answers that it passes on at the edges before keep the node's data. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` fall as ``host_rst_n`` falls. After ``fab_rst_n`` falls they can still be 1 at the first three rising
 edges of ``host_clk``, or the first four when ``fab_rst_n`` falls less than about 1 ns before a ``host_clk`` edge, and
 from the next edge on they are 0 until the handshake has finished. A transfer accepted at one of these edges is

@@ -300,8 +300,10 @@ with SLVERR.
 A host reset alone flushes the host-to-fabric FIFOs, and the fabric side drops the answers to all transactions
 accepted before it. The fabric side applies the flush only between packets, so a write packet on the link is finished
 with its own beats. A fabric reset alone clears the link state and advances the 2-bit reset epoch. The host side
-then answers all outstanding transactions with SLVERR, and the block sends LINK_INIT carrying the epoch and no request
-until the fabric answers LINK_READY with the same epoch. How each reset moves the epoch is described under LINK_INIT
+takes the reset at the fourth ``host_clk`` edge after it asserts (the fifth when it asserts just before an edge). The R
+beat and the B response on offer then, and the one held behind each in the output registers, keep the node's answer,
+and the host side answers everything else outstanding with SLVERR. The block sends LINK_INIT carrying the epoch and no
+request until the fabric answers LINK_READY with the same epoch. How each reset moves the epoch is described under LINK_INIT
 and LINK_READY in Decisions made during design. The minimum length of each reset and the time until READY returns are
 given in Lonavala-NIU interface, section Clocks and resets.
 
