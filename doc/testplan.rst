@@ -97,10 +97,12 @@ unrelated, and ``scan_mode`` and ``scan_en`` stay 0. The runs were sized at the 
      - Figures
    * - ``workload``
      - 80 back-to-back 16-beat writes (a narrow, an unaligned and partial-strobe ones among them), then 192 writes and
-       192 reads of 16 beats at full rate, answered by eight nodes.
+       192 reads of 16 beats at full rate, answered by eight nodes; from release 1.5 on, then 40 bursts of sustained
+       16-beat reads (section Release 1.5).
      - ``write16_cycles`` (must be 17), ``write16_strobe_cycles``, ``write_beats_per_host_cycle``,
        ``mixed_write_beats_per_host_cycle``, ``mixed_read_beats_per_host_cycle``, ``out_flits_per_cycle``,
-       ``in_flits_per_cycle``, ``workload_start_ns``, ``workload_end_ns`` (the window for power)
+       ``in_flits_per_cycle``, ``workload_start_ns``, ``workload_end_ns`` (the window for power), and from release 1.5
+       on ``read_beats_per_host_cycle``
    * - ``idle``
      - Reset and link init, then 2,500 fabric cycles with nothing to do: no sequenced flit, no output moves. One read
        and one write afterwards.
@@ -1072,6 +1074,106 @@ On the late ACK copy all twelve bench runs and both root gate runs report differ
 earliest at 969.100 ns in the configuration run), and the five four-state runs, too short for an ACK timer, pass. With ID 0x4E490003 the configuration run reports the ID read
 flit at 597.100 ns. With 128 stored, it fails at the write of 0 with release 1.2 storing 0 and release 1.4 storing
 128.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the read rate and the return path at a fabric reset (Lonavala-NIU plan, Release 1.5). Its bench
+is release 1.4's with a sustained read phase in the workload run and bounds on the read and mixed figures. A unit
+test of the host side shows the reset race, and the unit tests of the host core and the configuration unit follow
+the patched sources (the host core's ``ready_next``, ``clock_open``, ``r_next_valid`` and ``r_next_id`` inputs are
+driven, and ID reads expect 0x4E490002).
+
+Read rate
+~~~~~~~~~
+
+After the mixed phase has drained, outside the power window, the master keeps four 16-beat INCR reads (AxSIZE 3)
+waiting, to nodes 0 to 7 with an ID each, and holds RREADY at 1. The rate is taken over 32 bursts once 8 have
+finished, and the run fails if the master runs out of reads inside that window. The run prints
+``FIGURE read_beats_per_host_cycle`` and fails when a figure is below its bound. With ``stream_limit(x)`` the smaller
+of 1 and x times the ``host_clk`` period over the ``fab_clk`` period, a stream's rate in beats per ``host_clk`` cycle
+when the link gives it x beats per ``fab_clk`` cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+     - At 12.0 and 13.333 ns
+   * - ``read_beats_per_host_cycle``
+     - 32/33 x ``stream_limit(16/17 x (1 - 1/16))``
+     - a 16-beat answer is 17 flits toward the block, and the fabric's ACKs take at most one slot in 16; half a
+       ``host_clk`` cycle a burst is allowed, since a whole one is the fault of release 1.4
+     - 0.951
+   * - ``mixed_write_beats_per_host_cycle``, ``mixed_read_beats_per_host_cycle``
+     - 0.9 x ``stream_limit(16/20)``
+     - a write and a read take 20 slots of the link toward the fabric (17 write flits, the read request and two ACKs);
+       10% covers slots left idle while control flits wait for a packet to end
+     - 0.800
+
+The sign-off configuration holds the three figures at FIFO_DEPTH 20 to 0.95, 0.80 and 0.80. The sign-off bench can't
+set parameters, so ``make readout-depths`` runs the workload run in the simulator on copies of the top whose
+``FIFO_DEPTH`` default is 8, 20 and 24, and ``scripts/readout_depths.py`` fails unless each run ends ``BENCH PASS`` with
+every figure at or above its printed bound. ``make readout-depths-old`` runs release 1.5's bench on release 1.4's
+RTL and passes only when every depth fails on the read figure, and ``make test-readout-judge`` shows the judge
+failing on a log without the read figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - Release 1.4: reads, mixed write, mixed read
+     - Release 1.5
+   * - 8
+     - 0.640, 0.614, 0.615 (``BENCH FAIL``)
+     - 0.986, 0.834, 0.851
+   * - 20
+     - 0.941, 0.833, 0.852 (``BENCH FAIL``)
+     - 0.988, 0.834, 0.851
+   * - 24
+     - 0.941, 0.833, 0.852 (``BENCH FAIL``)
+     - 0.988, 0.834, 0.851
+
+The read bound at the rated clocks clears release 1.4's 0.941, its ceiling of 16 beats in 17 cycles, by 0.010, and
+the mixed bound fails release 1.4 at depth 8 alone.
+
+Reset race
+~~~~~~~~~~
+
+``tests/unit/tb_niu_host_reset_race.sv`` holds ``niu_host_core``, ``niu_reset_bridge`` and the R and B FIFOs on
+free-running clocks. Each case pushes one word and asserts the bridge's fabric reset so that the request is first
+sampled at the same ``host_clk`` edge as the new write pointer (skew 0) or one edge after it (skew 1), and checks
+from the synchronizers' first stages that the stimulus landed as intended. The word is one of zeros with RRESP 0, or a
+mixed word with RRESP OKAY and the data of a good beat at least 24 pushes back, with RLAST 0 or 1 (the R cases only,
+since a B entry holds no data). The cases put the word inside a 16-beat burst (six beats taken with RREADY 1 and the
+FIFO empty), at the first beat of a burst, and in the B FIFO, 42 cases in three rounds. After the word no beat may be
+OKAY, every remaining beat of the read must be SLVERR with data 0 and RLAST on beat 16, and the write response
+SLVERR. A case whose word never reaches the FIFO head fails. ``make readout-race`` runs it on release 1.5, and
+``make readout-race-old`` on release 1.4's RTL, where it must fail with an OKAY beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.4
+     - Release 1.5
+   * - Inside a burst, skew 1, zero word
+     - fails three times: ``beat 6 offered OKAY with data 0``
+     - passes
+   * - Inside a burst, skew 1, mixed word, RLAST 0 or 1
+     - fails six times, offered OKAY with the old data (with RLAST 1 the tracker's own assertion fails too)
+     - passes
+   * - Inside a burst, skew 0; first beat, skew 0 and 1; B entry, skew 0 and 1
+     - passes
+     - passes
+
+The first beat and the B entry already passed a registered lookup in release 1.4, and a request at skew 0 reaches the
+host side before the pointer does. Edited copies of the test, with the skew-0 reset after the edge, with no good beat
+far enough back for the mixed word, and with a pushed word other than the expected one, each fail. The test leaves out
+the receive buffer, so the readout's word registers, which lose their reset, are not exercised, the mixed word is
+not the one that a 24-entry FIFO would hold at that slot (the test's FIFOs have 20 entries), and no case puts the
+request two edges after the pointer.
 
 Deviations
 ----------

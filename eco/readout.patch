@@ -532,17 +532,18 @@ diff -ruN a/tests/unit/tb_niu_host_core.sv b/tests/unit/tb_niu_host_core.sv
 diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_race.sv
 --- a/tests/unit/tb_niu_host_reset_race.sv
 +++ b/tests/unit/tb_niu_host_reset_race.sv
-@@ -0,0 +1,444 @@
-+// Unit test of the host side, R and B FIFOs and reset bridge at a fabric reset that reaches the bridge late
+@@ -0,0 +1,525 @@
++// Unit test of the host side, R and B FIFOs and reset bridge at a fabric reset that races a FIFO write
 +`timescale 1ns / 1ps
 +
 +module tb_niu_host_reset_race
 +  import niu_pkg::*;
 +#(
-+  parameter int  DEPTH       = 20,
-+  parameter real HOST_PERIOD = 13.333,
-+  parameter real FAB_PERIOD  = 12.0,
-+  parameter int  ROUNDS      = 3
++  parameter int  DEPTH        = 20,
++  parameter real HOST_PERIOD  = 13.333,
++  parameter real FAB_PERIOD   = 12.0,
++  parameter int  ROUNDS       = 3,
++  parameter int  STALE_PUSHES = 24
 +);
 +
 +  // Free-running clocks at unrelated phases, no gating
@@ -698,7 +699,11 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +  logic [3:0] b_id_seen [$];
 +  real        b_time_seen [$];
 +  int         requests_pushed;
-+  bit         zero_at_head;
++  int         cases_run;
++  r_entry_t   r_reset_word;
++  b_entry_t   b_reset_word;
++  bit         word_at_head;
++  logic [63:0] r_history [$];
 +
 +  always @(negedge host_clk) begin
 +    if (rvalid === 1'b1 && rready) begin
@@ -715,16 +720,16 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +      b_id_seen.push_back(bid);
 +      b_time_seen.push_back($realtime);
 +    end
-+    if ((r_valid === 1'b1 && r_data === '0) || (b_valid === 1'b1 && b_data === '0))
-+      zero_at_head = 1'b1;
++    if ((r_valid === 1'b1 && r_data === r_reset_word) || (b_valid === 1'b1 && b_data === b_reset_word))
++      word_at_head = 1'b1;
 +  end
 +
 +  always @(posedge host_clk)
 +    if (aw_push === 1'b1 || ar_push === 1'b1)
 +      requests_pushed++;
 +
-+  function automatic logic [63:0] beat_word(int round, int beat);
-+    return {32'hA5C3_0000 | 32'(round), 32'(beat) + 32'h100};
++  function automatic logic [63:0] beat_word(int tag, int beat);
++    return {32'hA5C3_0000 | 32'(tag), 32'(beat) + 32'h100};
 +  endfunction
 +
 +  // master
@@ -784,24 +789,59 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +
 +  // fabric
 +
-+  task automatic push_beats(input int round, input int count);
++  task automatic push_beats(input int tag, input int count);
 +    for (int beat = 0; beat < count; beat++) begin
 +      @(negedge fab_clk);
 +      r_push = 1'b1;
-+      r_word = '{last: 1'b0, resp: RESP_OKAY, data: beat_word(round, beat), id: 4'd0};
++      r_word = '{last: 1'b0, resp: RESP_OKAY, data: beat_word(tag, beat), id: 4'd0};
++      r_history.push_back(r_word.data);
 +    end
 +    @(negedge fab_clk);
 +    r_push = 1'b0;
 +  endtask
 +
-+  // The all-zero word is written at a fab_clk edge at least 2 ns ahead of a host_clk edge, which is the first to see
-+  // the new write pointer. The bridge's reset falls a quarter period after that edge, so its request is first
-+  // sampled one host_clk edge later. This stands for a fabric reset that clears the receive buffer's data registers
-+  // ahead of its push flag and reaches the bridge last.
-+  task automatic zero_word_ahead_of_reset(input bit b_side, output real written);
++  // A clear that lands inside the setup window of the push edge can store a word that is partly new and partly
++  // old. The mixed word takes the data of the last good beat at least STALE_PUSHES R pushes back, RRESP OKAY and
++  // the read's ID, so that it looks like a real beat.
++  function automatic r_entry_t mixed_word(input bit last, input string what);
++    for (int i = r_history.size() - STALE_PUSHES; i >= 0; i--)
++      if (r_history[i] != '0)
++        return '{last: last, resp: RESP_OKAY, data: r_history[i], id: 4'd0};
++    fail($sformatf("%s: no good beat %0d pushes back for the mixed word", what, STALE_PUSHES));
++    return '0;
++  endfunction
++
++  // Both first synchronizer stages are read half a period after the pointer edge, and the request's once more a
++  // period later at skew 1
++  task automatic check_sampling(input bit b_side, input int skew, input real pointer_edge, input string what);
++    bit pointer_seen;
++    #(pointer_edge + HOST_PERIOD / 2.0 - $realtime);
++    if (b_side)
++      pointer_seen = u_b_fifo.u_wr_sync.first === u_b_fifo.wr_gray;
++    else
++      pointer_seen = u_r_fifo.u_wr_sync.first === u_r_fifo.wr_gray;
++    if (!pointer_seen)
++      fail($sformatf("%s: the new write pointer was not sampled at %0.3f ns", what, pointer_edge));
++    if ((u_bridge.u_host_sync.first[3] === 1'b1) != (skew == 0))
++      fail($sformatf("%s: the fabric request was %0s sampled at %0.3f ns, but its skew is %0d", what,
++                     (skew == 0) ? "not" : "already", pointer_edge, skew));
++    if (skew == 1) begin
++      #(HOST_PERIOD);
++      if (u_bridge.u_host_sync.first[3] !== 1'b1)
++        fail($sformatf("%s: the fabric request was not sampled at %0.3f ns", what, pointer_edge + HOST_PERIOD));
++    end
++  endtask
++
++  // The reset word is written at a fab_clk edge at least 2 ns ahead of a host_clk edge, which is the first to see
++  // the new write pointer. At skew 1 the bridge's reset falls a quarter period after that edge, so its request is
++  // first sampled one host_clk edge later. At skew 0 it falls 1 ns before that edge, after the write, so the request
++  // and the pointer are sampled together. This stands for a fabric reset that clears the receive buffer's data
++  // registers ahead of its push flag and reaches the bridge last.
++  task automatic word_ahead_of_reset(input bit b_side, input int skew, input string what, output real written);
 +    real write_edge;
 +    real pointer_edge;
 +    real request_edge;
++    string word;
 +    forever begin
 +      @(negedge fab_clk);
 +      write_edge = $realtime + FAB_PERIOD / 2.0;
@@ -811,23 +851,33 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +      if (pointer_edge - write_edge >= 2.0)
 +        break;
 +    end
++    fork
++      check_sampling(b_side, skew, pointer_edge, what);
++    join_none
 +    if (b_side) begin
 +      b_push = 1'b1;
-+      b_word = '0;
++      b_word = b_reset_word;
 +    end else begin
 +      r_push = 1'b1;
-+      r_word = '0;
++      r_word = r_reset_word;
++      r_history.push_back('0);
 +    end
 +    @(posedge fab_clk);
 +    #0.5;
 +    r_push = 1'b0;
 +    b_push = 1'b0;
 +    written = write_edge;
-+    #(pointer_edge + HOST_PERIOD / 4.0 - $realtime);
++    if (skew == 0) begin
++      #(pointer_edge - 1.0 - $realtime);
++      request_edge = pointer_edge;
++    end else begin
++      #(pointer_edge + HOST_PERIOD / 4.0 - $realtime);
++      request_edge = pointer_edge + HOST_PERIOD;
++    end
 +    fab_rst_n = 1'b0;
-+    request_edge = pointer_edge + HOST_PERIOD;
-+    $display("%t: zero word written at %0.3f ns, its pointer first sampled at %0.3f ns, the request at %0.3f ns",
-+             $realtime, write_edge, pointer_edge, request_edge);
++    word = b_side ? $sformatf("%h", b_reset_word) : $sformatf("%h", r_reset_word);
++    $display("%t: %s: word %s written at %0.3f ns, its pointer first sampled at %0.3f ns, the request at %0.3f ns",
++             $realtime, what, word, write_edge, pointer_edge, request_edge);
 +    repeat (6)
 +      @(negedge fab_clk);
 +    fab_rst_n = 1'b1;
@@ -857,14 +907,16 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +    b_resp_seen.delete();
 +    b_id_seen.delete();
 +    b_time_seen.delete();
-+    zero_at_head = 1'b0;
++    r_reset_word = '0;
++    b_reset_word = '0;
++    word_at_head = 1'b0;
 +  endfunction
 +
-+  // Beats before the first pushed in this case are the good ones, and every beat after the zero word must be
++  // Beats before the first pushed in this case are the good ones, and every beat after the reset word must be
 +  // SLVERR with data 0, RLAST on the sixteenth
-+  function automatic void check_read(string what, int round, int good, real written);
-+    if (!zero_at_head)
-+      fail($sformatf("%s: the zero word never reached the FIFO head, so the case shows nothing", what));
++  function automatic void check_read(string what, int tag, int good, real written);
++    if (!word_at_head)
++      fail($sformatf("%s: the reset word never reached the FIFO head, so the case shows nothing", what));
 +    if (r_taken != 16)
 +      fail($sformatf("%s: %0d R beats for a 16-beat read", what, r_taken));
 +    for (int beat = 0; beat < r_taken; beat++) begin
@@ -873,12 +925,12 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +      if (r_last_seen[beat] != (beat == 15))
 +        fail($sformatf("%s: beat %0d has RLAST %0d", what, beat, r_last_seen[beat]));
 +      if (beat < good) begin
-+        if (r_resp_seen[beat] != RESP_OKAY || r_data_seen[beat] != beat_word(round, beat))
++        if (r_resp_seen[beat] != RESP_OKAY || r_data_seen[beat] != beat_word(tag, beat))
 +          fail($sformatf("%s: good beat %0d arrived as resp %0d data %h", what, beat, r_resp_seen[beat],
 +                         r_data_seen[beat]));
 +      end else begin
 +        if (r_resp_seen[beat] == RESP_OKAY && r_time_seen[beat] > written)
-+          fail($sformatf("%s: beat %0d offered OKAY with data %h at %0.3f ns, after the zero word was written", what,
++          fail($sformatf("%s: beat %0d offered OKAY with data %h at %0.3f ns, after the reset word was written", what,
 +                         beat, r_data_seen[beat], r_time_seen[beat]));
 +        else if (r_resp_seen[beat] != RESP_SLVERR || r_data_seen[beat] != 64'd0)
 +          fail($sformatf("%s: beat %0d after the fabric reset has resp %0d data %h", what, beat, r_resp_seen[beat],
@@ -889,51 +941,66 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +      fail($sformatf("%s: %0d B beats without a write", what, b_taken));
 +  endfunction
 +
-+  // burst under way: six beats taken, the FIFO empty, then the zero word as beat 6
-+  task automatic burst_case(input int round);
++  function automatic string case_name(string path, int round, int skew, bit mixed, bit last);
++    if (mixed)
++      return $sformatf("round %0d, %s, skew %0d, mixed word with RLAST %0d", round, path, skew, last);
++    return $sformatf("round %0d, %s, skew %0d", round, path, skew);
++  endfunction
++
++  // burst under way: six beats taken, the FIFO empty, then the reset word as beat 6
++  task automatic burst_case(input int round, input int skew, input bit mixed = 1'b0, input bit last = 1'b0);
 +    string what;
 +    real written;
-+    what = $sformatf("round %0d, inside a burst", round);
++    int tag;
++    what = case_name("inside a burst", round, skew, mixed, last);
 +    clear_seen();
-+    send_read(4'd0, 32'h1000_0000 + 32'(round) * 32'h100);
-+    push_beats(round, 6);
++    tag = cases_run++;
++    send_read(4'd0, 32'h1000_0000 + 32'(tag) * 32'h100);
++    push_beats(tag, 6);
 +    for (int i = 0; i < 60 && r_taken < 6; i++)
 +      @(negedge host_clk);
 +    if (r_taken != 6)
 +      fail($sformatf("%s: %0d of 6 good beats taken", what, r_taken));
 +    repeat (8)
 +      @(negedge host_clk);
-+    zero_word_ahead_of_reset(1'b0, written);
++    if (mixed)
++      r_reset_word = mixed_word(last, what);
++    word_ahead_of_reset(1'b0, skew, what, written);
 +    settle(what);
-+    check_read(what, round, 6, written);
++    check_read(what, tag, 6, written);
 +  endtask
 +
-+  // the zero word as the first beat of a burst with ID 0
-+  task automatic first_beat_case(input int round);
++  // the reset word as the first beat of a burst with ID 0
++  task automatic first_beat_case(input int round, input int skew, input bit mixed = 1'b0, input bit last = 1'b0);
 +    string what;
 +    real written;
-+    what = $sformatf("round %0d, first beat", round);
++    int tag;
++    what = case_name("first beat", round, skew, mixed, last);
 +    clear_seen();
-+    send_read(4'd0, 32'h2000_0000 + 32'(round) * 32'h100);
++    tag = cases_run++;
++    send_read(4'd0, 32'h2000_0000 + 32'(tag) * 32'h100);
 +    repeat (8)
 +      @(negedge host_clk);
-+    zero_word_ahead_of_reset(1'b0, written);
++    if (mixed)
++      r_reset_word = mixed_word(last, what);
++    word_ahead_of_reset(1'b0, skew, what, written);
 +    settle(what);
-+    check_read(what, round, 0, written);
++    check_read(what, tag, 0, written);
 +  endtask
 +
-+  // the zero B entry for a write with ID 0 whose beat has been taken
-+  task automatic write_case(input int round);
++  // The zero B entry for a write with ID 0 whose beat has been taken. A B entry holds only BRESP and BID, and the
++  // older entries are zero as well, so it has no mixed case.
++  task automatic write_case(input int round, input int skew);
 +    string what;
 +    real written;
-+    what = $sformatf("round %0d, write response", round);
++    what = case_name("write response", round, skew, 1'b0, 1'b0);
 +    clear_seen();
-+    send_write(4'd0, 32'h3000_0000 + 32'(round) * 32'h100);
++    send_write(4'd0, 32'h3000_0000 + 32'(cases_run++) * 32'h100);
 +    repeat (8)
 +      @(negedge host_clk);
-+    zero_word_ahead_of_reset(1'b1, written);
++    word_ahead_of_reset(1'b1, skew, what, written);
 +    settle(what);
-+    if (!zero_at_head)
++    if (!word_at_head)
 +      fail($sformatf("%s: the zero entry never reached the FIFO head, so the case shows nothing", what));
 +    if (b_taken != 1)
 +      fail($sformatf("%s: %0d B beats for one write", what, b_taken));
@@ -947,6 +1014,7 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +  initial begin
 +    $timeformat(-9, 3, " ns", 0);
 +    requests_pushed = 0;
++    cases_run = 0;
 +    clear_seen();
 +    repeat (6)
 +      @(negedge host_clk);
@@ -955,11 +1023,24 @@ diff -ruN a/tests/unit/tb_niu_host_reset_race.sv b/tests/unit/tb_niu_host_reset_
 +    fab_rst_n = 1'b1;
 +    settle("after reset");
 +    for (int round = 0; round < ROUNDS; round++) begin
-+      burst_case(round);
-+      first_beat_case(round);
-+      write_case(round);
++      for (int skew = 1; skew >= 0; skew--) begin
++        burst_case(round, skew);
++        first_beat_case(round, skew);
++        write_case(round, skew);
++      end
 +    end
-+    $display("tb_niu_host_reset_race: %0d rounds of three cases, FIFO depth %0d", ROUNDS, DEPTH);
++
++    // Mixed words follow, once the R FIFO has seen STALE_PUSHES pushes
++    for (int round = 0; round < ROUNDS; round++) begin
++      for (int skew = 1; skew >= 0; skew--) begin
++        for (int last = 0; last < 2; last++) begin
++          burst_case(round, skew, 1'b1, last[0]);
++          first_beat_case(round, skew, 1'b1, last[0]);
++        end
++      end
++    end
++
++    $display("tb_niu_host_reset_race: %0d cases in %0d rounds, FIFO depth %0d", cases_run, ROUNDS, DEPTH);
 +    if (errors == 0) begin
 +      $display("PASS tb_niu_host_reset_race");
 +    end else begin
