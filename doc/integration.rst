@@ -9,7 +9,8 @@ Lonavala-NIU interface, which is binding wherever these notes restate it.
 Hand-off views
 --------------
 
-``make metal-handoff`` writes every view of release 1.4, the current release, from its final routed database into
+``make readout-handoff`` writes every view of release 1.5, the current release, from its final routed database into
+``build/readout/handoff/`` (Changes in release 1.5). ``make metal-handoff`` writes release 1.4's views into
 ``build/metal_eco/handoff/``, and ``make spares-handoff`` release 1.3's into ``build/spares_eco/handoff/``, with the
 same file names as below (Changes in releases 1.3 and 1.4). ``make handoff`` writes every view of release 1.2 from
 the window ECO's final routed database into ``build/handoff/``. ``make handoff HANDOFF_FINAL=ready_eco`` writes release 1.1's views into ``build/handoff_1.1/``,
@@ -165,7 +166,7 @@ the delays themselves are unchanged.
 Changes in releases 1.3 and 1.4
 -------------------------------
 
-Release 1.4 is the current release. It reads ID 0x4E490002, and a write below 64 to REPLAY_TIMEOUT or NACK_TIMEOUT
+Release 1.4 reads ID 0x4E490002, and a write below 64 to REPLAY_TIMEOUT or NACK_TIMEOUT
 stores 64 (Lonavala-NIU interface, Configuration registers). Software tells it from releases 1.0 to 1.3, which read
 0x4E490001 and store what is written, by the ID. The floor bounds what one wrong configuration write can do. It
 does not fit the timers to the fabric: each timer must still exceed the round trip plus 20 cycles (What the fabric
@@ -189,6 +190,26 @@ controller sequence below holds as it is. The spare flops are on no chain. ``mak
 order are the same files, and every arc of its three Liberty views moved by 0.017 ns or less (the setup of
 ``axi_wdata[25]`` at ss), since the router moved some neighbours of the new nets (views of the development build of
 5efbeef, whose release 1.3 and 1.4 layouts equal the clean build's).
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is the current release. Sustained 16-beat reads run at about one beat per ``host_clk`` cycle at every
+``FIFO_DEPTH`` from 8 to 24, where release 1.4 gave at most 16 beats in 17 cycles and 0.64 of the host rate at depth
+8, and a fabric reset no longer hands the master a partly cleared R word with RRESP OKAY (Lonavala-NIU plan, Release
+1.5). The R and B FIFOs hold 24 entries whatever ``FIFO_DEPTH`` is, which now sizes the AW and AR FIFOs alone. What
+the master sees at a fabric reset is given in Lonavala-NIU interface, Clocks and resets: the R beat and the B
+response on offer when the host side takes the reset, and the one held behind each, keep the node's answer, and
+everything later is SLVERR. Every other behaviour at the ports is release 1.4's, the timer floor included. The ID
+still reads 0x4E490002, so software can't tell release 1.5 from release 1.4 by it.
+
+Release 1.5 is a new layout of the whole block, not an ECO: every mask changes. It keeps release 1.0's outline, pin
+places and pin order, which releases 1.1 to 1.4 kept, so it is a drop-in for their slot. The drop-in check finds its
+LEF equal to release 1.0's in size, signal pins and supply pins. Its clock trees and scan chains are its own, so the
+SoC takes its insertion delays, chain lengths and Liberty arcs from release 1.5's views and run, not from release
+1.0's; the controller sequence below is unchanged. Like release 1.3 it carries spare modules for later metal-only
+fixes, placed on its own layout. ``make readout-handoff`` writes its views into ``build/readout/handoff/`` with the
+file names of Hand-off views.
 
 The 100 MHz grade
 -----------------

@@ -202,7 +202,13 @@ Three figures combine the two clocks, and they depend on the ratio:
   at every ratio. Back-to-back 16-beat writes reach 0.97 beats per ``host_clk`` cycle at the rated clocks, and 0.99 or
   more once the ``fab_clk`` period is at most three quarters of the ``host_clk`` period. When ``fab_clk`` is the slower
   clock, the link sets the rate (about 16 beats in 18 ``fab_clk`` cycles, with our ACKs between packets) and no rate
-  per ``host_clk`` cycle is given.
+  per ``host_clk`` cycle is given. From release 1.5 on, back-to-back 16-beat reads with different IDs reach 0.98 beats
+  per ``host_clk`` cycle at the rated clocks at every ``FIFO_DEPTH`` from 8 to 24 (releases 1.0 to 1.4: at most 16
+  beats in 17 ``host_clk`` cycles, and less at small depths). A read's first beat waits until the master has taken
+  the last beat of the read before it with the same ID, so back-to-back reads with one ID take 19 ``host_clk`` cycles
+  for 16 beats (0.84) in every release. Writes and reads together share the link toward the fabric, 20
+  slots for a 16-beat write and a 16-beat read, and reach about 0.83 beats per ``host_clk`` cycle on each channel at
+  the rated clocks.
 - READY around a short fabric reset. READY falls at the edges of ``host_clk`` given above, whatever the length of the
   fabric reset. A fabric reset shorter than three ``host_clk`` cycles (4 cycles of a 12.0 ns ``fab_clk`` against a
   20 ns ``host_clk``, for example) can therefore end while READY is still 1, and READY then falls after the release.
@@ -538,7 +544,7 @@ write is acknowledged by a configuration response with data 0. An unused index a
    * - 0x00
      - ID
      - RO
-     - 0x4E490001, 0x4E490002 in release 1.4
+     - 0x4E490001, 0x4E490002 from release 1.4 on
      - identification and version
    * - 0x01
      - SELFTEST
@@ -550,8 +556,8 @@ write is acknowledged by a configuration response with data 0. An unused index a
      - REPLAY_TIMEOUT
      - RW
      - 512
-     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay; at least 64; release 1.4
-       stores 64 for a write below 64. The timer runs while flits wait for their ACK and no replay is running, and
+     - bits 15:0, fabric cycles without acknowledgement progress before a timeout replay; at least 64; from release
+       1.4 on a write below 64 stores 64. The timer runs while flits wait for their ACK and no replay is running, and
        starts again at every ACK that acknowledges something and at the end of every replay. The REPLAY marker is in
        ``link_out_flit`` REPLAY_TIMEOUT + 4 cycles after that ACK is in the link input register, or
        REPLAY_TIMEOUT + 1 cycles after the last replayed flit is in ``link_out_flit``. A write applies at once to the
@@ -560,7 +566,8 @@ write is acknowledged by a configuration response with data 0. An unused index a
      - NACK_TIMEOUT
      - RW
      - 256
-     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated; release 1.4 stores 64 for a write below 64.
+     - bits 15:0, fabric cycles before a NACK or LINK_INIT is repeated; from release 1.4 on a write below 64
+       stores 64.
        The timer starts with each NACK or LINK_INIT sent, and the repeat is in ``link_out_flit`` NACK_TIMEOUT + 3
        cycles after the one before. A write applies from the timer's next start.
    * - 0x04
@@ -599,7 +606,7 @@ packet ended by REPLAY are not counted.
 
 Bits that the table does not list read 0, and writes to them are ignored.
 
-In release 1.4 the two timers have a floor. A write to REPLAY_TIMEOUT or NACK_TIMEOUT whose bits 15:0 are below 64
+From release 1.4 on the two timers have a floor. A write to REPLAY_TIMEOUT or NACK_TIMEOUT whose bits 15:0 are below 64
 stores 64, a write of 64 or more is stored as written, and a read returns the stored value. Writes of 0, 1, 63, 64 and
 65 therefore read back 64, 64, 64, 64 and 65. NACK_TIMEOUT also paces the LINK_INIT repeats, so with the floor a
 wrong write costs at most one timeout replay, one repeated NACK or one repeated LINK_INIT in 64 fabric cycles, where a

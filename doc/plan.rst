@@ -546,8 +546,9 @@ at edge 6. The replay pipeline model found no case that needs the seventh cycle.
 Sizing
 ------
 
-The sizing parameter is ``FIFO_DEPTH`` (8 to 24), the depth of the AW, AR, R and B FIFOs. The W FIFO holds 24
-entries whatever the depth (see Decisions made during design). Throughput does not depend on the depth.
+The sizing parameter is ``FIFO_DEPTH`` (8 to 24), the depth of the AW and AR FIFOs, and of the R and B FIFOs up to
+release 1.4. The W FIFO, and from release 1.5 on the R and B FIFOs, hold 24 entries whatever the depth (see
+Decisions made during design and Release 1.5). Throughput does not depend on the depth.
 
 The first synthesis counted logic cells, the synthesized cells without buffers and ties, at the slow corner with
 registers kept by name, at three depths (run record First synthesis and the FIFO depth).
@@ -572,6 +573,12 @@ Each step of four entries moves the count by about 2,200 cells. ``FIFO_DEPTH`` i
 37,000, so the planned size needs no correction. A depth that is not a power of two takes its 2 x ``FIFO_DEPTH``
 pointer codes from the centre of the next power-of-two Gray sequence (40 of 64 at depth 20), so the wrap also changes
 one bit.
+
+Release 1.5 counts 40,119 logic cells in its own synthesis at ``FIFO_DEPTH`` 20, 8.4% over 37,000 and 2,340 over
+release 1.4. The R and B FIFOs at 24 entries add 308 flops with their write enables and wider read multiplexers, and
+the tracker's second lookup adds the rest. ``FIFO_DEPTH`` now sizes the AW and AR FIFOs alone, about 1,270 cells a
+step of four entries. It stays 20, since the depth and the outline were fixed at RTL freeze and a smaller depth would
+change the AW and AR FIFOs, which release 1.5 leaves alone (Design review, Release 1.5).
 
 The host scan chains depend on the depth too, because the AW, W and AR storage is written on ``host_clk``. At depth
 20 the host domain holds about 5,170 flops. Five chains would hold 1,034 each, over the limit of 1,000, so the host
@@ -1443,3 +1450,80 @@ its bad input, four-state, scan shift through all 14 chains, the drop-in check a
 equivalence (release 1.3 with release 1.2's RTL, release 1.4 with its patched RTL). The spare module check holds
 release 1.3 to the contents and places above and fails on its bad inputs. Release 1.4's directed run, its lockstep
 comparison with release 1.2 and its rate runs are described in Lonavala-NIU top-level testbench, section Release 1.4.
+
+Release 1.5: the read rate and the return path at a fabric reset
+----------------------------------------------------------------
+
+Release 1.4 has two faults on the path from the receive buffer to the R and B channels. Sustained 16-beat reads run
+below the host rate (0.941 R beats per ``host_clk`` cycle at ``FIFO_DEPTH`` 20 and 0.640 at 8, at the rated clocks),
+against the requirement that throughput does not depend on the depth, and a fabric reset that reaches the host side
+up to one ``host_clk`` edge after the R FIFO's write pointer can deliver a partly cleared word with RRESP OKAY.
+Release 1.5 mends both in the RTL. It is a new layout of the block, by release 1.0's stages on release 1.0's
+outline, pins and settings, and it carries spare modules as release 1.3 does.
+
+Read rate
+~~~~~~~~~
+
+Two limits held reads back.
+
+- The host tracker takes the first beat of each burst through a registered lookup of the outstanding table, formed
+  from the FIFO head's ID. In the cycle after a burst's last beat pops, that lookup was empty, so each burst of 16
+  beats took 17 host cycles. Release 1.5 forms the lookup from the entry behind the head in a cycle that pops, so the
+  next burst's first beat follows the last beat of the one before.
+- The readout issues a word only while the R and B FIFOs both have room for every word in flight, and their free
+  counts come back through the read pointer's synchronizer and two registers. From the issue to the free count that
+  includes the word's entry again takes 9 ``fab_clk`` and 4 ``host_clk`` cycles plus up to one cycle of each clock
+  in phase: 6 ``fab_clk`` cycles to the FIFO write, the write pointer's two synchronizer stages and the registered
+  lookup and pop on the host side, and the read pointer's second synchronizer stage and the ``rd_limit`` and
+  ``wr_free`` registers on the fabric side. At the rated clocks that is at most 187 ns, 14 words at one word per
+  ``host_clk`` cycle, so 8 entries run dry. A sweep of the depth on release 1.5's RTL gave 0.923 beats per
+  ``host_clk`` cycle at 12 entries and 0.988 from 13 on. The worst clock ratio for the loop,
+  ``host_clk`` at 17/16 of the ``fab_clk`` period, needs about 14.4 entries.
+
+The R and B FIFOs therefore hold 24 entries whatever ``FIFO_DEPTH`` is, as the W FIFO already does, and
+``FIFO_DEPTH`` sizes only the AW and AR FIFOs. Twenty-four entries cover the loop with at least 8 to spare at every
+clock ratio, so the free-count registers stay. At ``FIFO_DEPTH`` 20 the change adds 308 flops on ``fab_clk`` (four
+entries of 71 bits in R and of 6 bits in B). At the rated clocks reads alone run at 0.986 to 0.988 beats per
+``host_clk`` cycle at depths 8, 20 and 24, and the mixed phase at 0.834 write and 0.851 read beats, where release 1.4
+gave 0.640, 0.941 and 0.941 for reads alone and 0.614 and 0.615 in the mixed phase at depth 8.
+
+Reset race
+~~~~~~~~~~
+
+A fabric reset clears the readout's output registers asynchronously, and the R and B FIFOs' storage has no reset. A
+reset that reaches the word register and the push flag on different sides of a ``fab_clk`` edge, or the push flag
+inside the setup window of the edge, can store a word of zeros or of mixed bits with RRESP 0 and still advance the
+write pointer. The host tracker took every beat after a burst's first straight from the FIFO head, so when the fabric
+reset's request reached the host side one edge after that pointer, the word was offered with RRESP OKAY.
+
+The defence is on the reading side. In release 1.5 every beat that the tracker takes from the R FIFO waits for the
+registered lookup, so a word is visible for a whole ``host_clk`` cycle before it is taken, as the first beat of a
+burst and every B response already were. A request seen at the same edge as the pointer, or one edge after it, then
+drops READY first and the word is never offered. A larger skew can't arise: the pointer and the request both follow
+the same reset assertion through one register and a two-stage synchronizer each, within about 2 ns of each other.
+Release 1.5 also takes the reset off the readout's word registers, which are read only under their push flags, so
+that they no longer clear ahead of the flag. The pipeline registers before them still reset, which matters only for
+a reset skew of more than a ``fab_clk`` cycle between them and the push flag.
+
+How release 1.5 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and test changes are one patch, ``eco/readout.patch``, which make applies after release 1.4's three patches
+to a copy in ``build/readout/src``. The copy is laid out by release 1.0's stages in ``build/readout``, with
+release 1.0's settings and mode constraints. Its clock controllers' regions are taken from release 1.0's placed
+layout (``constraints/readout/settings.tcl``), so the clock, reset and ``scan_clk`` pins, which face them, stand where
+releases 1.0 to 1.4 have them, and the block stays a drop-in for their slot. ``flow/spares_eco.tcl`` adds the spare
+modules to the final database, at sites that ``scripts/spare_sites.py``
+takes from its DEF. Where no free window lies beside a unit, the module takes the window over the fewest logic cells,
+and those cells move aside before routing. The ECO scripts of releases 1.1, 1.2 and 1.4, the 100 MHz grade and the
+compact derivative are not used.
+
+Checks
+~~~~~~
+
+``signoff/lonavala_niu_readout.toml`` includes the locked limits and the modes and crossings of release 1.2, runs
+both testbenches on the patched copy, and puts goals on the workload's read and mixed figures. The project's own
+checks run on the final netlist: clock insertion and skew, the power ratio, the pulse check and its bad input,
+four-state, scan shift through every chain, the spare module check and its bad inputs, the drop-in check against
+release 1.0's LEF and equivalence with the patched RTL. The read rate at depths 8, 20 and 24 and the reset race unit
+test are described in Lonavala-NIU top-level testbench, section Release 1.5.
