@@ -535,3 +535,61 @@ the releases' own runs.
      - Plan, interface and integration notes say so. The directed run times the LINK_INIT repeats after a write of 0
        and a fabric reset, and they follow 256.
      - ``make metal-run`` (LINK_INIT repeated 259 cycles apart); test plan, Release 1.4
+
+Release 1.5: the read rate and the return path at a fabric reset
+----------------------------------------------------------------
+
+These cases were worked through the plan's section on release 1.5, its Sizing section and the interface's Clocks and
+resets and Clock ratio, against release 1.5's RTL, with short simulations of the host core, reset bridge and FIFOs.
+The credit loop and the 24 entries (at most 14.4 entries needed, at ``host_clk`` 17/16 of the ``fab_clk`` period),
+the scan chain lengths at ``FIFO_DEPTH`` 8 and 24, the AW and AR FIFOs at those depths, the reset race at skews of
+zero and one edge on the burst, first-beat and B paths, a beat reaching an empty FIFO inside a burst, a host reset
+during reads, the readout's word registers without reset in the four-state check, and the lookahead's choice with
+two reads of one ID, a local SLVERR answer between reads and a fabric reset in the same cycle gave no fault. R4 came
+from the sign-off command's mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Back-to-back 16-beat reads with one ID to one node. The lookahead passes over the finishing read and also its
+       successor of the same ID, which becomes the head only when the finished read is freed, a cycle after the
+       master takes its last beat. Each burst then takes 19 ``host_clk`` cycles (0.842 beats a cycle at the rated
+       clocks), as in release 1.4, against a throughput statement that named no condition on IDs.
+     - medium
+     - The interface states the condition: reads with different IDs reach 0.98, and reads with one ID take 19
+       cycles for 16 beats in every release. Letting the lookahead take the successor of a finishing read is left
+       open (README, weaknesses).
+     - interface specification, Clock ratio; the workload's read phase uses one ID for each read
+   * - R2
+     - Release 1.5's own synthesis counts 40,119 logic cells, 8.4% over the requirement's 37,000 and 6.2% over
+       release 1.4's 37,779, and Sizing's step of about 2,200 cells for four entries no longer holds, since
+       ``FIFO_DEPTH`` now sizes only the AW and AR FIFOs (about 1,270 cells a step).
+     - medium
+     - Sizing gives release 1.5's count and its cause. ``FIFO_DEPTH`` stays 20: the depth and the outline were fixed
+       at RTL freeze, and a smaller depth would change the AW and AR FIFOs, which release 1.5 leaves alone. The count
+       stays within the sign-off command's bar of 1.5 times the planned cells.
+     - the sign-off size check (40,135 cells)
+   * - R3
+     - A reset whose clear of the push flag lands inside the setup window of a push edge can still store a mixed
+       entry (part of the new word, part of the one stored 24 pushes before) and advance the write pointer, since
+       the FIFO's storage has no reset. The plan gave the reset taken off the word registers as a second defence.
+     - low
+     - The plan names the reading side as the defence: every beat waits for the registered lookup, which holds for a
+       request up to one edge after the pointer, and a larger skew can't arise. The race test gains a skew of zero
+       and a mixed entry.
+     - ``make readout-race`` and ``readout-race-old``
+   * - R4
+     - A mutant that breaks the lookahead for one entry of the outstanding table survived both testbenches: the
+       sustained read phase's rate moved from 0.988 to no lower than its bound, since the link sets that rate and
+       the FIFO runs near empty, so the lookahead rarely matters there.
+     - low
+     - The workload run drains 16 bursts held in the block with RREADY low, over all 16 entries, and fails on any
+       idle cycle between bursts while ``fab_clk`` is the faster clock.
+     - the workload run's drained-burst phase; the mutant check

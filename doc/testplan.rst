@@ -1138,6 +1138,17 @@ failing on a log without the read figure.
 The read bound at the rated clocks clears release 1.4's 0.941, its ceiling of 16 beats in 17 cycles, by 0.010, and
 the mixed bound fails release 1.4 at depth 8 alone.
 
+In the sustained phase the link sets the rate and the R FIFO runs nearly empty, so a burst that starts a cycle late
+moves the figure by a fraction of a percent. The workload run therefore also drains bursts held in the block. With
+RREADY at 0 the master issues 16 reads of 16 beats with 16 IDs, which fill the outstanding table, and waits until
+the fabric model has sent every answer and the block has had time to store them. Then RREADY is held at 1, and RVALID
+must be 1 in every ``host_clk`` cycle from the first beat of the first burst to the last beat of the sixteenth. Three
+rounds take the table's entries in different orders. The run prints ``FIGURE drained_read_gaps`` and fails on any idle
+cycle, naming the burst after which it came. The check applies while ``fab_clk`` is the faster clock, since only then
+can the block refill the R FIFO faster than the master empties it, and is skipped otherwise. Release 1.5 gives 0 idle
+cycles at the rated clocks. Copies of release 1.5's RTL whose lookahead misses one entry of the table (each of the
+16 tried) or all of them fail it.
+
 Reset race
 ~~~~~~~~~~
 

@@ -379,10 +379,15 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
      if (fabric.write16_max != 17 || fabric.write16_count < 60)
        fail($sformatf("16-beat writes took up to %0d cycles on the link (%0d measured)", fabric.write16_max,
                       fabric.write16_count));
-@@ -863,6 +893,41 @@
+@@ -861,6 +891,165 @@
+       skipped("link flits per fab_clk cycle at least 0.5 each way",
+               "one AXI beat per host_clk cycle is less than half a flit per fab_clk cycle");
      end
-   endtask
- 
++
++    // answers held in the block, then read out
++    drained_reads();
++  endtask
++
 +  // Sustained reads: four 16-beat INCR reads always waiting at the master, to eight nodes with an ID each. The
 +  // rate is taken over 32 bursts once 8 have finished, while the master still has reads to offer.
 +  task automatic sustained_reads(output real rate);
@@ -418,9 +423,128 @@ diff -ruN a/tb/tb_lonavala_niu.sv b/tb/tb_lonavala_niu.sv
 +    drain(20000, "read phase");
 +  endtask
 +
-   // idle: clocks running, nothing to do
++  // Drained reads: with RREADY low, 16 reads of 16 beats with 16 IDs fill the outstanding table, and their answers
++  // wait in the block. RREADY then stays high, and RVALID must be high in every host_clk cycle until the last beat of
++  // the 16th burst. Each round takes the IDs in another order. In the last one the first eight reads, to nodes 0 to
++  // 3, are answered after the other eight, so that the entries taken first also follow another burst.
++  task automatic drained_reads();
++    niu_ref_txn reads [16];
++    bit judged;
++    bit [3:0] id;
++    bit [31:0] address;
++    bit [15:0] held;
++    int gaps;
++    int round_gaps;
++    int beats;
++    int burst_beat;
++    bit [3:0] last_id;
++    string order;
++    int limit;
++
++    judged = fab_period < host_period;
++    limit = 64 + int'($ceil(512.0 * (fab_period > host_period ? fab_period / host_period : 1.0)));
++    if (!judged)
++      skipped("RVALID high at every burst boundary of drained reads",
++              "fab_clk is not faster than host_clk, so the R FIFO can't be refilled as fast as the host takes beats");
++    gaps = 0;
++    for (int round = 0; round < 3; round++) begin
++      host.rready_rate = 0;
++      held = round == 2 ? 16'h000F : 16'h0000;
++      for (int n = 0; n < 16; n++)
++        fabric.hold[n] = held[n];
++      for (int k = 0; k < 16; k++) begin
++        case (round)
++          0: id = 4'(k);
++          1: id = 4'(15 - k);
++          default: id = 4'(7 * k + 5);
++        endcase
++        address = node_addr(4 * (k / 8) + k % 4, 'hA_0000 + 128 * (16 * round + k));
++        reads[k] = make_read(id, address, 8'd15, 3'd3, 2'd1);
++        issue(reads[k]);
++      end
++
++      // every answer sent and acknowledged
++      if (held != 0) begin
++        drained_wait(reads, held, round, "answers of the nodes not held");
++        for (int n = 0; n < 16; n++)
++          fabric.hold[n] = 1'b0;
++      end
++      drained_wait(reads, 16'h0000, round, "answers");
++
++      // An ACK names only packets that the block has taken whole, so every answer is in the receive buffer now. The
++      // margin of 16 cycles of the slower clock covers the readout's path into the R FIFO and the write pointer's
++      // synchronizer, about 7 fab_clk and 4 host_clk cycles.
++      #(16.0 * (fab_period > host_period ? fab_period : host_period));
++
++      // RREADY held high until the last beat
++      @(posedge host_clk);
++      host.rready_rate = 1000;
++      beats = 0;
++      burst_beat = 0;
++      last_id = 4'd0;
++      round_gaps = 0;
++      order = "";
++      for (int n = 0; beats < 256 && n < limit; n++) begin
++        @(negedge host_clk);
++        if (axi_rvalid === 1'b1) begin
++          beats++;
++          last_id = axi_rid;
++          burst_beat = axi_rlast === 1'b1 ? 0 : burst_beat + 1;
++          if (axi_rlast === 1'b1)
++            order = {order, $sformatf(" %0d", axi_rid)};
++        end else begin
++          round_gaps++;
++          if (judged) begin
++            if (beats == 0)
++              fail($sformatf("drained reads, round %0d: no R beat on offer with every answer in the block", round));
++            else if (burst_beat == 0)
++              fail($sformatf("drained reads, round %0d: idle R cycle after the burst of ID %0d (%0d of 16)", round,
++                             last_id, beats / 16));
++            else
++              fail($sformatf("drained reads, round %0d: idle R cycle after beat %0d of ID %0d", round, burst_beat,
++                             last_id));
++          end
++        end
++      end
++      $display("drained reads, round %0d: bursts by ID%s, %0d idle cycles", round, order, round_gaps);
++      gaps += round_gaps;
++      if (beats < 256)
++        fail($sformatf("drained reads, round %0d: %0d of 256 beats taken in %0d host_clk cycles", round, beats, limit));
++      host_cycles(2);
++      foreach (reads[k])
++        if (reads[k].beats_done != 16)
++          fail($sformatf("drained reads, round %0d: read ID %0d got %0d of 16 beats", round, reads[k].id,
++                         reads[k].beats_done));
++    end
++    host.rready_rate = 1000;
++    if (judged)
++      $display("FIGURE drained_read_gaps %0d", gaps);
++    else
++      $display("drained_read_gaps %0d, not judged", gaps);
++    drain(20000, "drained reads");
++  endtask
++
++  // wait until the fabric has sent every answer, except those of the held nodes, and the block has acknowledged them
++  task automatic drained_wait(niu_ref_txn reads [16], bit [15:0] held, int round, string what);
++    bit waiting;
++    int n;
++    n = 0;
++    do begin
++      @(negedge fab_clk);
++      n++;
++      waiting = fabric.current != null;
++      foreach (reads[k])
++        if (!held[reads[k].addr[31:28]])
++          waiting |= reads[k].state != TX_ANSWERED || fabric.stored[reads[k].addr[31:28]].size() > 0;
++      if (waiting && n > fab_limit(4000)) begin
++        fail($sformatf("drained reads, round %0d: %s not sent and acknowledged after %0d cycles: %s", round, what, n,
++                       state_text()));
++        return;
++      end
++    end while (waiting);
+   endtask
  
-   task automatic run_idle();
+   // idle: clocks running, nothing to do
 diff -ruN a/tests/unit/rx_config_tb.sv b/tests/unit/rx_config_tb.sv
 --- a/tests/unit/rx_config_tb.sv
 +++ b/tests/unit/rx_config_tb.sv
