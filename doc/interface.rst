@@ -206,7 +206,9 @@ Three figures combine the two clocks, and they depend on the ratio:
   per ``host_clk`` cycle at the rated clocks at every ``FIFO_DEPTH`` from 8 to 24 (releases 1.0 to 1.4: at most 16
   beats in 17 ``host_clk`` cycles, and less at small depths). A read's first beat waits until the master has taken
   the last beat of the read before it with the same ID, so back-to-back reads with one ID take 19 ``host_clk`` cycles
-  for 16 beats (0.84) in every release. Writes and reads together share the link toward the fabric, 20
+  for 16 beats (0.84) in every release. From release 1.5 on, while ``fab_clk`` is the faster clock, answers with
+  different IDs that are already in the block leave with RVALID at 1 in every cycle, with no idle cycle between
+  bursts. Writes and reads together share the link toward the fabric, 20
   slots for a 16-beat write and a 16-beat read, and reach about 0.83 beats per ``host_clk`` cycle on each channel at
   the rated clocks.
 - READY around a short fabric reset. READY falls at the edges of ``host_clk`` given above, whatever the length of the
