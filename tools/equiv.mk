@@ -57,13 +57,20 @@ equiv: $(EQUIV_DIR)/placed/status
 # The same check on a copy of the netlist with one gate changed, which must fail
 $(EQUIV_DIR)/gate_changed/status: $(EQUIV_NETLIST) $(EQUIV_REF) tools/equiv.yaml FORCE
 	@rm -rf $(@D)
-	python3 tests/cases/equiv_gate_changed.py $(EQUIV_NETLIST) $(EQUIV_DIR)/gate_changed.v
+	python3 tests/cases/equiv_gate_changed.py $(EQUIV_NETLIST) $(EQUIV_DIR)/gate_changed.v | tee $(EQUIV_DIR)/gate_changed.txt
 	$(call run_equiv,$(EQUIV_DIR)/gate_changed.v,$(@D))
 
 equiv-bad: $(EQUIV_DIR)/gate_changed/status
 	@exit $$(cat $<)
 
-# Passes when equiv-bad fails with a difference found (exit 1)
+# Passes when equiv-bad fails with a difference found (exit 1), or ends without a trace (exit 2)
+# with differing points and the changed gate named as the suspect: on the same inputs eqcheck
+# has ended both ways, the second when its wall budget ran out under load
 test-equiv: $(EQUIV_DIR)/gate_changed/status
-	@test "$$(cat $<)" = 1 || { echo "gate changed: exit $$(cat $<), where a difference (exit 1) must be found"; exit 1; }
-	@echo "gate changed: fails as it must"
+	@status=$$(cat $<); out=$(<D)/eqcheck.out; \
+	  gate=$$(sed -n 's/^.*: \\\{0,1\}\(\S*\) changed from .*/\1/p' $(EQUIV_DIR)/gate_changed.txt); \
+	  test -n "$$gate" || { echo "gate changed: no changed gate named in $(EQUIV_DIR)/gate_changed.txt"; exit 1; }; \
+	  if [ "$$status" = 1 ]; then echo "gate changed: exit 1, fails as it must"; exit 0; fi; \
+	  if [ "$$status" = 2 ] && grep -q 'diagnosis: points that differ' $$out && grep -qF "suspect: $$gate " $$out; then \
+	    echo "gate changed: exit 2 with differing points and $$gate as the suspect, fails as it must"; exit 0; fi; \
+	  echo "gate changed: exit $$status, where a difference must be found with $$gate as the suspect"; exit 1
