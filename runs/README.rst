@@ -345,3 +345,23 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.2%
      - Sign-off of releases 1.3 and 1.4
+   * - Release 1.5, first layouts (development builds of 5f9ecf2 and before)
+     - GDS with spare modules; SIGNOFF PASS, 29 checks, before the goals; the drop-in check failed on nine moved
+       pins until the controllers took release 1.0's regions; then mutants 25 of 30 (bar 26)
+     - +1.08 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.6%
+     - Release 1.5: read rate and reset race
+   * - Release 1.5 (clean build of 1d81915)
+     - GDS with spare modules; SIGNOFF PASS, 29 checks with the record; own checks 7 of 7 and 8 of 8; rate runs 112
+       of 112; release run FAIL on mutants alone (25 of 30)
+     - +1.08 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.6%
+     - Release 1.5: read rate and reset race

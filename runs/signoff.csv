@@ -144,6 +144,37 @@ lonavala_niu_metal,setup_slack_ns,0.887149
 lonavala_niu_metal,synth_cells,37779
 lonavala_niu_metal,timed_endpoints,92707
 lonavala_niu_metal,wire_length_um,2.79072e+06
+lonavala_niu_readout,bench_ack_wait_max,24
+lonavala_niu_readout,bench_drained_read_gaps,0
+lonavala_niu_readout,bench_idle_control_flits,0
+lonavala_niu_readout,bench_idle_end_ns,35295.1
+lonavala_niu_readout,bench_idle_start_ns,5295.1
+lonavala_niu_readout,bench_in_flits_per_cycle,0.855
+lonavala_niu_readout,bench_mixed_read_beats_per_host_cycle,0.851
+lonavala_niu_readout,bench_mixed_write_beats_per_host_cycle,0.834
+lonavala_niu_readout,bench_nack_to_replay_cycles,6
+lonavala_niu_readout,bench_out_flits_per_cycle,0.844
+lonavala_niu_readout,bench_read_beats_per_host_cycle,0.988
+lonavala_niu_readout,bench_replay_latency_max,7
+lonavala_niu_readout,bench_unacknowledged_max,495
+lonavala_niu_readout,bench_workload_end_ns,67083.1
+lonavala_niu_readout,bench_workload_start_ns,24987.1
+lonavala_niu_readout,bench_write16_cycles,17
+lonavala_niu_readout,bench_write16_strobe_cycles,19
+lonavala_niu_readout,bench_write_beats_per_host_cycle,0.966
+lonavala_niu_readout,cell_area_um2,596171
+lonavala_niu_readout,core_area_um2,5.1815e+06
+lonavala_niu_readout,die_area_um2,5.33355e+06
+lonavala_niu_readout,excepted_endpoints,297281
+lonavala_niu_readout,exceptions,34
+lonavala_niu_readout,hold_slack_ns,0.109024
+lonavala_niu_readout,max_delays_ns,12
+lonavala_niu_readout,period_ns,12
+lonavala_niu_readout,power_mw,125.53
+lonavala_niu_readout,setup_slack_ns,1.07881
+lonavala_niu_readout,synth_cells,40135
+lonavala_niu_readout,timed_endpoints,94599
+lonavala_niu_readout,wire_length_um,2.86159e+06
 lonavala_niu_spares,bench_ack_wait_max,24
 lonavala_niu_spares,bench_idle_control_flits,0
 lonavala_niu_spares,bench_idle_end_ns,35295.1
