@@ -399,8 +399,8 @@ domains together. A power-on reset does this. A host reset that begins before LI
 fabric reset that begins before READY has returned after a host reset, counts as both resets together: the epoch may
 restart at 0, so the SoC must reset the fabric's port of this block as for both resets. After a fabric reset, assert
 ``fab_rst_n`` again only once the fabric has answered LINK_READY, or reset the fabric's port of this block with it.
-Four fabric resets that each end a few cycles before the next begins, with no LINK_INIT between them, bring the epoch
-back to the value that the fabric last acted on, and the link then stays out of sequence until another fabric reset.
+Fabric resets closer together can bring the epoch back to the value that the fabric last acted on, and the link then
+stays out of sequence until another fabric reset.
 
 ``scan_mode`` must be 0 in functional operation, and both domains must be reset after it returns to 0. In test modes
 the reset synchronizers are bypassed, so both resets then act directly on the flops.

@@ -503,12 +503,14 @@ LINK_READY the fabric must send no flit of an earlier stream. Both resets togeth
 fabric that last saw epoch 0 takes for a repeat, so the SoC must reset the fabric's port of this block whenever it
 resets both domains together (its power-on reset does). A host reset that begins before LINK_READY after a fabric
 reset, or a fabric reset that begins before READY has returned after a host reset, counts as both resets together: the
-epoch may restart at 0, so the SoC must reset the fabric's port of this block as for both resets. After a fabric reset,
-assert ``fab_rst_n`` again only once the fabric has answered LINK_READY, or reset the fabric's port of this block with
-it, because fabric resets closer together can bring the epoch back to the value that the fabric last acted on.
+epoch may restart at 0 (its LINK_INITs may carry the fabric reset's epoch first and then 0), so the SoC must reset the
+fabric's port of this block as for both resets. After a fabric reset, assert ``fab_rst_n`` again only once the fabric
+has answered LINK_READY, or reset the fabric's port of this block with it, because fabric resets closer together can
+bring the epoch back to the value that the fabric last acted on.
 
-The epoch is a 2-bit count advanced by every fabric reset. Requests carry it and responses echo it. A response with
-another epoch is dropped without answering any request, which guards against a fabric that answers late across a fabric
+The epoch is a 2-bit count advanced by every fabric reset that begins once the fabric has answered LINK_READY; after a
+reset closer to the one before, its value is free. Requests carry it and responses echo it. A response with another
+epoch is dropped without answering any request, which guards against a fabric that answers late across a fabric
 reset. Each domain keeps a copy, so a fabric reset alone advances it (the fabric side takes the host's copy plus one in
 the handshake) and a host reset alone leaves it unchanged (the host side takes the fabric's copy back). Both resets
 together start it at 0. The LINK_READY rule covers that case, which the epoch can't.

@@ -631,9 +631,10 @@ LINK_INIT and LINK_READY
     SoC must reset the fabric's port of this block whenever it resets both domains together. Resets that follow
     closely count as both. A host reset that begins before LINK_READY after a fabric reset clears the host's copy
     while the fabric side is still loading it, and a fabric reset early in a host reset's handshake does the same, so
-    the epoch may restart at 0. Fabric resets closer together than one LINK_INIT and LINK_READY exchange each advance
-    the epoch without the fabric seeing it, and four of them bring it back to the value that the fabric last acted
-    on. The interface gives the rules that the SoC must keep.
+    the epoch may restart at 0. The host's copy advances only as the fabric side's reset request rises, and that
+    request stays high until the handshake ends, so a fabric reset that begins before then adds nothing. Fabric
+    resets closer together than one LINK_INIT and LINK_READY exchange can therefore bring the epoch back to the value
+    that the fabric last acted on. The interface gives the rules that the SoC must keep.
 
 Host flush between packets
     The fabric side applies a host flush only between packets, and a host reset leaves the W storage and pointers
