@@ -55,6 +55,14 @@ READOUT_BUILD := $(BUILD)/readout
 READOUT_SRC := $(READOUT_BUILD)/src
 READOUT_DESIGN := $(READOUT_SRC)/design.json
 
+# Release 1.6: the next answer's lookup on the R and B paths and the end of a packet whose TAIL
+# is damaged, a new layout of the block. Its RTL and test changes are one patch on top of
+# release 1.5's.
+RESPONSES_PATCH := eco/responses.patch
+RESPONSES_BUILD := $(BUILD)/responses
+RESPONSES_SRC := $(RESPONSES_BUILD)/src
+RESPONSES_DESIGN := $(RESPONSES_SRC)/design.json
+
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -264,6 +272,35 @@ readout-patch:
 	$(call metal_copy,$(READOUT_BUILD)/base)
 	$(call patch_of_edit,$(READOUT_BUILD),$(READOUT_PATCH))
 
+# The patched copy of release 1.6, from release 1.5's copy and one more patch. Changes are made
+# in RESPONSES_BUILD/edit, which responses-edit writes once from the patch, and responses-patch
+# turns back into the patch against release 1.5's sources.
+.PHONY: responses-src responses-edit responses-patch
+responses-src: $(RESPONSES_DESIGN)
+
+$(eval $(call inputs_of,responses/copy,$(DESIGN) $(RTL) $(BENCH_SOURCES) tests/pulse/tb_pulse.sv $(READY_PATCH) \
+  $(WINDOW_PATCH) $(METAL_PATCH) $(READOUT_PATCH) $(RESPONSES_PATCH)))
+
+define readout_copy
+	$(call metal_copy,$(1))
+	patch -p1 -s -d $(1) < $(READOUT_PATCH)
+endef
+
+$(RESPONSES_DESIGN): $(RESPONSES_BUILD)/copy/inputs.sha256
+	$(call readout_copy,$(RESPONSES_SRC))
+	patch -p1 -s -d $(RESPONSES_SRC) < $(RESPONSES_PATCH)
+	sed -i -e 's|"rtl/|"$(RESPONSES_SRC)/rtl/|' -e 's|"tb/|"$(RESPONSES_SRC)/tb/|' $@
+	@! grep -E '"(rtl|tb)/' $@
+
+responses-edit:
+	@test ! -e $(RESPONSES_BUILD)/edit || { echo "$(RESPONSES_BUILD)/edit exists; remove it to start again"; exit 1; }
+	$(call readout_copy,$(RESPONSES_BUILD)/edit)
+	patch -p1 -s -d $(RESPONSES_BUILD)/edit < $(RESPONSES_PATCH)
+
+responses-patch:
+	$(call readout_copy,$(RESPONSES_BUILD)/base)
+	$(call patch_of_edit,$(RESPONSES_BUILD),$(RESPONSES_PATCH))
+
 # Release 1.5's layout: its patched sources laid out anew by release 1.0's stages, on release
 # 1.0's outline, settings and mode constraints, in a folder of its own, and spare modules
 # added to its final database as release 1.3 added them to release 1.2's
@@ -366,6 +403,109 @@ readout-signoff: $(READOUT_DESIGN) $(READOUT_KIT) $(BUILD)/place/$(TOP).odb
 	$(READOUT_MAKE) spares-gds || exit 1; \
 	  signoff run $(READOUT_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/readout; status=$$?; \
 	  $(MAKE) --no-print-directory readout-own-checks || status=1; exit $$status
+
+# Release 1.6's layout: its patched sources laid out anew by release 1.0's stages, on release
+# 1.0's outline, settings and mode constraints, in a folder of its own, and spare modules
+# added to its final database as release 1.3 added them to release 1.2's
+RESPONSES_STAGES := synth floorplan pdn scan place timing checks check-floorplan cts route eco gds routed-timing \
+  spares-sites spares-eco spares-gds spares-check spares-check-bad
+# It takes release 1.5's settings file and mode constraints, which place the clock controllers
+# as release 1.0's placed layout does, so that the pins keep their places, and that DEF is
+# hashed into every stage.
+RESPONSES_DIR := $(READOUT_DIR)
+RESPONSES_FILES := $(READOUT_FILES)
+RESPONSES_VARS = BUILD=$(RESPONSES_BUILD) DESIGN=$(RESPONSES_DESIGN) SDC_DIR=$(RESPONSES_DIR) \
+  GRADE_INPUTS="$(RESPONSES_FILES) $(BUILD)/place/$(TOP).def" \
+  SPARES_START=$(RESPONSES_BUILD)/eco SPARES_START_STAGE=eco SPARES_START_SYNTH=$(RESPONSES_BUILD)/synth/$(TOP).v \
+  SPARES_LABEL="release 1.6"
+RESPONSES_MAKE = $(MAKE) --no-print-directory $(RESPONSES_VARS)
+
+.PHONY: $(addprefix responses-,$(RESPONSES_STAGES))
+
+$(addprefix responses-,$(RESPONSES_STAGES)): responses-%: $(RESPONSES_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) $*
+
+# Release 1.6's sign-off configuration, and its lock, design, bench, coverage and mutants
+RESPONSES_CONFIG := signoff/lonavala_niu_responses.toml
+RESPONSES_FINAL := $(RESPONSES_BUILD)/spares_eco
+# The run-time SRAM views in the top build folder, which the configurations name
+RESPONSES_KIT := $(SRAM_LIB) $(SRAM_LEF)
+
+.PHONY: responses-function responses-early responses-equiv responses-equiv-final responses-test-checks responses-handoff \
+  responses-dropin responses-own-checks responses-signoff responses-units responses-ci-flow
+
+responses-function: $(RESPONSES_DESIGN) $(RESPONSES_KIT)
+	signoff run $(RESPONSES_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/responses_function
+
+# Constraints and taps of the placed design in every mode
+responses-early: $(RESPONSES_DESIGN) $(RESPONSES_KIT) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) place
+	signoff run $(RESPONSES_CONFIG) --early $(RESPONSES_BUILD)/place/$(TOP).def --out $(BUILD)/signoff/responses_early
+
+# The flow through placement with its checks in every mode, the floorplan check and its bad
+# inputs, the checks' own bad inputs and the drop-in check's, all in release 1.6's folder
+responses-ci-flow: $(RESPONSES_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) ci-flow
+
+responses-test-checks: $(RESPONSES_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) test-checks test-check-floorplan test-dropin
+
+# Equivalence of the placed netlist with the RTL and its bad input, and of the final netlist
+responses-equiv: $(RESPONSES_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) equiv test-equiv
+
+responses-equiv-final: $(RESPONSES_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) EQUIV_NETLIST=$(RESPONSES_FINAL)/$(TOP).v EQUIV_DIR=$(RESPONSES_BUILD)/equiv_final equiv
+
+# Unit tests of the FIFOs, the reset bridge, the controllers, the host core and the transmit and
+# receive units, on release 1.6's copy. They run in a folder that links the copy's RTL and tests
+# and the checkout's models, since their file lists name all three from one root.
+RESPONSES_UNIT_ROOT := $(RESPONSES_BUILD)/unit_root
+
+responses-units: $(RESPONSES_DESIGN)
+	rm -rf $(RESPONSES_UNIT_ROOT)
+	mkdir -p $(RESPONSES_UNIT_ROOT)
+	ln -s $(CURDIR)/$(RESPONSES_SRC)/rtl $(CURDIR)/$(RESPONSES_SRC)/tests $(CURDIR)/model $(RESPONSES_UNIT_ROOT)/
+	cd $(RESPONSES_UNIT_ROOT) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim_unit.mk \
+	  UNIT_BUILD=$(CURDIR)/$(RESPONSES_BUILD)/unit sim-unit
+	cd $(RESPONSES_UNIT_ROOT) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim_tx.mk \
+	  TX_BUILD=$(CURDIR)/$(RESPONSES_BUILD)/unit_tx sim-tx
+	cd $(RESPONSES_UNIT_ROOT) && $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim_rx.mk \
+	  RX_BUILD=$(CURDIR)/$(RESPONSES_BUILD)/unit_rx sim-rx
+
+# Hand-off views, and the drop-in check of the abstract against release 1.0's, whose size,
+# signal pins and supply pins releases 1.1 to 1.5 kept
+RESPONSES_HANDOFF := $(RESPONSES_BUILD)/handoff
+
+responses-handoff: $(RESPONSES_DESIGN) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) HANDOFF_FINAL=spares_eco HANDOFF=$(RESPONSES_HANDOFF) handoff
+
+responses-dropin: $(RESPONSES_DESIGN) scripts/dropin_check.py
+	$(MAKE) --no-print-directory HANDOFF_FINAL=eco $(RELEASE_1_0_LEF)
+	$(RESPONSES_MAKE) HANDOFF_FINAL=spares_eco HANDOFF=$(RESPONSES_HANDOFF) $(RESPONSES_HANDOFF)/$(TOP).lef
+	@mkdir -p $(RESPONSES_BUILD)/dropin
+	$(DROPIN_CHECK) --names 1.0 1.6 $(RELEASE_1_0_LEF) $(RESPONSES_HANDOFF)/$(TOP).lef > $(RESPONSES_BUILD)/dropin/dropin.txt; \
+	  status=$$?; cat $(RESPONSES_BUILD)/dropin/dropin.txt; exit $$status
+
+# Own checks on the final layout (they write in its folder): clock, activity and power ratio,
+# pulse with the layout's own settling time of scan_en and with its bad input, four-state and
+# scan shift through every chain; then the spare modules with their bad inputs, the drop-in
+# check, the equivalence of the final netlist, and the rate and reset race runs of the
+# simulator with their runs on earlier releases' RTL, which must fail
+RESPONSES_ENV = $(RESPONSES_VARS) FINAL=spares_eco TESTS=$(RESPONSES_SRC)/tests ACTIVITY_DESIGN=$(RESPONSES_DESIGN) \
+  PULSE_DESIGN=$(RESPONSES_DESIGN) CHECKS_BUILD=$(RESPONSES_BUILD)/pulse
+RESPONSES_OWN := responses-spares-check responses-spares-check-bad responses-dropin responses-equiv-final \
+  $(RESPONSES_RUNS)
+
+responses-own-checks: $(RESPONSES_DESIGN)
+	$(RESPONSES_ENV) scripts/run_steps.sh $(SIGNOFF_OWN) pulse-bad; status=$$?; \
+	  scripts/run_steps.sh $(RESPONSES_OWN) || status=1; exit $$status
+
+# The layout, sign-off and own checks of release 1.6, as make signoff runs them
+responses-signoff: $(RESPONSES_DESIGN) $(RESPONSES_KIT) $(BUILD)/place/$(TOP).odb
+	$(RESPONSES_MAKE) spares-gds || exit 1; \
+	  signoff run $(RESPONSES_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/responses; status=$$?; \
+	  $(MAKE) --no-print-directory responses-own-checks || status=1; exit $$status
 
 # Release 1.2's directed window run on release 1.1's RTL, which must fail there
 WINDOW_OLD_DESIGN := $(WINDOW_BUILD)/old/design.json

@@ -474,6 +474,9 @@ header sequence equals E is accepted. Then:
 - An uncorrectable header, or a framing error outside a packet, names no node: the flits up to the next header are
   dropped and counted, and no NACK is sent. The node's next header then shows a gap, or its replay timer recovers it.
 - A DATA, TAIL or STROBE flit outside a packet is dropped and counted.
+- A packet ends with the flit in its TAIL's place (after len DATA flits), whatever that flit is, also when the packet
+  is being discarded. An uncorrectable TAIL or the extra DATA flit of a packet that is too long therefore ends it, and
+  the flits behind it are outside a packet.
 - A REPLAY(S, R) ends S's open packet, if there is one: the partial packet is discarded without a NACK, since the
   replay brings it again. A REPLAY(S, R) with R below E (within 512) also schedules an ACK of E-1 to S, so that a fabric
   whose last ACK was lost stops replaying. A marker that ends the node's drop mode schedules no ACK itself, and the
