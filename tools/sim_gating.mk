@@ -1,4 +1,4 @@
-# The root-gate testbench's reset phases in Poppy, on the current release's patched sources (1.5). Included by the
+# The root-gate testbench's reset phases in Poppy, on the current release's patched sources (1.6). Included by the
 # Makefile after tools/sim_bench.mk (for the kit's models).
 #   gating-phases  test=reset_phases, in which each reset asserts at eight phases of its own clock's period:
 #                  with the watch as it was before the reset fix (tests/cases/gating_old_watch.patch) it must fail
@@ -14,8 +14,8 @@ GATING_OLD_PATCH  := tests/cases/gating_old_watch.patch
 GATING_HELD_PATCH := tests/cases/gating_host_wake_held.patch
 GATING_PERIODS    := 12.0 11.0 10.0
 # The current release's patched copy
-GATING_SRC        ?= $(READOUT_SRC)
-GATING_DESIGN     ?= $(READOUT_DESIGN)
+GATING_SRC        ?= $(RESPONSES_SRC)
+GATING_DESIGN     ?= $(RESPONSES_DESIGN)
 
 gating_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
 

@@ -1,4 +1,4 @@
-# Top-level bench and the root-gate bench's runs at other clock rates in Poppy, on the current release (1.5). The
+# Top-level bench and the root-gate bench's runs at other clock rates in Poppy, on the current release (1.6). The
 # RATES_RELEASES list of RELEASE:DESIGN pairs takes others. Included by the Makefile after tools/sim_bench.mk.
 
 RATES_BUILD     ?= $(BUILD)/rates
@@ -15,10 +15,10 @@ RATES_CI_TESTS  := host_reset fab_reset both_resets
 
 RATES_BAD_PATCH := tests/cases/link_init_half_timer.patch
 RATES_EXPECTED  := tests/cases/rates_expected.txt
-RATES_RELEASES   = 1.5:$(READOUT_DESIGN)
+RATES_RELEASES   = 1.6:$(RESPONSES_DESIGN)
 # The root-gate bench's runs, as the sign-off configurations list them, logged as gating,test=<run>.log; the bench
 # stands beside each release's design.json
-RATES_GATING_RELEASES := 1.5
+RATES_GATING_RELEASES := 1.6
 RATES_GATING_RUNS     := idle resets capture reset_phases
 RATES_GATING_MODEL    := model/niu_ref_pkg.sv model/niu_ref_fabric.sv model/niu_ref_axi_master.sv
 
@@ -70,13 +70,13 @@ endef
 
 .PHONY: rates rates-ci test-rates
 
-rates: $(READOUT_DESIGN)
+rates: $(RESPONSES_DESIGN)
 	@rm -rf $(RATES_BUILD)
 	@mkdir -p $(RATES_BUILD)
 	@$(call rates_commands,$(RATES_RELEASES),$(RATES_POINTS),,$(RATES_BUILD)) > $(RATES_BUILD)/commands
 	$(call rates_run,$(RATES_BUILD)/commands,$(RATES_BUILD),--all-expected)
 
-rates-ci: $(READOUT_DESIGN)
+rates-ci: $(RESPONSES_DESIGN)
 	@rm -rf $(RATES_CI_BUILD)
 	@mkdir -p $(RATES_CI_BUILD)
 	@$(call rates_commands,$(RATES_RELEASES),$(RATES_CI_POINTS),$(RATES_CI_TESTS),$(RATES_CI_BUILD)) \
