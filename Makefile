@@ -62,6 +62,9 @@ RESPONSES_PATCH := eco/responses.patch
 RESPONSES_BUILD := $(BUILD)/responses
 RESPONSES_SRC := $(RESPONSES_BUILD)/src
 RESPONSES_DESIGN := $(RESPONSES_SRC)/design.json
+# Its simulator runs (tools/sim_responses.mk), each with its run on earlier releases' RTL
+RESPONSES_RUNS := responses-depths responses-depths-old responses-write-rate responses-write-rate-old \
+  responses-receive-old responses-race readout-race-old
 
 .PHONY: synth floorplan pdn scan place timing checks test-checks ci-flow check-floorplan test-check-floorplan FORCE
 
@@ -166,15 +169,15 @@ early: $(BUILD)/place/$(TOP).odb
 
 units: sim-unit sim-tx sim-rx pulse pulse-bad pulse-settle-bad xcheck xcheck-bad scan-tiny scan-bad
 
-# Continuous integration, the test command of the README: release 1.5's lock, design, bench,
-# coverage and mutants, its unit tests, read rate and reset race runs with their failures on
-# release 1.4's RTL, the bench at other clock rates, the kit-flop case, the pulse, scan and
-# four-state checks on release 1.0's sources, release 1.5's flow through placement with the
-# checks and their bad inputs, the root-gate bench's reset phases, the equivalence of its
-# placed netlist and the early sign-off
-CI_STEPS := readout-function readout-units readout-depths readout-depths-old test-readout-judge readout-race \
-  readout-race-old rates-ci test-rates test-rates-summary kit-flop-case sim-checks readout-ci-flow readout-test-checks \
-  gating-phases readout-equiv readout-early
+# Continuous integration, the test command of the README: release 1.6's lock, design, bench,
+# coverage and mutants, its unit tests, its read rate, write stream, receive and reset race runs
+# with their failures on earlier releases' RTL, the bench at other clock rates, the kit-flop
+# case, the pulse, scan and four-state checks on release 1.0's sources, release 1.6's flow
+# through placement with the checks and their bad inputs, the root-gate bench's reset phases,
+# the equivalence of its placed netlist and the early sign-off
+CI_STEPS := responses-function responses-units $(RESPONSES_RUNS) test-readout-judge test-responses-judge \
+  rates-ci test-rates test-rates-summary kit-flop-case sim-checks responses-ci-flow responses-test-checks \
+  gating-phases responses-equiv responses-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -563,6 +566,7 @@ include tools/sim_window.mk
 include tools/sim_gating.mk
 include tools/sim_metal.mk
 include tools/sim_readout.mk
+include tools/sim_responses.mk
 
 # Floorplan picture of the final layout for the README, drawn with every GDS
 .PHONY: picture
@@ -700,16 +704,16 @@ window-signoff: window-gds
 	signoff run $(WINDOW_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/window; status=$$?; \
 	  $(MAKE) --no-print-directory window-checks || status=1; exit $$status
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.5's layout
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Release 1.6's layout
 # from the sources, its sign-off and own checks, then its top-level bench at other clock
 # rates and the rate judge's bad inputs. The ECO levels on release 1.0's database (releases
-# 1.1 to 1.4), the 100 MHz grade and the compact derivative keep their own targets and
-# configurations but are not part of this run.
+# 1.1 to 1.4), release 1.5, the 100 MHz grade and the compact derivative keep their own
+# targets and configurations but are not part of this run.
 RATES_OWN := rates test-rates test-rates-summary
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory readout-signoff; status=$$?; \
+	$(MAKE) --no-print-directory responses-signoff; status=$$?; \
 	  scripts/run_steps.sh $(RATES_OWN) || status=1; exit $$status
 
 # The 100 MHz fabric grade of release 1.2: a new layout of release 1.2's patched sources by

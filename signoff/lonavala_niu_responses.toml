@@ -40,3 +40,19 @@ min = 0.80
 [[goal]]
 figure = "bench_mixed_read_beats_per_host_cycle"
 min = 0.80
+
+# Reads with one ID: AXI lets a read's first beat follow the last beat of the read before it with
+# the same ID in the next cycle, so one ID has the bound of different IDs
+[[goal]]
+figure = "bench_one_id_read_beats_per_host_cycle"
+min = 0.95
+
+# Drained B responses: no idle B cycle while answers wait in the block, over two rounds of 16
+[[goal]]
+figure = "bench_drained_write_gaps"
+max = 0
+
+# Single-beat writes at the rated clocks: BVALID never low while an answer has waited in the block
+[[goal]]
+figure = "bench_single_write_b_idle_waiting"
+max = 0
