@@ -563,10 +563,9 @@ from the sign-off command's mutant check.
        master takes its last beat. Each burst then takes 19 ``host_clk`` cycles (0.842 beats a cycle at the rated
        clocks), as in release 1.4, against a throughput statement that named no condition on IDs.
      - medium
-     - The interface states the condition: reads with different IDs reach 0.98, and reads with one ID take 19
-       cycles for 16 beats in every release. Letting the lookahead take the successor of a finishing read is left
-       open (README, weaknesses).
-     - interface specification, Clock ratio; the workload's read phase uses one ID for each read
+     - Release 1.5's interface stated the condition. Release 1.6 lets the lookup take the successor of a finishing
+       read (Release 1.6 below), and reads with one ID reach 0.986.
+     - the workload's one-ID read phase from release 1.6 on
    * - R2
      - Release 1.5's own synthesis counts 40,119 logic cells, 8.4% over the requirement's 37,000 and 6.2% over
        release 1.4's 37,779, and Sizing's step of about 2,200 cells for four entries no longer holds, since
@@ -593,3 +592,69 @@ from the sign-off command's mutant check.
      - The workload run drains 16 bursts held in the block with RREADY low, over all 16 entries, and fails on any
        idle cycle between bursts while ``fab_clk`` is the faster clock.
      - the workload run's drained-burst phase; the mutant check
+
+Release 1.6: the next answer's lookup and the end of a packet
+-------------------------------------------------------------
+
+These cases were worked through release 1.6's RTL change against the interface's AXI4 slave, Clock ratio, Response
+streams and Configuration registers, with a random unit-level probe of the host tracker alone (checking per-ID order,
+R burst interleaving, RLAST, the FIFO word each answer takes, local answers only for failed entries, that a popped
+word was visible a whole cycle before, and done order; 23,077 reads and 33,036 writes with 179 fabric resets, one ID
+with 956 resets and 40% local errors, four IDs with back-pressure, all without error, and three broken copies of the
+tracker each failing it) and a copy of the receive checker's unit test with added cases. The probe's done signal comes
+a cycle after the answer, earlier than the AXI slave gives it. Host resets alone, the receive buffer and the
+acknowledgement generator with the checker, and the whole block were not part of this review. L4 and L5 came from the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L1
+     - An ACK with an uncorrectable payload but intact framing between the flits of a packet of node 10 took a place
+       in the packet, which then ended a flit early, and its TAIL was counted in COUNT_4 (live and discarded packet).
+     - low
+     - Control flits, and damaged flits whose intact framing names a control or idle flit, take no place. A damaged
+       flit with a framing error still takes one, since its type is unknown.
+     - receive checker unit test, cases with a damaged control flit and with a marker of another node
+   * - L2
+     - The successor decode lengthens the tracker's path from the emitted beat to the registered lookup: a synthesis of
+       the tracker alone at ss met 13.33 ns with 1.61 ns to spare, against 4.78 ns in release 1.5, and took 22% more
+       cells.
+     - low
+     - Watched in the layout: the path's inputs come from flops in the AXI slave, so no port budget feeds it.
+     - the sign-off timing checks
+   * - L3
+     - The lookup outside a popping cycle did not leave out an answer finishing in that cycle, so a failed entry's
+       last local beat and its successor could both match, with a merged entry number. It was safe only because such
+       an answer is always local and blocks the fabric answer, at the cost of an idle cycle.
+     - low
+     - Both lookups leave out a finishing answer.
+     - the probe, by reasoning; the host core unit test
+   * - L4
+     - Single-beat writes with AW and W offered together at a 40 ns ``host_clk``: 0.753 writes a cycle, against 0.900
+       from the AXI and link rates. WREADY follows a registered beat credit, so the W slice runs dry one cycle in four,
+       with never more than 14 writes outstanding.
+     - medium
+     - Left open: the W slice and its credit are release 1.1's READY design, and release 1.6 mends the B path,
+       which no longer sets the rate. The interface states the 0.75.
+     - ``make responses-write-rate``, listed
+   * - L5
+     - The host core unit test's bad input (a read in the AR stage that a fabric reset does not fail) passed once
+       release 1.6's answers changed the random traffic, since no reset met a full read table with a read waiting.
+     - low
+     - The test resets the fabric once with answers held until the table is full and a read waits in the AR stage,
+       and counts such resets in its coverage.
+     - ``make responses-units``
+   * - L6
+     - The host core unit test checks B responses by ID and response only, so two writes of one ID answered out of
+       order with the same response would pass it.
+     - low
+     - Left open: at the ports such answers can't be told apart. The probe checked the entry of every answer.
+     - none kept
+

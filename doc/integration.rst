@@ -191,17 +191,32 @@ order are the same files, and every arc of its three Liberty views moved by 0.01
 ``axi_wdata[25]`` at ss), since the router moved some neighbours of the new nets (views of the development build of
 5efbeef, whose release 1.3 and 1.4 layouts equal the clean build's).
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is the current release. Back-to-back reads with one ID run at about one beat per ``host_clk`` cycle, as
+reads with different IDs do since release 1.5, write responses that wait in the block leave one per ``host_clk``
+cycle, and a response packet ends at its length whatever flit stands in its TAIL's place, so COUNT_4 counts the flits
+behind an uncorrectable TAIL (Lonavala-NIU plan, Release 1.6). Single-beat writes with AW and W offered together are
+accepted at most three times in four ``host_clk`` cycles, since WREADY waits for the AW's beat count (Lonavala-NIU
+interface, Clock ratio). Every other behaviour at the ports is release 1.5's. The ID still reads 0x4E490002.
+
+Release 1.6 is a new layout of the whole block, like release 1.5, on release 1.0's outline, pin places and pin order,
+so it is a drop-in for the same slot. Its trees, scan chains, spare modules and Liberty arcs are its own. ``make
+responses-handoff`` writes its views into ``build/responses/handoff/`` with the file names of Hand-off views.
+
 Changes in release 1.5
 ----------------------
 
-Release 1.5 is the current release. Sustained 16-beat reads run at about one beat per ``host_clk`` cycle at every
-``FIFO_DEPTH`` from 8 to 24, where release 1.4 gave at most 16 beats in 17 cycles and 0.64 of the host rate at depth
-8, and a fabric reset no longer hands the master a partly cleared R word with RRESP OKAY (Lonavala-NIU plan, Release
-1.5). The R and B FIFOs hold 24 entries whatever ``FIFO_DEPTH`` is, which now sizes the AW and AR FIFOs alone. What
-the master sees at a fabric reset is given in Lonavala-NIU interface, Clocks and resets: the R beat and the B
-response on offer when the host side takes the reset, and the one held behind each, keep the node's answer, and
-everything later is SLVERR. Every other behaviour at the ports is release 1.4's, the timer floor included. The ID
-still reads 0x4E490002, so software can't tell release 1.5 from release 1.4 by it.
+Release 1.5 is release 1.4 with the read rate and the return path at a fabric reset mended. Sustained 16-beat reads
+run at about one beat per ``host_clk`` cycle at every ``FIFO_DEPTH`` from 8 to 24, where release 1.4 gave at most 16
+beats in 17 cycles and 0.64 of the host rate at depth 8, and a fabric reset no longer hands the master a partly
+cleared R word with RRESP OKAY (Lonavala-NIU plan, Release 1.5). The R and B FIFOs hold 24 entries whatever
+``FIFO_DEPTH`` is, which now sizes the AW and AR FIFOs alone. What the master sees at a fabric reset is given in
+Lonavala-NIU interface, Clocks and resets: the R beat and the B response on offer when the host side takes the reset,
+and the one held behind each, keep the node's answer, and everything later is SLVERR. Every other behaviour at the
+ports is release 1.4's, the timer floor included. The ID still reads 0x4E490002, so software can't tell release 1.5
+from release 1.4 by it.
 
 Release 1.5 is a new layout of the whole block, not an ECO: every mask changes. It keeps release 1.0's outline, pin
 places and pin order, which releases 1.1 to 1.4 kept, so it is a drop-in for their slot. The drop-in check finds its

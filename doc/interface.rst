@@ -204,13 +204,14 @@ Three figures combine the two clocks, and they depend on the ratio:
   clock, the link sets the rate (about 16 beats in 18 ``fab_clk`` cycles, with our ACKs between packets) and no rate
   per ``host_clk`` cycle is given. From release 1.5 on, back-to-back 16-beat reads with different IDs reach 0.98 beats
   per ``host_clk`` cycle at the rated clocks at every ``FIFO_DEPTH`` from 8 to 24 (releases 1.0 to 1.4: at most 16
-  beats in 17 ``host_clk`` cycles, and less at small depths). A read's first beat waits until the master has taken
-  the last beat of the read before it with the same ID, so back-to-back reads with one ID take 19 ``host_clk`` cycles
-  for 16 beats (0.84) in every release. From release 1.5 on, while ``fab_clk`` is the faster clock, answers with
-  different IDs that are already in the block leave with RVALID at 1 in every cycle, with no idle cycle between
-  bursts. Writes and reads together share the link toward the fabric, 20
-  slots for a 16-beat write and a 16-beat read, and reach about 0.83 beats per ``host_clk`` cycle on each channel at
-  the rated clocks.
+  beats in 17 ``host_clk`` cycles, and less at small depths), and from release 1.6 on so do reads with one ID. While
+  ``fab_clk`` is the faster clock, answers with different IDs that are already in the block leave with RVALID at 1 in
+  every cycle, with no idle cycle between bursts (from release 1.5 on), and write responses with different IDs with
+  BVALID at 1 in every cycle (from release 1.6 on). A single-beat write is accepted at most three
+  times in four ``host_clk`` cycles when AW and W arrive together, because WREADY waits for the AW's beat count to be
+  registered, so single-beat writes reach 0.75 per ``host_clk`` cycle where the link could carry more (a 40 ns
+  ``host_clk``). Writes and reads together share the link toward the fabric, 20 slots for a 16-beat write and a
+  16-beat read, and reach about 0.83 beats per ``host_clk`` cycle on each channel at the rated clocks.
 - READY around a short fabric reset. READY falls at the edges of ``host_clk`` given above, whatever the length of the
   fabric reset. A fabric reset shorter than three ``host_clk`` cycles (4 cycles of a 12.0 ns ``fab_clk`` against a
   20 ns ``host_clk``, for example) can therefore end while READY is still 1, and READY then falls after the release.

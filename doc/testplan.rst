@@ -1186,6 +1186,107 @@ the receive buffer, so the readout's word registers, which lose their reset, are
 not the one that a 24-entry FIFO would hold at that slot (the test's FIFOs have 20 entries), and no case puts the
 request two edges after the pointer.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the lookup of the next answer on the R and B paths and the end of a response packet at its length
+(Lonavala-NIU plan, Release 1.6). Its bench is release 1.5's with three more phases in the workload run and four
+receive cases in the link error run, and its unit tests gain the receive cases and a fabric reset with the host
+core's read table full.
+
+Reads with one ID
+~~~~~~~~~~~~~~~~~
+
+After the read phase of release 1.5, the master keeps four 16-beat INCR reads with ID 5 to node 3 waiting, and the
+node answers 1 to 3 cycles after each request and acknowledges at once. The rate is taken as in the read phase, and
+the run prints ``FIGURE one_id_read_beats_per_host_cycle`` and fails below the read phase's bound, since AXI lets the
+next read of the ID start in the cycle after the last beat. ``make responses-depths`` runs it at ``FIFO_DEPTH`` 8, 20
+and 24 with the read figures of release 1.5, and ``make responses-depths-old`` runs the bench on release 1.5's RTL at
+depth 20, where the figure must fall below its bound. The sign-off configuration holds it to 0.95.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+Drained writes take two rounds. With BREADY at 0 the master issues 16 single-beat writes with IDs 0 to 15 to nodes 0
+to 7 (the second round in the other ID order) and waits until the fabric model has sent and had acknowledged every
+answer, then 100 ``host_clk`` cycles more. BREADY is then held at 1, and BVALID must be 1 in every cycle until the
+16th response is taken. The run prints ``FIGURE drained_write_gaps``, and the check is skipped while ``fab_clk`` is
+the slower clock, as for drained reads.
+
+A stream of single-beat writes follows, eight always waiting at the master, with IDs 0 to 7 to nodes 0 to 7 and
+BREADY at 1. The rate over 128 writes is printed as ``FIGURE single_write_per_host_cycle`` against a bound of
+0.9 x ``stream_limit(1/3)``: a write is two flits toward the fabric and our ACK of its answer at most one more, and
+the AXI channels carry one write per ``host_clk`` cycle. The run also counts the cycles in which BVALID is 0 while
+the answer of a write not yet taken has been in the block for 10 ``host_clk`` cycles, taking an answer to be in the
+block 20 ``fab_clk`` cycles after the fabric sent its TAIL (14 to 15 ``host_clk`` cycles from the TAIL to the B
+handshake at the rated clocks, 8 to 10 at a 40 ns ``host_clk``). It prints that count as
+``FIGURE single_write_b_idle_waiting`` and fails on any. ``make responses-write-rate`` runs the workload at a
+``fab_clk`` of 12.0 ns and a ``host_clk`` of 40 ns, where the link carries about 1.6 writes per ``host_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (rated clocks unless named)
+     - Release 1.5
+     - Release 1.6
+   * - ``one_id_read_beats_per_host_cycle``
+     - 0.842 (bound 0.951)
+     - 0.986 to 0.988 at depths 8, 20 and 24
+   * - ``drained_write_gaps``
+     - 26, 13 idle cycles a round
+     - 0
+   * - ``single_write_per_host_cycle`` at 12.0 and 40 ns
+     - 0.500 (bound 0.900)
+     - 0.753 (bound 0.900), listed
+   * - ``single_write_b_idle_waiting`` at 12.0 and 40 ns
+     - 128
+     - 0
+
+Release 1.6's write stream at 40 ns is a listed failure. WREADY follows a registered count of the beats that accepted
+AWs owe, so with AW and W offered together the W slice runs dry one cycle in four (AWREADY and WREADY each low in 42
+or 43 of 170 cycles, never more than 14 writes outstanding), and the AXI slave, not the B path, sets the rate.
+``scripts/write_stream_judge.py`` passes release 1.6's run only when the idle B count is 0 and every failure is that
+rate, and ``make responses-write-rate-old`` passes only when release 1.5's run fails with idle B cycles and the rate
+below its bound. Both judges fail on ``tests/cases/responses_no_write_figure.log``, a run without the figures
+(``make test-responses-judge``).
+
+Flits behind a damaged TAIL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases in the link error run read three beats from node 10, whose answer the fabric model damages, and send
+flits behind it through the model's control queue, so that the first of them follows the TAIL on ``link_in_flit``.
+Each case checks the changes of COUNT_1 to COUNT_4, one NACK of node 10 and one replay, no NACK of node 12, and the
+read's three beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - COUNT_4, release 1.5
+     - COUNT_4, release 1.6
+   * - Uncorrectable TAIL, then a lone DATA flit
+     - 0
+     - 1
+   * - Uncorrectable TAIL, then HEAD_RSP and TAIL of node 12 with an uncorrectable header
+     - 0
+     - 2
+   * - Uncorrectable DATA flit, then an uncorrectable TAIL, then a lone DATA flit
+     - 0
+     - 1
+   * - Uncorrectable DATA flit, good TAIL, then a lone DATA flit (control case)
+     - 1
+     - 1
+
+``make responses-receive-old`` runs the link error run on release 1.5's RTL and passes only when it fails on COUNT_4
+in the first three cases and on nothing else. The receive checker's unit test has the same cases, damaged control
+flits inside a live and a discarded packet, which take no place, and a marker of another node inside a discarded
+packet. Its case of packets of the wrong length now counts three dropped flits, where it counted one: the TAIL of the
+packet with an extra DATA flit and the TAIL behind the STROBE flit are outside their packets.
+
+The host core's unit test holds AR answers back until the read table is full and a read waits in the AR stage, then
+resets the fabric. Its bad input, a read in the AR stage that the reset does not fail, passed the random test once
+release 1.6's faster answers changed the traffic, and fails this case.
+
 Deviations
 ----------
 
