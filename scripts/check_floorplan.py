@@ -449,11 +449,14 @@ def main():
                 out = [p for p, d in directions[master].items() if d == "OUTPUT"]
                 todo.extend(net_of[(component, o)] for o in out if (component, o) in net_of)
 
-    # Repair may also remap an output gate into a NAND and an inverter
-    def passes(component):
+    # Repair may also remap an output gate into a NAND and an inverter, or into a NOR
+    # with one inverted input, which passes the chain on B_N while A is scan_en inverted
+    def passes(component, pin):
         master = layout.components[component][0]
         if re.search(r"__n?and2_", master):
-            return any(net_of.get((component, pin)) in enable_nets for pin in ("A", "B"))
+            return any(net_of.get((component, p)) in enable_nets for p in ("A", "B"))
+        if re.search(r"__nor2b_", master):
+            return pin == "B_N" and net_of.get((component, "A")) in enable_nets
         return is_repeater(component)
 
     def through(net):
@@ -465,7 +468,7 @@ def main():
             seen.add(current)
             found.append(current)
             for component, pin in loads[current]:
-                if component != "PIN" and passes(component):
+                if component != "PIN" and passes(component, pin):
                     master = layout.components[component][0]
                     out = [p for p, d in directions[master].items() if d == "OUTPUT"]
                     if out and (component, out[0]) in net_of:
