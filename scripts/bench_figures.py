@@ -3,32 +3,10 @@
 
 import argparse
 import os
-import re
 import sys
 
-NUMBER = r"([0-9]+\.[0-9]+)"
+from bench_log import read_log
 
-
-def read_log(path):
-    """Figures, bounds, the last verdict and the first error line of one log."""
-    figures = {}
-    bounds = {}
-    verdict = None
-    error = None
-    with open(path, errors="replace") as log:
-        for line in log:
-            line = line.rstrip("\n")
-            match = re.fullmatch(r"FIGURE (\w+) " + NUMBER, line)
-            if match:
-                figures[match.group(1)] = float(match.group(2))
-            match = re.fullmatch(r"(\w+) bound " + NUMBER, line)
-            if match:
-                bounds[match.group(1)] = float(match.group(2))
-            if re.fullmatch(r"BENCH (PASS|FAIL)", line):
-                verdict = line
-            if line.startswith("ERROR") and error is None:
-                error = line
-    return figures, bounds, verdict, error
 
 
 def main():
@@ -49,7 +27,7 @@ def main():
             print(f"{name:<28} no log")
             wrong.append(f"{name}: no log at {path}")
             continue
-        figures, bounds, verdict, error = read_log(path)
+        figures, bounds, verdict, errors = read_log(path)
         for figure in args.figure:
             value = f"{figures[figure]:.3f}" if figure in figures else "-"
             bound = f"{bounds[figure]:.3f}" if figure in bounds else "-"
@@ -64,7 +42,7 @@ def main():
         below = [f for f in args.figure if figures[f] < bounds[f]]
         if args.expect == "pass":
             if verdict != "BENCH PASS":
-                wrong.append(f"{name}: {verdict}" + (f" ({error})" if error else ""))
+                wrong.append(f"{name}: {verdict}" + (f" ({errors[0]})" if errors else ""))
             for figure in below:
                 wrong.append(f"{name}: {figure} {figures[figure]:.3f} below {bounds[figure]:.3f}")
         else:

@@ -3,33 +3,11 @@
 
 import argparse
 import os
-import re
 import sys
 
+from bench_log import read_log
+
 FIGURES = ("read_beats_per_host_cycle", "mixed_write_beats_per_host_cycle", "mixed_read_beats_per_host_cycle")
-NUMBER = r"([0-9]+\.[0-9]+)"
-
-
-def read_log(path):
-    """Figures, bounds and the last verdict of one log; None for anything absent."""
-    figures = {}
-    bounds = {}
-    verdict = None
-    errors = []
-    with open(path, errors="replace") as log:
-        for line in log:
-            line = line.rstrip("\n")
-            match = re.fullmatch(r"FIGURE (\w+) " + NUMBER, line)
-            if match:
-                figures[match.group(1)] = float(match.group(2))
-            match = re.fullmatch(r"(\w+) bound " + NUMBER, line)
-            if match:
-                bounds[match.group(1)] = float(match.group(2))
-            if re.fullmatch(r"BENCH (PASS|FAIL)", line):
-                verdict = line
-            if line.startswith("ERROR"):
-                errors.append(line)
-    return figures, bounds, verdict, errors
 
 
 def main():

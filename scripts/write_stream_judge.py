@@ -5,31 +5,12 @@ import argparse
 import re
 import sys
 
+from bench_log import read_log
+
 RATE = "single_write_per_host_cycle"
 IDLE = "single_write_b_idle_waiting"
 # The one failure that the current release is listed with: the W slice's credit loop
 LISTED = re.compile(r"^ERROR at .*: single-beat writes at [0-9.]+ per host cycle, below [0-9.]+$")
-
-
-def read_log(path):
-    figures = {}
-    bounds = {}
-    errors = []
-    verdict = None
-    with open(path, errors="replace") as log:
-        for line in log:
-            line = line.rstrip("\n")
-            match = re.fullmatch(r"FIGURE (\w+) ([0-9]+(?:\.[0-9]+)?)", line)
-            if match:
-                figures[match.group(1)] = float(match.group(2))
-            match = re.fullmatch(r"(\w+) bound ([0-9]+\.[0-9]+)", line)
-            if match:
-                bounds[match.group(1)] = float(match.group(2))
-            if line.startswith("ERROR"):
-                errors.append(line)
-            if re.fullmatch(r"BENCH (PASS|FAIL)", line):
-                verdict = line
-    return figures, bounds, errors, verdict
 
 
 def main():
@@ -41,7 +22,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        figures, bounds, errors, verdict = read_log(args.log)
+        figures, bounds, verdict, errors = read_log(args.log)
     except OSError as error:
         print(f"WRITE STREAM FAIL: {error}")
         return 1
