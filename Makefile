@@ -412,11 +412,11 @@ readout-signoff: $(READOUT_DESIGN) $(READOUT_KIT) $(BUILD)/place/$(TOP).odb
 # added to its final database as release 1.3 added them to release 1.2's
 RESPONSES_STAGES := synth floorplan pdn scan place timing checks check-floorplan cts route eco gds routed-timing \
   spares-sites spares-eco spares-gds spares-check spares-check-bad
-# It takes release 1.5's settings file and mode constraints, which place the clock controllers
-# as release 1.0's placed layout does, so that the pins keep their places, and that DEF is
-# hashed into every stage.
-RESPONSES_DIR := $(READOUT_DIR)
-RESPONSES_FILES := $(READOUT_FILES)
+# Its settings file places the clock controllers as release 1.0's placed layout does, so that
+# the pins keep their places, and that DEF is hashed into every stage. It also moves a lone
+# second cell of a clock tree to where the tree's wire splits.
+RESPONSES_DIR := constraints/responses
+RESPONSES_FILES := $(RESPONSES_DIR)/settings.tcl $(wildcard $(RESPONSES_DIR)/*.sdc)
 RESPONSES_VARS = BUILD=$(RESPONSES_BUILD) DESIGN=$(RESPONSES_DESIGN) SDC_DIR=$(RESPONSES_DIR) \
   GRADE_INPUTS="$(RESPONSES_FILES) $(BUILD)/place/$(TOP).def" \
   SPARES_START=$(RESPONSES_BUILD)/eco SPARES_START_STAGE=eco SPARES_START_SYNTH=$(RESPONSES_BUILD)/synth/$(TOP).v \

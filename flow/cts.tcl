@@ -247,6 +247,60 @@ foreach net_name [concat {*}[dict values $branches]] {
   }
 }
 
+# Input pins on a net, and the net that an instance drives
+proc input_iterms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Where the settings ask for it, each tree cell that drives one or two tree cells goes to
+# the median of its driver and its loads, which is where the wire from its driver splits,
+# working down from each branch's first cell. The builder put such a cell at the middle
+# of its loads alone, so a subtree whose loads stand beside the driver took its wire out
+# and back. Cells with more loads stay where the builder balanced them.
+if {[info exists clock_split_median] && $clock_split_median} {
+  set moved 0
+  foreach net_name [concat {*}[dict values $branches]] {
+    set cells [lmap iterm [input_iterms [$block findNet $net_name]] {$iterm getInst}]
+    while {[llength $cells]} {
+      set cell [lindex $cells 0]
+      set cells [lrange $cells 1 end]
+      foreach iterm [input_iterms [output_of $cell]] {
+        set load [$iterm getInst]
+        if {![string match clkbuf_* [$load getName]]} {
+          continue
+        }
+        set load_loads [lmap other [input_iterms [output_of $load]] {$other getInst}]
+        if {[llength $load_loads] > 2 || [llength [lmap other $load_loads {
+              expr {[string match clkbuf_* [$other getName]] ? [continue] : $other}}]]} {
+          continue
+        }
+        set points [list [$cell getLocation]]
+        foreach other $load_loads {
+          lappend points [$other getLocation]
+        }
+        $load setLocation [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]
+        incr moved
+        lappend cells $load
+      }
+    }
+  }
+  puts "Tree cells moved to their split points: $moved"
+}
+
 foreach lifted $lifted_regions {
   lassign $lifted name type box members
   set region [odb::dbRegion_create $block $name]
@@ -323,6 +377,44 @@ proc domain_spread {on_net gated_net} {
     $on_net $on_early $on_late $gated_net $gated_early $gated_late]
   return [list [expr {max($on_late, $gated_late) - min($on_early, $gated_early)}] \
     [expr {$on_early < $gated_early ? $on_net : $gated_net}]]
+}
+
+# The builder sized each branch's first cell for the wire it drove before the moves
+# above. Where the settings ask for it, each first cell takes the inverter, or buffer, that
+# gives its branch the earliest latest sink arrival, counted from the port, since a large
+# one slows the OR that drives it.
+proc branch_latest {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  return [tcl::mathfunc::max {*}[lmap pin [branch_sinks $net] {get_property [get_pins $pin] arrival_max_rise}]]
+}
+
+if {[info exists clock_first_cell_sizing] && $clock_first_cell_sizing} {
+  foreach net_name [concat {*}[dict values $branches]] {
+    set first [[lindex [input_iterms [$block findNet $net_name]] 0] getInst]
+    set best_master [[$first getMaster] getName]
+    set best [branch_latest $net_name]
+    set start $best
+    if {[string match *inv_* $best_master]} {
+      set masters {inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 clkinv_4 clkinv_8 clkinv_16}
+    } else {
+      set masters {buf_2 buf_4 buf_6 buf_8 buf_12 buf_16 clkbuf_4 clkbuf_8 clkbuf_16}
+    }
+    foreach master [lmap name $masters {string cat sky130_fd_sc_hd__ $name}] {
+      $first swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set latest [branch_latest $net_name]
+      if {$latest < $best - 0.002} {
+        set best $latest
+        set best_master $master
+      }
+    }
+    $first swapMaster [$db findMaster $best_master]
+    estimate_parasitics -placement
+    puts [format "First cell %s of %s: %s, latest sink %.3f ns from %.3f" [$first getName] $net_name $best_master \
+      $best $start]
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 foreach {domain nets} $branches {

@@ -1,0 +1,4 @@
+# Functional mode of release 1.6: the release's constraints, unchanged. The settings file beside this
+# one holds the layout's reference and the clock tree's split rule.
+
+source constraints/func.sdc
