@@ -47,7 +47,13 @@ def enable_nets(netlist):
 
 def enable_gate(netlist, cell, pin):
     """The parity of a gate on a scan output that scan_en opens, entered on its other input:
-    0 for an AND, 1 for the NAND that repair may make of it, None for any other cell."""
+    0 for an AND, 1 for the NAND that repair may make of it, 0 for a NOR with one inverted
+    input entered there (1 entered on the other), None for any other cell."""
+    if re.search(r"__nor2b_", cell.kind):
+        other = "A" if pin == "B_N" else "B_N"
+        if cell.pins.get(other) not in netlist.scan_enable_nets:
+            return None
+        return 0 if pin == "B_N" else 1
     match = re.search(r"__(n?)and2_", cell.kind)
     if not match:
         return None

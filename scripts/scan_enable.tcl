@@ -21,15 +21,28 @@ proc is_repeater {inst} {
   return [regexp {__(clk)?(buf|inv|dlygate|dlybuf|bufinv|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-# A scan output gate drives its scan_out net, directly or through one repeater, whatever
-# repair made of it (an AND, or a NAND and an inverter)
+# A scan output gate drives its scan_out net, or the scan_out port itself, directly or
+# through one repeater, whatever repair made of it (an AND, a NAND and an inverter, or a
+# NOR with one inverted input)
+proc is_scan_output_net {net} {
+  if {[string match scan_out_*_gated_* [$net getName]]} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out_* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc drives_scan_output {inst} {
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
       continue
     }
     set net [$output getNet]
-    if {[string match scan_out_*_gated_* [$net getName]]} {
+    if {[is_scan_output_net $net]} {
       return 1
     }
     foreach load [$net getITerms] {
@@ -37,7 +50,7 @@ proc drives_scan_output {inst} {
       if {[$load isInputSignal] && [is_repeater $next]} {
         foreach next_output [$next getITerms] {
           if {[$next_output isOutputSignal] && [$next_output getNet] ne "NULL" &&
-              [string match scan_out_*_gated_* [[$next_output getNet] getName]]} {
+              [is_scan_output_net [$next_output getNet]]} {
             return 1
           }
         }
