@@ -578,7 +578,8 @@ Release 1.5 counts 40,119 logic cells in its own synthesis at ``FIFO_DEPTH`` 20,
 release 1.4. The R and B FIFOs at 24 entries add 308 flops with their write enables and wider read multiplexers, and
 the tracker's second lookup adds the rest. ``FIFO_DEPTH`` now sizes the AW and AR FIFOs alone, about 1,270 cells a
 step of four entries. It stays 20, since the depth and the outline were fixed at RTL freeze and a smaller depth would
-change the AW and AR FIFOs, which release 1.5 leaves alone (Design review, Release 1.5).
+change the AW and AR FIFOs, which release 1.5 leaves alone (Design review, Release 1.5). Release 1.6 counts 39,993,
+8.1% over 37,000: its successor decode and B lookahead add little, and synthesis maps the rest a little differently.
 
 The host scan chains depend on the depth too, because the AW, W and AR storage is written on ``host_clk``. At depth
 20 the host domain holds about 5,170 flops. Five chains would hold 1,034 each, over the limit of 1,000, so the host
@@ -1528,3 +1529,76 @@ checks run on the final netlist: clock insertion and skew, the power ratio, the 
 four-state, scan shift through every chain, the spare module check and its bad inputs, the drop-in check against
 release 1.0's LEF and equivalence with the patched RTL. The read rate at depths 8, 20 and 24 and the reset race unit
 test are described in Lonavala-NIU top-level testbench, section Release 1.5.
+
+Release 1.6: the next answer's lookup and the end of a packet
+-------------------------------------------------------------
+
+Release 1.5 left three faults on the response paths. Back-to-back 16-beat reads with one ID ran at 16 beats in 19
+``host_clk`` cycles (0.842 at the rated clocks), B responses left at most one every two ``host_clk`` cycles, and a
+packet whose TAIL was uncorrectable stayed open, so COUNT_4 missed the flits behind it. Release 1.6 mends all three in
+the RTL and is laid out anew as release 1.5 was.
+
+Lookup of the next answer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries of one ID form a list in the outstanding table, and only the head of a list may answer. The next entry used
+to become head only when the AXI slave freed the one before, a cycle after the master took its last beat, so the
+registered lookup found it two cycles after that. In release 1.6 an entry whose predecessor has sent, or is sending
+in this cycle, its last beat or its B response counts as a head. The lookup in a popping cycle, which release 1.5
+made from the entry behind the R FIFO's head, then finds the next read of the same ID, and the first beat follows
+the last beat of the read before it in the next cycle. Order within an ID is kept, since the predecessor's answer has
+left the tracker before its successor can match. The lookups also leave out an answer that finishes in the same
+cycle.
+
+The B path had the registered lookup only from the FIFO head, and its valid flag was 0 in the cycle after every pop,
+so half the cycles were lost while answers waited. It now takes the lookup from the entry behind the B FIFO's head in
+a popping cycle, as the R path does, and the entry's valid flag from the FIFO's next-entry flag. A word is still
+visible for a whole ``host_clk`` cycle before it is taken, so the defence against the reset race of release 1.5
+holds for B too.
+
+At the rated clocks one ID now reads at 0.986 to 0.988 beats per ``host_clk`` cycle at ``FIFO_DEPTH`` 8, 20 and 24,
+drained write responses leave with BVALID at 1 in every cycle, and a stream of single-beat writes at a 40 ns
+``host_clk`` never finds BVALID low while an answer waits. That stream runs at 0.753 writes per ``host_clk`` cycle,
+from 0.500, and the AXI slave's W slice now sets the rate. WREADY follows a credit of beats owed by accepted AWs,
+which is registered before it is counted to keep the adder off the input path, so when AW and W arrive together the
+slice runs dry one cycle in four. Release 1.6 leaves that unchanged, and the test plan lists the run.
+
+The successor decode adds a path from the emitted beat through the finishing entry's successor to the registered
+lookup. Release 1.6's layout meets setup at ss with 1.87 ns to spare in its sign-off run, against 1.08 ns in
+release 1.5's, and counts 39,993 logic cells in its own synthesis, against 40,119.
+
+End of a packet at its length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive checker ended a packet at a good TAIL or a good header. An uncorrectable flit in the TAIL's place left the
+packet open in discard mode, and flits are counted as dropped only outside a packet, so the DATA flit or the damaged
+header behind it went uncounted until the next good TAIL. Release 1.6 counts places in discard mode too and ends the
+packet with the flit in its TAIL's place, whatever that flit is. Control flits take no place, nor does a damaged flit
+whose framing code is intact and names a control or idle flit. A packet that is too long for its len now ends at its
+extra DATA flit, so its TAIL counts in COUNT_4.
+
+Clock trees
+~~~~~~~~~~~
+
+Laid out with release 1.5's settings, release 1.6's fabric tree reached 3.543 ns at ss in func and 3.592 ns in
+shift, over the 3.5 ns limit. The gated tree's only second-level cell stood at the middle of its two loads, 440 um
+from the first cell, while one of those loads stood beside the first cell and the controller's OR, so that subtree's
+wire ran out and back. The first cell, an inv_12 sized for the long wire it drove before it was moved beside the OR,
+also slowed the OR by 0.06 ns. Release 1.6's settings therefore move every tree cell that drives one or two tree cells
+to the median of its driver and its loads, where the wire from the driver splits, working down from each branch's
+first cell, and give each first cell the inverter or buffer size that makes its branch's latest sink earliest. Cells
+with more loads stay where the builder balanced them, since moving them as well spread the fabric window to 0.37 ns.
+The development build then gives 3.384 ns in func and 3.420 ns in shift with 0.197 ns of skew, and the host 2.328 and
+2.823 ns.
+
+How release 1.6 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and test changes are one patch, ``eco/responses.patch``, which make applies after release 1.5's four patches
+to a copy in ``build/responses/src``. The copy is laid out by release 1.0's stages in ``build/responses`` with its own
+settings file and mode constraints in ``constraints/responses``: the clock controllers stand where release 1.0's
+placed layout has them, as in release 1.5, so the pins keep their places, and the tree steps above are switched on.
+Spare modules are added to the final database as in release 1.5. ``signoff/lonavala_niu_responses.toml``
+adds goals on the one-ID read figure, the drained write responses and the idle B cycles of the write stream. The runs
+that show each fault on release 1.5's RTL are described in Lonavala-NIU top-level testbench, section Release 1.6.
+
