@@ -365,3 +365,24 @@ Utilization counts cells, taps and macros over the core. The records beside this
      - 0
      - 45.6%
      - Release 1.5: read rate and reset race
+   * - Release 1.6, first layouts (development builds of 24ba1fc and before, clean build of 7dfb2be)
+     - GDS with spare modules; SIGNOFF PASS, 29 checks (clean build); own checks failed on the fabric insertion
+       (3.543 ns, 3.592 ns in shift) and on two remapped scan output gates
+     - +1.76 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.7%
+     - Release 1.6: the next answer's lookup and the end of a packet
+   * - Release 1.6 (clean build of e139398)
+     - GDS with spare modules; SIGNOFF PASS, 29 checks with the record; own checks 7 of 7 and 11 of 11; rate runs
+       112 of 112; release run FAIL on mutants alone (24 of 30)
+     - +1.87 (sign-off)
+     - 0
+     - +0.11 (ff)
+     - 0
+     - 0
+     - 45.7%
+     - Release 1.6: the next answer's lookup and the end of a packet
+

@@ -175,6 +175,41 @@ lonavala_niu_readout,setup_slack_ns,1.07881
 lonavala_niu_readout,synth_cells,40135
 lonavala_niu_readout,timed_endpoints,94599
 lonavala_niu_readout,wire_length_um,2.86159e+06
+lonavala_niu_responses,bench_ack_wait_max,24
+lonavala_niu_responses,bench_drained_read_gaps,0
+lonavala_niu_responses,bench_drained_write_gaps,0
+lonavala_niu_responses,bench_idle_control_flits,0
+lonavala_niu_responses,bench_idle_end_ns,35295.1
+lonavala_niu_responses,bench_idle_start_ns,5295.1
+lonavala_niu_responses,bench_in_flits_per_cycle,0.855
+lonavala_niu_responses,bench_mixed_read_beats_per_host_cycle,0.851
+lonavala_niu_responses,bench_mixed_write_beats_per_host_cycle,0.834
+lonavala_niu_responses,bench_nack_to_replay_cycles,6
+lonavala_niu_responses,bench_one_id_read_beats_per_host_cycle,0.986
+lonavala_niu_responses,bench_out_flits_per_cycle,0.844
+lonavala_niu_responses,bench_read_beats_per_host_cycle,0.988
+lonavala_niu_responses,bench_replay_latency_max,7
+lonavala_niu_responses,bench_single_write_b_idle_waiting,0
+lonavala_niu_responses,bench_single_write_per_host_cycle,0.394
+lonavala_niu_responses,bench_unacknowledged_max,495
+lonavala_niu_responses,bench_workload_end_ns,67083.1
+lonavala_niu_responses,bench_workload_start_ns,24987.1
+lonavala_niu_responses,bench_write16_cycles,17
+lonavala_niu_responses,bench_write16_strobe_cycles,19
+lonavala_niu_responses,bench_write_beats_per_host_cycle,0.966
+lonavala_niu_responses,cell_area_um2,602203
+lonavala_niu_responses,core_area_um2,5.1815e+06
+lonavala_niu_responses,die_area_um2,5.33355e+06
+lonavala_niu_responses,excepted_endpoints,297277
+lonavala_niu_responses,exceptions,34
+lonavala_niu_responses,hold_slack_ns,0.109211
+lonavala_niu_responses,max_delays_ns,12
+lonavala_niu_responses,period_ns,12
+lonavala_niu_responses,power_mw,125.104
+lonavala_niu_responses,setup_slack_ns,1.87101
+lonavala_niu_responses,synth_cells,40011
+lonavala_niu_responses,timed_endpoints,94597
+lonavala_niu_responses,wire_length_um,2.87079e+06
 lonavala_niu_spares,bench_ack_wait_max,24
 lonavala_niu_spares,bench_idle_control_flits,0
 lonavala_niu_spares,bench_idle_end_ns,35295.1
