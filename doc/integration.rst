@@ -196,10 +196,11 @@ Changes in release 1.6
 
 Release 1.6 is the current release. Back-to-back reads with one ID run at about one beat per ``host_clk`` cycle, as
 reads with different IDs do since release 1.5, write responses that wait in the block leave one per ``host_clk``
-cycle, and a response packet ends at its length whatever flit stands in its TAIL's place, so COUNT_4 counts the flits
-behind an uncorrectable TAIL (Lonavala-NIU plan, Release 1.6). Single-beat writes with AW and W offered together are
-accepted at most three times in four ``host_clk`` cycles, since WREADY waits for the AW's beat count (Lonavala-NIU
-interface, Clock ratio). Every other behaviour at the ports is release 1.5's. The ID still reads 0x4E490002.
+cycle, and a response packet ends at its length whatever flit stands in its TAIL's place (control and idle flits take
+no place), so COUNT_4 counts the flits behind an uncorrectable TAIL (Lonavala-NIU plan, Release 1.6). Single-beat
+writes with AW and W offered together are accepted at most three times in four ``host_clk`` cycles, since WREADY waits
+for the AW's beat count (Lonavala-NIU interface, Clock ratio). Every other behaviour at the ports is release 1.5's.
+The ID still reads 0x4E490002.
 
 Release 1.6 is a new layout of the whole block, like release 1.5, on release 1.0's outline, pin places and pin order,
 so it is a drop-in for the same slot. Its trees, scan chains, spare modules and Liberty arcs are its own. ``make
@@ -553,7 +554,8 @@ protocol.
 - Start a replay of a node's stream at a packet header. The block acknowledges whole packets only, so the oldest
   unacknowledged flit is always a header.
 - Keep its replay timers longer than the block's ACK coalescing timeout (32 cycles after reset) plus the round trip
-  plus the longest packet (19 flits), so that one fault costs one replay.
+  plus the longest packet (19 flits) and the control and replayed flits that may go before the ACK, so that one fault
+  costs one replay.
 - Pass on a damaged flit as it is, never drop it, and send an idle flit as all zeros in all 80 bits. The protocol
   relies on the framing code to make every lost flit visible.
 - On a LINK_INIT whose epoch differs from the last one it acted on, reset its expected sequence of our stream to 0 and

@@ -450,10 +450,10 @@ names the replay in progress (the same E) is ignored. The replay timer restarts 
 and on every replay. The first replayed flit leaves at most 7 fabric cycles after the NACK reaches the link input
 register. The REPLAY marker goes out at once, also inside a packet. Our other control flits (ACK, NACK, LINK_INIT) are
 sent between packets of new flits, and at any point of a replay, and wait at most 20 cycles (one packet of 19 flits
-that had already started, and the cycle in which it started). A replay sends every stored
-flit from E up to the last one sent, including flits that an ACK frees while the replay runs, because the fabric counts
-replayed flits by their position after the marker. A stored flit stays until it is acknowledged and the replay has
-passed it.
+that had already started, and the cycle in which it started), plus one cycle for each replayed flit and two for each
+other control flit sent meanwhile. A replay sends every stored flit from E up to the last one sent, including flits
+that an ACK frees while the replay runs, because the fabric counts replayed flits by their position after the marker.
+A stored flit stays until it is acknowledged and the replay has passed it.
 
 Response streams
 ~~~~~~~~~~~~~~~~
@@ -475,9 +475,10 @@ header sequence equals E is accepted. Then:
 - An uncorrectable header, or a framing error outside a packet, names no node: the flits up to the next header are
   dropped and counted, and no NACK is sent. The node's next header then shows a gap, or its replay timer recovers it.
 - A DATA, TAIL or STROBE flit outside a packet is dropped and counted.
-- A packet ends with the flit in its TAIL's place (after len DATA flits), whatever that flit is, also when the packet
-  is being discarded. An uncorrectable TAIL or the extra DATA flit of a packet that is too long therefore ends it, and
-  the flits behind it are outside a packet.
+- A packet ends with the flit in its TAIL's place (after len DATA flits), whatever that flit is (control and idle flits,
+  and a damaged flit whose framing code names one, take no place), also when the packet is being discarded. An
+  uncorrectable TAIL or the extra DATA flit of a packet that is too long therefore ends it, and the flits behind it are
+  outside a packet.
 - A REPLAY(S, R) ends S's open packet, if there is one: the partial packet is discarded without a NACK, since the
   replay brings it again. A REPLAY(S, R) with R below E (within 512) also schedules an ACK of E-1 to S, so that a fabric
   whose last ACK was lost stops replaying. A marker that ends the node's drop mode schedules no ACK itself, and the
@@ -527,9 +528,10 @@ What the fabric must do
   requests with the same AXI ID from one node in order.
 - Start a replay of a node's stream at a packet header. Because the block acknowledges whole packets only, the oldest
   unacknowledged flit is always a header.
-- Keep its replay timers longer than the block's ``ack_timeout`` plus the round trip plus the longest packet (19 flits),
-  so that one fault costs one replay. The block's REPLAY_TIMEOUT and NACK_TIMEOUT must likewise exceed the round trip
-  plus 20 cycles. Shorter timers stay correct but cost more replays.
+- Keep its replay timers longer than the block's ``ack_timeout`` plus the round trip plus the longest packet (19 flits)
+  and the control and replayed flits that may go before the ACK, so that one fault costs one replay. The block's
+  REPLAY_TIMEOUT and NACK_TIMEOUT must likewise exceed the round trip plus 20 cycles. Shorter timers stay correct but
+  cost more replays.
 - On a REPLAY marker of ours naming a flit below its expected sequence, send an ACK of its last accepted flit again.
 - Forward a damaged flit as it is, never drop it: the protocol relies on the framing code to make every loss visible.
   For the same reason an idle flit is all zeros in all 80 bits.
@@ -584,7 +586,8 @@ write is acknowledged by a configuration response with data 0. An unused index a
      - 0x0020_0010
      - bits 4:0 flit count (0 means 1), bits 31:16 timeout in fabric cycles. The timeout counts from the first
        packet that the next ACK to its node covers, and the ACK is in ``link_out_flit`` at most timeout + 7 cycles
-       after that packet's tail is in the link input register. A write applies from the timer's next start.
+       after that packet's tail is in the link input register, plus the wait of a control flit (Link protocol, Our
+       stream). A write applies from the timer's next start.
    * - 0x05
      - FAULT
      - RW1C

@@ -165,10 +165,11 @@ rule broken fails. They needed the following rules, which the interface document
 - LINK_INIT carries the reset epoch and LINK_READY echoes it (see LINK_INIT and LINK_READY under Decisions made during
   design).
 - The REPLAY marker leaves at once, also inside a packet of ours. Our ACK, NACK and LINK_INIT wait for the end of a
-  packet, at most 20 cycles (a 19-flit packet that had just started, and the cycle in which it started).
+  packet, at most 20 cycles (a 19-flit packet that had just started, and the cycle in which it started), plus one cycle
+  for each replayed flit and two for each other control flit sent meanwhile.
 - For one fault to cost one replay, our REPLAY_TIMEOUT and NACK_TIMEOUT must exceed the round trip plus 20 cycles, and
-  the fabric's replay timers the round trip plus our ACK coalescing timeout plus the longest packet. Shorter timers
-  stay correct but cost more replays.
+  the fabric's replay timers the round trip plus our ACK coalescing timeout plus the longest packet and the control
+  and replayed flits that may go before the ACK. Shorter timers stay correct but cost more replays.
 
 The models run at the smallest sizes at which requests collide (a window of 2 or 3, two nodes, packets of up to
 3 flits, up to 3 faults and one reset), and they leave out data values, the epoch check of stale responses,
@@ -1573,9 +1574,9 @@ End of a packet at its length
 The receive checker ended a packet at a good TAIL or a good header. An uncorrectable flit in the TAIL's place left the
 packet open in discard mode, and flits are counted as dropped only outside a packet, so the DATA flit or the damaged
 header behind it went uncounted until the next good TAIL. Release 1.6 counts places in discard mode too and ends the
-packet with the flit in its TAIL's place, whatever that flit is. Control flits take no place, nor does a damaged flit
-whose framing code is intact and names a control or idle flit. A packet that is too long for its len now ends at its
-extra DATA flit, so its TAIL counts in COUNT_4.
+packet with the flit in its TAIL's place, whatever that flit is. Control and idle flits take no place, nor does a
+damaged flit whose framing code is intact and names a control or idle flit. A packet that is too long for its len now
+ends at its extra DATA flit, so its TAIL counts in COUNT_4.
 
 Clock trees
 ~~~~~~~~~~~

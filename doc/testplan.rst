@@ -59,7 +59,7 @@ ACK deadlines
 For each node the fabric model keeps the packets that the block has accepted and not yet acknowledged. A packet
 counts from the cycle its tail leaves the fabric. An ACK that covers it is due ``ack_timeout`` cycles after the first
 of them, or as soon as ``ack_count`` flits are waiting, whichever comes first. On top of that, the bench allows the
-pipeline of the block and the waits that the interface document gives for our control flits:
+pipeline of the block and a wait behind our other flits:
 
 .. list-table::
    :header-rows: 1
@@ -71,13 +71,15 @@ pipeline of the block and the waits that the interface document gives for our co
      - 8
    * - One packet of ours that had already started, and the cycle in which it started
      - 20
-   * - ACKs of the other 15 nodes and a NACK ahead of it
+   * - ACKs of the other 15 nodes and a NACK ahead of it, one cycle each
      - 16
    * - Total
      - 44
 
-The runs allow 100 cycles, because the block lets new packets start between ACKs that are due. The last steps of
-the link_errors run hold it to 44. A node is not judged from an error or a replay on its stream, or a lost ACK, until
+The interface allows more: two cycles for each other control flit and one for each replayed flit sent meanwhile
+(Lonavala-NIU interface, Link protocol, Our stream). The runs allow 100 cycles, because the block lets new packets
+start between ACKs that are due. The last steps of the link_errors run hold it to 44, tighter than the interface, and
+the block meets that in those steps. A node is not judged from an error or a replay on its stream, or a lost ACK, until
 everything it has sent is acknowledged, nor across a fabric reset or a change of ACK_COALESCE. The figure
 ``ack_wait_max`` is the longest time from a due point to its ACK in the run.
 
@@ -922,7 +924,8 @@ must lie in the window below.
    * - Repeated NACK
      - the NACK before
      - T + 1 to T + 20
-     - the NACK timer runs from the NACK that went out, and a control flit of ours waits at most 20 cycles
+     - the NACK timer runs from the NACK that went out, and a control flit of ours waits at most 20 cycles, plus one
+       cycle for each replayed flit and two for each other control flit sent meanwhile, none of which this step sends
      - 67, 68
    * - LINK_INIT repeat
      - the LINK_INIT before
@@ -1305,8 +1308,8 @@ Release 1.2 closes the deviation: no start leaves more than 508 in any run at an
 The last steps of the link_errors run hold the block to the interface's exact slots in three cases that it once
 missed: a NACK inside our 16-beat write while ACKs of ours wait for its end (first replayed flit at edge
 6), the same NACK twice, the second one cycle later (edge 7 at the latest, as the interface allows), and twelve nodes
-answering while eight writes of ours wait (each ACK within its allowance). All three pass since control flits are sent
-back to back and the replay's first flit keeps its slot.
+answering while eight writes of ours wait (each ACK within its allowance). All three pass since no new packet of ours
+starts while control flits are due and the replay's first flit keeps its slot.
 
 The compact derivative
 ----------------------
